@@ -1,0 +1,38 @@
+{
+  "top": "beacon_cru",
+  "files": [
+    "rtl/clock_divider.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_1r1w.sv",
+    "rtl/sram_1rw.sv",
+    "rtl/beacon_cru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_s", "period_ns": 0.8138, "target_ns": 0.8138},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_s_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_h_n", "active": "low", "sync": false},
+    {"port": "rst_q_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "beacon_cru_tb",
+    "files": ["tb/beacon_cru_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/bench"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/beacon_cru.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_64x28", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_update_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

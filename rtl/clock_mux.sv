@@ -1,0 +1,25 @@
+// Clock select between the functional clock and scan_clk.
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic select_scan,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  // Kit cells so that the generated clocks have a fixed source pin
+  INVx2_ASAP7_75t_SL u_select_inv (
+    .A(select_scan),
+    .Y(select_func)
+  );
+
+  AO22x2_ASAP7_75t_SL u_select (
+    .A1(clk_func),
+    .A2(select_func),
+    .B1(clk_scan),
+    .B2(select_scan),
+    .Y(clk_out)
+  );
+
+endmodule
