@@ -1,0 +1,52 @@
+include = "signoff/beacon_cru.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/beacon_cru/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/beacon_cru/base/6_final.odb"
+gds = "build/flow/results/asap7/beacon_cru/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv", "sim/regfile_model.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv", "sim/regfile_model.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv", "sim/regfile_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv", "sim/ram_model.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv", "sim/ram_model.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the eight chains stitched in the layout database"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_s_n", "rst_h_n", "rst_q_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a three-stage synchronizer in its domain"
