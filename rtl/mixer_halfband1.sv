@@ -1,0 +1,110 @@
+// Mixes the ADC stream by fs/4 and decimates it by two with the first halfband.
+module mixer_halfband1 (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic signed [11:0] adc_sample0,
+    input  logic signed [11:0] adc_sample1,
+    output logic               pair_valid_old,
+    output logic               pair_valid_new,
+    output logic signed [15:0] pair_i_old,
+    output logic signed [15:0] pair_q_old,
+    output logic signed [15:0] pair_i_new,
+    output logic signed [15:0] pair_q_new
+);
+
+    localparam int HISTORY_PAIRS = 6;
+    localparam logic signed [19:0] ROUNDING = 20'sd7;  // half an LSB less the truncation bias
+
+    // INPUT REGISTERS AND HISTORY
+    logic signed [11:0] sample0_history [3];
+    logic signed [11:0] sample1_history [HISTORY_PAIRS];
+    logic [2:0] fill_count;
+    logic pair_odd;  // parity of the pair in sample*_history[0]
+
+    always_ff @(posedge clk) begin
+        sample0_history[0] <= adc_sample0;
+        sample1_history[0] <= adc_sample1;
+        for (int tap = 1; tap < 3; tap++)
+            sample0_history[tap] <= sample0_history[tap - 1];
+        for (int tap = 1; tap < HISTORY_PAIRS; tap++)
+            sample1_history[tap] <= sample1_history[tap - 1];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_count <= '0;
+            pair_odd <= 1'b1;
+        end else begin
+            if (fill_count != 3'(HISTORY_PAIRS))
+                fill_count <= fill_count + 3'd1;
+            pair_odd <= !pair_odd;
+        end
+    end
+
+    // MIXER SIGN AND DIFFERENCES
+    // The mixer turns every other pair's sign, so on odd pairs the differences take their
+    // operands swapped and the I sample is negated.
+    logic difference_valid;
+    logic signed [12:0] in_phase;
+    logic signed [12:0] inner_difference;
+    logic signed [12:0] middle_difference;
+    logic signed [12:0] outer_difference;
+
+    always_ff @(posedge clk) begin
+        if (pair_odd) begin
+            in_phase <= -13'(sample0_history[2]);
+            inner_difference <= 13'(sample1_history[2]) - 13'(sample1_history[3]);
+            middle_difference <= 13'(sample1_history[1]) - 13'(sample1_history[4]);
+            outer_difference <= 13'(sample1_history[0]) - 13'(sample1_history[5]);
+        end else begin
+            in_phase <= 13'(sample0_history[2]);
+            inner_difference <= 13'(sample1_history[3]) - 13'(sample1_history[2]);
+            middle_difference <= 13'(sample1_history[4]) - 13'(sample1_history[1]);
+            outer_difference <= 13'(sample1_history[5]) - 13'(sample1_history[0]);
+        end
+    end
+
+    // CONSTANT PRODUCTS
+    // Terms below a sixteenth of the output LSB are truncated, and ROUNDING takes back their mean.
+    logic signed [19:0] inner_wide;
+    logic signed [19:0] middle_wide;
+    logic signed [19:0] outer_wide;
+    logic product_valid;
+    logic signed [12:0] in_phase_delayed;
+    logic signed [19:0] inner_product;   // 607
+    logic signed [19:0] outer_product;   // 111 and 16
+
+    assign inner_wide = 20'(inner_difference);
+    assign middle_wide = 20'(middle_difference);
+    assign outer_wide = 20'(outer_difference);
+
+    always_ff @(posedge clk) begin
+        in_phase_delayed <= in_phase;
+        inner_product <= (inner_wide <<< 6) + (inner_wide <<< 4) - (inner_wide <<< 2) - (inner_wide >>> 3);
+        outer_product <= (middle_wide <<< 4) - (middle_wide <<< 1) - (middle_wide >>> 3) + (outer_wide <<< 1);
+    end
+
+    // OUTPUT PAIR
+    always_ff @(posedge clk) begin
+        pair_i_new <= {in_phase_delayed, 3'b000};
+        pair_q_new <= 16'((inner_product + outer_product + ROUNDING) >>> 4);
+        pair_i_old <= pair_i_new;
+        pair_q_old <= pair_q_new;
+    end
+
+    // VALID FLAGS
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            difference_valid <= 1'b0;
+            product_valid <= 1'b0;
+            pair_valid_new <= 1'b0;
+            pair_valid_old <= 1'b0;
+        end else begin
+            difference_valid <= fill_count == 3'(HISTORY_PAIRS);
+            product_valid <= difference_valid;
+            pair_valid_new <= product_valid;
+            pair_valid_old <= pair_valid_new;
+        end
+    end
+
+endmodule
