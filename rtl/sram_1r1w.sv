@@ -22,7 +22,7 @@ module sram_1r1w #(
 
   // Spare columns are written with zero under a zero mask
   assign macro_wdata = MACRO_WIDTH'(wdata);
-  assign macro_wmask = {MACRO_WIDTH{1'b0}} | {WIDTH{1'b1}};
+  assign macro_wmask = MACRO_WIDTH'({WIDTH{1'b1}});
   assign rdata = macro_rdata[WIDTH-1:0];
 
   // MACRO
