@@ -25,8 +25,8 @@ def main():
         return 1
     ran = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=600)
     print(ran.stdout[-4000:])
-    lines = ran.stdout.strip().splitlines()
-    if ran.returncode != 0 or not lines or lines[-1].strip() != "FOURSTATE PASS":
+    lines = [line.strip() for line in ran.stdout.splitlines()]
+    if ran.returncode != 0 or "FOURSTATE PASS" not in lines or any(line.startswith("FOURSTATE FAIL") for line in lines):
         print("fourstate: FAIL")
         return 1
     print("fourstate: PASS")

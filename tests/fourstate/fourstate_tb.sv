@@ -37,7 +37,8 @@ module fourstate_tb;
 
   // Control outputs only; data words are judged with out_valid
   task automatic check_known(input integer at_cycle);
-    if ($isunknown({out_valid, out_status, cfg_ready, phase_north, phase_west})) begin
+    // A reduction XOR is unknown when any bit is; Icarus misreads $isunknown of a concatenation
+    if ((^{out_valid, out_status, cfg_ready, phase_north, phase_west}) === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 10) begin
         $display("UNKNOWN at clk_s cycle %0d: out_valid=%b out_status=%b cfg_ready=%b phase_north=%b phase_west=%b",
@@ -54,6 +55,11 @@ module fourstate_tb;
 
     // BLOCK RESET AT ITS MINIMUM LENGTH
     rst_s_n = 1'b0;
+    #0.01;
+    if (out_valid !== 1'b0 || cfg_ready !== 1'b0) begin
+      unknown = unknown + 1;
+      $display("HANDSHAKE not low in reset: out_valid=%b cfg_ready=%b", out_valid, cfg_ready);
+    end
     repeat (8) @(posedge clk_s);
     rst_s_n = 1'b1;
 
