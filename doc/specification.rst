@@ -69,6 +69,209 @@ at N = 512 the FFT flush alone is about 270 ``clk_q`` cycles and the loop latenc
 430, and a 256-sample hop no longer fits a 128-entry overlap macro; at N = 128 a window
 arrives every 64 cycles, less than the tracker loop of 108 cycles.
 
+Clocking
+========
+
+``clk_s`` enters mid north and is the only functional clock input. ``clock_divider``
+takes it straight from the root buffer and makes ``clk_h`` and ``clk_q`` with two
+flip-flops. ``clk_h`` toggles on every ``clk_s`` edge, and ``clk_q`` toggles only on
+the edges where ``clk_h`` rises, so the two always rise together, from any start state.
+The divided clocks are never stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``clk_s``
+     - port, through ``u_mux_s``
+     - 813.8 ps
+     - mixer and first halfband, phase outputs
+   * - ``clk_h``
+     - divider, through ``u_mux_h``
+     - 1627.6 ps
+     - second halfband, overlap read side, FFT
+   * - ``clk_q``
+     - divider, through ``u_mux_q``
+     - 3255.2 ps
+     - third halfband, overlap write side, extractor, tracker, output unit, link
+   * - ``scan_clk``
+     - port, west edge
+     - 10 ns
+     - every scanned register in ``shift``
+
+Each domain has a ``clock_mux`` (an SLVT AND-OR cell) that selects ``scan_clk`` when
+``test_mode`` is high. The generated clocks ``clk_h`` and ``clk_q`` are defined on the
+mux outputs, because in functional mode case analysis holds ``test_mode`` low and only
+the divider output reaches the pin.
+
+Every crossing is between edge-aligned clocks and is timed as an ordinary path with
+one period of the faster clock; there is no multicycle path. A faster unit hands its
+samples to a slower one in a pair register (``old`` and ``new``) that the slower clock
+captures. The ``clk_s`` pair changes only on ``clk_s`` edges where ``clk_h`` does not
+rise, so a ``clk_h`` capture never meets data launched on its own edge. This keeps a
+zero-delay simulation, in which the divided clocks rise a delta after ``clk_s``, in
+step with the silicon. The ``clk_h`` domain learns where a ``clk_q`` cycle starts from
+``q_phase``, made from a ``clk_q`` toggle register sampled twice on ``clk_h``.
+
+Insertion delay budget
+----------------------
+
+The divided clocks start one clock-to-output late, so their trees get less room than the
+``clk_s`` tree. Budget at SS from the ``clk_s`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - ``clk_s``
+     - ``clk_h``, ``clk_q``
+   * - pin to divider (root buffer)
+     - 
+     - 60 ps
+   * - divider clock-to-output and mux, SLVT
+     - 
+     - 90 ps
+   * - tree
+     - 350 ps
+     - 270 ps
+   * - total
+     - 350 ps
+     - 420 ps
+
+Skew is held to 80 ps in each domain. At every register pair on a crossing, the launch
+and capture clocks arrive within 80 ps of each other. The ``clk_s`` registers that feed
+``clk_h`` are therefore delayed on purpose towards their ``clk_h`` partners, and the
+``clk_h`` and ``clk_q`` trees are balanced to each other where they meet.
+
+Resets
+======
+
+Resets are active low and asserted asynchronously at the pins. ``rst_s_n`` is the block
+reset. It feeds all three synchronizers and re-phases the divider. ``rst_h_n`` and
+``rst_q_n`` reset one domain alone. Each domain has a ``reset_sync`` with asynchronous
+assertion and a three-stage release; in ``test_mode`` it is bypassed so that the pin
+controls the reset. All other registers reset synchronously from their domain's
+synchronized reset or not at all, because ASAP7 has no scan flip-flop with an
+asynchronous reset. A clock-gated register bank has its gate enabled while its domain
+is in reset. ``cfg_ready`` and ``out_valid`` are gated by the asynchronous
+``clk_q``-domain reset (``rst_s_n`` and ``rst_q_n``), so neither port offers or takes a
+transfer from the moment a reset asserts.
+
+When ``rst_s_n`` asserts, three plain ``clk_s`` flip-flops detect its falling edge and
+a one-cycle pulse loads the divider to ``clk_h`` and ``clk_q`` low on the fourth
+``clk_s`` edge. The divider then keeps running through the reset, so every domain's
+synchronous reset sees edges. The re-phase leaves no pulse shorter than one ``clk_s``
+period. A block reset that asserts before the clock starts gives no re-phase, and the
+divider then starts in any of its four states, which are all legal.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - reason
+   * - ``rst_s_n``
+     - 8 ``clk_s`` cycles (6.5 ns)
+     - the re-phase lands on the fourth edge, and ``clk_q`` then rises within one more
+       ``clk_q`` cycle, all inside the reset
+   * - ``rst_h_n``
+     - 1 ``clk_h`` cycle (1.63 ns)
+     - the synchronizer asserts at once and holds its domain for three more edges
+   * - ``rst_q_n``
+     - 1 ``clk_q`` cycle (3.26 ns)
+     - as for ``rst_h_n``
+
+Every unit needs one edge of its synchronized reset, and each synchronizer gives at
+least three after the release.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - in its domain
+     - seen by the others
+   * - ``rst_h_n``
+     - the second halfband, the overlap read side and the FFT restart; the window being
+       read and the window leaving the FFT are lost
+     - ``clk_q`` receives invalid pairs, so the hops that hold them are skipped; the
+       tracker coasts on its prediction for each missing window and keeps sending a word
+       every 128 ``clk_q`` cycles
+   * - ``rst_q_n``
+     - the third halfband, the overlap write side, the extractor, the tracker, the output
+       unit and the link restart; registers return to their reset values, the link
+       discards an interrupted packet, and the tracker is idle until a bank is swapped in
+     - the FFT finishes the window in flight, which the extractor, now in reset, drops;
+       ``clk_s`` and ``clk_h`` run on
+   * - ``rst_s_n``
+     - every domain restarts as above, and the divider is re-phased
+     - 
+
+Latency budget
+==============
+
+From the last window sample written into the overlap buffer to the new DCO word at the
+port, in ``clk_q`` cycles, as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - running
+   * - overlap read of the last sample and FFT flush to the capture of the last bin
+     - 140.5
+     - 140.5
+   * - extractor: accumulate, holding copy and CORDIC to the first phase
+     - 12
+     - 152.5
+   * - 32 phases through the CORDIC, fit streaming
+     - 31
+     - 183.5
+   * - fit close, Kalman step and output unit to ``out_valid``
+     - 26
+     - 209.5
+   * - margin against 400
+     - 190.5
+     - 400
+
+The tracker cannot add stages to make timing: a longer delay narrows the PLL loop and
+raises LO jitter. The bench measures the figure from the ports in every run of the
+sustained workload.
+
+Tracker loop budget
+===================
+
+The fit of window k + 1 needs the prediction from window k when its first phase leaves
+the CORDIC, 128 cycles after window k's first phase. Counted from the first phase of a
+window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+     - budget
+   * - fit complete
+     - 39
+     - 40
+   * - prediction ready
+     - 47
+     - 48
+   * - ``out_valid``
+     - 57
+     -
+   * - Kalman gain ready, sequencer idle
+     - 79
+     - 108
+   * - next first phase
+     - 128
+     - 128
+
+The unit test asserts that the prediction is ready before every first phase.
+
 .. include:: units/decimator.rst
 .. include:: units/overlap.rst
 .. include:: units/fft.rst
