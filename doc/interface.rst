@@ -124,3 +124,59 @@ steps through ``11``, ``10``, ``01``, ``00`` and back to ``11``, so ``clk_h`` an
 is therefore sampled and launched on the ``clk_s`` edges after which ``phase_*`` is
 ``11``. From any state the divider reaches this sequence within one ``clk_s`` cycle,
 and ``clk_q`` never rises without ``clk_h``.
+
+Updates
+=======
+
+While the tracker runs, ``out_valid`` is high for one ``clk_q`` cycle every 128
+``clk_q`` cycles, one update per window, in tracking and in holdover alike, and all five
+words and ``out_status`` change in that cycle. After every reset of the ``clk_q``
+domain ``out_valid`` stays low until a table bank has been swapped in and a whole
+window has been captured with it; the first update is the acquisition of that window
+(``out_status[1:0]`` = 1). Windows are 256 samples at 307.2 MS/s with a hop of 128;
+hop counting starts at the first decimated sample after the ``clk_q`` domain leaves
+reset.
+
+.. list-table:: ``out_status``
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 1:0
+     - tracker state of this update: 0 idle, 1 acquiring, 2 tracking, 3 holdover
+   * - 2
+     - sticky link error: a malformed packet, or words discarded after a reset;
+       cleared by STATUS_CLEAR
+   * - 3
+     - a bank swap is pending
+
+Configuration packets
+=====================
+
+A packet is a header word with ``cfg_first`` high, followed by L data words.
+
+.. include:: units/config_link.rst
+   :start-after: A packet is a header word with ``cfg_first`` high, followed by L data words.
+   :end-before: Verification
+
+Pilot table
+===========
+
+The table holds two banks of 32 entries. Packets write the idle bank, and a SWAP makes
+it active at a window boundary. Entries are sorted by bin position within a bank, and
+the fit weights of a bank must sum to exactly zero. Bins are FFT bins of 1.2 MHz
+(0 to 127 above the 614.4 MHz band centre, 128 to 255 below it). The decimator's flat
+band is bins -102 to +102; pilots further out are passed but take aliases from outside
+the band. Swap timing and the table port are in the extractor section of the
+specification.
+
+Registers
+=========
+
+Registers 0 to 14 are read continuously by the tracker and the output unit. A write
+takes effect from the next window event, and gains and bases from the next update.
+Register 15 is STATUS_CLEAR.
+
+.. include:: units/tracker.rst
+   :start-after: Register 15 is the link's ``STATUS_CLEAR``.
+   :end-before: For the top, with register 15 at zero

@@ -133,7 +133,7 @@ accumulator holds
 
 exactly, as a 26-bit two's complement number per rail. The centre bin enters
 shifted left by one and the side bins are subtracted. There is no rounding.
-With 24-bit bins, |S| < 2^25 on each rail, so the accumulator cannot overflow.
+With 24-bit bins, ``|S|`` < 2^25 on each rail, so the accumulator cannot overflow.
 The first capture of a window loads the accumulator instead of adding to it.
 
 CORDIC
@@ -149,10 +149,10 @@ The CORDIC takes S (I and Q) and returns its angle and length.
 * Phase: the angle plus 8, bits 19 to 4, so it is rounded half up to 2^16 per
   turn.
 * Magnitude: the final I times 39797 (2^16 over the CORDIC gain 1.64676),
-  shifted right by 26 and truncated. This is |S| / 1024, which is the
+  shifted right by 26 and truncated. This is ``|S|`` / 1024, which is the
   magnitude of the windowed sum divided by 256. It never exceeds 46341.
 
-Over random 26-bit vectors with |S| above 10^5 the phase lies within 1.01 LSB
+Over random 26-bit vectors with ``|S|`` above 10^5 the phase lies within 1.01 LSB
 of the exact angle (``model/cordic.py``).
 
 For a pilot on an odd bin, the phase moves by half a turn per hop of 128

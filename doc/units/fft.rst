@@ -50,10 +50,52 @@ register stages, or a macro with a write, D - 3 cycles in the array, a read and
 an output register.
 
 The twiddle multiplier after the pair of block length M multiplies stream
-position p by W_M^e with e = (p mod M/4) x (0, 2, 1, 3)[p div (M/4)]. It has
-three stages: operands with the ROM output, eight partial products (each
-twiddle split into a signed high and an unsigned low part of 9 bits), and the
-sums with rounding.
+position p by W_M^e with e = (p mod M/4) x (0, 2, 1, 3)[p div (M/4)]. Every
+multiplier has three register stages, and each product is exact until the
+rounding in the last stage.
+
+Twiddle multipliers
+-------------------
+
+The W256 and W64 multipliers form a complex product with three real
+multiplies. For the input a + jb and the twiddle c + jd we compute k1 = c(a +
+b), k2 = a(d - c) and k3 = b(c + d), so the real part is k1 - k3 and the
+imaginary part k1 + k2. This is an exact integer identity. The ROM holds c, d -
+c and c + d, which all fit 18 bits because the twiddle never leaves the unit
+circle.
+
+=======  ===========================================================
+Stage    Contents
+=======  ===========================================================
+1        a and b, a + b (one bit wider), the three ROM words
+2        six partial products, each ROM word split into a signed
+         high and an unsigned low part of 9 bits
+3        the two sums with rounding, output register
+=======  ===========================================================
+
+The W16 multiplier has no ROM. Its factors are W16^0, W16^1 (60547 - j25080),
+W16^2 (46340 - j46341), W16^3, W16^4, W16^6 and W16^9, so each output
+component is the sum of one term from a and one from b. Stage 1 registers the
+inputs and a code for the power. Stage 2 builds 3a and 5a (and the same for b),
+forms the products with 60547, 25080, 46340 and 46341 by shift and add, and
+selects one term per input and output component. A negative term is inverted
+there, and its +1 joins the rounding constant in stage 3. The ROM generator
+stops with an error if the model's W16 table ever differs from these
+constants.
+
+Sums in all three multipliers are kept modulo 2^(16 + output width). Only
+the output bits are taken, and they are exact because the output width holds
+every product (see the word widths below).
+
+===========  ========  =========  ============================================
+Multiplier   Width in  Width out  Stage 2
+===========  ========  =========  ============================================
+W256         18        19         6 partial products of 18 or 19 x 9 bits,
+                                  ROM of 256 words of 54 bits
+W64          21        21         6 partial products of 21 or 22 x 9 bits,
+                                  ROM of 64 words of 54 bits
+W16          23        23         8 constant products of 39 bits, 4 terms
+===========  ========  =========  ============================================
 
 Exact latency
 -------------
@@ -102,8 +144,9 @@ All words are integers in units of the input LSB, so the output is the
 unscaled DFT sum. Twiddles are 18-bit two's complement with 1.0 = 2^16, so that
 1 and -1 are exact. Each value is rounded to nearest and then moved toward zero
 until its magnitude is at most 1.0. Each twiddle product is rounded half up:
-``(x * w + 2^15) >> 16``. The constants are in ``rtl/twiddle_rom.sv``, which
-``python3 model/fft.py`` writes from the model's own table.
+``(x * w + 2^15) >> 16``. The W256 and W64 constants are in
+``rtl/twiddle_rom.sv``, which ``python3 model/fft.py`` writes from the model's
+own table.
 
 Noise budget
 ------------
