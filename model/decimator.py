@@ -232,18 +232,22 @@ class Stage1Registers:
         self.odd = 1
         self.difference = (0, 0, 0, 0, 0)
         self.product = (0, 0, 0, 0)
+        self.result = (0, 0, 0)
         self.pair_new = (0, 0, 0)
         self.pair_old = (0, 0, 0)
 
-    def step(self, reset_n, adc0, adc1):
+    def step(self, reset_n, adc0, adc1, h_high):
+        """One clk_s edge. The pair loads only when h_high is 1, where clk_h falls."""
         valid, in_phase, inner, middle, outer = self.difference
         product_valid, in_phase_delayed, inner_product, outer_product = self.product
         differences = stage1_differences(self.sample1, self.odd)
         in_phase_next = -self.sample0[2] if self.odd else self.sample0[2]
         products = stage1_products(inner, middle, outer)
-        pair_new = (reset_n and product_valid, in_phase_delayed << (OUTPUT_SCALE_BITS - 1), stage1_round(inner_product, outer_product))
-        self.pair_old = (reset_n and self.pair_new[0],) + self.pair_new[1:]
-        self.pair_new = pair_new
+        result = (product_valid, in_phase_delayed << (OUTPUT_SCALE_BITS - 1), stage1_round(inner_product, outer_product))
+        if h_high:
+            self.pair_old = (reset_n and self.result[0],) + self.result[1:]
+            self.pair_new = (reset_n and result[0],) + result[1:]
+        self.result = (reset_n and result[0],) + result[1:]
         self.product = (reset_n and valid, in_phase) + products
         self.difference = (reset_n and self.fill_count == STAGE1_HISTORY_PAIRS, in_phase_next) + differences
         self.sample0 = [adc0] + self.sample0[:-1]
@@ -288,7 +292,8 @@ def simulate(sample0, sample1, reset_s_n, reset_h_n, reset_q_n):
     """Register-level run over clk_s edges 0..C-1; clk_h rises on even edges and clk_q on multiples of 4.
 
     Inputs are the values sampled at each edge. The result holds, for every edge, the registered outputs
-    after it: s_* (mixer_halfband1 pair), h_* (halfband2 pair) and out_* (halfband3).
+    after it: s_* (mixer_halfband1 pair, loaded on odd edges and held over even ones), h_* (halfband2
+    pair) and out_* (halfband3).
     """
     first = Stage1Registers()
     second = HalfbandRegisters(STAGE2)
@@ -300,7 +305,7 @@ def simulate(sample0, sample1, reset_s_n, reset_h_n, reset_q_n):
     for edge in range(len(sample0)):
         s_old, s_new = first.pair_old, first.pair_new
         h_old, h_new = second.pair_old, second.pair_new
-        first.step(bool(reset_s_n[edge]), int(sample0[edge]), int(sample1[edge]))
+        first.step(bool(reset_s_n[edge]), int(sample0[edge]), int(sample1[edge]), edge % 2 == 1)
         if edge % 2 == 0:
             second.step(bool(reset_h_n[edge]), s_old, s_new)
         if edge % 4 == 0:

@@ -154,10 +154,14 @@ module beacon_cru (
   logic        decimated_valid;
   logic [15:0] decimated_i;
   logic [15:0] decimated_q;
+  logic        clk_h_level;
+
+  always_ff @(posedge clk_s_core) clk_h_level <= next_phase[0];
 
   mixer_halfband1 u_mixer_halfband1 (
     .clk(clk_s_core),
     .rst_n(rst_s_sync_n),
+    .h_high(clk_h_level),
     .adc_sample0(adc_sample0),
     .adc_sample1(adc_sample1),
     .pair_valid_old(hb1_valid_old),

@@ -2,6 +2,7 @@
 module mixer_halfband1 (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               h_high,       // clk_h level after the last edge
     input  logic signed [11:0] adc_sample0,
     input  logic signed [11:0] adc_sample1,
     output logic               pair_valid_old,
@@ -84,12 +85,32 @@ module mixer_halfband1 (
         outer_product <= (middle_wide <<< 4) - (middle_wide <<< 1) - (middle_wide >>> 3) + (outer_wide <<< 1);
     end
 
-    // OUTPUT PAIR
+    // OUTPUT SAMPLE
+    logic signed [15:0] sum_i;
+    logic signed [15:0] sum_q;
+    logic signed [15:0] result_i;
+    logic signed [15:0] result_q;
+    logic result_valid;
+
+    assign sum_i = {in_phase_delayed, 3'b000};
+    assign sum_q = 16'((inner_product + outer_product + ROUNDING) >>> 4);
+
     always_ff @(posedge clk) begin
-        pair_i_new <= {in_phase_delayed, 3'b000};
-        pair_q_new <= 16'((inner_product + outer_product + ROUNDING) >>> 4);
-        pair_i_old <= pair_i_new;
-        pair_q_old <= pair_q_new;
+        result_i <= sum_i;
+        result_q <= sum_q;
+    end
+
+    // OUTPUT PAIR
+    // The pair loads only on edges where clk_h falls and then holds for two cycles, so a clk_h
+    // capture never meets data launched on its own edge. Zero-delay simulation then pairs the
+    // samples exactly as the silicon does.
+    always_ff @(posedge clk) begin
+        if (h_high) begin
+            pair_i_new <= sum_i;
+            pair_q_new <= sum_q;
+            pair_i_old <= result_i;
+            pair_q_old <= result_q;
+        end
     end
 
     // VALID FLAGS
@@ -97,13 +118,25 @@ module mixer_halfband1 (
         if (!rst_n) begin
             difference_valid <= 1'b0;
             product_valid <= 1'b0;
-            pair_valid_new <= 1'b0;
-            pair_valid_old <= 1'b0;
+            result_valid <= 1'b0;
         end else begin
             difference_valid <= fill_count == 3'(HISTORY_PAIRS);
             product_valid <= difference_valid;
-            pair_valid_new <= product_valid;
-            pair_valid_old <= pair_valid_new;
+            result_valid <= product_valid;
+        end
+    end
+
+    // The pair flags also wait for a load edge in reset. The flags they load from are cleared
+    // by the reset, so the pair is invalid before the next clk_h capture either way.
+    always_ff @(posedge clk) begin
+        if (h_high) begin
+            if (!rst_n) begin
+                pair_valid_new <= 1'b0;
+                pair_valid_old <= 1'b0;
+            end else begin
+                pair_valid_new <= product_valid;
+                pair_valid_old <= result_valid;
+            end
         end
     end
 

@@ -166,6 +166,10 @@ All samples are signed. ``rst_n`` is the domain's synchronized reset, used synch
      - in
      - 1
      - ``clk_s`` and its domain reset
+   * - ``h_high``
+     - in
+     - 1
+     - level of ``clk_h`` after the last ``clk_s`` edge, from a ``clk_s`` register at the top
    * - ``adc_sample0``, ``adc_sample1``
      - in
      - 12
@@ -177,11 +181,11 @@ All samples are signed. ``rst_n`` is the domain's synchronized reset, used synch
    * - ``pair_i_old``, ``pair_q_old``
      - out
      - 16
-     - output of the previous ``clk_s`` cycle
+     - output registered one edge before the pair was loaded
    * - ``pair_i_new``, ``pair_q_new``
      - out
      - 16
-     - output of this ``clk_s`` cycle
+     - output registered on the edge that loaded the pair
 
 ``halfband2`` (``clk`` = ``clk_h``) has the inputs ``in_valid_old``, ``in_valid_new``,
 ``in_i_old``, ``in_q_old``, ``in_i_new`` and ``in_q_new``, wired to the stage 1 pair, and the same
@@ -190,9 +194,19 @@ six pair outputs as stage 1, updated on ``clk_h``.
 ``halfband3`` (``clk`` = ``clk_q``) has the same six inputs, wired to the stage 2 pair, and the
 outputs ``out_valid`` (1), ``out_i`` (16) and ``out_q`` (16), registered.
 
-The pair registers follow the crossing rule of the block: ``old`` takes ``new`` on every edge of
-the unit's clock, and the slower unit captures both on its own edge, which is also an edge of the
-faster clock.
+The pair registers of stages 2 and 3 follow the crossing rule of the block: ``old`` takes ``new``
+on every edge of the unit's clock, and the slower unit captures both on its own edge, which is also
+an edge of the faster clock.
+
+Stage 1 holds its pair instead. Its output sample register still updates on every ``clk_s`` edge,
+but the pair loads only on edges where ``h_high`` is 1, which are the edges where ``clk_h`` falls.
+``new`` then takes the sample registered on that edge and ``old`` the one from the edge before, and
+both hold for two ``clk_s`` cycles. We do this because ``clk_h`` comes from a divider flip-flop on
+``clk_s``. In zero-delay simulation (RTL or gate level) a ``clk_h`` flip-flop samples the ``clk_s``
+registers after they have updated on the same edge, while the silicon samples them before. Because
+the pair never changes on an edge where ``clk_h`` rises, a ``clk_h`` capture never meets data
+launched on its own edge, so both see the same pairing. The pairing and the latency to
+``pair_new`` are the same as with a pair that updates every edge.
 
 Timing
 ------
@@ -245,8 +259,11 @@ minimum reset length of each unit. The block's reset synchronizers stretch every
 edges, which is more than enough.
 
 - ``mixer_halfband1`` counts the pairs registered since reset up to 6. An output is valid once its
-  6 pairs are all from after the reset, so ``pair_valid_new`` first rises after edge ``e0 + 8``.
-  The mixer phase restarts at pair 0.
+  6 pairs are all from after the reset. The first valid output is registered on edge ``e0 + 8``,
+  so ``pair_valid_new`` rises after ``e0 + 8`` if that edge loads the pair and after ``e0 + 9``
+  otherwise. The pair valid flags also change only on load edges. After a reset edge the next
+  load edge clears them, which is always before the next ``clk_h`` capture. The mixer phase
+  restarts at pair 0.
 - ``halfband2`` and ``halfband3`` count the consecutive valid inputs that end at the newest one,
   saturating at the filter length (15 and 47). A captured pair adds 2. A pair whose ``new`` is
   invalid clears the count, and a pair with only ``new`` valid sets it to 1. An output is valid when
@@ -290,7 +307,8 @@ Verification
 
 ``make -C tests/unit/decimator`` (or ``python3 tests/unit/decimator/run.py``) builds the three
 units with Verilator and runs them on the vectors in ``tests/cases/decimator/``. The bench drives
-``clk_s``, ``clk_h`` and ``clk_q`` from one process so that they rise together, and compares on
+``clk_s``, ``clk_h`` and ``clk_q`` from one process so that they rise together, drives ``h_high``
+with the ``clk_h`` level after each edge, and compares on
 every ``clk_s`` edge the valid flags of all three units and every valid word, bit for bit, with
 ``simulate``. It also checks independently that ``out_valid`` rises 132 edges after a release on a
 ``clk_q`` edge. ``python3 tests/unit/decimator/run.py --generate`` rewrites the vectors first.

@@ -7,9 +7,12 @@ module decimator_tb;
 
     // CLOCKS
     // All three clocks change in one step of one process, so every domain samples the old values.
+    // h_high takes the clk_h level after each edge. It changes on the falling clk_s edge so that
+    // the rising one always samples the level left by the edge before.
     logic clk_s = 1'b0;
     logic clk_h = 1'b0;
     logic clk_q = 1'b0;
+    logic h_high = 1'b0;
     int edge_index = 0;
 
     initial begin
@@ -20,6 +23,7 @@ module decimator_tb;
             clk_q = (edge_index % 4) < 2;
             #(HALF_PERIOD);
             clk_s = 1'b0;
+            h_high = clk_h;
             edge_index++;
         end
     end
@@ -49,6 +53,7 @@ module decimator_tb;
     mixer_halfband1 u_mixer_halfband1 (
         .clk            (clk_s),
         .rst_n          (rst_s_n),
+        .h_high         (h_high),
         .adc_sample0    (adc_sample0),
         .adc_sample1    (adc_sample1),
         .pair_valid_old (s_valid_old),
