@@ -125,6 +125,21 @@ is therefore sampled and launched on the ``clk_s`` edges after which ``phase_*``
 ``11``. From any state the divider reaches this sequence within one ``clk_s`` cycle,
 and ``clk_q`` never rises without ``clk_h``.
 
+
+ADC samples and windows
+=======================
+
+``adc_sample0`` and ``adc_sample1`` are registered on every ``clk_s`` rising edge.
+When ``rst_s_n`` is released just after ``clk_s`` edge r, the pair registered on edge
+r + 4 is pair 0: the first that the mixer takes, with mixer phase 0. A decimated sample
+is made from 112 consecutive pairs, and its newest pair P is one registered on a
+``clk_s`` edge two edges after a ``clk_q`` rising edge (three edges before the next).
+The sample leaves the decimator on the ``clk_q`` edge 18 ``clk_s`` cycles after the
+edge that registered P; the first valid one has P >= 111. Hop 0 of the overlap buffer
+starts with the first valid decimated sample after the ``clk_q`` domain leaves reset,
+and window k (k >= 1) is hops k - 1 and k. The specification's decimator section gives
+the filters and the exact rule per release phase.
+
 Updates
 =======
 

@@ -50,3 +50,9 @@ scheme = "reset"
 from = ["rst_s_n", "rst_h_n", "rst_q_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a three-stage synchronizer in its domain"
+
+# PROJECT CHECKS SEEN TO FAIL
+[[fault]]
+patch = "tests/faults/status_not_reset.patch"
+command = "python3 scripts/fourstate.py"
+says = "FOURSTATE FAIL"
