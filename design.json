@@ -70,7 +70,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=acquire +vectors=acquire_700ps +seed=2",
+      "+test=acquire +vectors=acquire_1000ps +seed=3",
+      "+test=acquire +vectors=acquire_5000ps +seed=4",
+      "+test=holdover +seed=5",
+      "+test=config +seed=6",
+      "+test=reset +seed=7",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=idle +seed=10",
+      "+test=restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

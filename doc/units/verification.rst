@@ -1,0 +1,312 @@
+Top-level testbench
+===================
+
+The testbench ``tb/beacon_cru_tb.sv`` checks ``beacon_cru`` from its ports
+alone. It is written from the interface and unit notes, never from the RTL,
+and it compares every update that the block makes in its scripted runs with
+the bit-exact model, word for word. The stimulus and the expected words come
+from ``model/gen_vectors.py``, which writes ``tests/cases/bench/`` and calls
+``model/beacon_cru.py`` for the updates. ``python3 model/gen_vectors.py``
+rewrites every file deterministically in about 15 s.
+
+Bench structure
+---------------
+
+The bench drives ``clk_s`` with the period given by ``+period_ns`` and keeps
+``test_mode``, ``scan_en`` and ``scan_clk`` low. It never sees ``clk_h`` or
+``clk_q`` directly. ``phase_north`` shows ``{clk_q, clk_h}`` after each
+``clk_s`` edge, so the bench counts a ``clk_q`` edge after every ``clk_s``
+edge that leaves ``11`` on the port, as the interface notes define.
+
+* Inputs change at the falling edge of ``clk_s``. The ADC pair changes every
+  cycle, and the link inputs change in the first ``clk_s`` cycle of each
+  ``clk_q`` cycle.
+* Outputs are sampled 5% of a period before every rising edge of ``clk_s``,
+  which is what a receiver on ``clk_q`` would capture. A word is taken on a
+  ``clk_q`` edge when ``cfg_valid`` and the sampled ``cfg_ready`` were both
+  high, and an update is counted when the sampled ``out_valid`` was high.
+* ADC line 0 is sampled on the first ``clk_q`` edge after the power-up
+  reset. All three reset pins are released together in the last ``clk_s``
+  cycle before that edge.
+* The bench decodes every word it hands over by the packet rules of the link
+  notes, so that it knows which registers the output unit is using.
+* A watchdog ends every run after 60,000 ``clk_q`` periods of simulated
+  time, even if the divider stops.
+
+Nothing is judged before the first reset has asserted, so the bench passes
+from any start state of the block. Two runs start from random register
+contents (``+verilator+rand+reset+2``).
+
+Checks in every run
+-------------------
+
+These run in every cycle of every run:
+
+* ``out_valid`` and ``cfg_ready`` are low from the moment ``rst_s_n`` or
+  ``rst_q_n`` falls, checked 1 ps after the fall and before every ``clk_s``
+  edge while the reset is low.
+* The ``clk_q`` outputs (words, ``out_valid``, ``out_status``) change only in
+  the first ``clk_s`` cycle of a ``clk_q`` cycle.
+* ``phase_north`` equals ``phase_west``. The divider steps ``11``, ``10``,
+  ``01``, ``00`` in every cycle, except for one re-phase within six ``clk_s``
+  cycles of ``rst_s_n`` falling, and ``clk_q`` never rises without ``clk_h``.
+* ``out_valid`` is one ``clk_q`` cycle wide, and consecutive updates are at
+  most 128 ``clk_q`` cycles apart. In the workload, acquisition and holdover
+  runs they are exactly 128 apart, so no window is dropped.
+* No update and no state other than idle appear before a bank swap has
+  taken effect since the last ``clk_q`` reset. The bench sees a swap take
+  effect when ``out_status[3]`` falls.
+* The first update after every ``clk_q`` reset reports acquiring, and the
+  state never goes from idle to tracking directly.
+* Each LO word agrees with the DCO word through the output unit's rule:
+  ``out_loN = LO_BASE_N + sat32(((out_dco - DCO_BASE) * LO_SCALE_N) >>> 12)``.
+  This is skipped for 40 ``clk_q`` cycles after a register write.
+* Where a run has expected updates, every update is compared with the model:
+  all five words and the state in ``out_status[1:0]``.
+
+The registers that the bench writes differ from their reset values in every
+field: ``LOST_WINDOWS`` 5, ``RETURN_WINDOWS`` 3, both shifts 22,
+``HOLD_DRIFT`` set, new noise, covariance, gain, base and scale values and a
+``MAGNITUDE_THRESHOLD`` of 0x800, so a write that does not land changes the
+words.
+
+Figures
+-------
+
+The workload run prints ``FIGURE update_cycles N``, the longest interval
+between two updates in ``clk_q`` cycles, and
+``FIGURE loop_latency_cycles N``, the longest time from the write of a
+window's last sample into the overlap buffer to the ``clk_q`` edge that puts
+the window's DCO word on the port.
+
+The write time is found from the port. Decimated sample k has its newest
+pair on ADC line ``114 + 4k``, three lines after the release for the reset
+synchronizer and 111 pairs for the filter span, with the newest pair placed
+two ``clk_s`` edges after a ``clk_q`` edge. The decimator presents it 18
+``clk_s`` edges after that line, the overlap buffer registers it on the next
+``clk_q`` edge and writes it on the one after. Window w (hops w-1 and w) ends
+with sample ``128 (w + 1) - 1``. The model gives the window of every update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``update_cycles``
+     - 128
+     - 128
+   * - ``loop_latency_cycles``
+     - 400
+     - 209
+
+The latency of 209 cycles agrees with the unit notes: 140.5 cycles from the
+last write to the capture of the last bin, 43 to the last phase and 26 to
+``out_valid``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Plusargs
+     - What the run does and checks
+     - Findings
+   * - ``+test=workload +seed=1``
+     - Registers, a table packet for each bank and a swap after each, then 64
+       hops of 32 pilots at 0.30 ns timing error and +5 ppm, one pilot at bin
+       0. Acquisition, then 60 updates, each compared with the model. Prints
+       both figures. Gives the activity for power.
+     - B2, O5
+   * - ``+test=acquire +vectors=acquire_700ps +seed=2``
+     - Acquisition from a timing error of 0.70 ns at the first window, then
+       tracking, 30 updates compared with the model.
+     - L4
+   * - ``+test=acquire +vectors=acquire_1000ps +seed=3``
+     - As above at 1.00 ns.
+     - L4
+   * - ``+test=acquire +vectors=acquire_5000ps +seed=4``
+     - As above at 5.00 ns, with ``PHASE_SHIFT`` at 9 and LO scales of
+       +0x7FFF and -0x7FFF, so that LO 3 and LO 1 saturate on both sides.
+     - L4
+   * - ``+test=holdover +seed=5``
+     - Pilots gone in hops 12 and 13 (three bad windows, fewer than
+       ``LOST_WINDOWS``), then removed in hops 22 to 39 and back with a 0.9 ns
+       step in timing error. Tracking, coasting, holdover with the drift taken
+       from the history, acquisition and tracking again, every update
+       compared with the model, updates exactly 128 cycles apart throughout.
+     - L4, B2
+   * - ``+test=config +seed=6``
+     - A swap to a bank that moves one pilot (bin 30 to 33, with a decoy a
+       quarter turn off at bin 30 and weight 0 in the old bank), a poison
+       table sent right after the swap request, a restore and three swaps in a
+       row, every update compared with the model. Then every malformed kind
+       of the link notes, each with its sticky error and a clear, words before
+       a fault staying applied (seen in the LO and DCO words), a header inside
+       a packet that starts a swap, ``rst_q_n`` in each of the six words of a
+       packet with the source going on, and a configuration offered in the
+       first cycle after a reset, taken whole.
+     - L2, L5, O1, O2, O4, R1
+   * - ``+test=reset +seed=7``
+     - ``rst_s_n``, ``rst_h_n``, ``rst_q_n`` and all three, each asserted in
+       each of the four ``clk_s`` cycles of a ``clk_q`` cycle, in the middle
+       of a table packet and of tracking, at the minimum length. The source
+       restarts after every second reset and goes on with the cut packet after
+       the others. A configuration is offered in the first cycle after the
+       release. Checks the link error (set exactly when words were dropped),
+       re-acquisition and the first updates.
+     - L1, L2, R1
+   * - ``+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8``
+     - As above from random register contents and another order of words.
+     - L1, L2, L3
+   * - ``+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
+     - 300 resets of random kind, length and timing within the ``clk_s``
+       period, from random register contents. After each of about 240 block
+       resets the divider is watched for 16 cycles: ``clk_h`` and ``clk_q``
+       rise on the same ``clk_s`` edge.
+     - L1
+   * - ``+test=idle +seed=10``
+     - Registers and a table without a swap for six windows: no update. Then
+       the swap and acquisition. After ``rst_q_n`` and after ``rst_s_n`` the
+       table still holds both banks, and the tracker must stay idle for six
+       windows until a swap alone brings it back.
+     - R2
+   * - ``+test=restart +seed=11``
+     - A comb that drifts by four sample periods per loop, so the tracker
+       holds a frequency. First ``rst_h_n`` alone on a fixed line in hop 10:
+       the three windows it costs are coasted and all 20 updates from the
+       start are compared with the model. Then two ``rst_q_n``, two
+       ``rst_s_n`` and two resets of all domains in mid-traffic, each
+       released on a stream line for which the vectors hold the model's first
+       four updates. After these releases only the tables are written, so the
+       registers must be back at their reset values. A reset that leaves any
+       tracker state or register behind shows here.
+     - L3, R2
+
+Run times
+---------
+
+Verilator 5.046, one thread, on the RTL as it stands. ``signoff run --only
+bench`` passes all 11 runs, with under 1 s of simulation in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk_q`` cycles
+     - Updates compared
+     - Time
+   * - workload
+     - 8,074
+     - 60
+     - 0.07 s
+   * - acquire (each)
+     - 4,222
+     - 30
+     - 0.04 s
+   * - holdover
+     - 7,564
+     - 56
+     - 0.08 s
+   * - config
+     - 5,822
+     - 31
+     - 0.05 s
+   * - reset (each)
+     - 13,400
+     - output rule only
+     - 0.10 s
+   * - alignment
+     - 3,204
+     - none
+     - 0.04 s
+   * - idle
+     - 3,594
+     - output rule only
+     - 0.03 s
+   * - restart
+     - 15,229
+     - 44
+     - 0.12 s
+
+Coverage from these runs is 99.7% of lines and 98.9% of branches. They catch
+28 of 30 drawn mutants, and 15 of 20 in control logic.
+
+Vectors
+-------
+
+Each folder under ``tests/cases/bench/`` belongs to one stimulus. Every file
+starts with a comment line naming its generator, and ``$readmemh`` skips the
+comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``adc.hex``
+     - one line per ``clk_s`` cycle, ``adc_sample1`` in bits 23 to 12 and
+       ``adc_sample0`` in bits 11 to 0. Line 0 is sampled on the first
+       ``clk_q`` edge after the release. Files of 1,024 lines (one comb
+       period) and the drifting ``restart`` file are played in a loop.
+   * - ``cfg.hex``
+     - one link word per line: earliest ``clk_q`` cycle after line 0, flags
+       (bit 0 ``cfg_first``, bit 1 ``cfg_last``), data, and a check (bit 1 set
+       to check ``out_status[2]`` six cycles after the word, bit 0 the value).
+       A word is offered from its cycle on, or right after the previous word.
+   * - ``registers.hex``, ``reset_registers.hex``
+     - registers 0 to 14 as the bench writes them, and their reset values
+   * - ``table_a.hex``, ``table_b.hex``, ``poison.hex``
+     - 32 table words each, for the packets that the bench builds itself
+   * - ``expect.hex``
+     - one update per line: window, ``out_dco``, ``out_lo0`` to ``out_lo3``,
+       state. The window is the overlap buffer's number (hops w-1 and w). In
+       ``restart`` it covers the start of the run with its ``rst_h_n`` pulse.
+   * - ``expect_restart.hex``
+     - as ``expect.hex``, led by the reset kind (1 block, 4 ``clk_q`` alone)
+       and the stream line of the first ``clk_q`` edge after the release, for
+       every line that is a multiple of 2,048 plus 0 to 3
+
+Stimulus
+--------
+
+The pilots are on-bin tones of 40 LSB at 614.4 MHz + 1.2 MHz ``s_k``, with
+``s_k`` from -97 to +92 in steps of 4 to 7 bins and one pilot at bin 0, plus
+2 LSB rms of Gaussian noise. A timing error ``d`` delays every tone by ``d``.
+The timing error that the tracker sees also holds the decimator's delay and
+the place of pair 0 in the stream (-48.0 ns in all). The generator measures it
+through the decimator and FFT models and sets the stimulus so that the first
+window sees the stated error. Table weights are the least-squares weights of
+the tracker notes, and ``MAGNITUDE_THRESHOLD`` is set to 0x800 against a sum
+of about 5,100 for the comb.
+
+The block model covers a release of every domain together. For ``rst_q_n``
+or ``rst_h_n`` alone the generator chains the unit models itself, with the
+decimator's register model running the clocks and resets edge by edge. The
+two agree on a release of every domain.
+
+Open points
+-----------
+
+* The minimum reset lengths are not yet in the specification. The bench
+  uses 8 ``clk_s`` cycles for each pin. With the RTL as it stands, a
+  ``rst_s_n`` or ``rst_q_n`` pulse of 3 ``clk_s`` cycles that starts right
+  after a ``clk_q`` edge does not reset the ``clk_q`` domain (the tracker
+  reports tracking after it), while 5 cycles always act. The specification
+  must state the length, and ``RESET_MIN_S``, ``RESET_MIN_H`` and
+  ``RESET_MIN_Q`` in the bench follow it.
+* The divider re-phases 3 to 4 ``clk_s`` cycles after ``rst_s_n`` falls. The
+  bench allows one irregular step within six cycles. The specification
+  should give the cycle and the state.
+* The reset synchronizer depth (three edges of each domain's clock) is taken
+  from the architecture. The model comparisons confirm it for ``clk_s``.
+* For ``rst_h_n`` alone the generator takes the windows lost from the
+  overlap and FFT notes: a window with an invalid sample, a window read or in
+  the FFT while the ``clk_h`` domain is in reset, and the first window to
+  start after the release. The RTL agrees with this for the one placement
+  tested, in hop 10 of the restart run.
+* The reset run checks its first updates through the output rule and the
+  state only. The word-for-word check after resets is in the restart run,
+  whose releases are placed on known stream lines.

@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+"""Stimulus and expected updates of the top-level testbench, written into tests/cases/bench/."""
+
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
+GENERATOR = "model/gen_vectors.py"
+
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import beacon_cru  # noqa: E402
+import decimator  # noqa: E402
+import extractor  # noqa: E402
+import fft  # noqa: E402
+import overlap  # noqa: E402
+import tracker  # noqa: E402
+
+# SAMPLING
+ADC_RATE_HZ = 2457.6e6
+CENTRE_HZ = ADC_RATE_HZ / 4
+BIN_HZ = 1.2e6
+FFT_LENGTH = 256
+HOP_CLK_S = 512                     # clk_s cycles per hop of 128 decimated samples
+PERIOD_CLK_S = 1024                 # one period of an on-bin comb, 2048 ADC samples
+ADC_MAX = 2047
+ADC_MIN = -2048
+
+# CONFIGURATION LINK
+OP_REG_WRITE = 1
+OP_TABLE_WRITE = 2
+OP_SWAP = 3
+TABLE_ENTRIES = 32
+
+# Baseband bins of the workload comb, signed, one of them at bin 0
+COMB_BINS = [-97, -91, -85, -79, -72, -66, -60, -54, -47, -41, -35, -29, -22, -16, -10, -4,
+             0, 5, 11, 17, 24, 30, 36, 42, 49, 55, 61, 67, 74, 80, 86, 92]
+PILOT_AMPLITUDE = 40.0
+NOISE_RMS = 2.0
+MAGNITUDE_THRESHOLD = 0x800
+MOVED_FROM = 30
+MOVED_TO = 33
+
+# First clk_s edge, counted from ADC line 0, at which each domain's synchronized reset is high.
+# Line 0 meets a clk_q edge and every synchronizer has three stages.
+S_RELEASE = 3
+H_RELEASE = 6
+Q_RELEASE = 12
+
+# clk_s edges from a decimator output to its overlap write, and from there to the last bin's capture
+OVERLAP_WRITE_EDGES = 8
+FFT_FLUSH_EDGES = 562
+
+# Reset kinds as the bench numbers them
+KIND_S = 1
+KIND_Q = 4
+KIND_ALL = 7
+
+# Drifting loop: 32 comb periods less four lines, and the restart targets in it
+DRIFT_LOOPS = 32
+RESTART_SPACING = 2048
+RESTART_UPDATES = 4
+H_RESET_LINE = 5308                 # rst_h_n falls before this line of the restart run, in hop 10
+
+
+# STIMULUS
+
+class Segment:
+    """A stretch of the ADC stream with one timing law.
+
+    The timing error is timing_ns at the segment start, or goes on from the
+    previous segment when timing_ns is None, and moves at offset_ppm from
+    there. With pilots off only noise is sent.
+    """
+
+    def __init__(self, start, timing_ns, offset_ppm=0.0, pilots=True):
+        self.start = start
+        self.timing_ns = timing_ns
+        self.offset_ppm = offset_ppm
+        self.pilots = pilots
+
+
+def synthesize(cycles, bins, segments, seed, amplitude=PILOT_AMPLITUDE, noise=NOISE_RMS, phases=None,
+               extra_tones=()):
+    """Return the ADC stream as two int arrays (adc_sample0, adc_sample1), one entry per clk_s cycle.
+
+    Pilot k at IF frequency f_k arrives as cos(2 pi f_k (t - tau(t)) + phases[k]), where tau is the
+    timing error of the central unit's reference against the sample clock. extra_tones holds
+    (bin, phase offset in turns) for tones that no pilot of the comb owns.
+    """
+    rng = np.random.default_rng(seed)
+    samples = 2 * cycles
+    time = np.arange(samples, dtype=np.float64) / ADC_RATE_HZ
+    timing = np.zeros(samples)
+    present = np.zeros(samples, dtype=bool)
+    ordered = sorted(segments, key=lambda s: s.start)
+    for index, segment in enumerate(ordered):
+        begin = 2 * segment.start
+        end = 2 * ordered[index + 1].start if index + 1 < len(ordered) else samples
+        local = time[begin:end] - time[begin]
+        if segment.timing_ns is None:
+            previous = ordered[index - 1]
+            origin = timing[begin - 1] + previous.offset_ppm * 1e-6 / ADC_RATE_HZ
+        else:
+            origin = segment.timing_ns * 1e-9
+        timing[begin:end] = origin + segment.offset_ppm * 1e-6 * local
+        present[begin:end] = segment.pilots
+
+    if phases is None:
+        phases = [0.0] * len(bins)
+    signal = np.zeros(samples)
+    tones = [(b, p) for b, p in zip(bins, phases)] + [(b, p) for b, p in extra_tones]
+    for b, turns in tones:
+        frequency = CENTRE_HZ + b * BIN_HZ
+        signal += amplitude * np.cos(2 * np.pi * frequency * (time - timing) + 2 * np.pi * turns)
+    signal *= present
+    signal += rng.normal(0.0, noise, samples)
+    quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+    return quantized[0::2], quantized[1::2]
+
+
+def periodic_noise(seed, noise=NOISE_RMS):
+    """Noise repeating every PERIOD_CLK_S cycles, for streams that the bench plays in a loop."""
+    rng = np.random.default_rng(seed)
+    return rng.normal(0.0, noise, 2 * PERIOD_CLK_S)
+
+
+def synthesize_periodic(bins, timing_ns, seed, amplitude=PILOT_AMPLITUDE, phases=None, extra_tones=()):
+    """One period of an on-bin comb with a fixed timing error, to be played in a loop."""
+    samples = 2 * PERIOD_CLK_S
+    time = np.arange(samples, dtype=np.float64) / ADC_RATE_HZ
+    if phases is None:
+        phases = [0.0] * len(bins)
+    signal = np.zeros(samples)
+    tones = [(b, p) for b, p in zip(bins, phases)] + [(b, p) for b, p in extra_tones]
+    for b, turns in tones:
+        # Whole cycles per period keep the loop seamless
+        cycles_per_period = round((CENTRE_HZ + b * BIN_HZ) * samples / ADC_RATE_HZ)
+        phase = 2 * np.pi * cycles_per_period * (np.arange(samples) / samples)
+        phase -= 2 * np.pi * (CENTRE_HZ + b * BIN_HZ) * timing_ns * 1e-9
+        phase += 2 * np.pi * turns
+        signal += amplitude * np.cos(phase)
+    signal += periodic_noise(seed)
+    quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+    return quantized[0::2], quantized[1::2]
+
+
+def synthesize_drifting(bins, timing_ns, seed, turns_per_loop=4, amplitude=PILOT_AMPLITUDE):
+    """A comb that drifts by turns_per_loop comb periods per loop and still repeats seamlessly.
+
+    The loop holds 1024 K - turns_per_loop clk_s cycles and pilot k makes (512 + b_k) K whole cycles in
+    it, so every pilot runs fast by the same ratio and the timing error moves by turns_per_loop sample
+    periods per loop, which the comb cannot tell from none at the seam.
+    """
+    lines = PERIOD_CLK_S * DRIFT_LOOPS - turns_per_loop
+    samples = 2 * lines
+    rng = np.random.default_rng(seed)
+    index = np.arange(samples)
+    signal = np.zeros(samples)
+    for b in bins:
+        cycles = (512 + b) * DRIFT_LOOPS
+        frequency = cycles * ADC_RATE_HZ / samples
+        phase = 2 * np.pi * ((cycles * index) % samples) / samples
+        phase -= 2 * np.pi * frequency * timing_ns * 1e-9
+        signal += amplitude * np.cos(phase)
+    signal += rng.normal(0.0, NOISE_RMS, samples)
+    quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+    return quantized[0::2], quantized[1::2]
+
+
+# PACKETS
+
+def header(opcode, length, address):
+    return (opcode << 28) | (length << 16) | address
+
+
+def packet(words, start=0, error=None):
+    """Words of one packet as (earliest clk_q cycle, first, last, data, check).
+
+    error is the sticky link error expected once the packet has ended, or None for no check.
+    """
+    lines = []
+    for index, data in enumerate(words):
+        first = index == 0
+        last = index == len(words) - 1
+        check = 0
+        if last and error is not None:
+            check = 2 | int(error)
+        lines.append([start if first else 0, int(first), int(last), data & 0xFFFFFFFF, check])
+    return lines
+
+
+def register_write(address, values, start=0, error=False):
+    return packet([header(OP_REG_WRITE, len(values), address)] + list(values), start, error)
+
+
+def table_entry(position, weight):
+    return ((weight & 0xFFFFF) << 8) | (position & 0xFF)
+
+
+def table_write(address, entries, start=0, error=False):
+    words = [table_entry(p, w) for p, w in entries]
+    return packet([header(OP_TABLE_WRITE, len(words), address)] + words, start, error)
+
+
+def swap(start=0, error=False):
+    return packet([header(OP_SWAP, 0, 0)], start, error)
+
+
+# TABLES AND REGISTERS
+
+def fit_weights(positions, used=None):
+    """Least-squares slope weights over the used pilots, zero for the others (2^-16 units)."""
+    if used is None:
+        used = [True] * len(positions)
+    numbers = np.array([512 + tracker.wrap(p, 8) for p in positions], dtype=float)
+    mask = np.array(used, dtype=bool)
+    centred = np.where(mask, numbers - numbers[mask].mean(), 0.0)
+    weights = -1024.0 * centred / np.sum(centred ** 2)
+    quantized = np.round(weights * 65536.0).astype(np.int64)
+    last = int(np.nonzero(mask)[0][-1])
+    quantized[last] -= quantized.sum()
+    return [int(value) for value in quantized]
+
+
+def table_of(bins, unused=()):
+    """Entries sorted by bin position, each (position, weight); pilots in unused get weight 0."""
+    positions = sorted(b % FFT_LENGTH for b in bins)
+    assert len(positions) == TABLE_ENTRIES and len(set(positions)) == TABLE_ENTRIES
+    used = [p not in [u % FFT_LENGTH for u in unused] for p in positions]
+    return list(zip(positions, fit_weights(positions, used)))
+
+
+def registers():
+    """Registers 0 to 14 as the bench writes them, every one away from its reset value."""
+    values = list(tracker.REGISTER_RESET)
+    lost_windows = 5
+    return_windows = 3
+    frequency_shift = 22
+    phase_shift = 22
+    hold_drift = 1
+    values[tracker.CONTROL] = (lost_windows | (return_windows << 8) | (frequency_shift << 16)
+                               | (phase_shift << 21) | (hold_drift << 26))
+    values[tracker.MAGNITUDE_THRESHOLD] = MAGNITUDE_THRESHOLD
+    values[tracker.MEASUREMENT_NOISE] = 0x0080_0000
+    values[tracker.PROCESS_NOISE_PHASE] = 0x0000_0010
+    values[tracker.PROCESS_NOISE_FREQUENCY] = 0x0000_0040
+    values[tracker.PROCESS_NOISE_DRIFT] = 0x0000_0800
+    values[tracker.INITIAL_COVARIANCE] = 0x0800_0000
+    values[tracker.DCO_GAIN] = 0x3000_5000
+    values[tracker.DCO_BASE] = 0x7F00_0000
+    values[tracker.LO_BASE[0]] = 0x1111_0000
+    values[tracker.LO_BASE[1]] = 0x2222_0000
+    values[tracker.LO_BASE[2]] = 0x3333_0000
+    values[tracker.LO_BASE[3]] = 0x4444_0000
+    values[tracker.LO_SCALE_01] = 0x0800_1000
+    values[tracker.LO_SCALE_23] = 0x2000_0C00
+    return values
+
+
+def configuration(entries, start=0, write_registers=True, values=None):
+    """Registers, then both banks written with one table and a swap after each."""
+    lines = []
+    if write_registers:
+        lines += register_write(0, values or registers(), start)
+    lines += table_write(0, entries, start if not write_registers else 0)
+    lines += swap()
+    lines += table_write(0, entries)
+    lines += swap()
+    return lines
+
+
+# TIMING CALIBRATION
+
+def even_at_or_after(edge):
+    return edge + (edge % 2)
+
+
+def decimator_trace(sample0, sample1, edges, start=0, kind=KIND_ALL, h_reset=None):
+    """Decimator outputs on every clk_q edge after a reset, with line `start` of the looped stream on
+    the first clk_q edge after the release and each synchronizer three edges of its own clock long.
+
+    With kind KIND_Q only the clk_q domain was in reset, so the other domains run from long before.
+    h_reset gives the lines before which rst_h_n falls and rises again later in the run. Returns the
+    samples, their valid flags and the clk_s edge of each from the release.
+    """
+    lead = 0 if kind != KIND_Q else 400
+    index = np.arange(edges + lead)
+    lines = (start - lead + index) % len(sample0)
+    reset_h = index >= H_RELEASE
+    if h_reset is not None:
+        low = even_at_or_after(lead + h_reset[0])
+        high = even_at_or_after(lead + h_reset[1]) + H_RELEASE
+        reset_h &= (index < low) | (index >= high)
+    trace = decimator.simulate(sample0[lines], sample1[lines], (index >= S_RELEASE).astype(np.int64),
+                               reset_h.astype(np.int64), (index >= lead + Q_RELEASE).astype(np.int64))
+    clk_q_edge = (index % 4 == 0) & (index >= lead + Q_RELEASE)
+    return (trace["out_i"][clk_q_edge], trace["out_q"][clk_q_edge], trace["out_valid"][clk_q_edge] == 1,
+            index[clk_q_edge] - lead)
+
+
+def decimated(sample0, sample1, edges, start=0, kind=KIND_ALL):
+    """Valid decimator outputs after a reset, as decimator_trace gives them."""
+    samples_i, samples_q, valid, _ = decimator_trace(sample0, sample1, edges, start, kind)
+    return samples_i[valid], samples_q[valid]
+
+
+def natural_bins(window_i, window_q):
+    """FFT model output put back into bin order."""
+    ordered_i, ordered_q = fft.fft(window_i, window_q)
+    bins_i = [0] * FFT_LENGTH
+    bins_q = [0] * FFT_LENGTH
+    for position in range(FFT_LENGTH):
+        bins_i[fft.bit_reverse(position)] = int(ordered_i[position])
+        bins_q[fft.bit_reverse(position)] = int(ordered_q[position])
+    return bins_i, bins_q
+
+
+def effective_timing_ns(sample0, sample1, bins):
+    """Timing error that the tracker sees in the first window after the bench's reset.
+
+    The decimator's delay and the stream position of its first pair add to the timing of the
+    stimulus, so the acquisition runs are set against this figure rather than the stimulus alone.
+    """
+    samples_i, samples_q = decimated(sample0, sample1, 4 * 400)
+    spectrum = np.array(natural_bins(samples_i[:FFT_LENGTH], samples_q[:FFT_LENGTH]), dtype=float)
+    positions = [b % FFT_LENGTH for b in bins]
+    phases = [np.arctan2(spectrum[1][p], spectrum[0][p]) / (2 * np.pi) for p in positions]
+    periods = tracker.reference_acquisition(positions, phases)
+    return periods * tracker.SAMPLE_PERIOD_NS
+
+
+def timing_offset_ns(bins):
+    """Part of the effective timing error that the chain adds to the stimulus."""
+    sample0, sample1 = synthesize_periodic(bins, 0.0, seed=0)
+    return effective_timing_ns(sample0, sample1, bins)
+
+
+# FILES
+
+def write_lines(path, lines):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(f"// written by {GENERATOR}\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_adc(directory, sample0, sample1, note):
+    lines = [f"// {note}", "// per clk_s cycle: adc_sample1 adc_sample0"]
+    for a, b in zip(sample0, sample1):
+        lines.append(f"{((int(b) & 0xFFF) << 12) | (int(a) & 0xFFF):06x}")
+    write_lines(os.path.join(directory, "adc.hex"), lines)
+
+
+def write_cfg(directory, words, note):
+    lines = [f"// {note}", "// earliest_cycle last_first data check"]
+    for earliest, first, last, data, check in words:
+        lines.append(f"{earliest:06x} {(last << 1) | first:x} {data:08x} {check:x}")
+    write_lines(os.path.join(directory, "cfg.hex"), lines)
+
+
+def write_words(directory, name, words, note):
+    write_lines(os.path.join(directory, name), [f"// {note}"] + [f"{w & 0xFFFFFFFF:08x}" for w in words])
+
+
+def write_expect(directory, updates, note):
+    lines = [f"// {note}", "// window dco lo0 lo1 lo2 lo3 status"]
+    for update in updates:
+        lines.append(" ".join(f"{value & 0xFFFFFFFF:08x}" for value in update))
+    write_lines(os.path.join(directory, "expect.hex"), lines)
+
+
+def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_reset=None):
+    """Updates of the unit models chained as the bench runs them.
+
+    The vectors finish both swaps before the FFT delivers its first window, so every window is
+    captured with a live bank. schedule, where given, lists (first extractor window, entries) for
+    the banks that swaps bring in. The window field is the overlap buffer's window number (hops w-1
+    and w), counted from the reset.
+
+    With h_reset, a window is lost when it holds an invalid sample, when the clk_h domain is in
+    reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to
+    562 clk_s edges after its last write), and when it is the first window to start after the
+    release, which the overlap buffer's read side ignores.
+    """
+    samples_i, samples_q, valid, edges = decimator_trace(sample0, sample1, HOP_CLK_S * (windows + 1) + 200,
+                                                         start, kind, h_reset)
+    first = int(np.argmax(valid))
+    write_edge = edges + OVERLAP_WRITE_EDGES
+    if schedule is None:
+        schedule = [(0, table_words(words))]
+    pilots = [None] * windows
+    for start_sample, window_i, window_q, window_valid in overlap.windows(samples_i, samples_q, valid):
+        number = (start_sample - first) // 128
+        if number >= windows:
+            break
+        begin = write_edge[start_sample + 128]
+        finish = write_edge[start_sample + 255] + FFT_FLUSH_EDGES
+        if h_reset is not None:
+            low = even_at_or_after(h_reset[0])
+            high = even_at_or_after(h_reset[1]) + H_RELEASE
+            first_after = begin > high and (number == 0 or write_edge[start_sample] <= high)
+            if not all(window_valid) or (begin <= high and finish >= low) or first_after:
+                continue
+        entries = [entries for first_window, entries in schedule if first_window <= number][-1]
+        bank = [table_entry(p, w) for p, w in entries]
+        bins_i, bins_q = natural_bins(window_i, window_q)
+        pilots[number] = (extractor.extract_window(bins_i, bins_q, bank, number), all(window_valid))
+    while pilots and pilots[-1] is None:
+        pilots.pop()
+    pilots = [window if window is not None else (None, False) for window in pilots]
+    return [(update[0] + 1,) + tuple(update[1:]) for update in tracker.run(pilots, register_words(words))]
+
+
+def table_words(words):
+    """Entries of the first table packet in a word list."""
+    for index, (_, first, _, data, _) in enumerate(words):
+        if first and data >> 28 == OP_TABLE_WRITE:
+            length = (data >> 16) & 0xFF
+            return [(w[3] & 0xFF, tracker.wrap(w[3] >> 8, 20)) for w in words[index + 1:index + 1 + length]]
+    raise ValueError("no table packet")
+
+
+def register_words(words):
+    """Registers 0 to 14 after the register packets in a word list."""
+    values = list(tracker.REGISTER_RESET)
+    for index, (_, first, _, data, _) in enumerate(words):
+        if first and data >> 28 == OP_REG_WRITE:
+            address = data & 0xFFFF
+            length = (data >> 16) & 0xFF
+            for offset, word in enumerate(words[index + 1:index + 1 + length]):
+                values[address + offset] = word[3]
+    return values
+
+
+def expected_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL):
+    """Updates after a reset released with line `start` on the first clk_q edge.
+
+    A reset of every domain is the block model's own case. A clk_q reset alone is not, so it takes
+    the unit models chained here.
+    """
+    if kind == KIND_Q:
+        return chained_updates(sample0, sample1, words, windows, start, kind)
+    lines = (start + S_RELEASE + np.arange(HOP_CLK_S * (windows + 1) + 200)) % len(sample0)
+    bank = beacon_cru.bank_words(table_words(words))
+    updates = beacon_cru.run(sample0[lines], sample1[lines], register_words(words) + [0], bank, S_RELEASE % 4)
+    return [(update[0] + 1,) + tuple(update[1:]) for update in updates[:windows]]
+
+
+def emit(name, sample0, sample1, words, note, tables=(), windows=None, values=None):
+    directory = os.path.join(OUTPUT, name)
+    write_adc(directory, sample0, sample1, note)
+    write_cfg(directory, words, note)
+    write_words(directory, "registers.hex", values or registers(), "registers 0 to 14")
+    write_words(directory, "reset_registers.hex", tracker.REGISTER_RESET, "reset values of registers 0 to 14")
+    for table_name, entries in tables:
+        write_words(directory, f"{table_name}.hex", [table_entry(p, w) for p, w in entries],
+                    f"{table_name}: 32 entries, position and weight")
+    updates = expected_updates(sample0, sample1, words, windows) if windows else None
+    expect = os.path.join(directory, "expect.hex")
+    if updates is not None:
+        write_expect(directory, updates, note)
+    elif os.path.exists(expect):
+        os.remove(expect)
+
+
+# SCENARIOS
+
+def workload(offset_ns):
+    windows = 64
+    cycles = windows * HOP_CLK_S
+    table = table_of(COMB_BINS)
+    segments = [Segment(0, 0.30 - offset_ns, offset_ppm=5.0)]
+    sample0, sample1 = synthesize(cycles, COMB_BINS, segments, seed=1)
+    emit("workload", sample0, sample1, configuration(table),
+         "32 pilots, 0.30 ns timing error at the first window, +5 ppm", [("table_a", table)], windows - 2)
+
+
+def acquisition(target_ns, offset_ns):
+    table = table_of(COMB_BINS)
+    sample0, sample1 = synthesize_periodic(COMB_BINS, target_ns - offset_ns, seed=2)
+    seen = effective_timing_ns(sample0, sample1, COMB_BINS)
+    name = f"acquire_{round(target_ns * 1000)}ps"
+    values = registers()
+    if target_ns > 2.0:
+        # A small phase shift and full-scale LO scales of both signs drive two LO words into saturation
+        values[tracker.CONTROL] = (values[tracker.CONTROL] & ~(0x1F << 21)) | (9 << 21)
+        values[tracker.LO_SCALE_01] = 0x8001_1000
+        values[tracker.LO_SCALE_23] = 0x7FFF_0C00
+    emit(name, sample0, sample1, configuration(table, values=values),
+         f"32 pilots, {seen:.3f} ns timing error at the first window, played in a loop", [("table_a", table)],
+         windows=40, values=values)
+
+
+def holdover(offset_ns):
+    windows = 60
+    cycles = windows * HOP_CLK_S
+    lost = 22 * HOP_CLK_S
+    back = 40 * HOP_CLK_S
+    table = table_of(COMB_BINS)
+    segments = [Segment(0, 0.20 - offset_ns, offset_ppm=5.0),
+                Segment(12 * HOP_CLK_S, None, offset_ppm=5.0, pilots=False),
+                Segment(14 * HOP_CLK_S, None, offset_ppm=5.0),
+                Segment(lost, 0.0, pilots=False),
+                Segment(back, 1.10 - offset_ns, offset_ppm=5.0)]
+    sample0, sample1 = synthesize(cycles, COMB_BINS, segments, seed=3)
+    emit("holdover", sample0, sample1, configuration(table),
+         "pilots gone in hops 12 and 13, lost in hops 22 to 39, back with a 0.9 ns step in timing error",
+         [("table_a", table)],
+         windows - 2)
+
+
+def periodic(offset_ns):
+    table = table_of(COMB_BINS)
+    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=4)
+    emit("periodic", sample0, sample1, configuration(table),
+         "32 pilots, 0.25 ns timing error, played in a loop", [("table_a", table)])
+
+
+def config(offset_ns):
+    """Comb with one pilot that a swap moves, and a decoy at its old bin.
+
+    Bank A gives the pilot at MOVED_FROM weight 0, and the tone there is a quarter turn off, so a
+    window fitted with bank A's positions and bank B's weights, or the reverse, shows in the DCO word.
+    Bank B moves the pilot to MOVED_TO. The poison table puts every pilot two bins off its tone.
+
+    Extractor window n captures pair 0 near clk_q cycle 304 + 128 n of the stream and pair 94 near
+    398 + 128 n, and a swap requested by then takes effect at the end of window n. A table packet
+    that starts at 465 + 128 m, just after a drain, ends its swap request near 372 + 128 (m + 1),
+    well inside that range, so the bank of every window is known.
+    """
+    bins_b = [MOVED_TO if b == MOVED_FROM else b for b in COMB_BINS]
+    table_a = table_of(COMB_BINS, unused=(MOVED_FROM,))
+    table_b = table_of(bins_b)
+    poison = [((p + 2) % FFT_LENGTH, w) for p, w in table_of(COMB_BINS)]
+    poison.sort()
+    phases = [0.25 if b == MOVED_FROM else 0.0 for b in COMB_BINS]
+    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=5, phases=phases, extra_tones=[(MOVED_TO, 0.0)])
+    words = configuration(table_a)
+    words += table_write(0, table_b, start=465 + 128 * 9)
+    words += swap()
+    words += table_write(0, poison)
+    words += table_write(0, table_a, start=465 + 128 * 22)
+    words += swap() + swap() + swap()
+    schedule = [(0, table_a), (11, table_b), (24, table_a), (25, table_b), (26, table_a)]
+    directory = os.path.join(OUTPUT, "config")
+    note = f"32 pilots and a tone at bin {MOVED_TO}, decoy at bin {MOVED_FROM}, played in a loop"
+    emit("config", sample0, sample1, words, note,
+         [("table_a", table_a), ("table_b", table_b), ("poison", poison)])
+    write_expect(directory, chained_updates(sample0, sample1, words, 40, schedule=schedule), note)
+
+
+def restart(offset_ns):
+    """Drifting comb for resets released at known stream lines, with the first updates after each.
+
+    The bench releases such a reset in the last clk_s cycle before a clk_q edge, on a line L0 with
+    L0 mod RESTART_SPACING below 4, and looks the updates up by kind and L0.
+    """
+    table = table_of(COMB_BINS)
+    words = configuration(table)
+    sample0, sample1 = synthesize_drifting(COMB_BINS, 0.4 - offset_ns, seed=6)
+    note = "32 pilots drifting by 4 sample periods per loop, played in a loop"
+    emit("restart", sample0, sample1, words, note, [("table_a", table)])
+    updates = chained_updates(sample0, sample1, words, 20, h_reset=(H_RESET_LINE, H_RESET_LINE + 8))
+    write_expect(os.path.join(OUTPUT, "restart"), updates,
+                 f"{note}, rst_h_n low from line {H_RESET_LINE} to line {H_RESET_LINE + 8}")
+    lines = [f"// kind line window dco lo0 lo1 lo2 lo3 status, the first {RESTART_UPDATES} updates after a release",
+             "// registers keep their reset values after a release"]
+    words = configuration(table, write_registers=False)
+    for kind in (KIND_S, KIND_Q):
+        for target in range(0, len(sample0) - 4, RESTART_SPACING):
+            for residue in range(4):
+                start = target + residue
+                updates = expected_updates(sample0, sample1, words, RESTART_UPDATES + 2, start, kind)
+                for update in updates[:RESTART_UPDATES]:
+                    lines.append(" ".join(f"{value & 0xFFFFFFFF:08x}" for value in (kind, start) + tuple(update)))
+    write_lines(os.path.join(OUTPUT, "restart", "expect_restart.hex"), lines)
+
+
+def main():
+    offset_ns = timing_offset_ns(COMB_BINS)
+    workload(offset_ns)
+    for target_ns in (0.7, 1.0, 5.0):
+        acquisition(target_ns, offset_ns)
+    holdover(offset_ns)
+    periodic(offset_ns)
+    config(offset_ns)
+    restart(offset_ns)
+
+
+if __name__ == "__main__":
+    main()

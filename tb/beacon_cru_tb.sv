@@ -1,0 +1,1294 @@
+`timescale 1ns/1ps
+
+module beacon_cru_tb;
+
+  // SPECIFICATION FIGURES
+  localparam int RESET_MIN_S = 8;           // clk_s cycles of rst_s_n
+  localparam int RESET_MIN_H = 2;           // clk_s cycles of rst_h_n
+  localparam int RESET_MIN_Q = 4;           // clk_s cycles of rst_q_n
+  localparam int HOP = 128;                 // clk_q cycles per window and per update
+  localparam int UPDATE_LIMIT = 128;
+  localparam int LATENCY_LIMIT = 400;
+  localparam int FIRST_PAIR_LINE = 3;       // ADC line of decimator pair 0: three synchronizer edges after release
+  localparam int SPAN_PAIRS = 112;          // pairs behind one decimated sample
+  localparam int DECIMATOR_LATENCY = 18;    // clk_s edges from the newest pair to the clk_q edge presenting the sample
+  localparam int WRITE_DELAY_S = 8;         // clk_s edges from a presented sample to its overlap write
+  localparam int LATENCY_FLOOR = 150;       // fewest clk_q cycles from a window's last write to its update
+  localparam int STATUS_DELAY = 6;          // clk_q cycles from a packet's last word to out_status
+  localparam int RESET_REPHASE_WINDOW = 6;  // clk_s cycles after rst_s_n falls in which the divider may re-phase once
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_ACQUIRING = 1;
+  localparam int STATE_TRACKING = 2;
+  localparam int STATE_HOLDOVER = 3;
+  localparam int OP_REG_WRITE = 1;
+  localparam int OP_TABLE_WRITE = 2;
+  localparam int OP_SWAP = 3;
+  localparam int STATUS_CLEAR = 15;
+  localparam int DCO_BASE = 7;
+  localparam int LO_BASE = 9;
+  localparam int LO_SCALE = 13;
+
+  // BENCH SIZES
+  localparam int ADC_DEPTH = 65536;
+  localparam int CFG_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int EXPECT_FIELDS = 7;
+  localparam int RESTART_DEPTH = 8192;
+  localparam int RESTART_FIELDS = 9;
+  localparam int RESTART_SPACING = 2048;    // restart lines in the vectors lie this far apart
+  localparam int RESTART_UPDATES = 4;       // updates after each restart that the vectors give
+  localparam int H_RESET_LINE = 5308;       // the restart run pulls rst_h_n low before this line for RESET_MIN_H
+  localparam int ERROR_LIMIT = 20;
+  localparam int KIND_S = 1;
+  localparam int KIND_H = 2;
+  localparam int KIND_Q = 4;
+  localparam int KIND_ALL = 7;
+
+  // PORTS
+  logic        clk_s = 1'b0;
+  logic        rst_s_n = 1'b1;
+  logic        rst_h_n = 1'b1;
+  logic        rst_q_n = 1'b1;
+  logic [11:0] adc_sample0 = '0;
+  logic [11:0] adc_sample1 = '0;
+  logic [31:0] out_dco;
+  logic [31:0] out_lo0;
+  logic [31:0] out_lo1;
+  logic [31:0] out_lo2;
+  logic [31:0] out_lo3;
+  logic        out_valid;
+  logic [3:0]  out_status;
+  logic [1:0]  phase_north;
+  logic [1:0]  phase_west;
+  logic [31:0] cfg_data = '0;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_first = 1'b0;
+  logic        cfg_last = 1'b0;
+  logic        cfg_ready;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  beacon_cru dut (
+    .clk_s       (clk_s),
+    .rst_s_n     (rst_s_n),
+    .rst_h_n     (rst_h_n),
+    .rst_q_n     (rst_q_n),
+    .adc_sample0 (adc_sample0),
+    .adc_sample1 (adc_sample1),
+    .out_dco     (out_dco),
+    .out_lo0     (out_lo0),
+    .out_lo1     (out_lo1),
+    .out_lo2     (out_lo2),
+    .out_lo3     (out_lo3),
+    .out_valid   (out_valid),
+    .out_status  (out_status),
+    .phase_north (phase_north),
+    .cfg_data    (cfg_data),
+    .cfg_valid   (cfg_valid),
+    .cfg_first   (cfg_first),
+    .cfg_last    (cfg_last),
+    .cfg_ready   (cfg_ready),
+    .phase_west  (phase_west),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string vector_name;
+  string vector_path;
+  int    seed;
+  real   period_ns;
+  real   half_ns;
+  real   lead_ns;
+  int    errors = 0;
+  bit    finished = 1'b0;
+  bit    trace_words = 1'b0;
+
+  // VECTORS
+  logic [31:0] adc_memory [ADC_DEPTH];
+  logic [31:0] cfg_memory [CFG_DEPTH];
+  logic [31:0] expect_memory [EXPECT_DEPTH];
+  logic [31:0] restart_memory [RESTART_DEPTH];
+  logic [31:0] register_values [15];
+  logic [31:0] register_resets [15];
+  logic [31:0] table_a [32];
+  logic [31:0] table_b [32];
+  logic [31:0] table_poison [32];
+  int          adc_lines;
+  int          cfg_lines;
+  int          expect_lines;
+  int          restart_lines;
+  bit          adc_loop;
+
+  typedef struct packed {
+    longint      earliest;
+    bit          first;
+    bit          last;
+    logic [31:0] data;
+    logic [3:0]  check;
+  } cfg_word_t;
+
+  cfg_word_t cfg_queue [$];
+
+  // PORT-SIDE STATE
+  longint q_edges = 0;           // clk_q rising edges seen through phase_north
+  int     position = 0;          // clk_s cycle within the clk_q cycle, 0 after a clk_q edge
+  logic [1:0] last_phase;
+  bit     phase_known = 1'b0;
+  int     rephase_window = 0;    // clk_s cycles in which a re-phase may still show
+  longint cycles_since_block_reset = 0;
+  longint rephases = 0;
+  longint rephase_delay_max = 0;
+  bit     streaming = 1'b0;
+  longint stream_index = 0;      // ADC line driven for the next clk_s edge
+  longint stream_start_q = 0;    // clk_q edge that samples ADC line 0
+  bit     judged = 1'b0;         // outputs are judged once a reset has acted
+  longint s_releases = 0;
+  longint aligned_releases = 0;
+  longint release_watch = 0;     // clk_s cycles after a release still to be watched
+
+  // SAMPLES BEFORE EACH CLK_S EDGE
+  logic        pre_valid;
+  logic        pre_ready;
+  logic [31:0] pre_dco;
+  logic [31:0] pre_lo [4];
+  logic [3:0]  pre_status;
+  logic [31:0] held_dco;
+  logic [31:0] held_lo [4];
+  logic        held_valid;
+  logic [3:0]  held_status;
+  bit          held_known = 1'b0;
+
+  // LINK STATE
+  longint cfg_accepted = 0;
+  longint pending_check_q [$];
+  bit     pending_check_value [$];
+  bit     swap_seen_pending = 1'b0;
+  bit     table_live = 1'b0;      // a swap has taken effect since the last q-domain reset
+  longint swap_effects = 0;
+  longint swap_effect_q = -1;
+  logic [31:0] shadow [16];       // registers as the bench's own decoder of the link sees them
+  bit     decode_in_packet = 1'b0;
+  bit     decode_register = 1'b0;
+  int     decode_address = 0;
+  int     decode_remaining = 0;
+  longint register_write_q = -1000;
+
+  // UPDATE STATE
+  longint updates = 0;
+  longint updates_since_reset = 0;
+  longint last_update_q = -1;
+  bit     exact_cadence = 1'b0;
+  bit     measure_latency = 1'b1;     // the window grid of the stream start holds until the next reset
+  longint update_cycles_max = 0;
+  longint update_cycles_min = 0;
+  longint loop_latency_max = 0;
+  longint loop_latency_min = 0;
+  longint latency_measured = 0;
+  longint expect_index = 0;
+  longint expect_compared = 0;
+  bit     expect_active = 1'b0;
+  longint relation_checked = 0;
+  int     state_now = 0;
+  longint state_seen [4] = '{0, 0, 0, 0};
+
+  // ALIGNED RELEASES
+  bit     release_wanted = 1'b0;     // release once the next clk_q edge meets a restart line
+  bit     h_reset_planned = 1'b0;
+  int     restart_kind;
+  longint restart_line;
+  int     restart_row = -1;
+  int     restart_left = 0;
+  longint restart_compared = 0;
+
+  // RESETS
+  bit     in_reset_q;
+  int     reset_count = 0;
+
+  // CLOCK
+  event before_edge;
+  event cycle_done;                // the bench's own work of a clk_s cycle is done
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8138;
+    half_ns = period_ns / 2.0;
+    lead_ns = period_ns / 20.0;
+    #(1.0);
+    forever begin
+      clk_s = 1'b1;
+      #(half_ns);
+      clk_s = 1'b0;
+      #(half_ns - lead_ns);
+      -> before_edge;
+      #(lead_ns);
+    end
+  end
+
+  // REPORTING
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR q=%0d %s", q_edges, message);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("SUMMARY test=%s vectors=%s seed=%0d", test_name, vector_name, seed);
+    $display("SUMMARY clk_q cycles %0d, resets %0d, link words accepted %0d, swaps %0d", q_edges, reset_count,
+             cfg_accepted, swap_effects);
+    $display("SUMMARY updates %0d, compared with the model %0d and after releases %0d, output relation checked %0d",
+             updates, expect_compared, restart_compared, relation_checked);
+    $display("SUMMARY update interval %0d to %0d clk_q cycles", update_cycles_min, update_cycles_max);
+    $display("SUMMARY loop latency %0d to %0d clk_q cycles over %0d updates", loop_latency_min,
+             loop_latency_max, latency_measured);
+    $display("SUMMARY states seen (clk_q cycles): idle %0d, acquiring %0d, tracking %0d, holdover %0d",
+             state_seen[0], state_seen[1], state_seen[2], state_seen[3]);
+    $display("SUMMARY block resets released %0d, divider aligned after %0d", s_releases, aligned_releases);
+    $display("SUMMARY divider re-phases seen %0d, at most %0d clk_s cycles after rst_s_n fell", rephases,
+             rephase_delay_max);
+    $display("SUMMARY errors %0d", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // VECTOR LOADING
+  task automatic load_words(input string name, output logic [31:0] words [32], input int count);
+    logic [31:0] buffer [32];
+    for (int i = 0; i < 32; i++)
+      buffer[i] = 32'hFFFF_FFFF;
+    $readmemh({vector_path, "/", name}, buffer);
+    for (int i = 0; i < 32; i++)
+      words[i] = buffer[i];
+    if (count > 0 && buffer[count - 1] === 32'hFFFF_FFFF)
+      fail({"short vector file ", name});
+  endtask
+
+  task automatic load_vectors();
+    int expect_file;
+    int table_file;
+    logic [31:0] words [32];
+    for (int i = 0; i < ADC_DEPTH; i++)
+      adc_memory[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < CFG_DEPTH; i++)
+      cfg_memory[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expect_memory[i] = 32'hFFFF_FFFF;
+    vector_path = {"tests/cases/bench/", vector_name};
+    $readmemh({vector_path, "/adc.hex"}, adc_memory);
+    $readmemh({vector_path, "/cfg.hex"}, cfg_memory);
+    adc_lines = 0;
+    while (adc_lines < ADC_DEPTH && adc_memory[adc_lines] != 32'hFFFF_FFFF)
+      adc_lines++;
+    cfg_lines = 0;
+    while (4 * cfg_lines < CFG_DEPTH && cfg_memory[4 * cfg_lines] != 32'hFFFF_FFFF)
+      cfg_lines++;
+
+    load_words("registers.hex", words, 15);
+    for (int i = 0; i < 15; i++)
+      register_values[i] = words[i];
+    load_words("reset_registers.hex", words, 15);
+    for (int i = 0; i < 15; i++)
+      register_resets[i] = words[i];
+    load_words("table_a.hex", table_a, 32);
+    table_file = $fopen({vector_path, "/table_b.hex"}, "r");
+    if (table_file != 0) begin
+      $fclose(table_file);
+      load_words("table_b.hex", table_b, 32);
+      load_words("poison.hex", table_poison, 32);
+    end
+
+    expect_lines = 0;
+    expect_file = $fopen({vector_path, "/expect.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      $readmemh({vector_path, "/expect.hex"}, expect_memory);
+      while (EXPECT_FIELDS * expect_lines < EXPECT_DEPTH
+             && expect_memory[EXPECT_FIELDS * expect_lines] != 32'hFFFF_FFFF)
+        expect_lines++;
+    end
+    restart_lines = 0;
+    expect_file = $fopen({vector_path, "/expect_restart.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      for (int i = 0; i < RESTART_DEPTH; i++)
+        restart_memory[i] = 32'hFFFF_FFFF;
+      $readmemh({vector_path, "/expect_restart.hex"}, restart_memory);
+      while (RESTART_FIELDS * restart_lines < RESTART_DEPTH
+             && restart_memory[RESTART_FIELDS * restart_lines] != 32'hFFFF_FFFF)
+        restart_lines++;
+    end
+    if (adc_lines == 0)
+      fail({"no ADC vectors in ", vector_path});
+    $display("VECTORS %s: %0d ADC lines, %0d link words, %0d expected updates", vector_path, adc_lines, cfg_lines,
+             expect_lines);
+  endtask
+
+  // PACKETS
+  task automatic queue_word(input logic [31:0] data, input bit first, input bit last, input longint earliest = 0,
+                            input logic [3:0] check = 4'h0);
+    cfg_word_t word;
+    word.earliest = earliest;
+    word.first = first;
+    word.last = last;
+    word.data = data;
+    word.check = check;
+    cfg_queue.push_back(word);
+  endtask
+
+  task automatic queue_file_words();
+    for (int i = 0; i < cfg_lines; i++)
+      queue_word(cfg_memory[4 * i + 2], cfg_memory[4 * i + 1][0], cfg_memory[4 * i + 1][1],
+                 longint'(cfg_memory[4 * i]) + stream_start_q, cfg_memory[4 * i + 3][3:0]);
+  endtask
+
+  function automatic logic [31:0] header(input int opcode, input int length, input int address);
+    return {opcode[3:0], 4'h0, length[7:0], address[15:0]};
+  endfunction
+
+  task automatic queue_registers();
+    queue_word(header(OP_REG_WRITE, 15, 0), 1'b1, 1'b0);
+    for (int i = 0; i < 15; i++)
+      queue_word(register_values[i], 1'b0, i == 14);
+  endtask
+
+  task automatic queue_table(input int which);
+    queue_word(header(OP_TABLE_WRITE, 32, 0), 1'b1, 1'b0);
+    for (int i = 0; i < 32; i++)
+      queue_word(which == 0 ? table_a[i] : which == 1 ? table_b[i] : table_poison[i], 1'b0, i == 31);
+  endtask
+
+  task automatic queue_swap();
+    queue_word(header(OP_SWAP, 0, 0), 1'b1, 1'b1);
+  endtask
+
+  task automatic queue_status_clear();
+    queue_word(header(OP_REG_WRITE, 1, STATUS_CLEAR), 1'b1, 1'b0);
+    queue_word(32'h4, 1'b0, 1'b1);
+  endtask
+
+  task automatic queue_configuration();
+    queue_registers();
+    queue_table(0);
+    queue_swap();
+    queue_table(0);
+    queue_swap();
+  endtask
+
+  // Drop the rest of the packet on the link, as a source does that starts afresh after a reset.
+  task automatic abandon_packet();
+    while (cfg_queue.size() > 0 && !cfg_queue[0].first)
+      void'(cfg_queue.pop_front());
+  endtask
+
+  // LINK DECODER
+  // The bench decodes every accepted word by the packet rules, to know which registers the output words use.
+  function automatic bit header_ok(input logic [31:0] data, input bit last);
+    int opcode;
+    int length;
+    int finish;
+    opcode = int'(data[31:28]);
+    length = int'(data[23:16]);
+    finish = int'(data[15:0]) + length;
+    if (data[27:24] != 4'h0)
+      return 1'b0;
+    if (opcode == OP_REG_WRITE)
+      return length != 0 && finish <= 16 && !last;
+    if (opcode == OP_TABLE_WRITE)
+      return length != 0 && finish <= 32 && !last;
+    if (opcode == OP_SWAP)
+      return length == 0 && last;
+    return 1'b0;
+  endfunction
+
+  task automatic decode_word(input cfg_word_t word);
+    bit final_word;
+    bit ok;
+    if (word.first) begin
+      ok = header_ok(word.data, word.last);
+      decode_in_packet = ok && word.data[31:28] != OP_SWAP;
+      decode_register = word.data[31:28] == OP_REG_WRITE;
+      decode_address = int'(word.data[15:0]);
+      decode_remaining = int'(word.data[23:16]);
+    end else if (decode_in_packet) begin
+      final_word = decode_remaining == 1;
+      ok = word.last == final_word && (decode_register || word.data[31:28] == 4'h0);
+      if (ok && decode_register) begin
+        if (decode_address != STATUS_CLEAR)
+          shadow[decode_address] = word.data;
+        register_write_q = q_edges;
+      end
+      decode_in_packet = ok && !final_word;
+      decode_address++;
+      decode_remaining--;
+    end
+  endtask
+
+  task automatic reset_shadow();
+    for (int i = 0; i < 15; i++)
+      shadow[i] = register_resets[i];
+    decode_in_packet = 1'b0;
+    register_write_q = q_edges;
+  endtask
+
+  // ADC DRIVE
+  task automatic drive_adc();
+    logic [31:0] line;
+    if (!streaming)
+      return;
+    if (stream_index >= adc_lines && !adc_loop) begin
+      fail("ADC vectors ran out");
+      finish_run();
+    end
+    line = adc_memory[adc_loop ? int'(stream_index % adc_lines) : int'(stream_index)];
+    adc_sample0 = line[11:0];
+    adc_sample1 = line[23:12];
+    stream_index++;
+  endtask
+
+  // PRE-EDGE SAMPLING
+  always @(before_edge) begin
+    pre_valid = out_valid;
+    pre_ready = cfg_ready;
+    pre_dco = out_dco;
+    pre_lo[0] = out_lo0;
+    pre_lo[1] = out_lo1;
+    pre_lo[2] = out_lo2;
+    pre_lo[3] = out_lo3;
+    pre_status = out_status;
+    in_reset_q = !rst_s_n || !rst_q_n;
+
+    if (judged) begin
+      if (in_reset_q && (out_valid || cfg_ready))
+        fail($sformatf("out_valid %0b and cfg_ready %0b while the clk_q domain is in reset", out_valid, cfg_ready));
+
+      // clk_q outputs hold for the whole clk_q cycle
+      if (position != 0 && !in_reset_q && held_known) begin
+        if (out_valid !== held_valid || out_dco !== held_dco || out_status !== held_status
+            || out_lo0 !== held_lo[0] || out_lo1 !== held_lo[1] || out_lo2 !== held_lo[2] || out_lo3 !== held_lo[3])
+          fail($sformatf("clk_q outputs changed in clk_s cycle %0d of a clk_q cycle", position));
+      end
+    end
+    held_known = position == 0 || (held_known && !in_reset_q);
+    if (position == 0) begin
+      held_valid = out_valid;
+      held_dco = out_dco;
+      held_lo = pre_lo;
+      held_status = out_status;
+    end
+  end
+
+  // RESET RESPONSE
+  always @(negedge rst_s_n or negedge rst_q_n) begin
+    #(0.001);
+    if (judged && (out_valid || cfg_ready))
+      fail($sformatf("out_valid %0b, cfg_ready %0b just after a reset asserted", out_valid, cfg_ready));
+  end
+
+  always @(negedge rst_s_n) begin
+    rephase_window = RESET_REPHASE_WINDOW;
+    cycles_since_block_reset = 0;
+  end
+
+  always @(posedge rst_s_n) begin
+    if (judged) begin
+      s_releases++;
+      release_watch = 16;
+    end
+  end
+
+  // CLOCK PHASE FROM THE PORTS
+  // phase_* shows {clk_q, clk_h} after each clk_s edge and steps 11, 10, 01, 00.
+  task automatic check_phase();
+    logic [1:0] expected;
+    bit h_rose;
+    bit q_rose;
+    if (phase_north !== phase_west && judged)
+      fail($sformatf("phase_north %b and phase_west %b differ", phase_north, phase_west));
+    if (phase_known) begin
+      h_rose = !last_phase[0] && phase_north[0];
+      q_rose = !last_phase[1] && phase_north[1];
+      if (judged && q_rose && !h_rose)
+        fail($sformatf("clk_q rose without clk_h: phase %b -> %b", last_phase, phase_north));
+      expected = last_phase - 2'd1;
+      if (judged && phase_north != expected && rephase_window == 0)
+        fail($sformatf("divider phase %b -> %b, %0d clk_s cycles after rst_s_n fell", last_phase, phase_north,
+                       cycles_since_block_reset));
+      if (phase_north != expected && rephase_window > 0) begin
+        rephase_window = 1;
+        rephases++;
+        if (cycles_since_block_reset > rephase_delay_max)
+          rephase_delay_max = cycles_since_block_reset;
+      end
+      if (release_watch > 0) begin
+        release_watch--;
+        if (release_watch == 0)
+          aligned_releases++;
+      end
+    end
+    if (rephase_window > 0)
+      rephase_window--;
+    cycles_since_block_reset++;
+    last_phase = phase_north;
+    phase_known = 1'b1;
+    position = 3 - int'(phase_north);
+  endtask
+
+  // CLK_S CYCLE
+  always @(negedge clk_s) begin
+    check_phase();
+    drive_adc();
+    if (h_reset_planned && stream_index - 1 == H_RESET_LINE) begin
+      rst_h_n = 1'b0;
+      reset_count++;
+    end
+    if (h_reset_planned && stream_index - 1 == H_RESET_LINE + RESET_MIN_H) begin
+      rst_h_n = 1'b1;
+      h_reset_planned = 1'b0;
+    end
+    if (release_wanted && position == 3 && ((stream_index - 1) % adc_lines) % RESTART_SPACING < 4) begin
+      release_wanted = 1'b0;
+      restart_line = (stream_index - 1) % adc_lines;
+      release_resets();
+      find_restart_row();
+    end
+    if (position == 0) begin
+      q_edges++;
+      clk_q_cycle();
+    end
+    -> cycle_done;
+  end
+
+  // PER CLK_Q CYCLE WORK
+  task automatic clk_q_cycle();
+    cfg_word_t word;
+
+    // handshake at the edge just taken
+    if (cfg_valid && pre_ready) begin
+      word = cfg_queue.pop_front();
+      cfg_accepted++;
+      if (trace_words) $display("WORD q=%0d %0b%0b %h", q_edges, word.first, word.last, word.data);
+      decode_word(word);
+      if (word.check[1]) begin
+        pending_check_q.push_back(q_edges + STATUS_DELAY);
+        pending_check_value.push_back(word.check[0]);
+      end
+    end
+
+    observe_status();
+    if (pre_valid && judged && !in_reset_q)
+      observe_update();
+
+    while (pending_check_q.size() > 0 && pending_check_q[0] <= q_edges) begin
+      void'(pending_check_q.pop_front());
+      expect_link_error(pending_check_value.pop_front(), "after a packet");
+    end
+
+    // next word
+    if (cfg_queue.size() > 0 && cfg_queue[0].earliest <= q_edges) begin
+      cfg_valid = 1'b1;
+      cfg_first = cfg_queue[0].first;
+      cfg_last = cfg_queue[0].last;
+      cfg_data = cfg_queue[0].data;
+    end else begin
+      cfg_valid = 1'b0;
+      cfg_first = 1'b0;
+      cfg_last = 1'b0;
+      cfg_data = '0;
+    end
+  endtask
+
+  task automatic expect_link_error(input bit wanted, input string what);
+    if (pre_status[2] !== wanted)
+      fail($sformatf("link error bit %0b %s, expected %0b", pre_status[2], what, wanted));
+  endtask
+
+  task automatic observe_status();
+    int state;
+    if (!judged || in_reset_q)
+      return;
+    state = int'(pre_status[1:0]);
+    if (state != state_now)
+      $display("STATE q=%0d %0d -> %0d", q_edges, state_now, state);
+    if (state == STATE_TRACKING && state_now == STATE_IDLE)
+      fail("tracking without acquisition");
+    state_now = state;
+    state_seen[state]++;
+    if (pre_status[3] && !swap_seen_pending)
+      $display("SWAP q=%0d pending", q_edges);
+    if (pre_status[3])
+      swap_seen_pending = 1'b1;
+    if (swap_seen_pending && !pre_status[3]) begin
+      $display("SWAP q=%0d done", q_edges);
+      swap_seen_pending = 1'b0;
+      table_live = 1'b1;
+      swap_effects++;
+      swap_effect_q = q_edges;
+    end
+    if (!table_live && state != STATE_IDLE)
+      fail($sformatf("tracker state %0d before a bank swap took effect", state));
+  endtask
+
+  task automatic observe_update();
+    longint interval;
+    longint window;
+    longint latency;
+    updates++;
+    updates_since_reset++;
+    if (!table_live)
+      fail("out_valid before a bank swap took effect");
+    if (updates_since_reset == 1 && pre_status[1:0] != STATE_ACQUIRING)
+      fail($sformatf("first update after a reset has state %0d, not acquiring", pre_status[1:0]));
+    if (last_update_q >= 0) begin
+      interval = q_edges - last_update_q;
+      if (interval <= 1)
+        fail("out_valid high for more than one clk_q cycle");
+      if (interval > update_cycles_max)
+        update_cycles_max = interval;
+      if (update_cycles_min == 0 || interval < update_cycles_min)
+        update_cycles_min = interval;
+      if (interval > UPDATE_LIMIT)
+        fail($sformatf("%0d clk_q cycles between updates", interval));
+      if (exact_cadence && interval != HOP)
+        fail($sformatf("%0d clk_q cycles between updates, a window was not one hop", interval));
+    end
+    last_update_q = q_edges;
+
+    check_output_relation();
+
+    // window of this update, and the overlap write of its last sample
+    if (expect_active && expect_index < expect_lines)
+      window = longint'(expect_memory[EXPECT_FIELDS * expect_index]);
+    else
+      window = window_before(q_edges - LATENCY_FLOOR);
+    if (measure_latency && window > 0) begin
+      latency = q_edges - 1 - window_write_q(window);
+      if (latency > loop_latency_max)
+        loop_latency_max = latency;
+      if (loop_latency_min == 0 || latency < loop_latency_min)
+        loop_latency_min = latency;
+      latency_measured++;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("loop latency %0d clk_q cycles for window %0d", latency, window));
+    end
+
+    if (restart_left > 0) begin
+      compare_restart(restart_row + RESTART_UPDATES - restart_left);
+      restart_left--;
+    end
+
+    if (expect_active) begin
+      if (expect_index >= expect_lines)
+        fail("more updates than the model expects");
+      else
+        compare_update(expect_index);
+      expect_index++;
+    end
+  endtask
+
+  // Window w is hops w-1 and w, so its last sample is decimated sample 128 (w + 1) - 1. Line 0 meets a clk_q
+  // edge, and the newest pair P of every sample has (FIRST_PAIR_LINE + P) mod 4 = 2.
+  function automatic longint window_write_q(input longint window);
+    longint newest_line;
+    longint write_edge;
+    newest_line = FIRST_PAIR_LINE + SPAN_PAIRS - 1;
+    while (newest_line % 4 != 2)
+      newest_line++;
+    newest_line += 4 * (HOP * (window + 1) - 1);
+    write_edge = newest_line + DECIMATOR_LATENCY + WRITE_DELAY_S;
+    return stream_start_q + write_edge / 4;
+  endfunction
+
+  function automatic longint window_before(input longint write_q);
+    longint window;
+    if (window_write_q(1) > write_q)
+      return 0;
+    window = 1;
+    while (window_write_q(window + 1) <= write_q)
+      window++;
+    return window;
+  endfunction
+
+  // The output unit adds the correction to DCO_BASE, and to each LO base scaled by its LO_SCALE field.
+  task automatic check_output_relation();
+    logic signed [31:0] correction;
+    logic signed [15:0] scale;
+    logic signed [63:0] product;
+    logic signed [63:0] scaled;
+    logic [31:0] expected;
+    if (q_edges - register_write_q < 40)
+      return;
+    correction = pre_dco - shadow[DCO_BASE];
+    for (int i = 0; i < 4; i++) begin
+      scale = shadow[LO_SCALE + i / 2][16 * (i % 2) +: 16];
+      product = 64'(correction) * 64'(scale);
+      scaled = product >>> 12;
+      if (scaled > 64'sh7FFF_FFFF)
+        scaled = 64'sh7FFF_FFFF;
+      if (scaled < -64'sh8000_0000)
+        scaled = -64'sh8000_0000;
+      expected = shadow[LO_BASE + i] + scaled[31:0];
+      if (pre_lo[i] !== expected)
+        fail($sformatf("out_lo%0d %h, expected %h from out_dco %h and the registers", i, pre_lo[i], expected,
+                       pre_dco));
+    end
+    relation_checked++;
+  endtask
+
+  task automatic compare_update(input longint index);
+    logic [31:0] fields [EXPECT_FIELDS];
+    for (int i = 0; i < EXPECT_FIELDS; i++)
+      fields[i] = expect_memory[EXPECT_FIELDS * index + i];
+    if (pre_dco !== fields[1] || pre_lo[0] !== fields[2] || pre_lo[1] !== fields[3] || pre_lo[2] !== fields[4]
+        || pre_lo[3] !== fields[5] || pre_status[1:0] !== fields[6][1:0])
+      fail($sformatf("update %0d (window %0d): dco %h lo %h %h %h %h state %0d; model dco %h lo %h %h %h %h state %0d",
+                     index, fields[0], pre_dco, pre_lo[0], pre_lo[1], pre_lo[2], pre_lo[3], pre_status[1:0], fields[1],
+                     fields[2], fields[3], fields[4], fields[5], fields[6][1:0]));
+    expect_compared++;
+  endtask
+
+  task automatic find_restart_row();
+    restart_row = -1;
+    for (int i = 0; i < restart_lines; i++)
+      if (restart_memory[RESTART_FIELDS * i] == restart_kind && restart_memory[RESTART_FIELDS * i + 1] == restart_line
+          && restart_row < 0)
+        restart_row = i;
+    if (restart_row < 0)
+      fail($sformatf("no model updates for a release of kind %0d on line %0d", restart_kind, restart_line));
+    else
+      restart_left = RESTART_UPDATES;
+  endtask
+
+  task automatic compare_restart(input int row);
+    logic [31:0] fields [RESTART_FIELDS];
+    for (int i = 0; i < RESTART_FIELDS; i++)
+      fields[i] = restart_memory[RESTART_FIELDS * row + i];
+    if (pre_dco !== fields[3] || pre_lo[0] !== fields[4] || pre_lo[1] !== fields[5] || pre_lo[2] !== fields[6]
+        || pre_lo[3] !== fields[7] || pre_status[1:0] !== fields[8][1:0])
+      fail($sformatf("update %0d after the release on line %0d: dco %h lo %h %h %h %h state %0d; model dco %h lo %h %h %h %h state %0d",
+                     row % RESTART_UPDATES, fields[1], pre_dco, pre_lo[0], pre_lo[1], pre_lo[2], pre_lo[3],
+                     pre_status[1:0], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8][1:0]));
+    restart_compared++;
+  endtask
+
+  // WAITING
+  task automatic wait_q(input longint cycles);
+    longint target;
+    target = q_edges + cycles;
+    while (q_edges < target)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_s(input int cycles);
+    repeat (cycles) @(cycle_done);
+  endtask
+
+  task automatic wait_position(input int wanted);
+    do
+      @(cycle_done);
+    while (position != wanted);
+  endtask
+
+  task automatic wait_queue_empty(input longint limit_q);
+    longint target;
+    target = q_edges + limit_q;
+    while (cfg_queue.size() > 0 && q_edges < target)
+      @(cycle_done);
+    if (cfg_queue.size() > 0)
+      fail($sformatf("%0d link words still waiting after %0d clk_q cycles", cfg_queue.size(), limit_q));
+  endtask
+
+  task automatic wait_accepted(input longint count, input longint limit_q);
+    longint target;
+    target = q_edges + limit_q;
+    while (cfg_accepted < count && q_edges < target)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_state(input int wanted, input longint limit_q, input string what);
+    longint target;
+    target = q_edges + limit_q;
+    while (state_now != wanted && q_edges < target)
+      @(cycle_done);
+    if (state_now != wanted)
+      fail($sformatf("%s: state %0d after %0d clk_q cycles, expected %0d", what, state_now, limit_q, wanted));
+  endtask
+
+  task automatic wait_updates(input longint count, input longint limit_q);
+    longint target;
+    longint wanted;
+    target = q_edges + limit_q;
+    wanted = updates + count;
+    while (updates < wanted && q_edges < target)
+      @(cycle_done);
+    if (updates < wanted)
+      fail($sformatf("%0d updates missing after %0d clk_q cycles", wanted - updates, limit_q));
+  endtask
+
+  // RESETS
+  task automatic note_q_reset();
+    table_live = 1'b0;
+    swap_seen_pending = 1'b0;
+    last_update_q = -1;
+    updates_since_reset = 0;
+    state_now = STATE_IDLE;
+    pending_check_q.delete();
+    pending_check_value.delete();
+    reset_shadow();
+  endtask
+
+  function automatic int reset_length(input int kind);
+    int length;
+    length = 0;
+    if ((kind & KIND_S) != 0 && RESET_MIN_S > length)
+      length = RESET_MIN_S;
+    if ((kind & KIND_H) != 0 && RESET_MIN_H > length)
+      length = RESET_MIN_H;
+    if ((kind & KIND_Q) != 0 && RESET_MIN_Q > length)
+      length = RESET_MIN_Q;
+    return length;
+  endfunction
+
+  task automatic assert_resets(input int kind);
+    reset_count++;
+    if ((kind & KIND_S) != 0)
+      rst_s_n = 1'b0;
+    if ((kind & KIND_H) != 0)
+      rst_h_n = 1'b0;
+    if ((kind & KIND_Q) != 0)
+      rst_q_n = 1'b0;
+    if ((kind & (KIND_S | KIND_Q)) != 0)
+      note_q_reset();
+    last_update_q = -1;
+    measure_latency = 1'b0;
+  endtask
+
+  task automatic release_resets();
+    rst_s_n = 1'b1;
+    rst_h_n = 1'b1;
+    rst_q_n = 1'b1;
+  endtask
+
+  // Assert in clk_s cycle `cycle` of a clk_q cycle, hold for `length` clk_s cycles, release mid-cycle.
+  task automatic pulse_reset(input int kind, input int cycle, input int length);
+    if (position != cycle)
+      wait_position(cycle);
+    #(lead_ns);
+    assert_resets(kind);
+    @(cycle_done);
+    wait_s(length - 1);
+    release_resets();
+  endtask
+
+  // The start state is not judged until the block reset has asserted and released.
+  task automatic power_up();
+    wait_s(8 + $urandom_range(0, 7));
+    assert_resets(KIND_ALL);
+    wait_s(4);
+    judged = 1'b1;
+    wait_s(RESET_MIN_S + RESET_MIN_Q + 4);
+    wait_position(3);
+    release_resets();
+    measure_latency = 1'b1;
+    streaming = 1'b1;
+    stream_index = 0;
+    drive_adc();
+    stream_start_q = q_edges + 1;
+  endtask
+
+  function automatic string source_action(input bit restart);
+    if (restart)
+      return "restarts";
+    return "goes on";
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_S: return "rst_s_n";
+      KIND_H: return "rst_h_n";
+      KIND_Q: return "rst_q_n";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  // SCENARIOS
+  task automatic run_workload();
+    longint limit_q;
+    queue_file_words();
+    expect_active = expect_lines > 0;
+    limit_q = stream_start_q + (longint'(adc_lines) - 4 * HOP) / 4;
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+    while (q_edges < limit_q)
+      @(cycle_done);
+    if (updates < 40)
+      fail($sformatf("only %0d updates in the workload", updates));
+    if (state_now != STATE_TRACKING)
+      fail("tracking lost in the workload");
+    if (expect_active && expect_index < 40)
+      fail($sformatf("only %0d updates compared with the model", expect_index));
+    $display("FIGURE update_cycles %0d", update_cycles_max);
+    $display("FIGURE loop_latency_cycles %0d", loop_latency_max);
+  endtask
+
+  task automatic run_acquire();
+    queue_file_words();
+    expect_active = expect_lines > 0;
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+    wait_q(28 * HOP);
+    if (state_now != STATE_TRACKING)
+      fail("tracking lost after acquisition");
+    if (expect_active && expect_index < 28)
+      fail($sformatf("only %0d updates compared with the model", expect_index));
+  endtask
+
+  task automatic run_holdover();
+    longint limit_q;
+    queue_file_words();
+    expect_active = expect_lines > 0;
+    limit_q = stream_start_q + (longint'(adc_lines) - 4 * HOP) / 4;
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+    wait_state(STATE_HOLDOVER, 26 * HOP, "pilots lost");
+    wait_state(STATE_ACQUIRING, 26 * HOP, "pilots back");
+    wait_state(STATE_TRACKING, 4 * HOP, "pilots back");
+    while (q_edges < limit_q)
+      @(cycle_done);
+    if (state_now != STATE_TRACKING)
+      fail("tracking lost after holdover");
+    if (expect_active && expect_index < 50)
+      fail($sformatf("only %0d updates compared with the model", expect_index));
+  endtask
+
+  // Configure and wait for tracking, with the words queued from the current cycle.
+  task automatic configure_and_track(input string what);
+    queue_configuration();
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, what);
+  endtask
+
+  // One malformed packet, then a check of the sticky error and a clear.
+  task automatic malformed(input string what);
+    wait_queue_empty(2 * HOP);
+    wait_q(STATUS_DELAY + 2);
+    expect_link_error(1'b1, what);
+    queue_status_clear();
+    wait_queue_empty(2 * HOP);
+    wait_q(STATUS_DELAY + 2);
+    expect_link_error(1'b0, {"clear after ", what});
+  endtask
+
+  task automatic run_config();
+    longint accepted;
+    longint swap_q;
+
+    // BANK SWAPS UNDER TRAFFIC
+    // The vectors move a pilot by a swap, send a poison table right after the swap request, restore the
+    // retired bank and swap three times. Tracking must hold throughout.
+    queue_file_words();
+    expect_active = expect_lines > 0;
+    wait_state(STATE_TRACKING, 16 * HOP, "first configuration");
+    while (cfg_queue.size() > 0 && !finished) begin
+      @(cycle_done);
+      if (state_now != STATE_TRACKING)
+        fail($sformatf("state %0d during the swaps; a poison table reached the active bank", state_now));
+      if (state_now != STATE_TRACKING)
+        wait_state(STATE_TRACKING, 16 * HOP, "return after the swaps");
+    end
+    wait_updates(8, 10 * HOP);
+    if (state_now != STATE_TRACKING)
+      fail("tracking lost after the swaps");
+    if (expect_active && expect_index < 30)
+      fail($sformatf("only %0d updates compared with the model", expect_index));
+    expect_active = 1'b0;
+    expect_link_error(1'b0, "after the swaps");
+
+    // MALFORMED PACKETS
+    queue_word(header(0, 1, 0), 1, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("opcode 0");
+    queue_word(header(4, 1, 0), 1, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("opcode 4");
+    queue_word(header(15, 0, 0), 1, 1);
+    malformed("opcode 15");
+    queue_word(header(OP_REG_WRITE, 1, DCO_BASE) | 32'h0500_0000, 1, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("reserved header bits");
+    queue_word(header(OP_REG_WRITE, 3, 14), 1, 0);
+    for (int i = 0; i < 3; i++)
+      queue_word(32'h0, 0, i == 2);
+    malformed("register range");
+    queue_word(header(OP_REG_WRITE, 0, 3), 1, 1);
+    malformed("register write of length 0");
+    queue_word(header(OP_TABLE_WRITE, 3, 30), 1, 0);
+    for (int i = 0; i < 3; i++)
+      queue_word(table_a[i], 0, i == 2);
+    malformed("table range");
+    queue_word(header(OP_TABLE_WRITE, 0, 0), 1, 1);
+    malformed("table write of length 0");
+    queue_word(header(OP_TABLE_WRITE, 1, 0), 1, 0);
+    queue_word(table_a[0] | 32'hF000_0000, 0, 1);
+    malformed("table word with high bits");
+    queue_word(header(OP_SWAP, 1, 0), 1, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("swap with a data word");
+    queue_word(header(OP_SWAP, 0, 0), 1, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("swap without cfg_last");
+    queue_word(32'h0, 0, 1);
+    malformed("data word outside a packet");
+
+    // Words before the fault stay applied: the output words show the new LO0 base.
+    queue_word(header(OP_REG_WRITE, 3, LO_BASE), 1, 0);
+    queue_word(register_values[LO_BASE] + 32'h0000_8000, 0, 0);
+    queue_word(register_values[LO_BASE + 1], 0, 1);
+    queue_word(register_values[LO_BASE + 2], 0, 1);
+    malformed("cfg_last early");
+    queue_word(header(OP_REG_WRITE, 2, DCO_BASE), 1, 0);
+    queue_word(register_values[DCO_BASE] + 32'h0001_0000, 0, 0);
+    queue_word(register_values[DCO_BASE + 1], 0, 0);
+    queue_word(32'h0, 0, 1);
+    malformed("cfg_last missing");
+    wait_updates(3, 4 * HOP);
+    if (shadow[LO_BASE] != register_values[LO_BASE] + 32'h0000_8000
+        || shadow[DCO_BASE] != register_values[DCO_BASE] + 32'h0001_0000)
+      fail("bench decoder did not apply the words before the fault");
+
+    // A header inside a packet ends it as malformed and starts a swap that is taken whole.
+    queue_word(header(OP_REG_WRITE, 4, LO_BASE), 1, 0);
+    queue_word(register_values[LO_BASE], 0, 0);
+    queue_word(register_values[LO_BASE + 1], 0, 0);
+    queue_swap();
+    swap_q = swap_effect_q;
+    accepted = q_edges;
+    while (swap_effect_q == swap_q && q_edges < accepted + 4 * HOP)
+      @(cycle_done);
+    if (swap_effect_q == swap_q)
+      fail("swap after a cut packet did not take effect");
+    malformed("cfg_first inside a packet");
+
+    // RESET IN EACH WORD OF A PACKET
+    // The source goes on with the cut packet; the link drops its rest and reports it.
+    for (int word = 0; word < 6; word++) begin
+      accepted = cfg_accepted;
+      queue_word(header(OP_REG_WRITE, 5, LO_BASE), 1, 0);
+      for (int i = 0; i < 5; i++)
+        queue_word(register_values[LO_BASE + i], 0, i == 4);
+      wait_accepted(accepted + word, 2 * HOP);
+      pulse_reset(KIND_Q, $urandom_range(0, 3), RESET_MIN_Q);
+      wait_queue_empty(2 * HOP);
+      wait_q(STATUS_DELAY + 2);
+      expect_link_error(word > 0 ? 1'b1 : 1'b0, $sformatf("after rst_q_n at word %0d", word));
+    end
+
+    // The first packet after a reset is taken whole.
+    pulse_reset(KIND_Q, $urandom_range(0, 3), RESET_MIN_Q);
+    configure_and_track("configuration right after rst_q_n");
+    expect_link_error(1'b0, "after the configuration right after rst_q_n");
+  endtask
+
+  // Each reset alone and all together, in mid-packet, asserted in each clk_s cycle of a clk_q cycle.
+  task automatic run_reset();
+    int kinds [4];
+    int kind;
+    int cycle;
+    bit restart;
+    bit dropped;
+    longint accepted;
+    longint taken;
+    kinds = '{KIND_S, KIND_H, KIND_Q, KIND_ALL};
+    configure_and_track("first configuration");
+
+    for (int index = 0; index < 16; index++) begin
+      kind = kinds[index / 4];
+      cycle = index % 4;
+      restart = (index % 2) == 1;
+      wait_updates(2, 4 * HOP);
+
+      // a table packet in flight
+      accepted = cfg_accepted;
+      queue_table(0);
+      wait_accepted(accepted + longint'($urandom_range(1, 30)), 2 * HOP);
+      taken = cfg_accepted;
+      $display("RESET %s in clk_s cycle %0d of clk_q, after word %0d of a packet, source %s", kind_name(kind), cycle,
+               taken - accepted, source_action(restart));
+      pulse_reset(kind, cycle, reset_length(kind));
+
+      // access in the first cycle after the release
+      if ((kind & (KIND_S | KIND_Q)) != 0) begin
+        if (restart)
+          abandon_packet();
+        dropped = cfg_queue.size() > 0 && !cfg_queue[0].first;
+        queue_configuration();
+        wait_queue_empty(8 * HOP);
+        wait_q(STATUS_DELAY + 2);
+        expect_link_error(dropped, $sformatf("after %s", kind_name(kind)));
+        wait_state(STATE_TRACKING, 16 * HOP, {"acquisition after ", kind_name(kind)});
+        if (dropped) begin
+          queue_status_clear();
+          wait_queue_empty(2 * HOP);
+        end
+      end else begin
+        queue_registers();
+        wait_queue_empty(4 * HOP);
+        wait_state(STATE_TRACKING, 16 * HOP, {"tracking after ", kind_name(kind)});
+        expect_link_error(1'b0, "after rst_h_n");
+      end
+    end
+  endtask
+
+  // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
+  // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
+  // reset values after each release.
+  task automatic run_restart();
+    int kinds [6];
+    longint accepted;
+    kinds = '{KIND_Q, KIND_Q, KIND_S, KIND_ALL, KIND_S, KIND_ALL};
+
+    // rst_h_n alone on a known line: the windows it costs are coasted and the words stay exact
+    queue_file_words();
+    expect_active = expect_lines > 0;
+    h_reset_planned = 1'b1;
+    wait_state(STATE_TRACKING, 16 * HOP, "first configuration");
+    while (expect_index < expect_lines && q_edges < stream_start_q + (expect_lines + 6) * HOP)
+      @(cycle_done);
+    if (expect_index < expect_lines)
+      fail($sformatf("%0d of %0d updates around rst_h_n compared", expect_index, expect_lines));
+    expect_active = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      wait_updates(6, 8 * HOP);
+      accepted = cfg_accepted;
+      queue_table(0);
+      wait_accepted(accepted + longint'($urandom_range(1, 30)), 2 * HOP);
+      restart_kind = (kinds[index] & KIND_S) != 0 ? KIND_S : KIND_Q;
+      if (position != 0)
+        wait_position($urandom_range(0, 3));
+      #(lead_ns);
+      assert_resets(kinds[index]);
+      wait_s(reset_length(kinds[index]));
+      release_wanted = 1'b1;
+      while (release_wanted)
+        @(cycle_done);
+      $display("RESTART %s released on line %0d", kind_name(kinds[index]), restart_line);
+      abandon_packet();
+      queue_table(0);
+      queue_swap();
+      queue_table(0);
+      queue_swap();
+      wait_updates(RESTART_UPDATES, 16 * HOP);
+    end
+    if (restart_compared != 6 * RESTART_UPDATES)
+      fail($sformatf("%0d updates after releases compared, expected %0d", restart_compared, 6 * RESTART_UPDATES));
+  endtask
+
+  // Repeated resets of every kind at random lengths and times; the phase monitor checks every cycle.
+  task automatic run_alignment();
+    int kinds [4];
+    int kind;
+    kinds = '{KIND_S, KIND_H, KIND_Q, KIND_ALL};
+    for (int index = 0; index < 300; index++) begin
+      kind = $urandom_range(0, 9) < 6 ? KIND_S : kinds[$urandom_range(0, 3)];
+      wait_s($urandom_range(16, 40));
+      #(period_ns * $urandom_range(1, 7) / 8.0);
+      assert_resets(kind);
+      wait_s(reset_length(kind) + $urandom_range(0, 12));
+      #(period_ns * $urandom_range(1, 7) / 8.0);
+      release_resets();
+    end
+    wait_s(32);
+    if (aligned_releases != s_releases)
+      fail($sformatf("%0d block resets released, %0d watched through", s_releases, aligned_releases));
+  endtask
+
+  // No output from an undefined table: idle after every clk_q reset until a swap has taken effect.
+  task automatic run_idle();
+    queue_registers();
+    queue_table(0);
+    wait_queue_empty(4 * HOP);
+    wait_q(6 * HOP);
+    if (updates != 0 || state_now != STATE_IDLE)
+      fail("tracker left idle with a table written but not swapped in");
+    queue_swap();
+    wait_queue_empty(4 * HOP);
+    wait_state(STATE_TRACKING, 8 * HOP, "acquisition after the first swap");
+    queue_table(0);
+    wait_queue_empty(4 * HOP);
+
+    for (int index = 0; index < 2; index++) begin
+      pulse_reset(index == 0 ? KIND_Q : KIND_S, $urandom_range(0, 3), index == 0 ? RESET_MIN_Q : RESET_MIN_S);
+      before_idle_check();
+      queue_swap();
+      wait_queue_empty(4 * HOP);
+      wait_state(STATE_TRACKING, 8 * HOP, "acquisition after a swap alone");
+    end
+  endtask
+
+  task automatic before_idle_check();
+    longint count;
+    count = updates;
+    wait_q(6 * HOP);
+    if (updates != count || state_now != STATE_IDLE)
+      fail("tracker left idle after a reset before any swap");
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("vectors=%s", vector_name)) begin
+      vector_name = test_name;
+      if (test_name == "reset" || test_name == "alignment" || test_name == "idle")
+        vector_name = "periodic";
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    trace_words = $test$plusargs("trace");
+    adc_loop = test_name != "workload" && test_name != "holdover";
+    load_vectors();
+    power_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "acquire": run_acquire();
+      "holdover": run_holdover();
+      "config": run_config();
+      "reset": run_reset();
+      "alignment": run_alignment();
+      "idle": run_idle();
+      "restart": run_restart();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit_q;
+    if (!$value$plusargs("watchdog_q=%d", limit_q))
+      limit_q = 60000;
+    #(1.0);
+    #(4.0 * period_ns * limit_q);
+    fail($sformatf("watchdog after %0d clk_q cycles of time, %0d clk_q edges seen", limit_q, q_edges));
+    finish_run();
+  end
+
+endmodule
