@@ -2,16 +2,19 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/beacon_cru.toml
 JOBS ?= 8
 
-.PHONY: ci unit vectors bench mutants coverage early signoff model clean
+.PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff clean
 
 # CI
-ci: unit bench-mutants flow-place early floorplan-check
+ci:
+	bash scripts/ci.sh
 
 # UNIT TESTS
-UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.py))
-
 unit:
-	set -e; for test in $(UNIT_TESTS); do python3 $$test; done
+	set -e; for test in tests/unit/*/run.sh; do bash $$test; done
+	set -e; for test in tests/unit/*/run.py; do python3 $$test; done
+
+fourstate:
+	python3 scripts/fourstate.py
 
 # VECTORS
 vectors:

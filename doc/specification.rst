@@ -278,3 +278,4 @@ The unit test asserts that the prediction is ready before every first phase.
 .. include:: units/extractor.rst
 .. include:: units/tracker.rst
 .. include:: units/config_link.rst
+.. include:: units/verification.rst
