@@ -18,7 +18,7 @@ module mixer_halfband1 (
 
     // INPUT REGISTERS AND HISTORY
     logic signed [11:0] sample0_history [3];
-    logic signed [11:0] sample1_history [HISTORY_PAIRS];
+    logic signed [11:0] sample1_history [HISTORY_PAIRS - 1];  // the operand registers take the oldest a cycle early
     logic [2:0] fill_count;
     logic pair_odd;  // parity of the pair in sample*_history[0]
 
@@ -27,7 +27,7 @@ module mixer_halfband1 (
         sample1_history[0] <= adc_sample1;
         for (int tap = 1; tap < 3; tap++)
             sample0_history[tap] <= sample0_history[tap - 1];
-        for (int tap = 1; tap < HISTORY_PAIRS; tap++)
+        for (int tap = 1; tap < HISTORY_PAIRS - 1; tap++)
             sample1_history[tap] <= sample1_history[tap - 1];
     end
 
@@ -51,18 +51,32 @@ module mixer_halfband1 (
     logic signed [12:0] middle_difference;
     logic signed [12:0] outer_difference;
 
+    // Operands are chosen one edge early from the history as it will stand, so the
+    // difference registers see one subtractor and no multiplexer.
+    logic next_pair_odd;
+    logic signed [11:0] inner_minuend;
+    logic signed [11:0] inner_subtrahend;
+    logic signed [11:0] middle_minuend;
+    logic signed [11:0] middle_subtrahend;
+    logic signed [11:0] outer_minuend;
+    logic signed [11:0] outer_subtrahend;
+
+    assign next_pair_odd = !rst_n | !pair_odd;
+
     always_ff @(posedge clk) begin
-        if (pair_odd) begin
-            in_phase <= -13'(sample0_history[2]);
-            inner_difference <= 13'(sample1_history[2]) - 13'(sample1_history[3]);
-            middle_difference <= 13'(sample1_history[1]) - 13'(sample1_history[4]);
-            outer_difference <= 13'(sample1_history[0]) - 13'(sample1_history[5]);
-        end else begin
-            in_phase <= 13'(sample0_history[2]);
-            inner_difference <= 13'(sample1_history[3]) - 13'(sample1_history[2]);
-            middle_difference <= 13'(sample1_history[4]) - 13'(sample1_history[1]);
-            outer_difference <= 13'(sample1_history[5]) - 13'(sample1_history[0]);
-        end
+        inner_minuend <= next_pair_odd ? sample1_history[1] : sample1_history[2];
+        inner_subtrahend <= next_pair_odd ? sample1_history[2] : sample1_history[1];
+        middle_minuend <= next_pair_odd ? sample1_history[0] : sample1_history[3];
+        middle_subtrahend <= next_pair_odd ? sample1_history[3] : sample1_history[0];
+        outer_minuend <= next_pair_odd ? adc_sample1 : sample1_history[4];
+        outer_subtrahend <= next_pair_odd ? sample1_history[4] : adc_sample1;
+    end
+
+    always_ff @(posedge clk) begin
+        in_phase <= pair_odd ? -13'(sample0_history[2]) : 13'(sample0_history[2]);
+        inner_difference <= 13'(inner_minuend) - 13'(inner_subtrahend);
+        middle_difference <= 13'(middle_minuend) - 13'(middle_subtrahend);
+        outer_difference <= 13'(outer_minuend) - 13'(outer_subtrahend);
     end
 
     // CONSTANT PRODUCTS
