@@ -37,9 +37,42 @@ model = ["sim/fakeram7_64x28.sv", "sim/ram_model.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv", "sim/ram_model.sv"]
 
+# TIMING BEYOND THE LOCKED LIMITS
+# clk_s still runs the divider in shift, at its functional period
+[[timing.clock]]
+name = "clk_s"
+modes = ["shift"]
+period_ns = 0.8138
+uncertainty_ns = [0.008, 0.0245]
+
+# A clk_s neighbour gets about half a period for the divider phase
+[[timing.port]]
+name = "phase_*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+# Scan ports in functional mode act as a slow clk_q neighbour
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
+# The tester gets 3 ns of the 10 ns shift cycle each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the eight chains stitched in the layout database"

@@ -1,0 +1,83 @@
+export BEACON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export BEACON_FLOW := $(BEACON_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = beacon_cru
+export DESIGN_NICKNAME = beacon_cru
+
+# SOURCES
+BEACON_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BEACON_ROOT)/design.json'))['files']))")
+export VERILOG_FILES = $(addprefix $(BEACON_ROOT)/,$(BEACON_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BEACON_FLOW)/flow.sdc
+export BEACON_FUNC_SDC = $(BEACON_ROOT)/constraints/func.sdc
+
+# MACROS
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT first gives the flops and clock buffers. The stock adder map and the
+# area script both lose timing at this size. Booth multipliers are smaller
+# than the array form that -noabc leaves.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc -booth
+export ABC_AREA = 0
+export SYNTH_SCRIPT = $(BEACON_FLOW)/synth.tcl
+export BEACON_CLOCKGATE_CELL = ICGx1_ASAP7_75t_R
+export BEACON_CLOCKGATE_SCOPE = u_tracker
+export BEACON_CLOCKGATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+# Die 434.97 x 96.66 um (4.5:1) and a core inset by 1.08 um, whole rows and
+# sites. The core is sized for 54% after the tree and repair, from the
+# first placement of the full design.
+export DIE_AREA = 0 0 434.97 96.66
+export CORE_AREA = 1.08 1.08 433.89 95.58
+export POST_FLOORPLAN_TCL = $(BEACON_FLOW)/scan_insert.tcl
+export PRE_IO_PLACEMENT_TCL = $(BEACON_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BEACON_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 4 4
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(BEACON_FLOW)/tapcell.tcl
+export PDN_TCL = $(BEACON_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BEACON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BEACON_FLOW)/supply_connect.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 12
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree is built for the functional clocks. Port budgets count from the
+# built tree, so the SDC is read again before timing repair.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(BEACON_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BEACON_FLOW)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(BEACON_FLOW)/final_rc.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(abspath build/flow)
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(FLOW_ARGS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean early floorplan-check flow-ci
+
+# STAGES
+flow-synth:
+	$(FLOW_MAKE) synth
+
+flow-floorplan:
+	$(FLOW_MAKE) floorplan
+
+flow-place:
+	$(FLOW_MAKE) place
+
+flow-cts:
+	$(FLOW_MAKE) cts
+
+flow-route:
+	$(FLOW_MAKE) route
+
+flow-final:
+	$(FLOW_MAKE) finish
+
+flow-clean:
+	$(FLOW_MAKE) clean_all
+
+# Restart from one stage, keeping the stages before it
+flow-redo-%:
+	$(FLOW_MAKE) clean_$*
+	$(FLOW_MAKE) $*
+
+# CHECKS ON THE PLACED DESIGN
+early: flow-place
+	signoff run signoff/beacon_cru.toml --early $(FLOW_RESULTS)/3_place.odb
+
+floorplan-check: flow-place
+	openroad -exit -no_init -threads 1 -python scripts/floorplan_check.py $(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+flow-ci:
+	bash scripts/ci_flow.sh
