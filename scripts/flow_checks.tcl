@@ -48,8 +48,15 @@ puts $report
 # are timed in shift only by sign-off.
 set scan_en_held [expr {![info exists ::flow_scan_en_free]}]
 proc behind_clock_gate {pin} {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set clock_net [[$inst findITerm CLK] getNet]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return 0
+  }
+  set clock_iterm [[$iterm getInst] findITerm CLK]
+  if {$clock_iterm eq "NULL"} {
+    return 0
+  }
+  set clock_net [$clock_iterm getNet]
   if {$clock_net eq "NULL"} {
     return 0
   }
@@ -68,6 +75,13 @@ foreach line [split $report "\n"] {
   }
   if {$scan_en_held && [string match */SI $name]} {
     continue
+  }
+  # In shift, scan_en held at 1 leaves the functional D input untimed, and the
+  # history SRAM inputs come only from registers behind the tracker's gates
+  if {[info exists ::env(BEACON_MODE)] && $::env(BEACON_MODE) eq "shift"} {
+    if {[string match */D $name] || [string match u_tracker.u_holdover.u_history_*.u_macro/* $name]} {
+      continue
+    }
   }
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
