@@ -37,7 +37,7 @@ First review
      - Clock-gated tracker registers got no edge during reset and kept old state.
      - medium
      - A gated bank's enable is forced on while its domain is in reset.
-     - four-state run, ``+test=reset`` (first DCO word after each reset)
+     - four-state run, ``+test=restart`` (first updates after each reset compared word for word)
    * - L4
      - Wrapping each pilot's residual alone false-locks for timing errors above 0.65 ns.
      - high

@@ -209,6 +209,68 @@ least three after the release.
      - every domain restarts as above, and the divider is re-phased
      - 
 
+Floorplan
+=========
+
+The strip sits between the ADC front end to the south and the clock-synthesis cluster to
+the north, so the decimator, the FFT and the tracker run end to end along it and data
+flows east to west.
+
+- The outline is a 4.5:1 rectangle with the long edges east-west: die 434.97 x 96.66 um,
+  core 432.81 x 94.50 um, inset by 1.08 um.
+- From east to west: the decimator at the ADC pins (south, east third), the two overlap
+  macros, the FFT delay macros in stage order (128, 64, 32), the extractor with its
+  table, the tracker with its two 42 um history macros stacked at the west end, the
+  output unit under the north pins (west half) and the configuration link at the west
+  edge.
+- Every macro is flush with the north or south core edge with its pins facing the logic
+  that reads it, and a 4 um halo leaves a channel for hold buffers on the pin side.
+- ``clk_s`` enters mid north and the divider sits beside it, so all three trees leave
+  one root towards both ends.
+- Signals route on M1 to M7. The power grid runs to M9, with M8 and M9 for supply only.
+
+Area
+----
+
+The first synthesis of the full design at N = 256 gave 132,632 cells and 13,341
+flip-flops, against the 52,000 cells and 8,500 flip-flops of the plan. The FFT holds
+about 30,000 cells, so N = 128 would not bring the count near the plan, and N = 512
+breaks the latency budget and the overlap macros; N stays 256 and the planned size is
+corrected to the measured one. Three-multiplier twiddles then took the FFT from 32,600
+to 24,800 cells before mapping.
+
+.. list-table:: Core sizing
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - standard cells after synthesis
+     - 16,860
+   * - scan flip-flops in place of plain ones
+     - 970
+   * - clock tree and repair, 8 to 24% of the cell area
+     - 1,430 to 4,280
+   * - SRAM macros (two 256x64, three 128x64, 64x64, 32x46, 64x28)
+     - 2,390
+   * - total at 54% of a 40,900 um2 core
+     - 22,090
+
+The first placement filled 49.2% of the core (run r3 in ``runs/``), which leaves the
+tree and repair about 5 points. The outline is frozen at RTL freeze from the routed cell
+and macro area.
+
+IR drop budget
+--------------
+
+The limit is 3% of the supply on each rail, 21 mV at the typical corner (0.70 V) at
+which sign-off computes power, and it is the block's own drop from the feed points that
+integration gives it. Integration feeds VDD and VSS from the chip grid above M9 through
+points on the M9 straps, and sign-off is given those points, not every strap. The five
+``clk_h`` macros (15 mW by the plan's figure of 3 mW each) and the 1228.8 MHz decimator
+make the east half the hot spot, so the M8 and M9 straps are denser there. The drop is
+measured by sign-off's ``ir`` check on the routed design with the workload's activity;
+it has not been run yet.
+
 Latency budget
 ==============
 
