@@ -252,7 +252,9 @@ to 24,800 cells before mapping.
      - 1,430 to 4,280
    * - SRAM macros (two 256x64, three 128x64, 64x64, 32x46, 64x28)
      - 2,390
-   * - total at 54% of a 40,900 um2 core
+   * - sum
+     - 21,650 to 24,500
+   * - 54% of the 40,900 um2 core
      - 22,090
 
 The first placement filled 49.2% of the core (run r3 in ``runs/``), which leaves the
