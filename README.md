@@ -32,4 +32,39 @@ the floorplan and scan check.
 
 ## Layout
 
+The placed design, run r3: see `runs/` for the picture and records.
+
 ## Targets and results
+
+Figures from the runs named in `runs/runs.csv`. Timing at placement is at SS
+(0.63 V, 100 C) with scan flip-flops, clock gates, 5% derates and the setup
+uncertainty, with ideal clocks; nothing here is signed off.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clk_s setup at placement | within about 5% (-41 ps) | -22.6 ps | r3, placed |
+| clk_h setup at placement | within about 5% (-81 ps) | +206 ps | r3, placed |
+| clk_q setup at placement | within about 5% (-163 ps) | +239 ps | r3, placed |
+| update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
+| loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
+| outline | 4.5:1, long edges east-west | 434.97 x 96.66 um die | r3 |
+| utilization | 54% | 49.2% before the tree and repair | r3, placed |
+| SLVT share | at most 28% of cells | 12.2% | r3, placed |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,908 | r3, synthesis |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | `signoff --only coverage` at 9a443f1 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | `signoff --only mutants` at 9a443f1 |
+| insertion delay, skew | 350 / 420 ps, 80 ps | not run | |
+| hold at FF, setup at SS after routing | no negative slack | not run | |
+| static IR drop | 3% per rail | not run | |
+| DRC, LVS | clean | not run | |
+
+## Closed and open
+
+Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
+top-level bench with eleven runs, mutants and coverage in CI; the constraints for
+both modes; the flow through placement with scan chains, clock gates, the
+floorplan and the power grid, held by `scripts/floorplan_check.py` and
+`scripts/flow_checks.tcl`, and `signoff run --early` on the placed database.
+
+Open: clock trees, routing, GDS and a whole sign-off run; `signoff/pending`
+lists the misses that are known.
