@@ -50,9 +50,10 @@ S_RELEASE = 3
 H_RELEASE = 6
 Q_RELEASE = 12
 
-# clk_s edges from a decimator output to its overlap write, and from there to the last bin's capture
+# clk_s edges from a decimator output to its overlap write, and from there to the clk_q edge that captures
+# the window's last bin pair
 OVERLAP_WRITE_EDGES = 8
-FFT_FLUSH_EDGES = 562
+FFT_FLUSH_EDGES = 560
 
 # Reset kinds as the bench numbers them
 KIND_S = 1
@@ -63,7 +64,13 @@ KIND_ALL = 7
 DRIFT_LOOPS = 32
 RESTART_SPACING = 2048
 RESTART_UPDATES = 4
-H_RESET_LINE = 5308                 # rst_h_n falls before this line of the restart run, in hop 10
+RESTART_WINDOWS = 24
+H_RESET_MIN = 2                     # clk_s cycles of each rst_h_n pulse
+
+# rst_h_n falls before these lines of the restart run. Windows are numbered as in expect.hex. The first cuts
+# window 9 after its first bin pair. The second acts on the clk_h edge after the capture of window 15's
+# last pair, so window 15 is whole and window 16 never reaches the extractor.
+H_RESET_LINES = (5308, 8889)
 
 
 # STIMULUS
@@ -279,21 +286,21 @@ def even_at_or_after(edge):
     return edge + (edge % 2)
 
 
-def decimator_trace(sample0, sample1, edges, start=0, kind=KIND_ALL, h_reset=None):
+def decimator_trace(sample0, sample1, edges, start=0, kind=KIND_ALL, h_resets=()):
     """Decimator outputs on every clk_q edge after a reset, with line `start` of the looped stream on
     the first clk_q edge after the release and each synchronizer three edges of its own clock long.
 
     With kind KIND_Q only the clk_q domain was in reset, so the other domains run from long before.
-    h_reset gives the lines before which rst_h_n falls and rises again later in the run. Returns the
-    samples, their valid flags and the clk_s edge of each from the release.
+    h_resets lists (fall, rise), the lines before which rst_h_n falls and rises again later in the run.
+    Returns the samples, their valid flags and the clk_s edge of each from the release.
     """
     lead = 0 if kind != KIND_Q else 400
     index = np.arange(edges + lead)
     lines = (start - lead + index) % len(sample0)
     reset_h = index >= H_RELEASE
-    if h_reset is not None:
-        low = even_at_or_after(lead + h_reset[0])
-        high = even_at_or_after(lead + h_reset[1]) + H_RELEASE
+    for fall, rise in h_resets:
+        low = even_at_or_after(lead + fall)
+        high = even_at_or_after(lead + rise) + H_RELEASE
         reset_h &= (index < low) | (index >= high)
     trace = decimator.simulate(sample0[lines], sample1[lines], (index >= S_RELEASE).astype(np.int64),
                                reset_h.astype(np.int64), (index >= lead + Q_RELEASE).astype(np.int64))
@@ -374,7 +381,7 @@ def write_expect(directory, updates, note):
     write_lines(os.path.join(directory, "expect.hex"), lines)
 
 
-def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_reset=None):
+def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
     """Updates of the unit models chained as the bench runs them.
 
     The vectors finish both swaps before the FFT delivers its first window, so every window is
@@ -382,13 +389,14 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
     the banks that swaps bring in. The window field is the overlap buffer's window number (hops w-1
     and w), counted from the reset.
 
-    With h_reset, a window is lost when it holds an invalid sample, when the clk_h domain is in
-    reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to
-    562 clk_s edges after its last write), and when it is the first window to start after the
-    release, which the overlap buffer's read side ignores.
+    With h_resets, a window is lost when it holds an invalid sample, when the clk_h domain is in
+    reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to the
+    clk_q edge that captures its last bin pair, 560 clk_s edges after its last write), and when it is
+    the first window to start after the release, which the overlap buffer's read side ignores. A
+    reset that first acts on that capture edge or later leaves the window whole.
     """
     samples_i, samples_q, valid, edges = decimator_trace(sample0, sample1, HOP_CLK_S * (windows + 1) + 200,
-                                                         start, kind, h_reset)
+                                                         start, kind, h_resets)
     first = int(np.argmax(valid))
     write_edge = edges + OVERLAP_WRITE_EDGES
     if schedule is None:
@@ -400,12 +408,14 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
             break
         begin = write_edge[start_sample + 128]
         finish = write_edge[start_sample + 255] + FFT_FLUSH_EDGES
-        if h_reset is not None:
-            low = even_at_or_after(h_reset[0])
-            high = even_at_or_after(h_reset[1]) + H_RELEASE
+        lost = not all(window_valid)
+        for fall, rise in h_resets:
+            low = even_at_or_after(fall)
+            high = even_at_or_after(rise) + H_RELEASE
             first_after = begin > high and (number == 0 or write_edge[start_sample] <= high)
-            if not all(window_valid) or (begin <= high and finish >= low) or first_after:
-                continue
+            lost = lost or (begin <= high and finish > low) or first_after
+        if lost:
+            continue
         entries = [entries for first_window, entries in schedule if first_window <= number][-1]
         bank = [table_entry(p, w) for p, w in entries]
         bins_i, bins_q = natural_bins(window_i, window_q)
@@ -486,6 +496,13 @@ def acquisition(target_ns, offset_ns):
     seen = effective_timing_ns(sample0, sample1, COMB_BINS)
     name = f"acquire_{round(target_ns * 1000)}ps"
     values = registers()
+    if target_ns < 0.8:
+        # With R and the initial covariance both at 2^21, P00 + R is exactly 2^22 after the acquisition, and
+        # Q0 lifts it well above 2^22 in the prediction. The first quotient bit of the gain, and a quarter
+        # of the gain, then depend on which of the two the divider takes.
+        values[tracker.MEASUREMENT_NOISE] = 0x0020_0000
+        values[tracker.INITIAL_COVARIANCE] = 0x0020_0000
+        values[tracker.PROCESS_NOISE_PHASE] = 0x0010_0000
     if target_ns > 2.0:
         # A small phase shift and full-scale LO scales of both signs drive two LO words into saturation
         values[tracker.CONTROL] = (values[tracker.CONTROL] & ~(0x1F << 21)) | (9 << 21)
@@ -565,9 +582,10 @@ def restart(offset_ns):
     sample0, sample1 = synthesize_drifting(COMB_BINS, 0.4 - offset_ns, seed=6)
     note = "32 pilots drifting by 4 sample periods per loop, played in a loop"
     emit("restart", sample0, sample1, words, note, [("table_a", table)])
-    updates = chained_updates(sample0, sample1, words, 20, h_reset=(H_RESET_LINE, H_RESET_LINE + 8))
-    write_expect(os.path.join(OUTPUT, "restart"), updates,
-                 f"{note}, rst_h_n low from line {H_RESET_LINE} to line {H_RESET_LINE + 8}")
+    pulses = [(line, line + H_RESET_MIN) for line in H_RESET_LINES]
+    updates = chained_updates(sample0, sample1, words, RESTART_WINDOWS, h_resets=pulses)
+    lows = " and ".join(f"{fall} to {rise}" for fall, rise in pulses)
+    write_expect(os.path.join(OUTPUT, "restart"), updates, f"{note}, rst_h_n low from line {lows}")
     lines = [f"// kind line window dco lo0 lo1 lo2 lo3 status, the first {RESTART_UPDATES} updates after a release",
              "// registers keep their reset values after a release"]
     words = configuration(table, write_registers=False)

@@ -37,7 +37,7 @@ module beacon_cru_tb;
   localparam int RESTART_FIELDS = 9;
   localparam int RESTART_SPACING = 2048;    // restart lines in the vectors lie this far apart
   localparam int RESTART_UPDATES = 4;       // updates after each restart that the vectors give
-  localparam int H_RESET_LINE = 5308;       // the restart run pulls rst_h_n low before this line for RESET_MIN_H
+  localparam int H_RESET_LINES [2] = '{5308, 8889};  // the restart run pulls rst_h_n low before these lines
   localparam int ERROR_LIMIT = 20;
   localparam int KIND_S = 1;
   localparam int KIND_H = 2;
@@ -202,6 +202,7 @@ module beacon_cru_tb;
   // ALIGNED RELEASES
   bit     release_wanted = 1'b0;     // release once the next clk_q edge meets a restart line
   bit     h_reset_planned = 1'b0;
+  int     h_reset_index = 0;
   int     restart_kind;
   longint restart_line;
   int     restart_row = -1;
@@ -551,13 +552,14 @@ module beacon_cru_tb;
   always @(negedge clk_s) begin
     check_phase();
     drive_adc();
-    if (h_reset_planned && stream_index - 1 == H_RESET_LINE) begin
+    if (h_reset_planned && stream_index - 1 == H_RESET_LINES[h_reset_index]) begin
       rst_h_n = 1'b0;
       reset_count++;
     end
-    if (h_reset_planned && stream_index - 1 == H_RESET_LINE + RESET_MIN_H) begin
+    if (h_reset_planned && stream_index - 1 == H_RESET_LINES[h_reset_index] + RESET_MIN_H) begin
       rst_h_n = 1'b1;
-      h_reset_planned = 1'b0;
+      h_reset_index++;
+      h_reset_planned = h_reset_index < $size(H_RESET_LINES);
     end
     if (release_wanted && position == 3 && ((stream_index - 1) % adc_lines) % RESTART_SPACING < 4) begin
       release_wanted = 1'b0;
@@ -1163,7 +1165,7 @@ module beacon_cru_tb;
     longint accepted;
     kinds = '{KIND_Q, KIND_Q, KIND_S, KIND_ALL, KIND_S, KIND_ALL};
 
-    // rst_h_n alone on a known line: the windows it costs are coasted and the words stay exact
+    // rst_h_n alone on two known lines: the windows it costs are coasted and the words stay exact
     queue_file_words();
     expect_active = expect_lines > 0;
     h_reset_planned = 1'b1;

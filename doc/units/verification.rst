@@ -122,7 +122,11 @@ Runs
      - B2, O5
    * - ``+test=acquire +vectors=acquire_700ps +seed=2``
      - Acquisition from a timing error of 0.70 ns at the first window, then
-       tracking, 30 updates compared with the model.
+       tracking, 30 updates compared with the model. ``MEASUREMENT_NOISE``
+       and ``INITIAL_COVARIANCE`` are 2^21 and ``PROCESS_NOISE_PHASE`` is
+       2^20, so ``P00 + R`` is exactly 2^22 after the acquisition and well
+       above it after the prediction. The first quotient bit of the gain
+       divide then depends on the divisor being the predicted one.
      - L4
    * - ``+test=acquire +vectors=acquire_1000ps +seed=3``
      - As above at 1.00 ns.
@@ -175,9 +179,14 @@ Runs
      - R2
    * - ``+test=restart +seed=11``
      - A comb that drifts by four sample periods per loop, so the tracker
-       holds a frequency. First ``rst_h_n`` alone on a fixed line in hop 10:
-       the three windows it costs are coasted and all 20 updates from the
-       start are compared with the model. Then two ``rst_q_n``, two
+       holds a frequency. First ``rst_h_n`` alone on two fixed lines. The
+       pulse before line 5308 cuts window 9 after its first bin pair, so
+       the extractor sees a broken window. The pulse before line 8889 acts
+       on the ``clk_h`` edge after the capture of window 15's last pair, so
+       window 15 is whole and window 16 never reaches the extractor, and
+       the tracker meets a window event without a window right after a good
+       one. The windows that each pulse costs are coasted and all 24 updates
+       from the start are compared with the model. Then two ``rst_q_n``, two
        ``rst_s_n`` and two resets of all domains in mid-traffic, each
        released on a stream line for which the vectors hold the model's first
        four updates. After these releases only the tables are written, so the
@@ -227,12 +236,79 @@ bench`` passes all 11 runs, with under 1 s of simulation in all.
      - output rule only
      - 0.03 s
    * - restart
-     - 15,229
-     - 44
-     - 0.12 s
+     - 15,740
+     - 48
+     - 0.21 s
 
 Coverage from these runs is 99.7% of lines and 98.9% of branches. They catch
-28 of 30 drawn mutants, and 15 of 20 in control logic.
+29 of 30 drawn mutants, and 16 of 20 in control logic.
+
+Surviving mutants
+-----------------
+
+Every mutant that survived a draw was traced to what it changes at the
+ports. Two now fail a run. The other five change nothing at the ports under
+legal stimulus, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mutant
+     - What it changes
+     - Test, or why no port shows it
+   * - ``comb_fit.sv:155``, ``!negative_seen`` stuck at 0
+     - In acquisition the negative bins no longer start a run of their own
+       and are unwrapped on from the last positive phase.
+     - Not visible. The negative run moves by a whole number of turns K,
+       and the link moves the positive run by the same K, so the fit
+       changes by K times the sum of all weights. That sum is zero for a
+       legal bank, whose positive bins come first because it is sorted.
+       With 20-bit weights that sum to zero, the 24-bit sum of the positive
+       weights never saturates.
+   * - ``divider.sv:20``, ``load`` inverted for the divisor register
+     - The first quotient bit of the gain divide uses ``P00 + R`` from
+       before the covariance prediction.
+     - ``acquire_700ps``: ``P00 + R`` is 2^22 before the prediction and
+       2^22 + 2^20 + 48 after it. The gain changes, and the DCO word of
+       update 1 and of several later updates is one LSB off.
+   * - ``cordic.sv:62``, reset of ``stage_valid[0]`` lost
+     - A pilot in the CORDIC's first stage when the ``clk_q`` reset asserts
+       leaves one stray phase nine cycles after the release.
+     - Not visible. The tracker is reset with the extractor and stays idle,
+       and one phase cannot make the 32 that a good window needs. The
+       extractor unit test now pulls ``rst_n`` low after the eighth phase of
+       a window and requires no phase after the release. It fails with this
+       mutant (one phase after the release).
+   * - ``tracker.sv:143``, ``LOST_WINDOWS`` test stuck at 1 for the history
+       read
+     - The history readback also starts on every bad window in tracking.
+     - Not visible. No entry is written while the tracker coasts, the
+       readback restarts at the holdover entry and its result is taken at
+       the third holdover event, 384 cycles later. A stale completion within
+       two cycles of the restart is overwritten by the real one within 260
+       cycles.
+   * - ``comb_fit.sv:297``, ``fit_done`` stuck at 1
+     - A window event without a window is taken as good when the window
+       before it was good, so the filter updates with the old fit instead
+       of coasting.
+     - ``restart``: the second ``rst_h_n`` pulse removes window 16 after a
+       good window 15 (update 15, for window 16, fails).
+   * - ``kalman_filter.sv:48``, ``prediction_ready`` stuck at 1
+     - A tracking window whose first phase arrives in steps 0 to 5 of a
+       filter sequence would be taken as good.
+     - Not visible. A sequence starts 41 cycles after a window's first phase
+       and has the prediction ready at 47. Windows reach the tracker on the
+       128-cycle grid of the overlap buffer's write side, which only a
+       ``clk_q`` reset moves, and that reset also sends the tracker to idle.
+   * - ``pilot_extractor.sv:157``, ``hop_timer[6]`` inverted
+     - The window parity changes for windows that start 63 to 126 cycles
+       (modulo 128) after the first window counted since the reset.
+     - Not visible. Windows start on the 128-cycle grid. The only other
+       start is a window still in the FFT when a short ``clk_q`` reset
+       asserts, which leads the first new window by about 290 to 300 cycles
+       (34 to 45 off the grid). In the reset runs the first window after a
+       release is captured 296 to 301 cycles after it.
 
 Vectors
 -------
@@ -263,7 +339,7 @@ comments.
    * - ``expect.hex``
      - one update per line: window, ``out_dco``, ``out_lo0`` to ``out_lo3``,
        state. The window is the overlap buffer's number (hops w-1 and w). In
-       ``restart`` it covers the start of the run with its ``rst_h_n`` pulse.
+       ``restart`` it covers the start of the run with its ``rst_h_n`` pulses.
    * - ``expect_restart.hex``
      - as ``expect.hex``, led by the reset kind (1 block, 4 ``clk_q`` alone)
        and the stream line of the first ``clk_q`` edge after the release, for
@@ -305,8 +381,13 @@ Open points
 * For ``rst_h_n`` alone the generator takes the windows lost from the
   overlap and FFT notes: a window with an invalid sample, a window read or in
   the FFT while the ``clk_h`` domain is in reset, and the first window to
-  start after the release. The RTL agrees with this for the one placement
-  tested, in hop 10 of the restart run.
+  start after the release. A window stays whole when the reset first acts on
+  the ``clk_q`` edge that captures its last bin pair (560 ``clk_s`` edges
+  after its last overlap write) or later, and is lost when it acts one
+  ``clk_h`` edge earlier. With pulses before lines 5296 to 5308 of the
+  restart stream the RTL loses window 8 up to line 5302 and keeps it from
+  line 5304, which is this edge. The RTL agrees with the generator for the
+  two placements of the restart run.
 * The reset run checks its first updates through the output rule and the
   state only. The word-for-word check after resets is in the restart run,
   whose releases are placed on known stream lines.

@@ -134,6 +134,7 @@ module extractor_tb;
       failures++;
       $display("%0d swaps done, table_ready %0d", swaps, table_ready);
     end
+    reset_in_cordic();
     $display("extractor: %0d phases, %0d swaps, %0d checks", phases, swaps, checks);
     $display("extractor: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
@@ -141,6 +142,51 @@ module extractor_tb;
     end
     $finish;
   end
+
+  // RESET WHILE PHASES LEAVE THE CORDIC
+  // The last whole window of the stream is sent again, and rst_n falls for one
+  // cycle after its eighth phase. No phase may follow the release.
+  task automatic reset_in_cordic();
+    int start;
+    int leading;
+    int trailing;
+    bit pulsed;
+    start = -1;
+    for (int line = 0; line + 128 <= int'(counts[0]); line++) begin
+      if (stream[line][99] && stream[line][97]) begin
+        start = line;
+      end
+    end
+    leading = 0;
+    trailing = 0;
+    pulsed = 1'b0;
+    for (int step = 0; step < 256; step++) begin
+      @(negedge clk);
+      if (ph_valid && !pulsed) begin
+        leading++;
+      end
+      if (ph_valid && pulsed) begin
+        trailing++;
+      end
+      if (step < 128) begin
+        {bin_valid_old, bin_valid_new, bin_first_old} = stream[start + step][99:97];
+        {bin_i_old, bin_q_old, bin_i_new, bin_q_new} = stream[start + step][95:0];
+      end else begin
+        {bin_valid_old, bin_valid_new, bin_first_old} = 3'b000;
+      end
+      if (!rst_n) begin
+        rst_n = 1'b1;
+      end else if (leading == 8 && !pulsed) begin
+        rst_n = 1'b0;
+        pulsed = 1'b1;
+      end
+    end
+    checks++;
+    if (leading != 8 || trailing != 0) begin
+      failures++;
+      $display("reset in the CORDIC: %0d phases before it, %0d after it", leading, trailing);
+    end
+  endtask
 
   always @(posedge clk) begin
     if (swap_done) begin
