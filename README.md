@@ -51,8 +51,8 @@ uncertainty, with ideal clocks; nothing here is signed off.
 | utilization | 54% | 49.2% before the tree and repair | r3, placed |
 | SLVT share | at most 28% of cells | 12.2% | r3, placed |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,908 | r3, synthesis |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | `signoff --only coverage` at 9a443f1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | `signoff --only mutants` at 9a443f1 |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | `signoff --only coverage` at 48c8f13 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 969105a |
 | insertion delay, skew | 350 / 420 ps, 80 ps | not run | |
 | hold at FF, setup at SS after routing | no negative slack | not run | |
 | static IR drop | 3% per rail | not run | |
@@ -61,7 +61,7 @@ uncertainty, with ideal clocks; nothing here is signed off.
 ## Closed and open
 
 Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
-top-level bench with eleven runs, mutants and coverage in CI; the constraints for
+top-level bench with eleven runs and mutants in CI (coverage is run outside CI until RTL freeze); the constraints for
 both modes; the flow through placement with scan chains, clock gates, the
 floorplan and the power grid, held by `scripts/floorplan_check.py` and
 `scripts/flow_checks.tcl`, and `signoff run --early` on the placed database.
