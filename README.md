@@ -51,7 +51,7 @@ uncertainty, with ideal clocks; nothing here is signed off.
 | utilization | 54% | 49.2% before the tree and repair | r3, placed |
 | SLVT share | at most 28% of cells | 12.2% | r3, placed |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,908 | r3, synthesis |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | `signoff --only coverage` at 48c8f13 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` at 969105a |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 969105a |
 | insertion delay, skew | 350 / 420 ps, 80 ps | not run | |
 | hold at FF, setup at SS after routing | no negative slack | not run | |
