@@ -38,3 +38,9 @@ clean:
 	rm -rf build/*
 
 -include flow/flow.mk
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+SCAN_DATABASE ?= build/flow/results/asap7/beacon_cru/base/3_place.odb
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_DATABASE)

@@ -37,5 +37,8 @@ step "signoff sources" signoff run signoff/beacon_cru.toml --only lock,design,be
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN AND SCAN CHECK
 step "flow to placement" bash scripts/ci_flow.sh
 
+# SCAN SHIFT THROUGH EVERY CHAIN OF THE PLACED DATABASE
+step "scan shift" python3 scripts/scan_shift.py build/flow/results/asap7/beacon_cru/base/3_place.odb
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
