@@ -10,6 +10,7 @@ SOURCES = ["rtl/mixer_halfband1.sv", "rtl/halfband2.sv", "rtl/halfband3.sv", "te
 
 
 def build():
+    BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wall", "-Wno-UNUSEDSIGNAL",
                "--timescale", "1ps/100fs", "--top-module", "decimator_tb", "-Mdir", str(BUILD / "obj"), "-o", "decimator_tb"]
     subprocess.run(command + SOURCES, cwd=ROOT, check=True)
