@@ -86,7 +86,7 @@ module mixer_halfband1 (
     logic signed [19:0] outer_wide;
     logic product_valid;
     logic signed [12:0] in_phase_delayed;
-    logic signed [19:0] inner_product;   // 607
+    logic signed [19:0] inner_product;   // 607, with ROUNDING added
     logic signed [19:0] outer_product;   // 111 and 16
 
     assign inner_wide = 20'(inner_difference);
@@ -95,7 +95,8 @@ module mixer_halfband1 (
 
     always_ff @(posedge clk) begin
         in_phase_delayed <= in_phase;
-        inner_product <= (inner_wide <<< 6) + (inner_wide <<< 4) - (inner_wide <<< 2) - (inner_wide >>> 3);
+        // ROUNDING goes in here, so the output sum has two operands
+        inner_product <= (inner_wide <<< 6) + (inner_wide <<< 4) - (inner_wide <<< 2) - (inner_wide >>> 3) + ROUNDING;
         outer_product <= (middle_wide <<< 4) - (middle_wide <<< 1) - (middle_wide >>> 3) + (outer_wide <<< 1);
     end
 
@@ -107,7 +108,7 @@ module mixer_halfband1 (
     logic result_valid;
 
     assign sum_i = {in_phase_delayed, 3'b000};
-    assign sum_q = 16'((inner_product + outer_product + ROUNDING) >>> 4);
+    assign sum_q = 16'((inner_product + outer_product) >>> 4);
 
     always_ff @(posedge clk) begin
         result_i <= sum_i;
