@@ -68,7 +68,8 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # The tree is built for the functional clocks. Port budgets count from the
 # built tree, so the SDC is read again before timing repair.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT buffers, as the insertion budget takes them
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(BEACON_FLOW)/pre_cts.tcl

@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean early floorplan-check flow-ci
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean early floorplan-check flow-ci clock-check area-check
 
 # STAGES
 flow-synth:
@@ -54,3 +54,19 @@ floorplan-check: flow-place
 
 flow-ci:
 	bash scripts/ci_flow.sh
+
+# CLOCK AND AREA TARGETS
+# On the furthest database of the variant, and for the clocks at each corner
+# in a session of its own.
+FLOW_DATABASE ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+clock-check:
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check_$$corner \
+	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) || status=1; \
+	done; \
+	exit $$status
+
+area-check:
+	openroad -exit -no_init -threads 1 -python scripts/area_check.py $(FLOW_DATABASE)

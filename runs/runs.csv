@@ -2,3 +2,8 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 1,base,synthesis,132632,13341,16923,,,,,,,,,,first_synthesis.rst
 2,base,global placement,128302,13341,,454.68x99.36,44.8,-48.3,87.2,1204.7,-300.0,,,,first_placement.rst
 3,r2,global placement,127893,13370,16862,432.81x94.50,49.3,-52.6,44.1,27.6,-450.6,,,,first_placement.rst
+4,r3,global placement,127585,13430,17310,432.81x94.50,49.2,-51.5,104.0,5.2,-286.3,-3.3,,,
+5,r4,clock tree,134338,13430,17910,432.81x94.50,50.7,-37.4,80.9,103.2,-125.1,11.0,,,clock_tree.rst
+6,r4,global route,134545,13430,17925,432.81x94.50,50.7,-56.8,28.7,191.3,-224.9,12.0,0,,clock_tree.rst
+7,r5,clock tree,134256,13430,17911,432.81x94.50,50.7,-53.9,,,-219.9,9.2,,,clock_tree.rst
+8,r5,global route,134465,13430,17927,432.81x94.50,50.7,-73.9,26.6,165.3,-315.9,12.0,0,,clock_tree.rst

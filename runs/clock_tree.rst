@@ -1,0 +1,268 @@
+First clock tree
+================
+
+The clock tree of run r4 was built on the r3 placement (final RTL,
+127,585 cells, 13,430 flops, 49.2% utilization). We first built the tree
+without timing repair, several times, and measured insertion, skew and
+crossing pairs with ``scripts/clock_check.tcl`` at SS with one corner
+loaded and placement parasitics (clock wires on M5). The SRAM clock pins
+were taken off the clock nets before the tree in every build.
+
+Stock tree
+----------
+
+With the stock settings the tree builder reported::
+
+   [INFO CTS-0011]  Clock net "clk_s" for macros has 1 sinks.
+   [INFO CTS-0011]  Clock net "clk_s_regs" for registers has 6 sinks.
+   [INFO CTS-0033] Balancing latency for clock clk_q
+   [INFO CTS-0036]  inserted 15 delay buffers
+   [INFO CTS-0033] Balancing latency for clock clk_s
+   [INFO CTS-0036]  inserted 7 delay buffers
+
+and the divided clocks arrived about 350 ps over budget. Two causes were
+read from the expanded clock paths:
+
+- The latency balancer treats the divider flops as ordinary ``clk_s``
+  sinks and put a chain of seven delay buffers and three tree levels in
+  front of them (262 ps at the divider against a budget of 60 ps), which
+  both divided clocks then carry.
+- The tree builder moves each clock mux to the middle of its sinks.
+  ``u_mux_h`` went about 85 um east of the divider, so the divider's
+  ``INVx1`` drove 20 fF through a plain wire::
+
+     1   20.4  319.1  127.3 2045.5 ^ _127603_/Y (INVx1_ASAP7_75t_R)
+               334.5   35.8 2081.3 ^ u_mux_h.u_select/A1 (AO22x2_ASAP7_75t_SL)
+
+Fixes
+-----
+
+- The divider and the three clock muxes are locked where placement put them,
+  beside one another under the ``clk_s`` pin (``flow/pre_cts.tcl``), and
+  the divider outputs and the gates between them and the muxes are SLVT.
+- After the tree the divider is moved back onto the ``clk_s`` net and the
+  buffers that served only the divider are removed (``flow/post_cts.tcl``).
+- The balancer's other delay buffers delay the ungated ``clk_q`` registers
+  to match the tracker's gated branches, but the gated branches came out
+  earlier than the ungated ones. They are bypassed.
+- Each SRAM clock pin gets a leaf buffer of its own, beside the nearest
+  leaf of its register tree and fed from that leaf's parent. Hung on the
+  leaf net itself, the west history macro was clocked 90 ps after its
+  leaf's registers.
+- The 60 ``clk_s`` registers that launch into ``clk_h`` at the decimator
+  get one ``BUFx2`` on their leaves. ``insert_buffer`` crashed on these
+  nets (signal 11 in ``dbBlock::makeNewInstName``), so the buffers are
+  made in the database.
+- Clock buffers are SLVT, which took 35 ps off the stock tree.
+
+Figures at SS
+-------------
+
+Insertion counts from the ``clk_s`` pin, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - divider
+     - clk_s
+     - clk_h
+     - clk_q
+     - clk_q skew
+     - s to h
+     - h to q
+     - q to h
+   * - stock, SLVT buffers
+     - 262.2
+     - 309.8
+     - 771.3
+     - 819.8
+     - 136.1
+     - not run
+     - not run
+     - not run
+   * - muxes locked, divider on the root
+     - 43.5
+     - 348.3
+     - 440.8
+     - 561.6
+     - 96.9
+     - 88.7
+     - 125.2
+     - 109.8
+   * - and no balancing delay
+     - 43.5
+     - 348.3
+     - 440.8
+     - 522.9
+     - 143.1
+     - 88.7
+     - 86.4
+     - 71.0
+   * - r4, with the crossing buffers
+     - 43.5
+     - 391.7
+     - 410.6
+     - 517.0
+     - 139.3
+     - 53.5
+     - 87.5
+     - 82.3
+   * - r5, own leaves and gate delays
+     - 43.5
+     - 345.3
+     - 403.6
+     - 501.3
+     - 77.5
+     - 82.6
+     - 85.0
+     - 77.5
+   * - limit
+     - 60 (plan)
+     - 350
+     - 420
+     - 420
+     - 80
+     - 80
+     - 80
+     - 80
+
+The crossing check crashed on the stock build (a stale path end in
+OpenSTA) before it printed the pairs. It reads the path ends first now.
+
+Run r4
+------
+
+The flow's clock-tree stage then ran with all of the fixes above, followed
+by timing repair on the re-read constraints::
+
+   [INFO FLW-0822] Divider clocked from clk_s, 14 delay buffers removed.
+   [INFO FLW-0823] Bypassed 17 balancing delay buffers.
+   [INFO FLW-0824] Delayed 60 clk_s launch registers of the crossing into clk_h on 6 leaves.
+   [INFO RSZ-0032] Inserted 5996 hold buffers.
+
+Timing on ``4_cts.odb`` with placement parasitics, one corner a session, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_s setup
+     - clk_h setup
+     - clk_q setup
+     - setup TNS
+     - hold
+   * - SS
+     - -37.4
+     - +80.9
+     - +103.2
+     - -125.1
+     - +28.4
+   * - FF
+     - +170.4
+     - +481.4
+     - +188.9
+     - 0
+     - +11.0
+
+At FF every insertion, the ``clk_h`` skew and every crossing pair pass.
+The ``clk_q`` skew is 100.4 ps there.
+
+What is still missed at SS, and why:
+
+- ``clk_s`` insertion (391.7 ps) and skew (87.2 ps) come only from the 60
+  crossing registers. Each ``BUFx2`` drives ten of them and adds about
+  45 ps where about 15 ps was needed. One drive larger, or two leaves
+  a buffer each, should bring them near 350.
+- ``clk_q`` insertion and skew are set by the history macro at the west
+  end (517.0 ps). It sits 90 ps after the registers around it, while the
+  tracker's gated registers are the earliest (377.7 ps). The SRAM's own
+  buffer has to be fed one level higher, and the clock gates' inputs
+  need a delay to match the ungated tree.
+- The ``clk_h`` to ``clk_q`` pair at the FFT output (87.5 ps) and the
+  ``clk_q`` to ``clk_h`` pair in the overlap buffer (82.3 ps) follow from
+  the same ``clk_q`` spread.
+
+The remaining setup miss is the mixer's adder at ``clk_s``
+(``u_mixer_halfband1.result_q[15]``, -37.4 ps), as in the placements.
+The worst hold path before repair ran from the divider to
+``phase_west[0]`` (-190 ps). The divider is clocked 300 ps ahead of the
+``clk_s`` registers on purpose, so the phase outputs take hold buffers.
+The utilization after the tree is 50.7%, because the tree and repair
+added 3.5% of cell area against the 24% that the core was sized for.
+Global routing of r4 had no overflow on any layer (15.9% of the
+resources used, M2 the fullest at 37%) and no antenna violation. After its
+own repair (189 hold buffers) it read -56.8 ps at SS on ``clk_s``.
+
+Run r5
+------
+
+For r5 we changed three things, each from the figures above:
+
+- The SRAM leaf buffer is a ``BUFx12`` at the SRAM's clock pin, so the
+  long wire is on its input, driven from the level above.
+- Each clock gate whose registers all lie 15 ps or more ahead of the
+  earliest ungated ``clk_q`` register, and whose latest register leaves
+  20 ps of room, gets a buffer on its clock input, a round at a time::
+
+     [INFO FLW-0825] Delayed clock gates by 3 buffers, ungated clk_q registers from 433.4 ps.
+
+- The crossing registers no longer take a buffer in series. Each moves to
+  a leaf of its own, fed from the parent of its leaf: a ``BUFx2`` for the
+  ``clk_s`` launch registers (later), a ``BUFx12`` for the ``clk_q``
+  registers on either side of a crossing with ``clk_h`` (earlier)::
+
+     [INFO FLW-0824] Crossing registers: 60 clk_s on 6 later leaves, 181 clk_q on 42 earlier leaves.
+
+At FF every clock figure passes. At SS the ``clk_q`` skew fell from 139.3
+to 77.5 ps and ``clk_s`` came back under its budget. Three figures are
+still missed: ``clk_q`` insertion (501.3 ps), the ``clk_s`` to ``clk_h``
+pair at the decimator (82.6 ps) and the ``clk_h`` to ``clk_q`` pair at
+the FFT output (85.0 ps). The own leaves moved their registers by only
+2 to 6 ps. All three follow from the ``clk_q`` tree, which spans the
+whole 432 um core in seven levels and takes about 350 ps after its mux,
+where the plan allowed 270. The next step is a tree with fewer levels on
+``clk_q`` (a trunk of our own, or larger clusters), not more tuning at
+the leaves.
+
+Setup at SS is -53.9 ps after repair, at
+``u_mixer_halfband1.pair_q_new[15]``. The series buffer of r4 had clocked
+that register 60 ps late, which hid part of the mixer's miss.
+
+Global routing of r5 again had no overflow (15.9% used) and no antenna
+violation, and added 193 hold buffers. Timing with global-route
+parasitics, one corner a session, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_s setup
+     - clk_h setup
+     - clk_q setup
+     - setup TNS
+     - hold
+   * - SS
+     - -73.9
+     - +26.6
+     - +165.3
+     - -315.9
+     - +25.8
+   * - FF
+     - +205.3
+     - +480.3
+     - +237.6
+     - 0
+     - +12.0
+
+Every failing endpoint is in ``u_mixer_halfband1``. The worst runs from
+``inner_product[2]`` through a 17-cell ripple of ``OA21`` and ``OA22``
+carry cells, all SLVT, and the output select into ``pair_q_new[15]``.
+The stage holds a full adder and the select, more than ``clk_s`` allows,
+so it needs one more register stage or a split sum in the RTL.
+
+We did not start detailed routing. The ``clk_s`` miss needs an RTL change,
+which brings a new netlist, and the ``clk_q`` tree needs a new topology.
+Detailed routing of 134,000 cells would take about two hours of eight
+cores. Not run: detailed routing, DRC, extraction, the final stage and
+GDS, and a layout picture (the GUI wrote no image without a display).
