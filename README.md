@@ -32,7 +32,13 @@ the floorplan and scan check.
 
 ## Layout
 
-The placed design, run r3: see `runs/` for the picture and records.
+![beacon_cru after the clock tree and global route, run r5](runs/layout_r5.png)
+
+Run r5 after the clock tree and global route, drawn by `scripts/layout_picture.py`
+from the database: data flows from the decimator at the east end (orange) through
+the overlap and FFT macros (blue) and the extractor (green) to the tracker and its
+two history macros at the west end (red). Macros are dark grey; gates that synthesis
+left without a unit name are light grey.
 
 ## Targets and results
 
