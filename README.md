@@ -44,23 +44,31 @@ left without a unit name are light grey.
 
 Figures from the runs named in `runs/runs.csv`. Timing at placement is at SS
 (0.63 V, 100 C) with scan flip-flops, clock gates, 5% derates and the setup
-uncertainty, with ideal clocks; nothing here is signed off.
+uncertainty, with ideal clocks; nothing here is signed off. Runs r3 to r5 used the
+RTL of commit fea7a28 with the flow of commit 7d8075b and the tree hooks of commit
+aa4d594; the stage-1 sum of commit 0a96c80 is not in them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_s setup at placement | within about 5% (-41 ps) | -22.6 ps | r3, placed |
-| clk_h setup at placement | within about 5% (-81 ps) | +206 ps | r3, placed |
-| clk_q setup at placement | within about 5% (-163 ps) | +239 ps | r3, placed |
+| clk_s setup at placement | within about 5% (-41 ps) | -51.5 ps | r3, placed |
+| clk_h setup at placement | within about 5% (-81 ps) | +104.0 ps | r3, placed |
+| clk_q setup at placement | within about 5% (-163 ps) | +5.2 ps | r3, placed |
+| setup at SS after global route | no negative slack | clk_s -73.9, clk_h +26.6, clk_q +165.3 ps | r5, global route |
+| hold after global route | no negative slack | +25.8 ps at SS, +12.0 ps at FF | r5, global route |
+| clk_s insertion, skew | 350 ps, 80 ps | 345.3 ps, 42.2 ps at SS | r5 |
+| clk_h insertion, skew | 420 ps, 80 ps | 403.6 ps, 27.7 ps at SS | r5 |
+| clk_q insertion, skew | 420 ps, 80 ps | 501.3 ps (miss), 77.5 ps at SS | r5 |
+| crossing pairs | within 80 ps | s to h 82.6, h to q 85.0, q to h 77.5 ps at SS | r5 |
+| global route overflow | none | 0 | r5 |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
 | outline | 4.5:1, long edges east-west | 434.97 x 96.66 um die | r3 |
-| utilization | 54% | 49.2% before the tree and repair | r3, placed |
+| utilization | 54% | 50.7% after the tree (miss) | r5 |
 | SLVT share | at most 28% of cells | 12.2% | r3, placed |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,908 | r3, synthesis |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` at 969105a |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 969105a |
-| insertion delay, skew | 350 / 420 ps, 80 ps | not run | |
-| hold at FF, setup at SS after routing | no negative slack | not run | |
+| detailed route, GDS, whole sign-off | clean | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
