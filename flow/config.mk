@@ -79,6 +79,8 @@ export POST_CTS_TCL = $(BEACON_FLOW)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Repair after global route adds buffers, which join the supplies here
+export POST_GLOBAL_ROUTE_TCL = $(BEACON_FLOW)/supply_connect.tcl
 export PRE_FINAL_REPORT_TCL = $(BEACON_FLOW)/final_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
