@@ -44,15 +44,16 @@ left without a unit name are light grey.
 
 Figures from the runs named in `runs/runs.csv`. Timing at placement is at SS
 (0.63 V, 100 C) with scan flip-flops, clock gates, 5% derates and the setup
-uncertainty, with ideal clocks; nothing here is signed off. Runs r3 to r5 used the
-RTL of commit fea7a28 with the flow of commit 7d8075b and the tree hooks of commit
-aa4d594; the stage-1 sum of commit 0a96c80 is not in them.
+uncertainty, with ideal clocks; nothing here is signed off. Run r6 is the CI flow
+on commit 0a96c80. Runs r3 to r5 used the RTL of commit fea7a28 with the flow of
+commit 7d8075b and the tree hooks of commit aa4d594; the stage-1 sum of commit
+0a96c80 is not in them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_s setup at placement | within about 5% (-41 ps) | -51.5 ps | r3, placed |
-| clk_h setup at placement | within about 5% (-81 ps) | +104.0 ps | r3, placed |
-| clk_q setup at placement | within about 5% (-163 ps) | +5.2 ps | r3, placed |
+| clk_s setup at placement | within about 5% (-41 ps) | -20.3 ps | r6, placed |
+| clk_h setup at placement | within about 5% (-81 ps) | +103.3 ps | r6, placed |
+| clk_q setup at placement | within about 5% (-163 ps) | +11.7 ps | r6, placed |
 | setup at SS after global route | no negative slack | clk_s -73.9, clk_h +26.6, clk_q +165.3 ps | r5, global route |
 | hold after global route | no negative slack | +25.8 ps at SS, +12.0 ps at FF | r5, global route |
 | clk_s insertion, skew | 350 ps, 80 ps | 345.3 ps, 42.2 ps at SS | r5 |
@@ -64,8 +65,9 @@ aa4d594; the stage-1 sum of commit 0a96c80 is not in them.
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
 | outline | 4.5:1, long edges east-west | 434.97 x 96.66 um die | r3 |
 | utilization | 54% | 50.7% after the tree (miss) | r5 |
-| SLVT share | at most 28% of cells | 12.2% | r3, placed |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,908 | r3, synthesis |
+| SLVT share | at most 28% of cells | 13.0% | r6, placed |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,141 | r6, synthesis |
+| scan chains | eight, one clock each, all shifting | 8 of 8 | r6, `scripts/scan_shift.py` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` at 969105a |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 969105a |
 | detailed route, GDS, whole sign-off | clean | not run | |
