@@ -9,6 +9,16 @@ sample clock with on-block divide-by-2 and divide-by-4 clocks, with eight SRAM m
 The specification is `doc/specification.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
 
+## Layout
+
+![beacon_cru after the clock tree and global route, run r5](runs/layout_r5.png)
+
+Run r5 after the clock tree and global route, drawn by `scripts/layout_picture.py`
+from the database: data flows from the decimator at the east end (orange) through
+the overlap and FFT macros (blue) and the extractor (green) to the tracker and its
+two history macros at the west end (red). Macros are dark grey; gates that synthesis
+left without a unit name are light grey.
+
 ## Status
 
 Not signed off. See the table below and `signoff/pending`.
@@ -26,19 +36,18 @@ CI runs `.ci/run`, which runs:
 
     make ci
 
-That is the unit tests, `signoff run signoff/beacon_cru.toml --only lock,design,bench,mutants`,
-the flow through global placement, `signoff run --early` on the placed database, and
-the floorplan and scan check.
+`scripts/ci.sh` runs the unit tests under `tests/unit`, the four-state Icarus run
+(`scripts/fourstate.py`), `signoff run signoff/beacon_cru.toml --only
+lock,design,bench,mutants`, the flow through placement with the checks of
+`scripts/flow_checks.tcl` in both modes, `signoff run --early` on the placed
+database, the floorplan and scan check (`scripts/floorplan_check.py`), and the scan
+shift simulation through every chain (`scripts/scan_shift.py`). It ends with a line
+`ci: N passed, N failed`. A run from a clean checkout took about 40 minutes, 26 of
+them in synthesis and placement of 132,000 cells, over the 20 minutes aimed at.
 
-## Layout
-
-![beacon_cru after the clock tree and global route, run r5](runs/layout_r5.png)
-
-Run r5 after the clock tree and global route, drawn by `scripts/layout_picture.py`
-from the database: data flows from the decimator at the east end (orange) through
-the overlap and FFT macros (blue) and the extractor (green) to the tracker and its
-two history macros at the west end (red). Macros are dark grey; gates that synthesis
-left without a unit name are light grey.
+Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (after
+`make flow-place`), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
+`make scan-shift`, and `make signoff` for the whole sign-off.
 
 ## Targets and results
 
@@ -77,10 +86,12 @@ commit 7d8075b and the tree hooks of commit aa4d594; the stage-1 sum of commit
 ## Closed and open
 
 Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
-top-level bench with eleven runs and mutants in CI (coverage is run outside CI until RTL freeze); the constraints for
-both modes; the flow through placement with scan chains, clock gates, the
-floorplan and the power grid, held by `scripts/floorplan_check.py` and
-`scripts/flow_checks.tcl`, and `signoff run --early` on the placed database.
+top-level bench with eleven runs and mutants in CI (coverage is run outside CI until
+RTL freeze); the constraints for both modes; the flow through placement with scan
+chains, clock gates, the floorplan and the power grid, placed within about 5% of each
+period at SS (run r6).
 
-Open: clock trees, routing, GDS and a whole sign-off run; `signoff/pending`
-lists the misses that are known.
+Open: the `clk_q` insertion delay and two crossing pairs over their budgets after the
+first clock tree (run r5), detailed routing, GDS and a whole sign-off run, and the
+register naming that the sign-off `rtl` check pairs by (`runs/signoff_preview_r5.rst`).
+`signoff/pending` lists the misses that are known. RTL freeze has not been declared.
