@@ -9,8 +9,8 @@ the central unit's reference from the phases of the pilots, and steers the sampl
 It is one flat block on ASAP7, closed at a 1228.8 MHz sample clock with on-block
 divide-by-2 and divide-by-4 clocks.
 
-What is seen at the ports and registers is specified in the interface document
-(``doc/interface.rst``). This document gives the plan: data flow, clocking, resets,
+What is seen at the ports and registers is specified in the interface document.
+This document gives the plan: data flow, clocking, resets,
 floorplan, and the budgets that the implementation is held to.
 
 Data flow

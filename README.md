@@ -6,8 +6,8 @@ word) and four LO synthesizers (32-bit frequency words) once every 128 `clk_q` c
 It is one flat block on ASAP7, built with OpenROAD-flow-scripts, at a 1228.8 MHz
 sample clock with on-block divide-by-2 and divide-by-4 clocks, with eight SRAM macros.
 
-The specification is `doc/specification.rst`, the port and register behaviour
-`doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
+The specification, the interface document (ports and registers) and the design
+review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
@@ -93,5 +93,5 @@ period at SS (run r6).
 
 Open: the `clk_q` insertion delay and two crossing pairs over their budgets after the
 first clock tree (run r5), detailed routing, GDS and a whole sign-off run, and the
-register naming that the sign-off `rtl` check pairs by (`runs/signoff_preview_r5.rst`).
+register naming that the sign-off `rtl` check pairs by (the r5 sign-off preview in `runs/`).
 `signoff/pending` lists the misses that are known. RTL freeze has not been declared.
