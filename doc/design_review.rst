@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and
-the plan, and a second time on the plan alone. Each row gives the failing case, its
+The plan was reviewed twice before design work, the first time from the requirements and
+the plan, the second time from the plan alone. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``), unit tests by their folder under
 ``tests/unit``.
