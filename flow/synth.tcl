@@ -7,7 +7,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # clockgate works on whole modules.
 # Adders use the Kogge-Stone carry map, as the stock script does
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine {*}$synth_args
+synth -run :coarse {*}$synth_args
+# Register arrays become flip-flops word by word before the coarse passes,
+# whose memory sharing would merge words into wider ones and so rename
+# them away from the RTL. The output registers stay as written.
+yosys proc
+memory -nordff -nowiden
+synth -run coarse:fine {*}$synth_args
 
 # CLOCK GATES
 # The test enable is tied low here and joined to scan_en in the database.
