@@ -70,6 +70,30 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# POWER
+# Integration feeds each rail through points on the M9 straps, 43.2 um apart
+# (every second strap of the rail) in two rows at a quarter and three
+# quarters of the height, as the specification's IR drop budget states.
+[power]
+sources.VDD = [
+  ["M9", 9.28, 24.16], ["M9", 52.48, 24.16], ["M9", 95.68, 24.16], ["M9", 138.88, 24.16],
+  ["M9", 182.08, 24.16], ["M9", 225.28, 24.16], ["M9", 268.48, 24.16], ["M9", 311.68, 24.16],
+  ["M9", 354.88, 24.16], ["M9", 398.08, 24.16], ["M9", 9.28, 72.48], ["M9", 52.48, 72.48],
+  ["M9", 95.68, 72.48], ["M9", 138.88, 72.48], ["M9", 182.08, 72.48], ["M9", 225.28, 72.48],
+  ["M9", 268.48, 72.48], ["M9", 311.68, 72.48], ["M9", 354.88, 72.48], ["M9", 398.08, 72.48],
+]
+sources.VSS = [
+  ["M9", 27.68, 24.16], ["M9", 70.88, 24.16], ["M9", 114.08, 24.16], ["M9", 157.28, 24.16],
+  ["M9", 200.48, 24.16], ["M9", 243.68, 24.16], ["M9", 286.88, 24.16], ["M9", 330.08, 24.16],
+  ["M9", 373.28, 24.16], ["M9", 416.48, 24.16], ["M9", 27.68, 72.48], ["M9", 70.88, 72.48],
+  ["M9", 114.08, 72.48], ["M9", 157.28, 72.48], ["M9", 200.48, 72.48], ["M9", 243.68, 72.48],
+  ["M9", 286.88, 72.48], ["M9", 330.08, 72.48], ["M9", 373.28, 72.48], ["M9", 416.48, 72.48],
+]
+
+# The grid runs to M9; signals stay on M1 to M7
+[routing]
+top_supply_layer = "M9"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
