@@ -31,8 +31,8 @@ done
 # FOUR-STATE RUN
 step "four-state run" python3 scripts/fourstate.py
 
-# SOURCES: LOCK, DESIGN, BENCH, MUTANTS
-step "signoff sources" signoff run signoff/beacon_cru.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_sources
+# SOURCES: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+step "signoff sources" signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_sources
 
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN AND SCAN CHECK
 step "flow to placement" bash scripts/ci_flow.sh
