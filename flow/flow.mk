@@ -70,3 +70,18 @@ clock-check:
 
 area-check:
 	openroad -exit -no_init -threads 1 -python scripts/area_check.py $(FLOW_DATABASE)
+
+# TRIAL TREES
+# A tree without timing repair on the variant's placement, then its clock
+# figures at each corner: make cts-trial TRIAL=name CTS_TRIAL_ARGS="..."
+TRIAL ?= trial
+CTS_TRIAL_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+TRIAL_DB = $(abspath build/trials/$(TRIAL).odb)
+
+cts-trial:
+	mkdir -p build/trials
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=cts_trial_$(TRIAL) \
+	  BEACON_CTS_TRIAL=1 BEACON_CTS_ARGS="$(CTS_TRIAL_ARGS)" BEACON_TRIAL_DB=$(TRIAL_DB)
+	$(MAKE) --no-print-directory clock-check FLOW_DATABASE=$(TRIAL_DB) > build/trials/$(TRIAL).clock.txt 2>&1 || true
+	grep -E "^(beacon_cru_|MISS|clk_)" build/trials/$(TRIAL).clock.txt

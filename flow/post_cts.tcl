@@ -384,6 +384,10 @@ utl::info FLW 824 "Crossing registers: [llength $late_pins] clk_s on $late_leave
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# A trial build of the tree (scripts/cts_trial.tcl) stops before repair.
+if {[info exists ::env(BEACON_CTS_TRIAL)]} {
+  return
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
