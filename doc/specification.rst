@@ -216,8 +216,9 @@ The strip sits between the ADC front end to the south and the clock-synthesis cl
 the north, so the decimator, the FFT and the tracker run end to end along it and data
 flows east to west.
 
-- The outline is a 4.5:1 rectangle with the long edges east-west: die 434.97 x 96.66 um,
-  core 432.81 x 94.50 um, inset by 1.08 um.
+- The outline is a 4.5:1 rectangle with the long edges east-west: die 421.578 x 93.69 um,
+  core 419.418 x 91.53 um (38,389 um2), inset by 1.08 um. It is frozen with the RTL (see
+  Area).
 - From east to west: the decimator at the ADC pins (south, east third), the two overlap
   macros, the FFT delay macros in stage order (128, 64, 32), the extractor with its
   table, the tracker with its two 42 um history macros stacked at the west end, the
@@ -257,9 +258,12 @@ to 24,800 cells before mapping.
    * - 54% of the 40,900 um2 core
      - 22,090
 
-The first placement filled 49.2% of the core (run r3 in ``runs/``), which leaves the
-tree and repair about 5 points. The outline is frozen at RTL freeze from the routed cell
-and macro area.
+The first placement filled 49.2% of the core (run r3 in ``runs/``), which left the
+tree and repair about 5 points; after the tree and global route of run r5 the cells and
+macros took 20,740 um2, 50.7% of that core. The outline is frozen at RTL freeze from that
+area at 54%: a core of 38,389 um2 in a 4.5:1 die of whole rows (347) and sites, die
+421.578 x 93.69 um and core 419.418 x 91.53 um. Run r7 is the first on the frozen
+outline.
 
 IR drop budget
 --------------

@@ -39,11 +39,11 @@ export BEACON_CLOCKGATE_SCOPE = u_tracker
 export BEACON_CLOCKGATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-# Die 434.97 x 96.66 um (4.5:1) and a core inset by 1.08 um, whole rows and
-# sites. The core is sized for 54% after the tree and repair, from the
-# first placement of the full design.
-export DIE_AREA = 0 0 434.97 96.66
-export CORE_AREA = 1.08 1.08 433.89 95.58
+# The outline frozen at RTL freeze: cells and macros of run r5 after global
+# route (20,740 um2) at 54% of the core, with a 4.5:1 die of whole rows and
+# sites, and the core inset by 1.08 um.
+export DIE_AREA = 0 0 421.578 93.69
+export CORE_AREA = 1.08 1.08 420.498 92.61
 export POST_FLOORPLAN_TCL = $(BEACON_FLOW)/scan_insert.tcl
 export PRE_IO_PLACEMENT_TCL = $(BEACON_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BEACON_FLOW)/macros.tcl
