@@ -116,6 +116,29 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 823 "Bypassed $bypassed balancing delay buffers."
 
+# ROOT DRIVERS
+# Each clock mux sits under the clk_s pin, while the tree's first buffer
+# stands at the middle of its sinks. The AO22 drove that wire itself
+# (29 fF, a 187 ps slew into the first buffer at SS): a BUFx24 beside the
+# mux now drives it.
+set root_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+foreach mux {u_mux_s u_mux_h u_mux_q} {
+  set select [$block findInst $mux.u_select]
+  set output [$select findITerm Y]
+  set tree_net [$output getNet]
+  set buffer [odb::dbInst_create $block $root_buffer "clkbuf_root_$mux"]
+  set net [odb::dbNet_create $block "clknet_root_$mux"]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree_net
+  lassign [$select getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 826 "Clock muxes drive their trees through BUFx24 root drivers."
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a leaf buffer of its own at the pin, fed from the
 # parent of the nearest leaf of its clock's register tree, so the SRAM is
@@ -339,7 +362,7 @@ proc crossing_pins {launch capture side} {
   return [lsort -unique $found]
 }
 
-proc own_leaves {iterms master_name prefix} {
+proc own_leaves {iterms master_name prefix {feed parent}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set by_leaf {}
@@ -358,7 +381,11 @@ proc own_leaves {iterms master_name prefix} {
     set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_$count"]
     set net [odb::dbNet_create $block "clknet_${prefix}_$count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    if {$feed eq "parent"} {
+      [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    } else {
+      [$buffer findITerm A] connect $leaf
+    }
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
@@ -378,9 +405,14 @@ proc own_leaves {iterms master_name prefix} {
 
 set late_pins [crossing_pins clk_s clk_h clk_s]
 set early_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_q] [crossing_pins clk_q clk_h clk_q]]]
+# The clk_h registers on either side of a crossing with clk_q still lay
+# 90 to 110 ps ahead of their clk_q partners, with clk_h 90 ps inside its
+# budget: they move to a BUFx4 in series on their leaf.
+set delayed_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_h] [crossing_pins clk_q clk_h clk_h]]]
 set late_leaves [own_leaves $late_pins BUFx2_ASAP7_75t_SL late]
 set early_leaves [own_leaves $early_pins BUFx12_ASAP7_75t_SL early]
-utl::info FLW 824 "Crossing registers: [llength $late_pins] clk_s on $late_leaves later leaves, [llength $early_pins] clk_q on $early_leaves earlier leaves."
+set delayed_leaves [own_leaves $delayed_pins BUFx4_ASAP7_75t_SL delayed leaf]
+utl::info FLW 824 "Crossing registers: [llength $late_pins] clk_s on $late_leaves later leaves, [llength $early_pins] clk_q on $early_leaves earlier leaves, [llength $delayed_pins] clk_h on $delayed_leaves delayed leaves."
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -66,9 +66,30 @@ proc clock_pins_of {inst clock} {
 }
 
 # INSERTION AND SKEW
-# Arrivals are late rising edges at the register and SRAM clock pins, from
-# the clk_s pin. The divider and the clock gates sit inside the tree, so
-# they are no sinks of their domain.
+# Arrivals are late rising edges at the register and SRAM clock pins,
+# counted from the clk_s pin: the arrival at the pin, which the SDC's
+# driving cell sets outside the block, is taken off. It is read as the
+# earliest arrival on the pin's own net (named clk_s). The divider and the clock gates
+# sit inside the tree, so they are no sinks of their domain.
+set ::pin_arrival ""
+foreach pin [get_pins -of_objects [get_nets clk_s]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$::pin_arrival eq "" || $arrival < $::pin_arrival} {
+    set ::pin_arrival $arrival
+  }
+}
+if {$::pin_arrival eq ""} {
+  puts "MISS no arrival on the clk_s pin's net"
+  exit 1
+}
+figure beacon_cru_clk_s_pin_arrival_${corner_tag}_ps $::pin_arrival
+
+proc arrival_ps {pin} {
+  return [expr {[get_property $pin arrival_max_rise] - $::pin_arrival}]
+}
 set sinks {}
 foreach clock {clk_s clk_h clk_q} {
   set arrivals {}
