@@ -31,8 +31,10 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # WHOLE SIGN-OFF
+# From a clean checkout: the flow to GDS, the signoff command and the
+# project's own checks. make signoff SIGNOFF_ARGS=--record records the run.
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

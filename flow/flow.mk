@@ -2,19 +2,23 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
+# Routing runs alone on the machine, on twelve threads; the thread counts
+# are fixed so that a run repeats exactly.
+FLOW_ROUTE_CORES ?= 12
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOW_MAKE_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(1) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(FLOW_ARGS)
+FLOW_MAKE = $(call FLOW_MAKE_AT,$(FLOW_CORES))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean early floorplan-check flow-ci clock-check area-check
 
@@ -31,11 +35,11 @@ flow-place:
 flow-cts:
 	$(FLOW_MAKE) cts
 
-flow-route:
-	$(FLOW_MAKE) route
+flow-route: flow-cts
+	$(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) route
 
-flow-final:
-	$(FLOW_MAKE) finish
+flow-final: flow-route
+	$(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) finish
 
 flow-clean:
 	$(FLOW_MAKE) clean_all

@@ -266,3 +266,119 @@ which brings a new netlist, and the ``clk_q`` tree needs a new topology.
 Detailed routing of 134,000 cells would take about two hours of eight
 cores. Not run: detailed routing, DRC, extraction, the final stage and
 GDS, and a layout picture (the GUI wrote no image without a display).
+
+Run r7: root drivers and trial trees
+------------------------------------
+
+Run r7 is the first on the frozen outline (core 419.418 x 91.53 um) and on the
+netlist whose register arrays keep their RTL names. Trees were first built
+without timing repair by ``make cts-trial`` on its placement and measured by
+``scripts/clock_check.tcl`` at SS, one corner a session. From r7 on, insertion
+counts from the ``clk_s`` pin: the 37.6 ps of arrival that the SDC's driving
+cell gives the pin at SS are taken off; trials A to C were read with it
+included and are given here less 37.6 ps, the pin arrival that D and E read
+on the same placement (F read 35.0 ps).
+
+The latest ``clk_q`` path of trial B read, at SS with both corners loaded::
+
+   2   29.28  187.45   74.03  179.81 ^ u_mux_q.u_select/Y (AO22x2_ASAP7_75t_SL)
+   2   13.03   31.93   85.14  264.95 ^ clkbuf_0_clk_q/Y (BUFx24_ASAP7_75t_SL)
+
+The mux stays under the ``clk_s`` pin, while the tree's first buffer stands at
+the middle of its sinks, so the ``AO22`` drove 29 fF of wire with a 187 ps
+slew, and the first buffer took 85 ps. A ``BUFx24`` beside each mux now drives
+that wire (``flow/post_cts.tcl``, root drivers)::
+
+   1    2.42   50.07   25.02  130.80 ^ u_mux_q.u_select/Y (AO22x2_ASAP7_75t_SL)
+   2   29.40   22.07   33.27  164.07 ^ clkbuf_root_u_mux_q/Y (BUFx24_ASAP7_75t_SL)
+
+.. list-table:: Trial trees at SS, ps from the clk_s pin
+   :header-rows: 1
+
+   * - trial
+     - tree builder
+     - root drivers
+     - clk_s
+     - clk_h
+     - clk_q
+     - clk_q skew
+     - s to h
+     - h to q
+     - q to h
+   * - A
+     - BUFx24 root, BUFx24 to BUFx4, clusters 30 / 60 um
+     - no
+     - 323.1
+     - 340.0
+     - 492.9
+     - 90.6
+     - 47.3
+     - 124.7
+     - 107.1
+   * - B
+     - as A, clusters 50 / 80 um
+     - no
+     - 332.4
+     - 329.9
+     - 492.9
+     - 87.6
+     - 20.8
+     - 128.9
+     - 135.6
+   * - C
+     - as A, buffers every 100 um
+     - no
+     - 323.1
+     - 329.7
+     - 498.0
+     - 77.4
+     - 36.9
+     - 166.4
+     - 148.1
+   * - D
+     - as A
+     - yes
+     - 294.4
+     - 323.5
+     - 460.1
+     - 99.1
+     - 59.4
+     - 106.5
+     - 88.9
+   * - E
+     - as B
+     - yes
+     - 303.2
+     - 313.7
+     - 460.1
+     - 99.1
+     - 33.7
+     - 110.4
+     - 117.0
+   * - F
+     - BUFx12 to BUFx4, clusters 30 / 60 um (the flow's)
+     - yes
+     - 294.4
+     - 329.1
+     - 444.4
+     - 71.5
+     - 69.8
+     - 106.6
+     - 93.4
+   * - limit
+     -
+     -
+     - 350
+     - 420
+     - 420
+     - 80
+     - 80
+     - 80
+     - 80
+
+Larger buffers and larger clusters did not shorten the ``clk_q`` tree; the root
+drivers took 33 to 48 ps off it. The flow keeps its buffer list and clusters
+(trial F). After F the ``clk_h`` registers still lie 90 to 110 ps ahead of
+their ``clk_q`` partners at both crossings while ``clk_h`` has 90 ps left in
+its budget, so the ``clk_h`` registers on either side of those crossings move
+to a leaf of their own behind a ``BUFx4`` in series on their present leaf.
