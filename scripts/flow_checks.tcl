@@ -93,6 +93,22 @@ foreach line [split $report "\n"] {
       continue
     }
   }
+  # A scan output whose chain ends on a register behind those gates is
+  # untimed in shift for the same reason
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [info exists ::env(BEACON_MODE)] && $::env(BEACON_MODE) eq "shift"} {
+    set starts [get_fanin -to $port -startpoints_only -flat]
+    set gated [llength $starts]
+    foreach start $starts {
+      if {[get_property $start is_port] || ![behind_clock_gate $start]} {
+        set gated 0
+      }
+    }
+    if {$gated} {
+      puts "behind a clock gate: $name"
+      continue
+    }
+  }
   lappend unconstrained $name
 }
 foreach name [lrange $unconstrained 0 9] {
