@@ -366,13 +366,15 @@ two agree on a release of every domain.
 Open points
 -----------
 
-* The minimum reset lengths are not yet in the specification. The bench
-  uses 8 ``clk_s`` cycles for each pin. With the RTL as it stands, a
-  ``rst_s_n`` or ``rst_q_n`` pulse of 3 ``clk_s`` cycles that starts right
-  after a ``clk_q`` edge does not reset the ``clk_q`` domain (the tracker
-  reports tracking after it), while 5 cycles always act. The specification
-  must state the length, and ``RESET_MIN_S``, ``RESET_MIN_H`` and
-  ``RESET_MIN_Q`` in the bench follow it.
+* The specification gives the minimum reset lengths (8 ``clk_s`` cycles for
+  ``rst_s_n``, one ``clk_h`` cycle for ``rst_h_n`` and one ``clk_q`` cycle
+  for ``rst_q_n``), and the bench's ``RESET_MIN_S``, ``RESET_MIN_H`` and
+  ``RESET_MIN_Q`` (8, 2 and 4 ``clk_s`` cycles) follow them. Below the
+  minimum, a ``rst_s_n`` or ``rst_q_n`` pulse of 3 ``clk_s`` cycles that
+  starts right after a ``clk_q`` edge gives a bench error (tracking reported
+  without acquisition), while 5 cycles always act. A direct probe showed the
+  ``clk_q`` synchronizer and the tracker state resetting at that length, so
+  the cause may lie in the bench's bookkeeping; it is not explained.
 * The divider re-phases 3 to 4 ``clk_s`` cycles after ``rst_s_n`` falls. The
   bench allows one irregular step within six cycles. The specification
   should give the cycle and the state.
