@@ -382,3 +382,57 @@ drivers took 33 to 48 ps off it. The flow keeps its buffer list and clusters
 their ``clk_q`` partners at both crossings while ``clk_h`` has 90 ps left in
 its budget, so the ``clk_h`` registers on either side of those crossings move
 to a leaf of their own behind a ``BUFx4`` in series on their present leaf.
+
+Trial G, with those delayed leaves, and the flow's clock-tree stage of r7
+(the same tree, then timing repair and legalization) read at SS, in ps from
+the ``clk_s`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - clk_s
+     - clk_h
+     - clk_q
+     - clk_s skew
+     - clk_h skew
+     - clk_q skew
+     - s to h
+     - h to q
+     - q to h
+   * - G, no repair
+     - 294.4
+     - 373.7
+     - 444.4
+     - 47.9
+     - 66.2
+     - 71.5
+     - 69.8
+     - 78.0
+     - 68.0
+   * - r7 after repair
+     - 294.5
+     - 371.5
+     - 445.7
+     - 46.2
+     - 66.1
+     - 75.4
+     - 66.0
+     - 81.0
+     - 71.5
+
+::
+
+   [INFO FLW-0825] Delayed clock gates by 3 buffers, ungated clk_q registers from 420.0 ps.
+   [INFO FLW-0824] Crossing registers: 60 clk_s on 6 later leaves, 181 clk_q on 46 earlier leaves, 171 clk_h on 24 delayed leaves.
+   [INFO RSZ-0032] Inserted 5167 hold buffers.
+
+At FF trial G met every figure (``clk_q`` 289.7 ps, pairs 33.7, 58.5 and
+43.7 ps). At SS two remain over: ``clk_q`` insertion (445.7 ps), whose latest
+sinks are the configuration link's registers at the west edge, about 210 um
+from the tree's root under the ``clk_s`` pin, and the ``clk_h`` to ``clk_q``
+pair at the FFT output (81.0 ps), which legalization moved by 3 ps. The
+flow's own session, with both corners loaded, read setup +1.2 ps and hold
++11.1 ps after repair. Global routing had no overflow (16.9% of the
+resources, M2 the fullest at 39.5%) and its repair added 215 hold buffers
+and 22 setup buffers.

@@ -8,3 +8,5 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 7,r5,clock tree,134256,13430,17911,432.81x94.50,50.7,-53.9,,,-219.9,9.2,,,clock_tree.rst
 8,r5,global route,134465,13430,17927,432.81x94.50,50.7,-73.9,26.6,165.3,-315.9,12.0,0,,clock_tree.rst
 9,r6,global placement,126694,,,432.81x94.50,49.0,-20.3,103.3,11.7,-67.0,-3.8,,,placement_r6.rst
+10,r7,clock tree,131889,,,419.42x91.53,53.2,,,,,11.1,,,clock_tree.rst
+11,r7,global route,132126,,,419.42x91.53,,,,,,,0,,
