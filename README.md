@@ -11,9 +11,9 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru after the clock tree and global route, run r5](runs/layout_r5.png)
+![beacon_cru after global route, run r7](runs/layout_r7.png)
 
-Run r5 after the clock tree and global route, drawn by `scripts/layout_picture.py`
+Run r7 after the clock tree and global route, drawn by `scripts/layout_picture.py`
 from the database: data flows from the decimator at the east end (orange) through
 the overlap and FFT macros (blue) and the extractor (green) to the tracker and its
 two history macros at the west end (red). Macros are dark grey; gates that synthesis
@@ -22,6 +22,10 @@ left without a unit name are light grey.
 ## Status
 
 Not signed off. See the table below and `signoff/pending`.
+
+RTL freeze is declared at the RTL of commit 0a96c80 (`runs/rtl_freeze.rst`), with
+the outline frozen at die 421.578 x 93.69 um and core 419.418 x 91.53 um. From
+there an RTL change needs a reason from a report, a review or a failing test.
 
 ## Required tools
 
@@ -38,16 +42,21 @@ CI runs `.ci/run`, which runs:
 
 `scripts/ci.sh` runs the unit tests under `tests/unit`, the four-state Icarus run
 (`scripts/fourstate.py`), `signoff run signoff/beacon_cru.toml --only
-lock,design,bench,mutants`, the flow through placement with the checks of
+lock,design,bench,coverage,mutants`, the flow through placement with the checks of
 `scripts/flow_checks.tcl` in both modes, `signoff run --early` on the placed
 database, the floorplan and scan check (`scripts/floorplan_check.py`), and the scan
 shift simulation through every chain (`scripts/scan_shift.py`). It ends with a line
 `ci: N passed, N failed`. A run from a clean checkout took about 40 minutes, 26 of
 them in synthesis and placement of 132,000 cells, over the 20 minutes aimed at.
 
-Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (after
-`make flow-place`), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
-`make scan-shift`, and `make signoff` for the whole sign-off.
+Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
+stages before it), `make cts-trial` (a clock tree without repair, with its clock
+figures), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
+`make scan-shift`, and `make signoff`, which builds everything from a clean checkout
+to GDS and runs `scripts/signoff_all.sh`: the `signoff` command, then the project's
+clock, area, scan-shift (on the final database) and four-state checks. Synthesis,
+placement and the tree run on 8 threads, routing and the final stage on 12, so that
+a run repeats exactly.
 
 ## Targets and results
 
