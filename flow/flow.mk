@@ -64,11 +64,19 @@ flow-ci:
 # in a session of its own.
 FLOW_DATABASE ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 
+# With CLOCK_SPEF_DIR (sign-off's parasitics folder) each corner reads
+# sign-off's own extraction, SS.spef and FF.spef.
+CLOCK_SPEF_DIR ?=
 clock-check:
 	status=0; \
 	for corner in slow fast; do \
+	  spef=""; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$(abspath $(CLOCK_SPEF_DIR))/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    [ -f "$$spef" ] || { echo "MISS no parasitics $$spef"; exit 1; }; \
+	  fi; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check_$$corner \
-	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) || status=1; \
+	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) BEACON_SPEF=$$spef || status=1; \
 	done; \
 	exit $$status
 

@@ -83,3 +83,45 @@ were entered after, so the next run reads OPEN unless something else fails.
 Figures, also in ``runs/signoff.csv``: setup slack +19.0 ps, hold slack -6.5
 ps, cell area 17,613 um2 in a core of 38,389 um2, 536,631 um of signal wire,
 62.7 mW at TT with the workload's activity, 54,960 timed endpoints.
+
+Project checks
+--------------
+
+``scripts/signoff_all.sh`` then ran the project's checks on the final
+database. ``scripts/clock_check.tcl`` there read OpenRCX's extraction; run
+again with sign-off's own SS and FF parasitics (as ``make signoff`` now does),
+it read, in ps from the ``clk_s`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_s
+     - clk_h
+     - clk_q
+     - skews s / h / q
+     - s to h
+     - h to q
+     - q to h
+   * - SS
+     - 269.1
+     - 349.3
+     - 413.9
+     - 43.4 / 64.9 / 63.6
+     - 66.9
+     - 70.2
+     - 69.6
+   * - FF
+     - 190.5
+     - 220.9
+     - 270.2
+     - 37.8 / 41.7 / 45.9
+     - 33.9
+     - 51.9
+     - 46.8
+
+Every insertion, skew and crossing pair meets its limit on the routed design;
+the placement estimate after the tree had read 445.7 ps for ``clk_q``. The
+area check read aspect 4.500, utilization 53.2% and SLVT 10.0%; the scan shift
+passed all eight chains (six of 1,858 or 1,859 flops on ``clk_q``, 371 on
+``clk_s``) in 422 s; the four-state run passed.

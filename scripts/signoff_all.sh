@@ -32,7 +32,7 @@ if [ ! -f "$final" ]; then
 fi
 
 run signoff signoff run signoff/beacon_cru.toml -j "${JOBS:-8}" "$@"
-run clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")"
+run clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")" CLOCK_SPEF_DIR=build/signoff/beacon_cru/parasitics
 run area-check openroad -exit -no_init -threads 1 -python scripts/area_check.py "$final"
 run scan-shift python3 scripts/scan_shift.py "$final"
 run fourstate python3 scripts/fourstate.py

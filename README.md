@@ -60,47 +60,52 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures from the runs named in `runs/runs.csv`. Timing at placement is at SS
-(0.63 V, 100 C) with scan flip-flops, clock gates, 5% derates and the setup
-uncertainty, with ideal clocks; nothing here is signed off. Run r6 is the CI flow
-on commit 0a96c80. Runs r3 to r5 used the RTL of commit fea7a28 with the flow of
-commit 7d8075b and the tree hooks of commit aa4d594; the stage-1 sum of commit
-0a96c80 is not in them.
+Figures from the runs named in `runs/runs.csv`. Run r7 is the first whole pass, from
+a clean build folder to GDS and `make signoff SIGNOFF_ARGS=--record`
+(`runs/signoff_r7.rst`, `runs/signoff.csv`), on the flow of commit a69584a and the
+RTL frozen at commit 0a96c80. Its verdict is `SIGNOFF FAIL`: 25 checks passed and
+four failed (ir, slack, clocks, electrical); each is now in `signoff/pending`.
+Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction
+and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_s setup at placement | within about 5% (-41 ps) | -20.3 ps | r6, placed |
-| clk_h setup at placement | within about 5% (-81 ps) | +103.3 ps | r6, placed |
-| clk_q setup at placement | within about 5% (-163 ps) | +11.7 ps | r6, placed |
-| setup at SS after global route | no negative slack | clk_s -73.9, clk_h +26.6, clk_q +165.3 ps | r5, global route |
-| hold after global route | no negative slack | +25.8 ps at SS, +12.0 ps at FF | r5, global route |
-| clk_s insertion, skew | 350 ps, 80 ps | 345.3 ps, 42.2 ps at SS | r5 |
-| clk_h insertion, skew | 420 ps, 80 ps | 403.6 ps, 27.7 ps at SS | r5 |
-| clk_q insertion, skew | 420 ps, 80 ps | 501.3 ps (miss), 77.5 ps at SS | r5 |
-| crossing pairs | within 80 ps | s to h 82.6, h to q 85.0, q to h 77.5 ps at SS | r5 |
-| global route overflow | none | 0 | r5 |
+| setup, both modes, SS/TT/FF | no negative slack | +19.0 ps worst | r7, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | -6.5 ps in shift at FF, 2 endpoints (miss) | r7, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 269.1 ps, 43.4 ps at SS; 190.5, 37.8 at FF | r7 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 349.3 ps, 64.9 ps at SS; 220.9, 41.7 at FF | r7 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 413.9 ps, 63.6 ps at SS; 270.2, 45.9 at FF | r7 routed |
+| crossing pairs | within 80 ps | s to h 66.9, h to q 70.2, q to h 69.6 ps at SS | r7 routed |
+| clock-pin slew at TT | 60 ps | 103.7 ps on the 36 pins of the clk_s pin's net (miss) | r7, sign-off |
+| slew, capacitance | Liberty and SDC limits | 12 pins of the test_mode net at 0.427 ns (miss) | r7, sign-off |
+| static IR drop | 3% per rail | 5.83% VDD, 5.13% VSS (miss) | r7, sign-off |
+| routing, DRC, LVS | clean | clean (DRC on 86 of 430 windows) | r7, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r7, sign-off |
+| gate-level bench | every run | 22 of 22 | r7, sign-off |
+| power at TT, workload | | 62.7 mW | r7, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 434.97 x 96.66 um die | r3 |
-| utilization | 54% | 50.7% after the tree (miss) | r5 |
-| SLVT share | at most 28% of cells | 13.0% | r6, placed |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 132,141 | r6, synthesis |
-| scan chains | eight, one clock each, all shifting | 8 of 8 | r6, `scripts/scan_shift.py` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` at 969105a |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 969105a |
-| detailed route, GDS, whole sign-off | clean | not run | |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500) | r7 |
+| utilization | 54% | 53.2% | r7 final |
+| SLVT share | at most 28% of cells | 10.0% | r7 final |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r7, synthesis |
+| scan chains | eight, one clock each, all shifting | 8 of 8 | r7 final, `scripts/scan_shift.py` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | r7, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | r7, sign-off |
+
+Clock figures are from `scripts/clock_check.tcl` on the final database with
+sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. With
+placement parasitics after the tree the same script read `clk_q` 445.7 ps and the
+`clk_h` to `clk_q` pair 81.0 ps (`runs/clock_tree.rst`).
 
 ## Closed and open
 
 Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
-top-level bench with eleven runs and mutants in CI (coverage is run outside CI until
-RTL freeze); the constraints for both modes; the flow through placement with scan
-chains, clock gates, the floorplan and the power grid, placed within about 5% of each
-period at SS (run r6).
+top-level bench with eleven runs, coverage and mutants in CI; the constraints for
+both modes; the flow to GDS with scan chains, clock gates, the floorplan, the power
+grid and own clock-tree hooks; one whole sign-off run (r7) with every miss listed;
+RTL freeze and the frozen outline.
 
-Open: the `clk_q` insertion delay and two crossing pairs over their budgets after the
-first clock tree (run r5), detailed routing, GDS and a whole sign-off run, and the
-register naming that the sign-off `rtl` check pairs by (the r5 sign-off preview in `runs/`).
-`signoff/pending` lists the misses that are known. RTL freeze has not been declared.
+Open, each in `signoff/pending`: static IR drop (5.8%), hold in shift at FF
+(-6.5 ps, two scan inputs), the slew of the `clk_s` pin's own net at the divider and
+the missing tree there, and the unbuffered `test_mode` net. No ECO has been run yet.
