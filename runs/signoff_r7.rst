@@ -123,5 +123,5 @@ it read, in ps from the ``clk_s`` pin:
 Every insertion, skew and crossing pair meets its limit on the routed design;
 the placement estimate after the tree had read 445.7 ps for ``clk_q``. The
 area check read aspect 4.500, utilization 53.2% and SLVT 10.0%; the scan shift
-passed all eight chains (six of 1,858 or 1,859 flops on ``clk_q``, 371 on
-``clk_s``) in 422 s; the four-state run passed.
+passed all eight chains (two of 1,876 and 1,877 flops on ``clk_h``, five of
+1,858 or 1,859 on ``clk_q``, 371 on ``clk_s``) in 422 s; the four-state run passed.
