@@ -68,3 +68,8 @@ max = 128
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 400
+
+# OUTLINE, frozen at RTL freeze: die 421.578 x 93.69 um, 4.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 39498
