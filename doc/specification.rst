@@ -161,11 +161,32 @@ is in reset. ``cfg_ready`` and ``out_valid`` are gated by the asynchronous
 transfer from the moment a reset asserts.
 
 When ``rst_s_n`` asserts, three plain ``clk_s`` flip-flops detect its falling edge and
-a one-cycle pulse loads the divider to ``clk_h`` and ``clk_q`` low on the fourth
-``clk_s`` edge. The divider then keeps running through the reset, so every domain's
-synchronous reset sees edges. The re-phase leaves no pulse shorter than one ``clk_s``
-period. A block reset that asserts before the clock starts gives no re-phase, and the
-divider then starts in any of its four states, which are all legal.
+a one-cycle pulse re-phases the divider. The edges are counted from the first ``clk_s``
+edge that samples ``rst_s_n`` low, which is edge 1:
+
+.. list-table:: Divider re-phase after ``rst_s_n`` falls
+   :header-rows: 1
+
+   * - ``clk_s`` edge
+     - ``{clk_q, clk_h}`` after the edge, as ``phase_*`` shows it
+   * - 1 to 3
+     - the usual steps
+   * - 4
+     - ``00`` from any state
+   * - 5
+     - ``11``, so ``clk_h`` and ``clk_q`` rise together
+   * - 6 and later
+     - the usual steps, with both clocks rising on edges 9, 13 and every fourth edge after
+
+Edge 4 is an ordinary step only when the divider stood at ``01`` after edge 3. The
+release of ``rst_s_n`` does not re-phase the divider, which keeps this count through the
+release and after it until ``rst_s_n`` falls again. A fall inside the flip-flop's setup
+window is taken by that edge or the next, so the count is exact in edges from the first
+one that samples the low level, not in time from the fall. The divider keeps running
+through the reset, so every domain's synchronous reset sees edges. The re-phase leaves no
+pulse shorter than one ``clk_s`` period. A block reset that asserts before the clock
+starts gives no re-phase, and the divider then starts in any of its four states, which
+are all legal.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -175,14 +196,16 @@ divider then starts in any of its four states, which are all legal.
      - reason
    * - ``rst_s_n``
      - 8 ``clk_s`` cycles (6.5 ns)
-     - the re-phase lands on the fourth edge, and ``clk_q`` then rises within one more
-       ``clk_q`` cycle, all inside the reset
+     - the re-phase lands on edge 4 and ``clk_h`` and ``clk_q`` rise on edge 5, so a pulse
+       of 5 cycles holds an edge of every clock, and 8 leaves three to spare
    * - ``rst_h_n``
      - 1 ``clk_h`` cycle (1.63 ns)
-     - the synchronizer asserts at once and holds its domain for three more edges
+     - the pulse must hold one edge of the domain's clock, so that the port registers
+       take their reset while the pin still holds ``cfg_ready`` and ``out_valid`` low,
+       and one cycle is the shortest pulse that does so from every start
    * - ``rst_q_n``
      - 1 ``clk_q`` cycle (3.26 ns)
-     - as for ``rst_h_n``
+     - as for ``rst_h_n``, with no edge to spare
 
 Every unit needs one edge of its synchronized reset, and each synchronizer gives at
 least three after the release.

@@ -15,7 +15,7 @@ module beacon_cru_tb;
   localparam int WRITE_DELAY_S = 8;         // clk_s edges from a presented sample to its overlap write
   localparam int LATENCY_FLOOR = 150;       // fewest clk_q cycles from a window's last write to its update
   localparam int STATUS_DELAY = 6;          // clk_q cycles from a packet's last word to out_status
-  localparam int RESET_REPHASE_WINDOW = 6;  // clk_s cycles after rst_s_n falls in which the divider may re-phase once
+  localparam int REPHASE_EDGE = 4;          // clk_s edge that loads the divider to 00, edge 1 sees rst_s_n low
   localparam int STATE_IDLE = 0;
   localparam int STATE_ACQUIRING = 1;
   localparam int STATE_TRACKING = 2;
@@ -142,10 +142,14 @@ module beacon_cru_tb;
   int     position = 0;          // clk_s cycle within the clk_q cycle, 0 after a clk_q edge
   logic [1:0] last_phase;
   bit     phase_known = 1'b0;
-  int     rephase_window = 0;    // clk_s cycles in which a re-phase may still show
-  longint cycles_since_block_reset = 0;
-  longint rephases = 0;
-  longint rephase_delay_max = 0;
+  bit     block_low_sampled = 1'b0;  // rst_s_n low before the last clk_s edge
+  int     block_edge = -1;       // clk_s edges since rst_s_n was first sampled low, -1 before any
+  bit     phase_judged = 1'b0;   // the divider is judged from the first fall of rst_s_n
+  longint block_falls = 0;
+  longint rephase_checks = 0;
+  longint rephases = 0;          // re-phases that broke the step sequence
+  bit     q_reset_open = 1'b0;
+  bit     q_edge_in_reset = 1'b0;
   bit     streaming = 1'b0;
   longint stream_index = 0;      // ADC line driven for the next clk_s edge
   longint stream_start_q = 0;    // clk_q edge that samples ADC line 0
@@ -256,8 +260,8 @@ module beacon_cru_tb;
     $display("SUMMARY states seen (clk_q cycles): idle %0d, acquiring %0d, tracking %0d, holdover %0d",
              state_seen[0], state_seen[1], state_seen[2], state_seen[3]);
     $display("SUMMARY block resets released %0d, divider aligned after %0d", s_releases, aligned_releases);
-    $display("SUMMARY divider re-phases seen %0d, at most %0d clk_s cycles after rst_s_n fell", rephases,
-             rephase_delay_max);
+    $display("SUMMARY divider at 00 on clk_s edge %0d after %0d of %0d rst_s_n falls, the step irregular after %0d",
+             REPHASE_EDGE, rephase_checks, block_falls, rephases);
     $display("SUMMARY errors %0d", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -471,6 +475,12 @@ module beacon_cru_tb;
     pre_lo[3] = out_lo3;
     pre_status = out_status;
     in_reset_q = !rst_s_n || !rst_q_n;
+    if (!rst_s_n && !block_low_sampled) begin
+      block_edge = 0;
+      block_falls++;
+      phase_judged = 1'b1;
+    end
+    block_low_sampled = !rst_s_n;
 
     if (judged) begin
       if (in_reset_q && (out_valid || cfg_ready))
@@ -499,9 +509,14 @@ module beacon_cru_tb;
       fail($sformatf("out_valid %0b, cfg_ready %0b just after a reset asserted", out_valid, cfg_ready));
   end
 
-  always @(negedge rst_s_n) begin
-    rephase_window = RESET_REPHASE_WINDOW;
-    cycles_since_block_reset = 0;
+  // Registers on clk_q take their reset on a clk_q edge inside the pulse. A shorter pulse leaves cfg_ready,
+  // out_valid and out_status at their old values from the release to the next clk_q edge.
+  always @(posedge rst_s_n or posedge rst_q_n) begin
+    if (rst_s_n && rst_q_n && q_reset_open) begin
+      q_reset_open = 1'b0;
+      if (judged && !q_edge_in_reset)
+        fail("clk_q reset released without a clk_q edge inside it, shorter than the specified minimum");
+    end
   end
 
   always @(posedge rst_s_n) begin
@@ -512,40 +527,42 @@ module beacon_cru_tb;
   end
 
   // CLOCK PHASE FROM THE PORTS
-  // phase_* shows {clk_q, clk_h} after each clk_s edge and steps 11, 10, 01, 00.
+  // phase_* shows {clk_q, clk_h} after each clk_s edge and steps 11, 10, 01, 00. Edge REPHASE_EDGE after
+  // rst_s_n falls loads 00 from any state, and the release changes nothing.
   task automatic check_phase();
     logic [1:0] expected;
     bit h_rose;
     bit q_rose;
-    if (phase_north !== phase_west && judged)
+    if (phase_north !== phase_west && phase_judged)
       fail($sformatf("phase_north %b and phase_west %b differ", phase_north, phase_west));
+    if (block_edge >= 0)
+      block_edge++;
     if (phase_known) begin
       h_rose = !last_phase[0] && phase_north[0];
       q_rose = !last_phase[1] && phase_north[1];
-      if (judged && q_rose && !h_rose)
+      if (phase_judged && q_rose && !h_rose)
         fail($sformatf("clk_q rose without clk_h: phase %b -> %b", last_phase, phase_north));
       expected = last_phase - 2'd1;
-      if (judged && phase_north != expected && rephase_window == 0)
-        fail($sformatf("divider phase %b -> %b, %0d clk_s cycles after rst_s_n fell", last_phase, phase_north,
-                       cycles_since_block_reset));
-      if (phase_north != expected && rephase_window > 0) begin
-        rephase_window = 1;
-        rephases++;
-        if (cycles_since_block_reset > rephase_delay_max)
-          rephase_delay_max = cycles_since_block_reset;
+      if (block_edge == REPHASE_EDGE) begin
+        if (expected != 2'b00)
+          rephases++;
+        expected = 2'b00;
+        rephase_checks++;
       end
+      if (phase_judged && phase_north !== expected)
+        fail($sformatf("divider phase %b -> %b on clk_s edge %0d after rst_s_n was sampled low, expected %b",
+                       last_phase, phase_north, block_edge, expected));
       if (release_watch > 0) begin
         release_watch--;
         if (release_watch == 0)
           aligned_releases++;
       end
     end
-    if (rephase_window > 0)
-      rephase_window--;
-    cycles_since_block_reset++;
     last_phase = phase_north;
     phase_known = 1'b1;
     position = 3 - int'(phase_north);
+    if (position == 0 && in_reset_q)
+      q_edge_in_reset = 1'b1;
   endtask
 
   // CLK_S CYCLE
@@ -872,8 +889,11 @@ module beacon_cru_tb;
       rst_h_n = 1'b0;
     if ((kind & KIND_Q) != 0)
       rst_q_n = 1'b0;
-    if ((kind & (KIND_S | KIND_Q)) != 0)
+    if ((kind & (KIND_S | KIND_Q)) != 0) begin
       note_q_reset();
+      q_reset_open = 1'b1;
+      q_edge_in_reset = 1'b0;
+    end
     last_update_q = -1;
     measure_latency = 1'b0;
   endtask
@@ -1202,6 +1222,8 @@ module beacon_cru_tb;
   endtask
 
   // Repeated resets of every kind at random lengths and times; the phase monitor checks every cycle.
+  // Pins change in odd sixteenths of the period after the falling edge, never on a rising edge or in the
+  // sampling lead before it, where a zero-delay simulation would leave open which edge takes the change.
   task automatic run_alignment();
     int kinds [4];
     int kind;
@@ -1209,15 +1231,18 @@ module beacon_cru_tb;
     for (int index = 0; index < 300; index++) begin
       kind = $urandom_range(0, 9) < 6 ? KIND_S : kinds[$urandom_range(0, 3)];
       wait_s($urandom_range(16, 40));
-      #(period_ns * $urandom_range(1, 7) / 8.0);
+      #(period_ns * (2 * $urandom_range(0, 7) + 1) / 16.0);
       assert_resets(kind);
-      wait_s(reset_length(kind) + $urandom_range(0, 12));
-      #(period_ns * $urandom_range(1, 7) / 8.0);
+      wait_s(reset_length(kind) + $urandom_range(1, 12));
+      #(period_ns * (2 * $urandom_range(0, 7) + 1) / 16.0);
       release_resets();
     end
     wait_s(32);
     if (aligned_releases != s_releases)
       fail($sformatf("%0d block resets released, %0d watched through", s_releases, aligned_releases));
+    if (rephase_checks != block_falls || block_falls < 150)
+      fail($sformatf("divider state checked on edge %0d after %0d of %0d rst_s_n falls", REPHASE_EDGE,
+                     rephase_checks, block_falls));
   endtask
 
   // No output from an undefined table: idle after every clk_q reset until a swap has taken effect.

@@ -48,8 +48,14 @@ These run in every cycle of every run:
 * The ``clk_q`` outputs (words, ``out_valid``, ``out_status``) change only in
   the first ``clk_s`` cycle of a ``clk_q`` cycle.
 * ``phase_north`` equals ``phase_west``. The divider steps ``11``, ``10``,
-  ``01``, ``00`` in every cycle, except for one re-phase within six ``clk_s``
-  cycles of ``rst_s_n`` falling, and ``clk_q`` never rises without ``clk_h``.
+  ``01``, ``00`` in every cycle, except that it shows ``00`` after edge 4 of
+  every block reset, counted from the first ``clk_s`` edge whose sample
+  before the edge has ``rst_s_n`` low, as the specification's reset section
+  gives it. ``clk_q`` never rises without ``clk_h``. These checks start at
+  the first fall of ``rst_s_n``.
+* Every pulse of ``rst_s_n`` or ``rst_q_n`` holds a ``clk_q`` edge, that is a
+  ``clk_s`` edge that leaves ``11`` on ``phase_north`` with the pin sampled
+  low before it. The bench checks this of its own stimulus at each release.
 * ``out_valid`` is one ``clk_q`` cycle wide, and consecutive updates are at
   most 128 ``clk_q`` cycles apart. In the workload, acquisition and holdover
   runs they are exactly 128 apart, so no window is dropped.
@@ -166,10 +172,14 @@ Runs
      - As above from random register contents and another order of words.
      - L1, L2, L3
    * - ``+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
-     - 300 resets of random kind, length and timing within the ``clk_s``
-       period, from random register contents. After each of about 240 block
-       resets the divider is watched for 16 cycles: ``clk_h`` and ``clk_q``
-       rise on the same ``clk_s`` edge.
+     - 300 resets of random kind, from random register contents. Each is 1 to
+       12 cycles longer than its minimum, and its pins change in an odd
+       sixteenth of the ``clk_s`` period after a falling edge, never on a
+       rising edge or in the sampling lead before one. After each of the 234
+       block resets the divider must show ``00`` after edge 4 and is watched
+       for 16 cycles past the release: ``clk_h`` and ``clk_q`` rise on the
+       same ``clk_s`` edge. The run fails unless edge 4 was checked after every
+       fall of ``rst_s_n``.
      - L1
    * - ``+test=idle +seed=10``
      - Registers and a table without a swap for six windows: no update. Then
@@ -228,7 +238,7 @@ bench`` passes all 11 runs, with under 1 s of simulation in all.
      - output rule only
      - 0.10 s
    * - alignment
-     - 3,204
+     - 3,167
      - none
      - 0.04 s
    * - idle
@@ -363,21 +373,103 @@ or ``rst_h_n`` alone the generator chains the unit models itself, with the
 decimator's register model running the clocks and resets edge by edge. The
 two agree on a release of every domain.
 
+Reset pulses below the minimum
+------------------------------
+
+The specification gives the minimum reset lengths (8 ``clk_s`` cycles for
+``rst_s_n``, one ``clk_h`` cycle for ``rst_h_n`` and one ``clk_q`` cycle for
+``rst_q_n``), and the bench's ``RESET_MIN_S``, ``RESET_MIN_H`` and
+``RESET_MIN_Q`` (8, 2 and 4 ``clk_s`` cycles) follow them. In a copy of the
+bench with ``RESET_MIN_S`` and ``RESET_MIN_Q`` set to 3, a ``rst_s_n`` or
+``rst_q_n`` pulse that starts right after a ``clk_q`` edge gave "tracking
+without acquisition" in both reset runs, while pulses that start in the
+other three cycles passed.
+
+The cause is that such a pulse holds no ``clk_q`` edge. The ``clk_q``
+synchronizer clears at once and still holds its domain in reset for three
+``clk_q`` edges after the release, so every register there does take its
+reset, and a look inside the block shows the synchronizer and the tracker
+state resetting. But the first of those edges comes after the release. Until
+it comes, ``out_status`` and the words keep their old values, and
+``cfg_ready`` and ``out_valid`` are no longer gated, because the gate is the
+pin. The bench, which takes the domain's state as reset from the assertion,
+samples tracking before that edge. A word offered there is also counted as
+taken by the port, while the link, in synchronous reset, drops it. For
+``rst_s_n`` the re-phase makes it worse by one cycle: edge 4 loads ``00``
+where the divider would have given ``11``, so ``clk_q`` next rises on edge 5,
+and a block reset of 4 cycles that starts right after a ``clk_q`` edge fails
+in the same way. The waveforms of that copy in the first reset run
+(``+test=reset +seed=7``), with ``clk_q`` rising at 2934.656 ns and at
+20958.244 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Time (ns)
+     - Signals
+   * - 2935.104
+     - ``rst_s_n`` falls, ``rst_q_sync_n`` 0, synchronizer ``stages`` 000
+   * - 2937.098
+     - edge 3, ``rephase`` 1
+   * - 2937.505
+     - ``rst_s_n`` rises, ``cfg_ready`` 1 again from the old ``link_ready``
+   * - 2937.912
+     - edge 4, divider held at ``00``, no ``clk_q`` edge
+   * - 2938.685
+     - bench sample before edge 5: reset pins high, ``out_status[1:0]``
+       still 2, ``cfg_ready`` 1
+   * - 2938.726
+     - edge 5, first ``clk_q`` edge: ``out_status`` 0, ``link_ready`` 0,
+       ``stages`` 001
+   * - 2939.133
+     - bench error "tracking without acquisition"
+   * - 20958.692 to 20961.093
+     - ``rst_q_n`` low, no ``clk_q`` edge
+   * - 20961.500
+     - first ``clk_q`` edge: ``cfg_ready`` was sampled 1 before it, the bench
+       counts a word, ``rst_q_sync_n`` is 0 and the link drops it
+
+At the minimum the edge lies inside the pulse. In the same run of the bench as
+it stands, ``rst_q_n`` is low from 20978.228 to 20981.443 ns and the ``clk_q``
+edge at 20981.036 ns clears ``out_status`` and ``link_ready`` while the pin
+still gates ``cfg_ready``. The block reset of 8 cycles from 2941.616 ns has
+its ``clk_q`` edge on edge 5 at 2945.238 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse starting right after a ``clk_q`` edge
+     - ``rst_q_n``
+     - ``rst_s_n``
+   * - 3 ``clk_s`` cycles
+     - fails
+     - fails
+   * - 4 ``clk_s`` cycles
+     - passes
+     - fails
+   * - 5 ``clk_s`` cycles
+     - passes
+     - passes
+
+The RTL needs no change and the minimum lengths stand. A ``rst_q_n`` pulse of
+one ``clk_q`` cycle is the shortest that holds a ``clk_q`` edge from every
+start, and a ``rst_s_n`` pulse needs 5 cycles against its specified 8. The
+bench now checks at every release of ``rst_s_n`` or ``rst_q_n`` that the pulse
+held a ``clk_q`` edge, so a shortened pulse fails with that reason and not
+through the tracker state. With the minimums set to 3 this check fails at
+every pulse placed right after a ``clk_q`` edge. The alignment run could
+give a pulse one ``clk_s`` edge short of its minimum, when it drew no extra
+cycle and the pin fell after a rising edge but rose before one. It now keeps
+every pulse at or above the minimum.
+
 Open points
 -----------
 
-* The specification gives the minimum reset lengths (8 ``clk_s`` cycles for
-  ``rst_s_n``, one ``clk_h`` cycle for ``rst_h_n`` and one ``clk_q`` cycle
-  for ``rst_q_n``), and the bench's ``RESET_MIN_S``, ``RESET_MIN_H`` and
-  ``RESET_MIN_Q`` (8, 2 and 4 ``clk_s`` cycles) follow them. Below the
-  minimum, a ``rst_s_n`` or ``rst_q_n`` pulse of 3 ``clk_s`` cycles that
-  starts right after a ``clk_q`` edge gives a bench error (tracking reported
-  without acquisition), while 5 cycles always act. A direct probe showed the
-  ``clk_q`` synchronizer and the tracker state resetting at that length, so
-  the cause may lie in the bench's bookkeeping; it is not explained.
-* The divider re-phases 3 to 4 ``clk_s`` cycles after ``rst_s_n`` falls. The
-  bench allows one irregular step within six cycles. The specification
-  should give the cycle and the state.
+* The specification gives the synchronizer's three edges after the release
+  as the reason for the ``rst_h_n`` and ``rst_q_n`` minimums. What sets them
+  is that the pulse must hold an edge of the domain's clock, as found above,
+  and the reason column does not say so yet.
 * The reset synchronizer depth (three edges of each domain's clock) is taken
   from the architecture. The model comparisons confirm it for ``clk_s``.
 * For ``rst_h_n`` alone the generator takes the windows lost from the
