@@ -75,6 +75,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(BEACON_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BEACON_FLOW)/post_cts.tcl
+# Hold in shift mode is repaired after the tree (flow/shift_hold.tcl)
+export BEACON_SHIFT_SDC = $(BEACON_ROOT)/constraints/shift.sdc
+export BEACON_SHIFT_HOLD_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -34,6 +34,13 @@ flow-place:
 
 flow-cts:
 	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FLOW_RESULTS)/4_2_shift_hold.odb
+
+# Hold repair in shift mode on the built tree, which then stands in for the
+# tree stage's database
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
 flow-route: flow-cts
 	$(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) route

@@ -134,3 +134,6 @@ foreach root $domain_names {
   }
 }
 close $report
+
+# STATIC CONTROL NETS
+source $::env(BEACON_FLOW)/control_nets.tcl
