@@ -2,9 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
-# Routing runs alone on the machine, on twelve threads; the thread counts
-# are fixed so that a run repeats exactly.
-FLOW_ROUTE_CORES ?= 12
+# Routing runs alone on the machine. Detailed routing held 36 GB from its
+# first pass on twelve threads in run r7 (peak 40.7 GB of 48), about 2.7 GB a
+# thread, so it runs on ten to stay under 80% of the memory. The thread
+# counts are fixed so that a run repeats exactly.
+FLOW_ROUTE_CORES ?= 10
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
