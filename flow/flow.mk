@@ -8,6 +8,10 @@ FLOW_CORES ?= 8
 # counts are fixed so that a run repeats exactly.
 FLOW_ROUTE_CORES ?= 10
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/beacon_cru/$(FLOW_VARIANT)
+
+# A step of our own ends its log with the line that the stock stages write
+STEP_TIME = /usr/bin/time -a -o $(1) -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -22,7 +26,7 @@ FLOW_MAKE_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_ARGS)
 FLOW_MAKE = $(call FLOW_MAKE_AT,$(FLOW_CORES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean early floorplan-check flow-ci clock-check area-check
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco early floorplan-check flow-ci clock-check area-check
 
 # STAGES
 flow-synth:
@@ -41,7 +45,7 @@ flow-cts:
 # Hold repair in shift mode on the built tree, which then stands in for the
 # tree stage's database
 $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(call STEP_TIME,$(FLOW_LOGS)/4_2_shift_hold.log) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
 flow-route: flow-cts
@@ -57,6 +61,35 @@ flow-clean:
 flow-redo-%:
 	$(FLOW_MAKE) clean_$*
 	$(FLOW_MAKE) $*
+
+# HOLD ECO
+# On the final database of ECO_FROM, with sign-off's parasitics of that
+# layout, into a variant of its own: make flow-eco ECO_MODE=shift, then
+# make signoff-eco
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_MODE ?= shift
+ECO_HOLD_MARGIN ?= 8
+ECO_SPEF_DIR ?= build/signoff/beacon_cru/parasitics
+ECO_SOURCE := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_FROM)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_VARIANT)
+FLOW_ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+flow-eco:
+	test -f $(ECO_SOURCE)/6_final.odb
+	test -f $(ECO_SPEF_DIR)/SS.spef
+	test -f $(ECO_SPEF_DIR)/FF.spef
+	mkdir -p $(ECO_RESULTS)
+	$(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
+	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
+	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(FLOW_ECO_MAKE) do-6_report do-gds
 
 # CHECKS ON THE PLACED DESIGN
 early: flow-place
