@@ -92,6 +92,31 @@ foreach name $::clock_root_cells {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# DIVIDER BUFFER
+# Sign-off wants a built tree between the clk_s pin and every register, and
+# the port net alone reached the divider. A buffer beside the divider now
+# drives its six clock pins from the port net.
+set divider_net [[lindex $divider_pins 0] getNet]
+if {[llength [$divider_net getBTerms]]} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clkbuf_divider]
+  set net [odb::dbNet_create $block clknet_divider]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $divider_net
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach pin $divider_pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $buffer setLocation [expr {$x / [llength $divider_pins]}] [expr {$y / [llength $divider_pins]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 827 "Divider clocked through clkbuf_divider from [$divider_net getName]."
+}
+
 # BALANCING DELAY
 # The tree builder delays the ungated registers to match the tracker's
 # gated branches, by its own estimate about 80 ps more than they need, and
@@ -138,6 +163,78 @@ foreach mux {u_mux_s u_mux_h u_mux_q} {
   $buffer setPlacementStatus PLACED
 }
 utl::info FLW 826 "Clock muxes drive their trees through BUFx24 root drivers."
+
+# CHAINED BUFFERS
+# The tree builder splits clk_q, and each gated clock of the tracker, into a
+# tree for the clock gates and one for the registers, and puts a buffer with
+# a single load ahead of the register tree: 24 to 29 ps a time at SS. A tree
+# buffer whose driver is a buffer or a clock gate within 20 um of its one
+# load is taken out.
+proc is_tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![is_dummy_load $inst]}]
+}
+
+proc chained_load {buffer} {
+  if {![is_tree_buffer $buffer] || [string match clkbuf_root_* [$buffer getName]] || [$buffer getName] eq "clkbuf_divider"} {
+    return ""
+  }
+  set driver [driver_inst [[$buffer findITerm A] getNet]]
+  if {$driver eq "" || !([is_tree_buffer $driver] || [string match ICG* [[$driver getMaster] getName]])} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $buffer && ![is_dummy_load $load]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![is_tree_buffer [lindex $loads 0]]} {
+    return ""
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 20000} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set chained {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer [driver_inst $net]
+  if {$buffer ne "" && [chained_load $buffer] ne ""} {
+    lappend chained [$buffer getName]
+  }
+}
+set removed 0
+foreach name $chained {
+  set buffer [$block findInst $name]
+  if {[chained_load $buffer] eq ""} {
+    continue
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} {
+      continue
+    }
+    if {[is_dummy_load $load]} {
+      odb::dbInst_destroy $load
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+utl::info FLW 830 "Removed $removed chained tree buffers."
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a leaf buffer of its own at the pin, fed from the
@@ -332,8 +429,10 @@ utl::info FLW 825 "Delayed clock gates by $gate_delays buffers, ungated clk_q re
 # registers that launch into clk_h go later, because the divided clocks
 # start a divider and a mux after clk_s. The clk_q registers on either
 # side of a crossing with clk_h go earlier, because the clk_q tree spans
-# the whole block and comes out later than clk_h. A buffer in series on the
-# leaf added 45 to 70 ps, which pushed clk_s past its budget.
+# the whole block and comes out later than clk_h. The divider buffer put
+# the divided clocks about 25 ps further behind clk_s, so the clk_s launch
+# registers now take their BUFx2 in series on their leaf, as the delayed
+# clk_h leaves below do.
 proc crossing_pins {launch capture side} {
   set ends {}
   foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
@@ -409,11 +508,146 @@ set early_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_q] [crossin
 # 90 to 110 ps ahead of their clk_q partners, with clk_h 90 ps inside its
 # budget: they move to a BUFx4 in series on their leaf.
 set delayed_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_h] [crossing_pins clk_q clk_h clk_h]]]
-set late_leaves [own_leaves $late_pins BUFx2_ASAP7_75t_SL late]
+set late_leaves [own_leaves $late_pins BUFx2_ASAP7_75t_SL late leaf]
 set early_leaves [own_leaves $early_pins BUFx12_ASAP7_75t_SL early]
 set delayed_leaves [own_leaves $delayed_pins BUFx4_ASAP7_75t_SL delayed leaf]
+
+# A delayed leaf drives up to 30 registers, and its BUFx4 gave them 61 ps of
+# clock slew at TT after routing. Each becomes a BUFx8 behind a BUFx2, which
+# keeps most of the delay.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+for {set count 0} {$count < $delayed_leaves} {incr count} {
+  set leaf_buffer [$block findInst "clkbuf_delayed_$count"]
+  $leaf_buffer swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set input [$leaf_buffer findITerm A]
+  set buffer [odb::dbInst_create $block $delay_master "clkbuf_delayed_input_$count"]
+  set net [odb::dbNet_create $block "clknet_delayed_input_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 utl::info FLW 824 "Crossing registers: [llength $late_pins] clk_s on $late_leaves later leaves, [llength $early_pins] clk_q on $early_leaves earlier leaves, [llength $delayed_pins] clk_h on $delayed_leaves delayed leaves."
 estimate_parasitics -placement
+
+# LEAF SPAN
+# The tree builder can leave a few sinks far from their leaf buffer. The
+# phase registers and the clk_s reset synchronizer beside the divider sat on
+# a leaf about 96 um east of them, at 104 ps of clock slew at TT after
+# routing. Sinks more than 40 um from their leaf buffer move to leaves of
+# their own, fed from the parent of that buffer.
+set far_loads {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set leaf_driver [driver_inst [$iterm getNet]]
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 40000} {
+    dict lappend far_loads $leaf_driver $iterm
+  }
+}
+set span_leaves 0
+set span_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+dict for {leaf_driver loads} $far_loads {
+  set parent [[$leaf_driver findITerm A] getNet]
+  while {[llength $loads]} {
+    lassign [[[lindex $loads 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= 30000} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set loads $rest
+    set buffer [odb::dbInst_create $block $span_buffer "clkbuf_span_$span_leaves"]
+    set net [odb::dbNet_create $block "clknet_span_$span_leaves"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr span_leaves
+  }
+}
+utl::info FLW 828 "Moved far sinks of [dict size $far_loads] leaves onto $span_leaves leaves of their own."
+estimate_parasitics -placement
+
+# TREE SLEW
+# A tree buffer whose slowest load passes 75 ps at a register's clock pin
+# (about 55 ps at TT) or 50 ps at another buffer, at SS, is made one size
+# larger, a round at a time. The heavy loads were on BUFx8 cells deep in the
+# clk_q tree, 43 ps a stage.
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set leaf_sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[pin_slew $pin] > 75} {
+      lappend slow_pins $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells clkbuf_*] -filter "direction == input"] {
+    if {[pin_slew $pin] > 50} {
+      lappend slow_pins $pin
+    }
+  }
+  set slow_drivers {}
+  foreach pin $slow_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver ne "" && $driver ni $slow_drivers} {
+      lappend slow_drivers $driver
+    }
+  }
+  set changed 0
+  foreach driver $slow_drivers {
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} [[$driver getMaster] getName] -> size]} {
+      continue
+    }
+    set index [lsearch $leaf_sizes $size]
+    if {$index < 0 || $index == [llength $leaf_sizes] - 1} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_SL]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr upsized $changed
+  estimate_parasitics -placement
+}
+utl::info FLW 829 "Upsized $upsized tree buffers for clock slew."
 
 # TIMING REPAIR
 # A trial build of the tree (scripts/cts_trial.tcl) stops before repair.

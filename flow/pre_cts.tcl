@@ -63,3 +63,12 @@ foreach inst [$block getInsts] {
     faster_master $inst
   }
 }
+
+# Clock gates are SLVT too. Synthesis maps them to the RVT ICG, which took
+# 28 ps of the 206 ps from the first tracker gate to the latest clk_q
+# register at SS after routing.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    faster_master $inst
+  }
+}

@@ -436,3 +436,369 @@ flow's own session, with both corners loaded, read setup +1.2 ps and hold
 +11.1 ps after repair. Global routing had no overflow (16.9% of the
 resources, M2 the fullest at 39.5%) and its repair added 215 hold buffers
 and 22 setup buffers.
+
+Trials H to L: a tree ahead of the divider
+------------------------------------------
+
+Sign-off of run r7 failed the ``clocks`` check on two items, in both modes::
+
+   tree/func     clk_s: drives 6 registers with no tree between
+   slew/func/TT  103.7 ps (at most 60), phase_west[1]$_DFF_P_/CLK; 36 of 13433 pins over
+
+The port net carried the six divider flip-flops and the first ``clk_s`` tree
+buffer, nothing else. The 36 slow pins are not on it. Read again in our own
+session at TT with sign-off's TT parasitics, the same 103.7 ps and 36 pins
+came out, on three leaves:
+
+- ``clknet_leaf_12_clk_s_core``: ``phase_west[1]`` (103.7 ps), ``phase_west[0]``
+  (81.4), the three ``u_reset_s`` stages (70 to 71) and the mixer's fill
+  counter. The phase registers and the synchronizer sit beside the divider
+  at x = 215 um, while the tree builder put their leaf buffer at x = 311 um,
+  among the decimator's registers.
+- ``clknet_leaf_3_clk_q_regs`` (62.6 ps), configuration-link registers.
+- ``clknet_delayed_1`` (61.4 ps), a ``BUFx4`` in series that drives 30 FFT
+  output registers.
+
+The latest ``clk_q`` registers of r7 at SS, from the same sign-off
+extraction, are a gated one in the Kalman filter behind two clock gates and
+an ungated one in the configuration link at the west edge, 0.2 ps apart.
+Their clock paths by segment, in ps:
+
+.. list-table:: clk_q insertion by segment, r7, SS, sign-off's extraction
+   :header-rows: 1
+
+   * - segment
+     - ``m12[21]``, gated
+     - ``register_file[6][15]``, ungated
+     - lever, and what the hooks do now
+   * - pin to divider
+     - 0.1
+     - 0.1
+     - none: a tree buffer is required here (``clkbuf_divider``, a ``BUFx2``)
+   * - divider clock-to-output
+     - 57.5
+     - 57.5
+     - already SLVT; the buffer's sharper edge takes about 8 ps off
+   * - inverter and mux
+     - 33.5
+     - 33.5
+     - already SLVT
+   * - root drive (``BUFx24``)
+     - 28.5
+     - 28.5
+     - none
+   * - trunk wire
+     - 22.8
+     - 4.2
+     - upper layers with a wider rule, not in the hooks
+   * - single-load buffer ahead of the register tree
+     -
+     - 23.4
+     - removed (chained buffers)
+   * - levels ahead of the gates, or of the leaf
+     - 65.2
+     - 211.6
+     - tree buffers with a slow load one size larger
+   * - first gate (``ICGx2``, SLVT)
+     - 29.1
+     -
+     - none
+   * - levels between the gates
+     - 57.9
+     -
+     - none yet: the nested gates lie too far apart to drive directly
+   * - second gate (``ICGx1``, RVT)
+     - 28.0
+     -
+     - SLVT
+   * - levels behind the gates
+     - 61.6
+     -
+     - single-load buffer after a gate removed
+   * - leaf
+     - 29.7
+     - 54.9
+     - leaf buffer one size larger (its input slew was 102 ps)
+   * - total
+     - 413.9
+     - 413.7
+     - limit 420, aim 400
+
+The divider and the muxes stay under the ``clk_s`` pin. The ``clk_q``
+registers reach from the west edge (configuration link) to the decimator in
+the east, so the pin at the middle of the core is also the middle of the
+tree, and a root further west would only lengthen the eastern half.
+
+Each trial built the tree on the r7 placement with the flow's tree settings
+and ran the hooks up to timing repair. What each added:
+
+- H: ``clkbuf_divider`` (a ``BUFx4``) between the port net and the divider;
+  far sinks on leaves of their own (sinks more than 40 um from their leaf
+  buffer, grouped within 30 um, each group behind a ``BUFx4`` fed from the
+  parent); leaf buffers one size larger where a clock pin passes 75 ps at SS.
+- I: clock gates SLVT; a tree buffer with a single load, whose driver is a
+  buffer within 20 um of that load, removed.
+- J: the divider buffer a ``BUFx2``; the ``clk_s`` launch registers of the
+  crossing into ``clk_h`` behind a ``BUFx2`` in series on their leaf; the
+  slew rule on every tree buffer, with 50 ps at a buffer input.
+- K: a single-load buffer after a clock gate removed as well.
+- L: nested gates driven by their outer gate (none qualified); each delayed
+  ``clk_h`` leaf a ``BUFx8`` behind a ``BUFx2``.
+
+Figures at CTS time (placement parasitics, clock wires on M5, one corner a
+session, ``scripts/clock_check.tcl``), in ps from the ``clk_s`` pin. On the
+r7 database these read 25 to 32 ps above sign-off's extraction on the long
+wires (``clk_q`` 445.7 against 413.7 on the same register, ``phase_west[1]``
+294.5 against 269.1).
+
+.. list-table:: Trials at CTS time, ps from the clk_s pin
+   :header-rows: 1
+
+   * - trial
+     - corner
+     - divider
+     - clk_s
+     - clk_h
+     - clk_q
+     - skew s
+     - skew h
+     - skew q
+     - s to h
+     - h to q
+     - q to h
+   * - G
+     - SS
+     - 0.1
+     - 294.4
+     - 373.7
+     - 444.4
+     - 47.9
+     - 66.2
+     - 71.5
+     - 69.8
+     - 78.0
+     - 68.0
+   * - 
+     - FF
+     - 0.1
+     - 208.4
+     - 235.7
+     - 289.7
+     - 40.4
+     - 41.3
+     - 48.5
+     - 33.7
+     - 58.5
+     - 43.7
+   * - H
+     - SS
+     - 34.4
+     - 286.3
+     - 401.4
+     - 471.1
+     - 42.1
+     - 66.2
+     - 70.6
+     - 94.8
+     - 88.6
+     - 91.7
+   * - 
+     - FF
+     - 19.7
+     - 201.7
+     - 251.8
+     - 304.5
+     - 34.6
+     - 41.3
+     - 47.1
+     - 49.2
+     - 69.9
+     - 62.0
+   * - I
+     - SS
+     - 34.4
+     - 286.3
+     - 401.4
+     - 452.0
+     - 42.1
+     - 66.2
+     - 73.3
+     - 94.8
+     - 68.5
+     - 71.6
+   * - 
+     - FF
+     - 19.7
+     - 201.7
+     - 251.8
+     - 291.4
+     - 34.6
+     - 41.3
+     - 47.1
+     - 49.2
+     - 56.8
+     - 49.0
+   * - J
+     - SS
+     - 29.6
+     - 315.6
+     - 397.3
+     - 447.9
+     - 70.4
+     - 66.2
+     - 73.3
+     - 65.4
+     - 70.2
+     - 55.4
+   * - 
+     - FF
+     - 16.4
+     - 215.6
+     - 248.7
+     - 289.5
+     - 47.8
+     - 41.3
+     - 47.9
+     - 28.2
+     - 58.0
+     - 43.9
+   * - K
+     - SS
+     - 29.6
+     - 315.6
+     - 397.3
+     - 447.4
+     - 70.4
+     - 66.2
+     - 72.8
+     - 65.4
+     - 70.2
+     - 55.4
+   * - 
+     - FF
+     - 16.4
+     - 215.6
+     - 248.7
+     - 289.5
+     - 47.8
+     - 41.3
+     - 47.9
+     - 28.2
+     - 58.0
+     - 43.9
+   * - L
+     - SS
+     - 29.6
+     - 315.6
+     - 396.0
+     - 447.4
+     - 70.4
+     - 64.9
+     - 72.8
+     - 65.4
+     - 58.0
+     - 40.6
+   * - 
+     - FF
+     - 16.4
+     - 215.6
+     - 249.5
+     - 289.5
+     - 47.8
+     - 42.1
+     - 47.9
+     - 28.2
+     - 50.3
+     - 34.8
+   * - limit
+     - 
+     - 
+     - 350
+     - 420
+     - 420
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+
+The clock slew at the registers' clock pins was read in a session of its
+own on each trial database, with placement parasitics:
+
+.. list-table:: Clock-pin slew, placement parasitics
+   :header-rows: 1
+
+   * - trial
+     - TT, worst
+     - TT, pins over 60
+     - SS, worst
+     - worst leaf
+   * - G
+     - 110.8
+     - 81
+     - not read
+     - ``clknet_leaf_134_clk_q_regs``
+   * - H
+     - 62.5
+     - 29
+     - 87.1
+     - one delayed ``clk_h`` leaf
+   * - I
+     - 62.5
+     - 29
+     - not read
+     - the same
+   * - J
+     - 62.5
+     - 29
+     - not read
+     - the same
+   * - K
+     - 62.5
+     - 29
+     - 87.1
+     - the same; every other pin 48.0 or less at TT
+   * - L
+     - 48.0
+     - 0
+     - 68.3
+     - a ``clk_s`` launch leaf (``clknet_late_4``)
+
+The hooks now hold the state of trial L. Against G, at SS and CTS time:
+
+- The divider sits behind ``clkbuf_divider`` (29.6 ps from the pin), so no
+  register hangs on the port net in either mode, and the phase registers
+  and the ``clk_s`` synchronizer have a leaf of their own beside the divider.
+- No clock pin passes 48.0 ps at TT, against 110.8 ps in G. The delayed
+  ``clk_h`` leaves were the last ones over (62.5 ps) until L.
+- ``clk_q`` reads 447.4 ps against 444.4 in G. The chained buffers and the
+  SLVT gates won back the divider buffer's 30 ps and no more. The latest
+  register is now in the Kalman filter, behind the nested gates, and the
+  rule for nested gates found no subtree of gates alone within 40 um of its
+  outer gate, so it was left out of the hooks.
+- ``clk_h`` reads 396.0 ps (373.7 in G), because it carries the divider
+  buffer and has no chained buffer to lose.
+- The crossing pairs read 65.4, 58.0 and 40.6 ps (69.8, 78.0 and 68.0 in G).
+  The ``clk_s`` launch registers went behind a ``BUFx2`` in series, which
+  took the ``clk_s`` skew from 47.9 to 70.4 ps.
+
+At FF every figure of L keeps 20 ps of margin: the worst pair is 50.3 ps and
+the worst skew 47.9 ps. At SS, if sign-off again reads about 30 ps below CTS
+time, ``clk_q`` would come out near 417 ps after routing, inside the limit
+but not 20 ps inside it. We have not measured that difference on a gated
+branch, which is now the latest. The ``clk_s``, ``clk_h`` and ``clk_q``
+skews (70.4, 64.9 and 72.8 ps) and the ``clk_s`` to ``clk_h`` pair (65.4 ps)
+also miss the 20 ps margin at CTS time.
+
+The trunk is left to the router. A wider rule on the root nets and a layer
+range for the clock can be judged only after routing, and the tree builder
+already gives its root nets double spacing. The next lever on ``clk_q`` is
+the Kalman filter's nested gates: its inferred gates sit more than 40 um
+from the filter's own gate, so they need a subtree placed between them
+rather than the outer gate driving them.
+
+Not run: timing repair and legalization after the new hooks (the trials
+stop before them), global and detailed routing, sign-off, the ``clk_s``
+port skew of the phase registers on their new leaf, and the shift mode. The
+slew figures are placement estimates in our own session, not sign-off's.
