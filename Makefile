@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/beacon_cru.toml
 JOBS ?= 8
 
-.PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff clean
+.PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff signoff-eco clean
 
 # CI
 ci:
@@ -36,6 +36,10 @@ coverage:
 signoff: flow-final
 	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS)
 
+# After make flow-eco: the same sign-off of the ECO variant
+signoff-eco:
+	JOBS=$(JOBS) FLOW_RESULTS=build/flow/results/asap7/beacon_cru/eco bash scripts/signoff_all.sh -D variant=eco $(SIGNOFF_ARGS)
+
 clean:
 	rm -rf build/*
 
@@ -46,3 +50,4 @@ SCAN_DATABASE ?= build/flow/results/asap7/beacon_cru/base/3_place.odb
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DATABASE)
+-include flow/views.mk

@@ -2,10 +2,14 @@ include = "signoff/beacon_cru.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant: base, or eco after the hold ECO (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/beacon_cru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/beacon_cru/base/6_final.odb"
-gds = "build/flow/results/asap7/beacon_cru/base/6_final.gds"
+odb = "build/flow/results/asap7/beacon_cru/$variant/6_final.odb"
+gds = "build/flow/results/asap7/beacon_cru/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,82 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# Starts from the final database of BEACON_ECO_FROM with sign-off's own
+# parasitics at both corners, repairs hold in the mode of BEACON_ECO_SDC,
+# and routes the changed nets again. The result is the fill stage's
+# database of this variant, for the stock final report and GDS, with the
+# flow's own constraints copied beside it.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(BEACON_ECO_FROM)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(BEACON_ECO_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BEACON_FLOW)/final_rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef -corner slow $::env(BEACON_ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(BEACON_ECO_SPEF_DIR)/FF.spef
+
+set block [ord::get_db_block]
+report_worst_slack -min
+report_worst_slack -max
+
+# EDITS
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(BEACON_ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move in legalisation
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net of a new or moved cell is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+report_worst_slack -min
+report_worst_slack -max
+utl::info FLW 840 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again."
+
+# ROUTING
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
