@@ -3,7 +3,8 @@
 # project's own checks of what it does not measure (clock insertion, skew
 # and crossing pairs at SS and FF, utilization, outline and SLVT share, the
 # scan shift through every chain of the final netlist, and the four-state
-# run). Each check's output goes to build/signoff/project/. Extra arguments
+# run), and the hand-off views with their own checks. Each check's output
+# goes to build/signoff/project/. Extra arguments
 # go to the signoff command (make signoff SIGNOFF_ARGS=--record).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,6 +37,7 @@ run clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath 
 run area-check openroad -exit -no_init -threads 1 -python scripts/area_check.py "$final"
 run scan-shift python3 scripts/scan_shift.py "$final"
 run fourstate python3 scripts/fourstate.py
+run views make --no-print-directory -j4 views VIEWS_DATABASE_DIR="$(dirname "$final")"
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "sign-off: failed or missed: ${failed[*]}"
