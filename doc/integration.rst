@@ -1,0 +1,557 @@
+==============================
+beacon_cru integration notes
+==============================
+
+``beacon_cru`` goes to the chip as one hard macro: die 421.578 x 93.69 um, core
+419.418 x 91.53 um inset by 1.08 um, with the long edges east-west. It sits in the
+strip between the ADC front end to the south and the clock-synthesis cluster to the
+north. The ADC samples enter at the south edge of the east third, the configuration
+link at the west edge, and the DCO and LO words leave at the north edge of the west
+half. The eight SRAMs inside are the platform's placeholder macros, with abstract
+views and typical-only timing.
+
+The block is not signed off. Run r7 is the latest whole pass from a clean build to
+GDS, and the figures below are from it unless another run is named. They will move
+with the next recorded run. Every figure that rests on the SRAM models is marked as
+an estimate.
+
+Clocks
+======
+
+``clk_s`` is the only functional clock that the chip supplies. We make ``clk_h`` and
+``clk_q`` on the block with a divide-by-2 and a divide-by-4 in ``clock_divider``,
+which sits beside the ``clk_s`` pin and takes the clock ahead of any tree buffer. All
+three trees leave that one root for both ends of the strip. Neither divided clock is
+seen at the ports, and the chip never drives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``clk_s``
+     - port, north edge, M5, x = 212.844 um
+     - 813.8 ps (1228.8 MHz)
+     - mixer and first halfband, divider, phase outputs
+   * - ``clk_h``
+     - divide-by-2, generated clock on ``u_mux_h.u_select/Y``
+     - 1627.6 ps
+     - second halfband, overlap read side, FFT
+   * - ``clk_q``
+     - divide-by-4, generated clock on ``u_mux_q.u_select/Y``
+     - 3255.2 ps
+     - third halfband, overlap write side, extractor, tracker, output unit, link
+   * - ``scan_clk``
+     - port, west edge, M4, y = 42.060 um
+     - 10 ns
+     - every scanned register when ``test_mode`` is high
+
+A clock mux in each domain selects ``scan_clk`` when ``test_mode`` is high. In
+functional mode ``test_mode`` is held low and ``scan_clk`` may stop.
+
+Insertion and skew
+------------------
+
+Insertion is the late rising arrival at register and SRAM clock pins, counted from the
+``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
+r7. The arrival at the pin itself, which the SDC's driving cell sets (27.6 ps at SS,
+17.4 ps at FF), is taken off. The figures are from the sign-off record of run r7
+(section Project checks) and the README's table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_s`` insertion, skew
+     - ``clk_h`` insertion, skew
+     - ``clk_q`` insertion, skew
+     - pairs s to h, h to q, q to h
+   * - SS
+     - 269.1, 43.4 ps
+     - 349.3, 64.9 ps
+     - 413.9, 63.6 ps
+     - 66.9, 70.2, 69.6 ps
+   * - FF
+     - 190.5, 37.8 ps
+     - 220.9, 41.7 ps
+     - 270.2, 45.9 ps
+     - 33.9, 51.9, 46.8 ps
+   * - limit
+     - 350, 80 ps
+     - 420, 80 ps
+     - 420, 80 ps
+     - 80 ps each
+
+The earliest and latest sinks of every domain are registers, so the SRAMs enter these
+figures only through the load of their clock pins. TT was not measured.
+
+Port budgets count from the mean clock arrival at the port registers, not from the
+``clk_s`` pin (see Ports). A chip-level path to or from the block must therefore add
+the block's insertion delay for the port's clock, which the timing model is to carry.
+
+The divider's six flip-flops hang on the ``clk_s`` pin's own net with no tree
+between, and sign-off read 103.7 ps of slew at TT on the 36 clock pins that it counts
+on that net, against a limit of 60 ps. This is open, and a root buffer at the pin is
+the fix. Until then the slew there depends on the chip's driver, and the SDC assumes
+``BUFx4_ASAP7_75t_R``.
+
+Clock alignment after reset
+---------------------------
+
+``clk_h`` toggles on every ``clk_s`` edge, and ``clk_q`` toggles only on the edges
+where ``clk_h`` rises, so the two always rise on the same ``clk_s`` edge, from any start
+state. When ``rst_s_n`` asserts while ``clk_s`` runs, three ``clk_s`` flip-flops detect
+the falling edge and a one-cycle pulse loads the divider to ``clk_h`` and ``clk_q`` low
+on the fourth ``clk_s`` edge. The divider then runs on through the reset. The re-phase
+leaves no pulse shorter than one ``clk_s`` period. A block reset that asserts before
+``clk_s`` starts gives no re-phase, and the divider then starts in any of its four
+states, which are all legal.
+
+The phase of ``clk_q`` against ``clk_s`` is therefore not fixed. It is arbitrary after
+power-up and can change at every ``rst_s_n``. ``rst_h_n`` and ``rst_q_n`` do not touch
+the divider. A neighbour that exchanges words with a ``clk_q`` port must take the
+phase from ``phase_north`` or ``phase_west`` and read it again after every block
+reset:
+
+- After every ``clk_s`` edge both ports hold ``{clk_q, clk_h}`` as the divider drives
+  them after that edge, stepping ``11``, ``10``, ``01``, ``00``.
+- ``clk_h`` and ``clk_q`` rise on the ``clk_s`` edge after which the ports show ``11``,
+  so a ``clk_q`` port is launched and sampled on those edges.
+- From any state the divider reaches this sequence within one ``clk_s`` cycle.
+
+The testbench's alignment run makes 300 resets of random kind, length and timing and
+checks after each of about 240 block resets that ``clk_h`` and ``clk_q`` rise on the
+same ``clk_s`` edge.
+
+Resets
+======
+
+The three resets are active low, asserted asynchronously at the pins and released
+through a three-stage ``reset_sync`` in each domain. ``rst_s_n`` is the block reset. It
+feeds all three synchronizers and re-phases the divider. ``rst_h_n`` and ``rst_q_n``
+each reset one domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - minimum length
+     - reason
+   * - ``rst_s_n``
+     - every domain, and re-phases the divider
+     - 8 ``clk_s`` cycles (6.5 ns) with ``clk_s`` running
+     - the re-phase lands on the fourth edge and ``clk_q`` rises within one more
+       ``clk_q`` cycle, all inside the reset
+   * - ``rst_h_n``
+     - the ``clk_h`` domain
+     - 1 ``clk_h`` cycle (1.63 ns)
+     - the synchronizer asserts at once and holds its domain for three more edges
+   * - ``rst_q_n``
+     - the ``clk_q`` domain
+     - 1 ``clk_q`` cycle (3.26 ns)
+     - as for ``rst_h_n``
+
+At power-up we expect all three resets low, ``clk_s`` started, and ``rst_s_n`` held for
+at least 8 ``clk_s`` cycles after the clock runs. The three can then be released
+together or in any order, and each domain leaves reset three of its own edges after
+its pin. The reset source needs no timing to any clock. The SDC bounds each pin by
+800 ps (one ``clk_s`` period) to every register, so that an assertion reaches every
+synchronizer and the divider's re-phase register within one period, and it has no
+hold relation.
+
+What each reset does:
+
+- ``rst_s_n`` restarts every domain as below and re-phases the divider.
+- ``rst_h_n`` restarts the second halfband, the overlap read side and the FFT. The
+  window being read and the window leaving the FFT are lost. The tracker coasts on its
+  prediction for each missing window and keeps sending a word every 128 ``clk_q``
+  cycles.
+- ``rst_q_n`` restarts the third halfband, the overlap write side, the extractor, the
+  tracker, the output unit and the link. The FFT finishes the window in flight, which
+  the extractor drops, and ``clk_s`` and ``clk_h`` run on.
+
+A reset of the ``clk_q`` domain (``rst_s_n`` or ``rst_q_n``) matters most to the chip:
+
+- ``cfg_ready`` and ``out_valid`` fall at once, gated by the asynchronous reset. The
+  SDC bounds the pin to ``cfg_ready`` by 2.43 ns and to ``out_valid`` by 2.10 ns.
+- The output unit holds the five words at zero, so a consumer must take words only
+  with ``out_valid``.
+- The configuration registers return to their reset values, so any register that the
+  chip set must be written again.
+- The link discards words up to and including the next ``cfg_last``, because the
+  source may be mid-packet, and sets the link error in ``out_status[2]``.
+- The pilot table keeps both banks, and the tracker stays idle until a SWAP packet has
+  taken effect. The first update is the acquisition of the first whole window after
+  that.
+
+In ``test_mode`` the synchronizers are bypassed and the pins act directly. The resets
+must then be held through the shift, and the shift SDC bounds them by 5 ns.
+
+Ports
+=====
+
+Budgets are those of the specification, held by the sign-off configuration and set
+in the SDC of each mode. They count from the mean clock arrival at the port's own
+registers (sign-off's ``at_mean_arrival``). Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF. Setup uncertainty is 3% of
+each period (24.5, 48.9 and 97.7 ps), hold uncertainty 8 ps, and all delays carry 5%
+derates early and late, 10% on the SRAMs. Pin positions are the centres of the pins
+in the final database of run r7, along the edge from its west or south end. The east
+edge has no pin.
+
+.. list-table:: North edge, pins on M5
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - x (um)
+     - budget
+   * - ``clk_s``
+     - in
+     - 1
+     -
+     - 212.844
+     - 813.8 ps period
+   * - ``out_dco``
+     - out
+     - 32
+     - ``clk_q``
+     - 119.148 to 122.124
+     - 1.30 ns output delay, 0 for hold
+   * - ``out_lo0`` to ``out_lo3``
+     - out
+     - 32 each
+     - ``clk_q``
+     - 122.220 to 134.412
+     - 1.30 ns output delay, 0 for hold
+   * - ``out_status``
+     - out
+     - 4
+     - ``clk_q``
+     - 134.508 to 134.796
+     - 1.30 ns output delay, 0 for hold
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_q``
+     - 134.892
+     - 1.30 ns output delay, 0 for hold, and 2.10 ns from a reset pin
+   * - ``phase_north``
+     - out
+     - 2
+     - ``clk_s``
+     - 221.196, 221.292
+     - 0.40 ns output delay, 0 for hold
+
+.. list-table:: South edge, pins on M5
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - x (um)
+     - budget
+   * - ``adc_sample0``
+     - in
+     - 12
+     - ``clk_s``
+     - 366.828 to 367.884
+     - 0.30 ns input delay, 0 for hold
+   * - ``adc_sample1``
+     - in
+     - 12
+     - ``clk_s``
+     - 367.980 to 369.036
+     - 0.30 ns input delay, 0 for hold
+
+.. list-table:: West edge, pins on M4
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - y (um)
+     - budget
+   * - ``cfg_data``
+     - in
+     - 32
+     - ``clk_q``
+     - 52.620 to 55.596
+     - 1.63 ns input delay, 0 for hold
+   * - ``cfg_first``, ``cfg_last``, ``cfg_valid``
+     - in
+     - 1 each
+     - ``clk_q``
+     - 55.692, 55.788, 55.980
+     - 1.63 ns input delay, 0 for hold
+   * - ``cfg_ready``
+     - out
+     - 1
+     - ``clk_q``
+     - 55.884
+     - 1.63 ns output delay, 0 for hold, and 2.43 ns from a reset pin
+   * - ``phase_west``
+     - out
+     - 2
+     - ``clk_s``
+     - 41.772, 41.964
+     - 0.40 ns output delay, 0 for hold
+   * - ``rst_s_n``, ``rst_h_n``, ``rst_q_n``
+     - in
+     - 1 each
+     - none
+     - 41.676, 42.156, 21.420
+     - 0.80 ns to every register, no hold
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 42.060
+     - 10 ns period in shift
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - 41.868, 41.580
+     - static: 0 in functional mode, 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - see Scan
+     - 40.812 to 41.484
+     - 0.30 ns on ``clk_q`` in functional mode, 3.0 ns on ``scan_clk`` in shift
+   * - ``scan_out``
+     - out
+     - 8
+     - see Scan
+     - 7.500 to 8.172
+     - 0.30 ns on ``clk_q`` in functional mode, 3.0 ns on ``scan_clk`` in shift
+
+In shift every functional port also gets 3.0 ns on ``scan_clk`` each way. The flow
+places each group of pins within a region of its edge, in bit order, and the pin order
+table (see Views) gives every position.
+
+Power
+=====
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps, 1.6 um wide, running the core height (y = 1.071 to 92.619 um), 30 per rail.
+The straps come in ``VSS``, ``VDD`` pairs 3.2 um apart, every 21.6 um from x = 6.08 um
+(``VSS``) and 9.28 um (``VDD``). Over the east half a second set of pairs lies midway
+between the first, so from x = 200.48 um eastwards the pairs are 10.8 um apart.
+
+Feed points and IR budget
+-------------------------
+
+The chip grid must feed both rails from above M9 at least at the points that
+sign-off is given, every second M9 strap of each rail in two rows, 20 points a rail:
+
+- ``VDD`` at x = 9.28 + 43.2 k um and ``VSS`` at x = 27.68 + 43.2 k um, for k = 0 to 9,
+- each of them at y = 24.16 um and y = 72.48 um, a quarter and three quarters of the
+  height.
+
+The limit is 3% of the supply on each rail, 21 mV at the typical corner (0.70 V) at
+which sign-off computes power, and it is the block's own drop from those points. The
+chip grid's drop to the feed points adds to it and must come out of the chip's own
+share. Sign-off of run r7 read 5.83% on ``VDD`` and 5.13% on ``VSS`` (estimates), worst at
+the 32x46 FFT macro (40.8 mV), with the worst standard cell near (288, 6) um at
+24.2 mV (3.5%). This is open. Power at TT with the workload's activity was 62.7 mW
+(an estimate), 39.4 mW of it in the SRAMs. Their power is only what their Liberty and
+the plan's figures (3 mW per SRAM on ``clk_h``, 2 mW per SRAM on ``clk_q``) state, so
+both the power and the drop are estimates.
+
+Grid
+----
+
+The grid is built by ``flow/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     -
+     - 0.54 um
+     - row rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - straps up from the rails, and to the SRAM supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.48 um
+     - 10.8 um
+     - mesh, with signals between the straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 12.0 um
+     - mesh, supply only
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um, 10.8 um over the east half
+     - mesh and supply pins, supply only
+
+The SRAM supply pins are M4 rails, reached from the M5 straps by a macro grid with a
+2 um halo around each SRAM.
+
+Scan
+====
+
+The block has full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``. Every
+chain stays in one clock domain, so no lockup latch is needed. The chains of run r7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flip-flops each
+   * - 0, 1
+     - ``clk_h``
+     - 1,877 and 1,876
+   * - 2 to 5
+     - ``clk_q``
+     - 1,859
+   * - 6
+     - ``clk_q``
+     - 1,858
+   * - 7
+     - ``clk_s``
+     - 371
+
+For the tester:
+
+- ``test_mode`` high selects ``scan_clk`` at every domain's clock mux and bypasses the
+  reset synchronizers, so the reset pins act directly.
+- ``scan_en`` high shifts. It is also the test enable of the tracker's clock gates.
+- ``scan_clk`` runs at up to 100 MHz, and the tester gets 3 ns of the 10 ns cycle each
+  way on every port. The longest chain takes 1,877 cycles to load.
+- The divider and the reset synchronizers are not scanned. The shift SDC still times
+  ``clk_s`` at its functional period, because it runs the divider.
+- SDFH scan cells have only a QN output, so a chain can invert. The pattern source
+  must take each chain's polarity from the netlist.
+
+Our scan shift simulation passed all eight chains on the final database of run r7.
+Two items are open. Hold in shift at FF misses by 6.5 ps at two endpoints, from
+``scan_in[4]`` to the SI pin of ``u_pilot_extractor.u_cordic.stage_y[6][2]``. The
+``test_mode`` port net is not buffered yet and reached 0.427 ns of slew at SS against
+0.32 ns on 12 of its 15 loads, which lie from x = 7.6 to 284 um. Until it is, the chip
+should drive ``test_mode`` strongly. It is static in both modes.
+
+Routing layers and keep-outs
+============================
+
+Signals are routed on M2 to M7, and M1 holds the cells' pins and the row rails. M8 and
+M9 carry supply only. The LEF abstract obstructs M1 to M7 over the whole block and
+gives the M8 and M9 straps as supply pins, with no obstruction between them. Chip
+signals must therefore stay off M1 to M7 over the block. Whether they may use M8 and
+M9 between the straps has not been judged, so we ask the chip to keep them off those
+layers too. The chip connects its supply to the M9 straps, at least at the feed
+points. Pins are on M5 at the north and south edges and on M4 at the west edge. Inside the block every SRAM
+has a 4 um halo for placement and a channel for hold buffers on its pin side.
+
+Views
+=====
+
+``make views`` (``flow/views.mk``, with its scripts in ``scripts/views/``) writes the
+hand-off views into ``build/views`` from the final database of a flow variant and
+from sign-off's extraction. Each timing session loads one corner only. We have not
+run it for these notes, and the result of each check below is to be entered from the
+first recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - checked against
+   * - GDS (``beacon_cru.gds``)
+     - a copy of the flow's final GDS, in which the SRAMs are abstract views with no
+       layout inside
+     - compared byte for byte with the flow's GDS. Result not yet recorded.
+   * - LEF (``beacon_cru.lef``)
+     - the abstract of the final database, with the occupied layers bloated into
+       obstructions on M1 to M7 and the M8 and M9 supply straps given as ``VDD`` and
+       ``VSS`` pin shapes
+     - the database's straps, the die size and every signal pin having a shape, and
+       read back as a block with as many pins as the database has ports. Result not
+       yet recorded.
+   * - netlists (``netlist/beacon_cru.v``, ``netlist/beacon_cru_pg.v``)
+     - the final netlist without supply pins and without the fill, decap and tap
+       cells, and the one with supply pins that keeps them for layout versus
+       schematic
+     - the first compared byte for byte with the flow's final netlist, the second
+       checked for its module and supply connections. Result not yet recorded.
+   * - SPEF (``spef/beacon_cru_SS.spef``, ``spef/beacon_cru_FF.spef``)
+     - copies of sign-off's own extraction at SS and FF, from which the timing
+       figures come
+     - compared byte for byte with sign-off's files. Result not yet recorded.
+   * - SDC (``sdc/beacon_cru_MODE_CORNER.sdc``)
+     - standalone constraints for ``func`` and ``shift`` at SS and FF, with every
+       port budget's clock and reference register resolved as sign-off resolves them
+       at that corner, and each exception's comment kept
+     - the slack of every endpoint against the mode's own SDC on the final netlist
+       (within 0.001 ps, with the same endpoints timed), and the worst setup and hold
+       slack against sign-off's figures. Result not yet recorded.
+   * - Liberty (``lib/beacon_cru_func_CORNER.lib`` and ``..._early.lib``)
+     - timing model of functional mode at SS and FF, with setup, hold and
+       clock-to-output arcs measured from the ``clk_s`` pin with the derates, a late
+       model for setup and an early one for hold. A port on ``clk_h`` or ``clk_q``
+       is modelled on ``clk_s``, with its cycle as a multicycle in the parent. Shift
+       has no model.
+     - the setup and hold slack of every clocked port against flat timing of the
+       routed design at the same corner (within 0.1 ps). Result not yet recorded.
+       Its figures rest on the SRAM models and are estimates.
+   * - pin order (``doc/pin_order.csv``)
+     - every signal port with its direction, edge, order along the edge, layer and
+       centre, generated from the final database
+     - the table written again from the final database, which must be equal.
+       Result not yet recorded.
+
+``make views-faults`` feeds each comparison a bad input (one ADC budget 5 ps longer
+in a standalone SDC, one ``clk_q`` setup arc 5 ps longer in a model, and a missing
+sign-off folder) and fails unless every check fails on it. We have not run it.
+
+What was run
+============
+
+Run r7 went from a clean build folder to GDS on the flow of commit a69584a and the
+RTL frozen at commit 0a96c80, and then through ``make signoff`` with its record. The
+verdict was ``SIGNOFF FAIL`` with 25 checks passed. The four that failed (ir, slack,
+clocks, electrical) are now listed as open with their causes, and all four appear
+above. Our own checks passed: the clock check with sign-off's SS and FF parasitics, the
+area check and the scan shift through every chain on the final database, and the
+four-state run.
+
+Not run by us: clock figures at TT, ``make views`` and its failing inputs,
+chip-level timing or IR analysis with the chip grid, and any ECO. The SRAMs are the
+platform's placeholder macros, with typical-only Liberty and no layout, so every
+timing figure on a path to or from an SRAM, the power and the IR drop are estimates
+until real memories replace them.

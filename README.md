@@ -40,14 +40,33 @@ CI runs `.ci/run`, which runs:
 
     make ci
 
-`scripts/ci.sh` runs the unit tests under `tests/unit`, the four-state Icarus run
-(`scripts/fourstate.py`), `signoff run signoff/beacon_cru.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with the checks of
-`scripts/flow_checks.tcl` in both modes, `signoff run --early` on the placed
-database, the floorplan and scan check (`scripts/floorplan_check.py`), and the scan
-shift simulation through every chain (`scripts/scan_shift.py`). It ends with a line
-`ci: N passed, N failed`. A run from a clean checkout took about 40 minutes, 26 of
-them in synthesis and placement of 132,000 cells, over the 20 minutes aimed at.
+`scripts/ci.sh` runs three lanes side by side, each step with its own log in
+`build/ci/`. The unit lane runs the unit tests under `tests/unit` one after another
+and then the four-state Icarus run (`scripts/fourstate.py`). The sources lane runs
+`signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants`. The
+flow lane runs the flow through placement (`scripts/ci_flow.sh place`) and then, side
+by side on the placed database, the placement checks (`scripts/ci_flow.sh checks`: the
+checks of `scripts/flow_checks.tcl` in both modes, `signoff run --early` and the
+floorplan and scan check `scripts/floorplan_check.py`) and the scan shift simulation
+through every chain (`scripts/scan_shift.py`). When the flow fails, the placement
+checks and the scan shift are counted as failed without being run, and a step that
+leaves no verdict because it crashed or was killed is counted as failed too. The run
+then prints every step's log in order and ends with a line `ci: N passed, N failed`.
+Thread counts are pinned to keep about 15 busy: 8 for the flow, 3 for the sources and
+4 for the unit lane (Verilator's `-j 4`), and after placement 2 for each mode's flow
+checks, 6 for the early sign-off, 1 for the floorplan check and 4 for the scan shift.
+Run in series, the steps took about 60 minutes from a clean checkout.
+
+| lane | steps | threads | expected | measured |
+|---|---|---|---|---|
+| flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) | not yet measured |
+| flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) | not yet measured |
+| flow | scan shift | 4 | 7 min (422 s on the final database of run r7) | not yet measured |
+| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) | not yet measured |
+| unit | six unit tests, four-state run | 4 | no figure on record | not yet measured |
+| all | | 15 | 48 min, set by the flow lane | not yet measured |
+
+The flow lane alone is over the 20 minutes aimed at.
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
