@@ -2,11 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
-# Routing runs alone on the machine. Detailed routing held 36 GB from its
-# first pass on twelve threads in run r7 (peak 40.7 GB of 48), about 2.7 GB a
-# thread, so it runs on ten to stay under 80% of the memory. The thread
-# counts are fixed so that a run repeats exactly.
-FLOW_ROUTE_CORES ?= 10
+# Routing runs alone on the machine, on twelve threads; the thread counts
+# are fixed so that a run repeats exactly. The detailed router's memory grows
+# with the share of the die it has routed, not with its threads: 40.7 GB at
+# the peak on twelve threads (run r7), 41.9 GB on ten (run r8), and 30 GB at
+# a tenth of the first pass of an ECO route on four.
+FLOW_ROUTE_CORES ?= 12
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/beacon_cru/$(FLOW_VARIANT)
 
