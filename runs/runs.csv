@@ -10,3 +10,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 9,r6,global placement,126694,,,432.81x94.50,49.0,-20.3,103.3,11.7,-67.0,-3.8,,,placement_r6.rst
 10,r7,clock tree,131889,,,419.42x91.53,53.2,,,,,11.1,,,clock_tree.rst
 11,r7,global route,132126,,,419.42x91.53,,,,,,,0,,
+12,r8,clock tree,133433,,,419.42x91.53,,,,,,14.8,,,signoff_r8.rst
+13,r8,global route,133591,,,419.42x91.53,,,,,,,0,,signoff_r8.rst
+14,r8,sign-off,133599,,17728,419.42x91.53,53.5,,,,,-0.3,0,0,signoff_r8.rst
