@@ -11,7 +11,7 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru after global route, run r7](runs/layout_r7.png)
+![beacon_cru routed, run r8, coloured by unit](runs/layout_r8.png)
 
 Run r7 after the clock tree and global route, drawn by `scripts/layout_picture.py`
 from the database: data flows from the decimator at the east end (orange) through
@@ -21,11 +21,16 @@ left without a unit name are light grey.
 
 ## Status
 
-Not signed off. See the table below and `signoff/pending`.
-
-RTL freeze is declared at the RTL of commit 0a96c80 (`runs/rtl_freeze.rst`), with
-the outline frozen at die 421.578 x 93.69 um and core 419.418 x 91.53 um. From
-there an RTL change needs a reason from a report, a review or a failing test.
+Not signed off. Run r8 (`runs/signoff_r8.rst`, flow scripts of commit e254c27, RTL
+frozen at 0a96c80) ended `SIGNOFF FAIL`: 24 checks passed; IR drop (2.14% VDD,
+1.56% VSS) and clock slew now pass and their pending rows are removed. Still open in
+`signoff/pending`: slew of 0.3253 ns against 0.32 on the 8 loads of one repair net
+(`net8952`), and hold at FF of -0.26 ps on one SI endpoint. The project's clock check
+fails on `clk_q` insertion, 422.5 ps at SS against 420. Setup passed everywhere
+(+23.7 ps), power at TT on the workload is 63.0 mW. The hold ECO stage
+(`make flow-eco`, then `make signoff-eco`) exists but was not run on r8, and
+`make views` was run only on r7. The table below still gives r7's figures except
+where this paragraph states r8's.
 
 ## Required tools
 
@@ -74,7 +79,7 @@ figures), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
 `make scan-shift`, and `make signoff`, which builds everything from a clean checkout
 to GDS and runs `scripts/signoff_all.sh`: the `signoff` command, then the project's
 clock, area, scan-shift (on the final database) and four-state checks. Synthesis,
-placement and the tree run on 8 threads, routing and the final stage on 12, so that
+placement and the tree run on 8 threads, routing and the final stage on 12 (run r8 routed on 10), so that
 a run repeats exactly.
 
 ## Targets and results
