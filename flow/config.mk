@@ -61,8 +61,15 @@ export POST_GLOBAL_PLACE_TCL = $(BEACON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BEACON_FLOW)/supply_connect.tcl
 
 # REPAIR
+# Repair aims 10% under the Liberty slew limit: in run r8 a repair buffer's
+# net met 0.32 ns by the flow's estimate and read 0.3253 ns with sign-off's
+# extraction.
+export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 12
+# In run r8 one scan path lost 12.3 ps of hold at FF between global route
+# and sign-off's extraction (its capture leaf read 67 ps at FF), against a
+# margin of 12.
+export HOLD_SLACK_MARGIN = 16
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -77,7 +84,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BEACON_FLOW)/post_cts.tcl
 # Hold in shift mode is repaired after the tree (flow/shift_hold.tcl)
 export BEACON_SHIFT_SDC = $(BEACON_ROOT)/constraints/shift.sdc
-export BEACON_SHIFT_HOLD_MARGIN = 15
+export BEACON_SHIFT_HOLD_MARGIN = 18
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
