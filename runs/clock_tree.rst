@@ -802,3 +802,65 @@ Not run: timing repair and legalization after the new hooks (the trials
 stop before them), global and detailed routing, sign-off, the ``clk_s``
 port skew of the phase registers on their new leaf, and the shift mode. The
 slew figures are placement estimates in our own session, not sign-off's.
+
+Run r8: where the latest ``clk_q`` registers hang
+=================================================
+
+Read on r8's final database with sign-off's SS extraction
+(``parasitics/SS.spef``), one corner in the session, late arrivals counted
+from the ``clk_s`` pin as ``scripts/clock_check.tcl`` counts them. Of the
+9,300 ``clk_q`` registers, 607 arrive after 400 ps and 370 after 410 ps. By
+the clock gate (if any) between them and the root:
+
+.. list-table:: clk_q arrivals by branch, r8, SS
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - latest, ps
+     - earliest, ps
+   * - Kalman filter, nested gate ``_243200_``
+     - 200
+     - 422.5
+     - 412.5
+   * - ungated
+     - 7,463
+     - 417.2
+     - 356.2
+   * - Kalman filter, nested gates ``_243198_``, ``_243196_``, ``_243195_``
+     - 193
+     - 413.2
+     - 403.7
+   * - holdover gate
+     - 172
+     - 384.9
+     - 368.7
+   * - Kalman filter gate, direct
+     - 860
+     - 380.0
+     - 359.3
+   * - comb fit gate
+     - 238
+     - 369.7
+     - 359.2
+
+What sets them:
+
+- The gated tree's root buffer (``clkbuf_0_clk_q``, at x = 81 um) sits
+  135 um west of the ``BUFx24`` root driver beside the clock mux
+  (x = 216 um). That single wire costs 23.7 ps, and its 73 ps slew adds
+  about 9 ps to the buffer it feeds (SS).
+- Behind the nested gate ``_243200_`` the tree builder put three buffer
+  levels for 200 registers, ending in 16 leaves of 6 to 21 registers.
+- The latest ungated leaf (``clkbuf_leaf_2_clk_q_regs``, 31 registers at the
+  west edge, x = 11 um) hangs 119 um from its parent ``BUFx24`` at
+  (95, 8) um: 67 ps in the leaf at FF, and the same leaf carried r8's only
+  hold miss.
+
+Levers not yet tried, each of which moves one of the rows above: routing
+the clock nets on M6 and M7 only (their resistance is about 60% of M4's and
+M5's, and the long trunks are where the wire delay sits); one buffer level
+fewer behind the nested gates; and a repeater on the 135 um trunk or a wider
+rule there. A global-route comparison of the clock layers on r8's tree was
+started and stopped unfinished, to leave the machine's memory to the
+release run's detailed routing.
