@@ -13,3 +13,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 12,r8,clock tree,133433,,,419.42x91.53,,,,,,14.8,,,signoff_r8.rst
 13,r8,global route,133591,,,419.42x91.53,,,,,,,0,,signoff_r8.rst
 14,r8,sign-off,133599,,17728,419.42x91.53,53.5,,,,,-0.3,0,0,signoff_r8.rst
+15,r9,clock tree,,,,419.42x91.53,,,,,,17.7,,,signoff_r9.rst
+16,r9,global route,137799,,,419.42x91.53,,,,,,,0,,signoff_r9.rst
+17,r9,sign-off,137807,,18033,419.42x91.53,54.3,,,,,5.7,0,0,signoff_r9.rst

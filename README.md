@@ -11,26 +11,30 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r8, coloured by unit](runs/layout_r8.png)
+![beacon_cru routed, run r9, coloured by unit](runs/layout_r9.png)
 
-Run r7 after the clock tree and global route, drawn by `scripts/layout_picture.py`
-from the database: data flows from the decimator at the east end (orange) through
-the overlap and FFT macros (blue) and the extractor (green) to the tracker and its
-two history macros at the west end (red). Macros are dark grey; gates that synthesis
-left without a unit name are light grey.
+The final routed database of run r9, drawn by `scripts/layout_picture.py`: data
+flows from the decimator at the east end (orange) through the overlap and FFT
+macros (purple and blue) and the extractor (green) to the tracker and its two
+history macros at the west end (red). Each macro is drawn in a dark shade of its
+unit; 0 of 137,807 cells are left without a unit.
 
 ## Status
 
-Not signed off. Run r8 (`runs/signoff_r8.rst`, flow scripts of commit e254c27, RTL
-frozen at 0a96c80) ended `SIGNOFF FAIL`: 24 checks passed; IR drop (2.14% VDD,
-1.56% VSS) and clock slew now pass and their pending rows are removed. Still open in
-`signoff/pending`: slew of 0.3253 ns against 0.32 on the 8 loads of one repair net
-(`net8952`), and hold at FF of -0.26 ps on one SI endpoint. The project's clock check
-fails on `clk_q` insertion, 422.5 ps at SS against 420. Setup passed everywhere
-(+23.7 ps), power at TT on the workload is 63.0 mW. The hold ECO stage
-(`make flow-eco`, then `make signoff-eco`) exists but was not run on r8, and
-`make views` was run only on r7. The table below still gives r7's figures except
-where this paragraph states r8's.
+Not signed off. Run r9 (`runs/signoff_r9.rst`) is one `make signoff` from a fresh
+clone of commit 85e9632 in an empty build folder, with the RTL frozen at 0a96c80. It
+ended `SIGNOFF FAIL` with 25 checks passed. Two of the three failed checks, slack and
+electrical, failed only because their pending rows had nothing left under them: hold
+now passes everywhere (+5.7 ps worst, at FF), setup too (+21.8 ps), and every slew and
+capacitance limit is met. Those rows are removed. Still open in `signoff/pending`:
+
+- clock-pin slew at TT, 83.16 ps against 60 on 13 of 13,433 pins in both modes,
+  all on one `clk_h` leaf whose far sinks lie inside the tree hooks' 40 um reach.
+
+The project's clock check fails at SS with sign-off's extraction: `clk_q` insertion
+436.9 ps against 420 and `clk_q` skew 83.4 ps against 80, at the configuration link's
+registers on the west edge. Every FF figure passes. No release has been marked,
+since closure has not ended.
 
 ## Required tools
 
@@ -62,16 +66,21 @@ Thread counts are pinned to keep about 15 busy: 8 for the flow, 3 for the source
 checks, 6 for the early sign-off, 1 for the floorplan check and 4 for the scan shift.
 Run in series, the steps took about 60 minutes from a clean checkout.
 
-| lane | steps | threads | expected | measured |
-|---|---|---|---|---|
-| flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) | not yet measured |
-| flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) | not yet measured |
-| flow | scan shift | 4 | 7 min (422 s on the final database of run r7) | not yet measured |
-| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) | not yet measured |
-| unit | six unit tests, four-state run | 4 | no figure on record | not yet measured |
-| all | | 15 | 48 min, set by the flow lane | not yet measured |
+| lane | steps | threads | expected |
+|---|---|---|---|
+| flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) |
+| flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) |
+| flow | scan shift | 4 | 7 min (422 s on the final database of run r7) |
+| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) |
+| unit | six unit tests, four-state run | 4 | no figure on record |
+| all | | 15 | 48 min, set by the flow lane |
 
-The flow lane alone is over the 20 minutes aimed at.
+Measured: the CI run of commit 8de7588 passed in 3,116 s (52 min) from a clean
+checkout, against 3,726 s (62 min) for the last CI run with the steps in series. The time of each lane was not kept, since a passing CI run keeps no log.
+
+The flow lane alone is over the 20 minutes aimed at: synthesis and placement of
+131,000 cells take about 30 minutes on 8 threads (run r9: 14.2 min of synthesis,
+14.1 of global placement).
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
@@ -79,57 +88,59 @@ figures), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
 `make scan-shift`, and `make signoff`, which builds everything from a clean checkout
 to GDS and runs `scripts/signoff_all.sh`: the `signoff` command, then the project's
 clock, area, scan-shift (on the final database) and four-state checks. Synthesis,
-placement and the tree run on 8 threads, routing and the final stage on 12 (run r8 routed on 10), so that
+placement and the tree run on 8 threads, routing and the final stage on 12, so that
 a run repeats exactly.
 
 ## Targets and results
 
-Figures from the runs named in `runs/runs.csv`. Run r7 is the first whole pass, from
-a clean build folder to GDS and `make signoff SIGNOFF_ARGS=--record`
-(`runs/signoff_r7.rst`, `runs/signoff.csv`), on the flow of commit a69584a and the
-RTL frozen at commit 0a96c80. Its verdict is `SIGNOFF FAIL`: 25 checks passed and
-four failed (ir, slack, clocks, electrical); each is now in `signoff/pending`.
-Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction
-and 5% derates.
+Figures of run r9 (`runs/signoff_r9.rst`, `runs/signoff.csv`, `runs/runs.csv`):
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 85e9632, RTL frozen
+at commit 0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with
+its own extraction and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +19.0 ps worst | r7, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | -6.5 ps in shift at FF, 2 endpoints (miss) | r7, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 269.1 ps, 43.4 ps at SS; 190.5, 37.8 at FF | r7 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 349.3 ps, 64.9 ps at SS; 220.9, 41.7 at FF | r7 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 413.9 ps, 63.6 ps at SS; 270.2, 45.9 at FF | r7 routed |
-| crossing pairs | within 80 ps | s to h 66.9, h to q 70.2, q to h 69.6 ps at SS | r7 routed |
-| clock-pin slew at TT | 60 ps | 103.7 ps on the 36 pins of the clk_s pin's net (miss) | r7, sign-off |
-| slew, capacitance | Liberty and SDC limits | 12 pins of the test_mode net at 0.427 ns (miss) | r7, sign-off |
-| static IR drop | 3% per rail | 5.83% VDD, 5.13% VSS (miss) | r7, sign-off |
-| routing, DRC, LVS | clean | clean (DRC on 86 of 430 windows) | r7, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r7, sign-off |
-| gate-level bench | every run | 22 of 22 | r7, sign-off |
-| power at TT, workload | | 62.7 mW | r7, sign-off |
+| setup, both modes, SS/TT/FF | no negative slack | +21.8 ps worst | r9, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | +5.7 ps worst | r9, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 275.8 ps, 53.3 ps at SS; 191.9, 39.4 at FF | r9 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 367.7 ps, 65.9 ps at SS; 231.2, 41.0 at FF | r9 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 436.9 ps, 83.4 ps at SS (miss); 294.9, 69.8 at FF | r9 routed |
+| crossing pairs | within 80 ps | s to h 53.4, h to q 54.6, q to h 30.9 ps at SS | r9 routed |
+| clock-pin slew at TT | 60 ps | 83.16 ps on 13 pins of one clk_h leaf (miss) | r9, sign-off |
+| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r9, sign-off |
+| static IR drop | 3% per rail | 2.15% VDD, 1.56% VSS (estimates) | r9, sign-off |
+| routing, DRC, LVS | clean | clean | r9, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r9, sign-off |
+| gate-level bench | every run | 22 of 22 | r9, sign-off |
+| power at TT, workload | | 63.3 mW (an estimate) | r9, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500) | r7 |
-| utilization | 54% | 53.2% | r7 final |
-| SLVT share | at most 28% of cells | 10.0% | r7 final |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r7, synthesis |
-| scan chains | eight, one clock each, all shifting | 8 of 8 | r7 final, `scripts/scan_shift.py` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | r7, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | r7, sign-off |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r9 |
+| cell area | | 18,033 um2 | r9, sign-off |
+| utilization | 54% | 54.3% | r9 final, `scripts/area_check.py` |
+| SLVT share | at most 28% of cells | 9.6% | r9 final, `scripts/area_check.py` |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r9, synthesis |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | pass | r9, sign-off |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
-sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. With
-placement parasitics after the tree the same script read `clk_q` 445.7 ps and the
-`clk_h` to `clk_q` pair 81.0 ps (`runs/clock_tree.rst`).
+sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
 
 ## Closed and open
 
 Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
-top-level bench with eleven runs, coverage and mutants in CI; the constraints for
-both modes; the flow to GDS with scan chains, clock gates, the floorplan, the power
-grid and own clock-tree hooks; one whole sign-off run (r7) with every miss listed;
-RTL freeze and the frozen outline.
+top-level bench, coverage and mutants in CI; the constraints for both modes; the flow
+to GDS with scan chains, clock gates, the floorplan, the power grid and own
+clock-tree hooks; static IR drop, clock root, static control nets and hold in both
+modes (each missed in run r7, each passing in r9); whole sign-off runs r7, r8 and r9
+with every miss listed; RTL freeze and the frozen outline.
 
-Open, each in `signoff/pending`: static IR drop (5.8%), hold in shift at FF
-(-6.5 ps, two scan inputs), the slew of the `clk_s` pin's own net at the divider and
-the missing tree there, and the unbuffered `test_mode` net. No ECO has been run yet.
+Open:
+
+- clock-pin slew at TT on one `clk_h` leaf (`signoff/pending`, r9's figure above);
+- `clk_q` insertion and skew at SS in the project's clock check (436.9 and 83.4 ps);
+- the detailed router's peak of 41.1 GB, 87% of the machine, against an aim of 80%;
+- the 20 ps margin aimed at on each insertion, skew and crossing pair;
+- release 1.0, which waits for closure.
+
+The hold ECO stage (`make flow-eco`, then `make signoff-eco`) exists, and has not
+been run to its end on any routed database.
