@@ -10,10 +10,11 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-The block is not signed off. Run r7 is the latest whole pass from a clean build to
-GDS, and the figures below are from it unless another run is named. They will move
-with the next recorded run. Every figure that rests on the SRAM models is marked as
-an estimate.
+The block is not signed off. Run r9, one ``make signoff`` from a fresh clone of
+commit 85e9632, is the latest whole pass from a clean build to GDS, and the figures
+below are from it unless another run is named. It ended ``SIGNOFF FAIL`` with 25
+checks passed; what stays open is listed where it applies. Every figure that rests on
+the SRAM models is marked as an estimate.
 
 Clocks
 ======
@@ -56,8 +57,8 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r7. The arrival at the pin itself, which the SDC's driving cell sets (27.6 ps at SS,
-17.4 ps at FF), is taken off. The figures are from the sign-off record of run r7
+r9. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at SS,
+9.5 ps at FF), is taken off. The figures are from the sign-off record of run r9
 (section Project checks) and the README's table of targets.
 
 .. list-table::
@@ -69,20 +70,24 @@ r7. The arrival at the pin itself, which the SDC's driving cell sets (27.6 ps at
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 269.1, 43.4 ps
-     - 349.3, 64.9 ps
-     - 413.9, 63.6 ps
-     - 66.9, 70.2, 69.6 ps
+     - 275.8, 53.3 ps
+     - 367.7, 65.9 ps
+     - 436.9, 83.4 ps (both over their limits)
+     - 53.4, 54.6, 30.9 ps
    * - FF
-     - 190.5, 37.8 ps
-     - 220.9, 41.7 ps
-     - 270.2, 45.9 ps
-     - 33.9, 51.9, 46.8 ps
+     - 191.9, 39.4 ps
+     - 231.2, 41.0 ps
+     - 294.9, 69.8 ps
+     - 21.5, 43.0, 19.5 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
+
+The ``clk_q`` insertion and skew at SS are open: the latest register is in the
+configuration link at the west edge. A chip that balances to the block must take
+these figures, not the limits.
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
 figures only through the load of their clock pins. TT was not measured.
@@ -91,11 +96,11 @@ Port budgets count from the mean clock arrival at the port registers, not from t
 ``clk_s`` pin (see Ports). A chip-level path to or from the block must therefore add
 the block's insertion delay for the port's clock, which the timing model is to carry.
 
-The divider's six flip-flops hang on the ``clk_s`` pin's own net with no tree
-between, and sign-off read 103.7 ps of slew at TT on the 36 clock pins that it counts
-on that net, against a limit of 60 ps. This is open, and a root buffer at the pin is
-the fix. Until then the slew there depends on the chip's driver, and the SDC assumes
-``BUFx4_ASAP7_75t_R``.
+A tree buffer (``clkbuf_divider``) sits between the ``clk_s`` pin and the divider, so
+no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on all
+but 13 of 13,433 clock pins; those 13 lie on one ``clk_h`` leaf in the FFT and read
+83.16 ps against 60. This is open. The SDC assumes ``BUFx4_ASAP7_75t_R`` as the
+chip's driver of ``clk_s``.
 
 Clock alignment after reset
 ---------------------------
@@ -360,12 +365,11 @@ sign-off is given, every second M9 strap of each rail in two rows, 20 points a r
 The limit is 3% of the supply on each rail, 21 mV at the typical corner (0.70 V) at
 which sign-off computes power, and it is the block's own drop from those points. The
 chip grid's drop to the feed points adds to it and must come out of the chip's own
-share. Sign-off of run r7 read 5.83% on ``VDD`` and 5.13% on ``VSS`` (estimates), worst at
-the 32x46 FFT macro (40.8 mV), with the worst standard cell near (288, 6) um at
-24.2 mV (3.5%). This is open. Power at TT with the workload's activity was 62.7 mW
-(an estimate), 39.4 mW of it in the SRAMs. Their power is only what their Liberty and
-the plan's figures (3 mW per SRAM on ``clk_h``, 2 mW per SRAM on ``clk_q``) state, so
-both the power and the drop are estimates.
+share. Sign-off of run r9 read 2.15% on ``VDD`` (15.0 mV, worst at a load cell near
+(348, 32) um) and 1.56% on ``VSS`` (10.9 mV, at the 32x46 FFT macro), both estimates.
+Power at TT with the workload's activity was 63.3 mW (an estimate). The SRAMs' power
+is only what their Liberty and the plan's figures (3 mW per SRAM on ``clk_h``, 2 mW
+per SRAM on ``clk_q``) state, so both the power and the drop are estimates.
 
 Grid
 ----
@@ -407,25 +411,26 @@ The grid is built by ``flow/pdn.tcl``:
      - mesh, with signals between the straps
    * - M8
      - horizontal
-     - 1.6 um
-     - 1.6 um
-     - 12.0 um
+     - 2.0 um
+     - 1.2 um
+     - 6.4 um
      - mesh, supply only
    * - M9
      - vertical
-     - 1.6 um
-     - 1.6 um
-     - 21.6 um, 10.8 um over the east half
+     - 2.0 um
+     - 1.2 um
+     - 10.8 um
      - mesh and supply pins, supply only
 
-The SRAM supply pins are M4 rails, reached from the M5 straps by a macro grid with a
-2 um halo around each SRAM.
+The SRAM supply pins are M4 rails. Each SRAM has a macro grid of its own, with a 2 um
+halo: M5 straps every 1.08 um, an M6 strap every 1.536 um (one over each rail) and M7
+straps every 2.7 um, joined to the core mesh on M8.
 
 Scan
 ====
 
 The block has full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``. Every
-chain stays in one clock domain, so no lockup latch is needed. The chains of run r7:
+chain stays in one clock domain, so no lockup latch is needed. The chains of run r9:
 
 .. list-table::
    :header-rows: 1
@@ -458,12 +463,12 @@ For the tester:
 - SDFH scan cells have only a QN output, so a chain can invert. The pattern source
   must take each chain's polarity from the netlist.
 
-Our scan shift simulation passed all eight chains on the final database of run r7.
-Two items are open. Hold in shift at FF misses by 6.5 ps at two endpoints, from
-``scan_in[4]`` to the SI pin of ``u_pilot_extractor.u_cordic.stage_y[6][2]``. The
-``test_mode`` port net is not buffered yet and reached 0.427 ns of slew at SS against
-0.32 ns on 12 of its 15 loads, which lie from x = 7.6 to 284 um. Until it is, the chip
-should drive ``test_mode`` strongly. It is static in both modes.
+Hold in shift mode is repaired after the tree with the shift constraints, and sign-off
+of run r9 found no hold miss in shift at any corner (worst hold of both modes +5.7 ps).
+The ``test_mode`` net is buffered, and every static control port meets its slew and
+capacitance limits in both modes.
+Our scan shift simulation (``scripts/scan_shift.py``) passed all eight chains on the
+final database of run r9, in 3,818 shift cycles.
 
 Routing layers and keep-outs
 ============================
@@ -542,16 +547,18 @@ sign-off folder) and fails unless every check fails on it. We have not run it.
 What was run
 ============
 
-Run r7 went from a clean build folder to GDS on the flow of commit a69584a and the
-RTL frozen at commit 0a96c80, and then through ``make signoff`` with its record. The
-verdict was ``SIGNOFF FAIL`` with 25 checks passed. The four that failed (ir, slack,
-clocks, electrical) are now listed as open with their causes, and all four appear
-above. Our own checks passed: the clock check with sign-off's SS and FF parasitics, the
-area check and the scan shift through every chain on the final database, and the
-four-state run.
+Run r9 went from a fresh clone of commit 85e9632 in an empty build folder to GDS, on
+the RTL frozen at commit 0a96c80, and then through ``make signoff`` with its record.
+The verdict was ``SIGNOFF FAIL`` with 25 checks passed. Slack and electrical failed
+only on pending rows that had nothing left under them, and those rows are removed;
+clock-pin slew at TT on one ``clk_h`` leaf stays open, as above. Our own checks:
+the scan shift through all eight chains, the area check (utilization 54.3%, outline
+4.500:1, SLVT share 9.6%) and the four-state run passed on r9. The clock check failed
+on ``clk_q`` at SS (insertion 436.9 ps, skew 83.4 ps), and passed every FF figure.
+VIEWS_RESULT
 
-Not run by us: clock figures at TT, ``make views`` and its failing inputs,
-chip-level timing or IR analysis with the chip grid, and any ECO. The SRAMs are the
-platform's placeholder macros, with typical-only Liberty and no layout, so every
-timing figure on a path to or from an SRAM, the power and the IR drop are estimates
-until real memories replace them.
+Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
+grid, and the hold ECO stage to its end. The SRAMs are the platform's placeholder
+macros, with typical-only Liberty and no layout, so every timing figure on a path to
+or from an SRAM, the power and the IR drop are estimates until real memories replace
+them.
