@@ -204,7 +204,7 @@ registers (sign-off's ``at_mean_arrival``). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF. Setup uncertainty is 3% of
 each period (24.5, 48.9 and 97.7 ps), hold uncertainty 8 ps, and all delays carry 5%
 derates early and late, 10% on the SRAMs. Pin positions are the centres of the pins
-in the final database of run r7, along the edge from its west or south end. The east
+in the final database of run r9 (the same as in r7), along the edge from its west or south end. The east
 edge has no pin.
 
 .. list-table:: North edge, pins on M5
@@ -487,9 +487,9 @@ Views
 
 ``make views`` (``flow/views.mk``, with its scripts in ``scripts/views/``) writes the
 hand-off views into ``build/views`` from the final database of a flow variant and
-from sign-off's extraction. Each timing session loads one corner only. We have not
-run it for these notes, and the result of each check below is to be entered from the
-first recorded run.
+from sign-off's extraction. Each timing session loads one corner only, and the
+models are written from an SDC without ``set_driving_cell``. The results below are
+from the views of run r9, built by its ``make signoff`` from the final database.
 
 .. list-table::
    :header-rows: 1
@@ -500,31 +500,34 @@ first recorded run.
    * - GDS (``beacon_cru.gds``)
      - a copy of the flow's final GDS, in which the SRAMs are abstract views with no
        layout inside
-     - compared byte for byte with the flow's GDS. Result not yet recorded.
+     - compared byte for byte with the flow's GDS: equal (r9).
    * - LEF (``beacon_cru.lef``)
      - the abstract of the final database, with the occupied layers bloated into
        obstructions on M1 to M7 and the M8 and M9 supply straps given as ``VDD`` and
        ``VSS`` pin shapes
      - the database's straps, the die size and every signal pin having a shape, and
-       read back as a block with as many pins as the database has ports. Result not
-       yet recorded.
+       read back as a block with as many pins as the database has ports: passed in
+       r9, with 254 pins read back.
    * - netlists (``netlist/beacon_cru.v``, ``netlist/beacon_cru_pg.v``)
      - the final netlist without supply pins and without the fill, decap and tap
        cells, and the one with supply pins that keeps them for layout versus
        schematic
      - the first compared byte for byte with the flow's final netlist, the second
-       checked for its module and supply connections. Result not yet recorded.
+       checked for its module and supply connections: both held (r9).
    * - SPEF (``spef/beacon_cru_SS.spef``, ``spef/beacon_cru_FF.spef``)
      - copies of sign-off's own extraction at SS and FF, from which the timing
        figures come
-     - compared byte for byte with sign-off's files. Result not yet recorded.
+     - compared byte for byte with sign-off's files: equal (r9).
    * - SDC (``sdc/beacon_cru_MODE_CORNER.sdc``)
      - standalone constraints for ``func`` and ``shift`` at SS and FF, with every
        port budget's clock and reference register resolved as sign-off resolves them
        at that corner, and each exception's comment kept
      - the slack of every endpoint against the mode's own SDC on the final netlist
        (within 0.001 ps, with the same endpoints timed), and the worst setup and hold
-       slack against sign-off's figures. Result not yet recorded.
+       slack against sign-off's figures. In r9 all four (func and shift at SS and
+       FF) timed the same endpoints (27,480 setup, 27,470 or 27,468 hold) with no
+       slack difference above 0.0000 ps, and their worst slacks matched sign-off's
+       within 0.001 ps.
    * - Liberty (``lib/beacon_cru_func_CORNER.lib`` and ``..._early.lib``)
      - timing model of functional mode at SS and FF, with setup, hold and
        clock-to-output arcs measured from the ``clk_s`` pin with the derates, a late
@@ -532,13 +535,17 @@ first recorded run.
        is modelled on ``clk_s``, with its cycle as a multicycle in the parent. Shift
        has no model.
      - the setup and hold slack of every clocked port against flat timing of the
-       routed design at the same corner (within 0.1 ps). Result not yet recorded.
+       routed design at the same corner (within 0.1 ps). In r9 at SS, 134 input and
+       356 output port edges agreed within 0.001 ps. At FF, the same port
+       edges agreed within 0.001 ps.
+       The model's clock insertion from the ``clk_s`` pin at SS runs from 303.1 to
+       434.8 ps for ``clk_q``.
        Its figures rest on the SRAM models and are estimates.
    * - pin order (``doc/pin_order.csv``)
      - every signal port with its direction, edge, order along the edge, layer and
        centre, generated from the final database
-     - the table written again from the final database, which must be equal.
-       Result not yet recorded.
+     - the table written again from the final database, which must be equal: equal
+       in r9, and the same as r7's.
 
 ``make views-faults`` feeds each comparison a bad input (one ADC budget 5 ps longer
 in a standalone SDC, one ``clk_q`` setup arc 5 ps longer in a model, and a missing
@@ -555,7 +562,7 @@ clock-pin slew at TT on one ``clk_h`` leaf stays open, as above. Our own checks:
 the scan shift through all eight chains, the area check (utilization 54.3%, outline
 4.500:1, SLVT share 9.6%) and the four-state run passed on r9. The clock check failed
 on ``clk_q`` at SS (insertion 436.9 ps, skew 83.4 ps), and passed every FF figure.
-VIEWS_RESULT
+``make views`` built every view of the table below and passed each of its checks.
 
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
 grid, and the hold ECO stage to its end. The SRAMs are the platform's placeholder

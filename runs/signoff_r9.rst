@@ -134,3 +134,47 @@ r8's; what changed ahead of the tree is the slew margin of repair, and what
 changed in it is 3,068 more hold buffers before routing and 4,100 more in all. Which of them moved the
 west-edge leaves has not been read. The area check passed: utilization
 54.3%, outline 4.500:1, SLVT share 9.6%.
+
+The scan shift passed all eight chains of the final netlist (lengths 1,877,
+1,876, four of 1,859, 1,858 and 371), and the four-state run passed.
+
+Views
+-----
+
+``make views``, run by ``make signoff`` on r9's final database, passed every
+check:
+
+- GDS, SPEF at SS and FF, and the netlist equal byte for byte to the flow's and
+  sign-off's files; the netlist with supplies has its module and supply
+  connections; the LEF abstract read back as a block with 254 pins.
+- Standalone SDC for ``func`` and ``shift`` at SS and FF: the same endpoints
+  as the originals (27,480 setup, 27,470 hold in func, 27,468 in shift), no
+  slack difference above 0.0000 ps, and worst slacks within 0.001 ps of
+  sign-off's (func SS setup +21.8028 against +21.803, FF hold +5.7213 against
+  +5.721).
+- Liberty models at SS and FF: 134 input and 356 output port edges within
+  0.001 ps of flat timing (tolerance 0.1 ps). ``write_timing_model``'s own
+  ``clk_s`` values differed from the measured ones by up to 39.49 ps
+  (``scan_out[7]`` clock-to-output), which is why the arcs are written from
+  the measured figures.
+- ``doc/pin_order.csv`` equal to the table written from the final database.
+
+Pending rows checked
+--------------------
+
+With the two stale rows removed and the two clock-slew rows added,
+``signoff run signoff/beacon_cru.toml --only parasitics,clocks,electrical,slack``
+on r9's build read::
+
+   SIGNOFF PARTIAL beacon_cru (not signed off): 3 passed; open: clocks
+
+so every other check having passed in the whole run, r9's layout stands at
+``SIGNOFF OPEN`` under the current pending list, with clock-pin slew at TT as
+its only open item. That whole verdict was not run.
+
+Not run
+-------
+
+The hold ECO stage, an ECO split of the slow ``clk_h`` leaf, TT clock figures
+in the project's check, and ``signoff run --release`` (the release bars need
+nothing open). Release 1.0 is not marked: closure has not ended.
