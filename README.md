@@ -33,7 +33,10 @@ capacitance limit is met. Those rows are removed. Still open in `signoff/pending
 
 The project's clock check fails at SS with sign-off's extraction: `clk_q` insertion
 436.9 ps against 420 and `clk_q` skew 83.4 ps against 80, at the configuration link's
-registers on the west edge. Every FF figure passes. No release has been marked,
+registers on the west edge. Every FF figure passes. With the current pending list, a recheck of the clocks,
+electrical and slack checks on r9's build leaves clock slew as the only open item.
+`make views` built every hand-off view from r9's final database and passed each of
+its checks (`doc/integration.rst`, section Views). No release has been marked,
 since closure has not ended.
 
 ## Required tools
