@@ -549,7 +549,10 @@ from the views of run r9, built by its ``make signoff`` from the final database.
 
 ``make views-faults`` feeds each comparison a bad input (one ADC budget 5 ps longer
 in a standalone SDC, one ``clk_q`` setup arc 5 ps longer in a model, and a missing
-sign-off folder) and fails unless every check fails on it. We have not run it.
+sign-off folder) and fails unless every check fails on it. Run on r9's views, each
+comparison failed on its bad input (the SDC's endpoint slacks, the model's
+``cfg_data[0]`` setup 5.000 ps off flat timing, and the missing SPEF and report), and
+the target passed.
 
 What was run
 ============
