@@ -534,6 +534,56 @@ for {set count 0} {$count < $delayed_leaves} {incr count} {
 utl::info FLW 824 "Crossing registers: [llength $late_pins] clk_s on $late_leaves later leaves, [llength $early_pins] clk_q on $early_leaves earlier leaves, [llength $delayed_pins] clk_h on $delayed_leaves delayed leaves."
 estimate_parasitics -placement
 
+# LEAF PLACE
+# A leaf buffer can stand well away from the registers it drives. In r9 the
+# BUFx12 of a holdover leaf stood about 30 um from its 12 registers, which
+# lie within a 10 um box, and gave them 59.9 ps of clock slew at TT after
+# routing: leaf nets are routed on M2 and M3, while the nets above them run
+# on the clock layers. A buffer that drives only registers, and stands more
+# than 15 um from their centroid, moves to that centroid.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_driver [driver_inst $net]
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $leaf_driver || [is_dummy_load $load]} {
+      continue
+    }
+    set master [$load getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      set only_registers 0
+      break
+    }
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  if {!$only_registers || $count == 0} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 15000} {
+    $leaf_driver setLocation $x $y
+    $leaf_driver setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+utl::info FLW 834 "Moved $moved_leaves leaf buffers to the centroid of their registers."
+estimate_parasitics -placement
+
 # LEAF SPAN
 # The tree builder can leave a few sinks far from their leaf buffer. The
 # phase registers and the clk_s reset synchronizer beside the divider sat on
@@ -593,6 +643,239 @@ dict for {leaf_driver loads} $far_loads {
   }
 }
 utl::info FLW 828 "Moved far sinks of [dict size $far_loads] leaves onto $span_leaves leaves of their own."
+estimate_parasitics -placement
+
+# LEAF SPREAD
+# A leaf can hold two groups of registers that lie apart, each within the
+# far-sink reach of its buffer. The router then strings them on M2 and M3:
+# r9's clknet_leaf_41_clk_h (18 registers over a 22 x 30 um box, 76 um of
+# wire on M2 and M3) gave 83 ps of clock slew at TT from a buffer whose own
+# output slew was 12 ps. A leaf whose registers spread over more than 45 um
+# (half perimeter of their box) is cut at the median across its longer side,
+# and the half further from its buffer moves to a leaf of its own, fed from
+# the parent of that buffer, through a buffer of the same size, so that
+# both halves keep their delay.
+set spread_leaves 0
+set spread_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_driver [driver_inst $net]
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 4} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > 45000} {
+    lappend spread_nets [list $net $registers [expr {$width >= $height ? 0 : 1}]]
+  }
+}
+foreach entry $spread_nets {
+  lassign $entry net registers axis
+  set leaf_driver [driver_inst $net]
+  set keyed {}
+  foreach iterm $registers {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  set median [lindex $keyed $half 0]
+  set driver_coordinate [lindex [$leaf_driver getLocation] $axis]
+  set moved [expr {$driver_coordinate < $median ? $high : $low}]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_spread_$spread_leaves"]
+  set new_net [odb::dbNet_create $block "clknet_spread_$spread_leaves"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $new_net
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  incr spread_leaves
+}
+utl::info FLW 831 "Split $spread_leaves spread leaves in two."
+estimate_parasitics -placement
+
+# FAR BRANCHES
+# Macros and the obstruction rule keep some of the tree builder's buffers
+# off the sub-regions that they serve. In r9 the clk_q level above the
+# leaves at the west edge stood at x = 89 to 90 um, behind the holdover
+# history macros, and its BUFx24 drove leaves 80 to 129 um away: 150 ps of
+# slew at TT on that net, and 94 ps from its output to the leaves' outputs
+# at SS, where the latest clk_q registers (the configuration link) hang.
+# A tree buffer's loads that are buffers more than 50 um from it move to a
+# new buffer at their centroid, fed from the same net as that tree buffer:
+# the level count stays, the long run becomes one point-to-point wire on
+# the clock layers, and the near loads keep a short net.
+set far_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set far_branches 0
+set far_work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_inst $net]
+  if {$driver eq "" || ![is_tree_buffer $driver] || [string match clkbuf_root_* [$driver getName]]
+      || [$driver getName] eq "clkbuf_divider"} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $driver || ![$iterm isInputSignal] || ![is_tree_buffer $load]} {
+      continue
+    }
+    lassign [$load getLocation] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 50000} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    lappend far_work [list $driver $far]
+  }
+}
+foreach entry $far_work {
+  lassign $entry driver far
+  set input_net [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $far_master "clkbuf_far_$far_branches"]
+  set new_net [odb::dbNet_create $block "clknet_far_$far_branches"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $new_net
+  set x 0
+  set y 0
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr far_branches
+}
+utl::info FLW 832 "Moved far loads of [llength $far_work] tree buffers onto buffers at their centroids."
+estimate_parasitics -placement
+
+# GATED LEVELS
+# Behind the nested Kalman gate the tree builder put three levels for 200
+# registers: a BUFx12 driving eight BUFx8 cells that drive two leaves each,
+# 29 to 30 ps a level at SS, and those registers were the latest gated
+# clk_q sinks in r9. Behind a clock gate, a tree buffer that drives at most
+# two other tree buffers and nothing else, within 30 um of its own driver
+# (a tree buffer), is removed and its loads join its input net; the slew
+# rule below then sizes the driver for the larger load.
+proc behind_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set gated_removed 0
+set gated_work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer [driver_inst $net]
+  if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]] || ![is_tree_buffer $buffer]
+      || [regexp {^clkbuf_(root|divider|sram|gate|late|early|delayed|span|spread|far)} [$buffer getName]]} {
+    continue
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set driver [driver_inst $input_net]
+  if {$driver eq "" || ![is_tree_buffer $driver] || ![behind_gate $buffer]} {
+    continue
+  }
+  set loads {}
+  set plain 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer || [is_dummy_load $load]} {
+      continue
+    }
+    if {![is_tree_buffer $load]} {
+      set plain 0
+    }
+    lappend loads $load
+  }
+  if {!$plain || [llength $loads] == 0 || [llength $loads] > 2} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 30000} {
+    continue
+  }
+  lappend gated_work [$buffer getName]
+}
+foreach name $gated_work {
+  set buffer [$block findInst $name]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} {
+      continue
+    }
+    if {[is_dummy_load $load]} {
+      odb::dbInst_destroy $load
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  incr gated_removed
+}
+utl::info FLW 833 "Removed $gated_removed gated tree buffers with at most two loads."
 estimate_parasitics -placement
 
 # TREE SLEW
