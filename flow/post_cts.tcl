@@ -168,8 +168,10 @@ utl::info FLW 826 "Clock muxes drive their trees through BUFx24 root drivers."
 # The tree builder splits clk_q, and each gated clock of the tracker, into a
 # tree for the clock gates and one for the registers, and puts a buffer with
 # a single load ahead of the register tree: 24 to 29 ps a time at SS. A tree
-# buffer whose driver is a buffer or a clock gate within 20 um of its one
-# load is taken out.
+# buffer whose driver is a buffer or a clock gate within 50 um of its one
+# load is taken out. The reach was 20 um up to r9, which left the clk_q
+# register tree's first level on each side of the root (a BUFx8 46 um from
+# its one load, 29 ps at SS) in every ungated clk_q path.
 proc is_tree_buffer {inst} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] && ![is_dummy_load $inst]}]
 }
@@ -194,7 +196,7 @@ proc chained_load {buffer} {
   }
   lassign [$driver getLocation] driver_x driver_y
   lassign [[lindex $loads 0] getLocation] load_x load_y
-  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 20000} {
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 50000} {
     return ""
   }
   return [lindex $loads 0]
@@ -235,6 +237,103 @@ foreach name $chained {
   incr removed
 }
 utl::info FLW 830 "Removed $removed chained tree buffers."
+
+# GATED LEVELS
+# Behind the nested Kalman gate the tree builder put three levels for 200
+# registers: a BUFx12 driving eight BUFx8 cells that drive two leaves each,
+# 29 to 30 ps a level at SS, and those registers were the latest gated
+# clk_q sinks in r9. The small trees that feed the gates add levels too:
+# two BUFx12 levels from the clk_q root to the three tracker gates, and two
+# from the Kalman gate to its three nested gates. A tree buffer behind a
+# clock gate, or one that feeds only clock gates, that drives at most two
+# tree buffers or clock gates and nothing else, within 30 um of its own
+# driver (a tree buffer), is removed and its loads join its input net. This
+# runs before the gates are balanced against the ungated registers below,
+# and the slew rule at the end sizes each driver for its larger load.
+proc behind_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set gated_removed 0
+set gated_work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer [driver_inst $net]
+  if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]] || ![is_tree_buffer $buffer]
+      || [regexp {^clkbuf_(root|divider|sram|gate|late|early|delayed|span|spread|far)} [$buffer getName]]} {
+    continue
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set driver [driver_inst $input_net]
+  if {$driver eq "" || ![is_tree_buffer $driver]} {
+    continue
+  }
+  set loads {}
+  set plain 1
+  set gates_only 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer || [is_dummy_load $load]} {
+      continue
+    }
+    set is_gate [string match ICG* [[$load getMaster] getName]]
+    if {![is_tree_buffer $load] && !$is_gate} {
+      set plain 0
+    }
+    if {!$is_gate} {
+      set gates_only 0
+    }
+    lappend loads $load
+  }
+  if {!$plain || [llength $loads] == 0 || [llength $loads] > 2 || !($gates_only || [behind_gate $buffer])} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 30000} {
+    continue
+  }
+  lappend gated_work [$buffer getName]
+}
+foreach name $gated_work {
+  set buffer [$block findInst $name]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} {
+      continue
+    }
+    if {[is_dummy_load $load]} {
+      odb::dbInst_destroy $load
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  incr gated_removed
+}
+utl::info FLW 833 "Removed $gated_removed gated tree buffers with at most two loads."
+estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a leaf buffer of its own at the pin, fed from the
@@ -788,94 +887,6 @@ foreach entry $far_work {
   incr far_branches
 }
 utl::info FLW 832 "Moved far loads of [llength $far_work] tree buffers onto buffers at their centroids."
-estimate_parasitics -placement
-
-# GATED LEVELS
-# Behind the nested Kalman gate the tree builder put three levels for 200
-# registers: a BUFx12 driving eight BUFx8 cells that drive two leaves each,
-# 29 to 30 ps a level at SS, and those registers were the latest gated
-# clk_q sinks in r9. Behind a clock gate, a tree buffer that drives at most
-# two other tree buffers and nothing else, within 30 um of its own driver
-# (a tree buffer), is removed and its loads join its input net; the slew
-# rule below then sizes the driver for the larger load.
-proc behind_gate {inst} {
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_inst $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV|CKINV)} $master]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-set gated_removed 0
-set gated_work {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set buffer [driver_inst $net]
-  if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]] || ![is_tree_buffer $buffer]
-      || [regexp {^clkbuf_(root|divider|sram|gate|late|early|delayed|span|spread|far)} [$buffer getName]]} {
-    continue
-  }
-  set input_net [[$buffer findITerm A] getNet]
-  set driver [driver_inst $input_net]
-  if {$driver eq "" || ![is_tree_buffer $driver] || ![behind_gate $buffer]} {
-    continue
-  }
-  set loads {}
-  set plain 1
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $buffer || [is_dummy_load $load]} {
-      continue
-    }
-    if {![is_tree_buffer $load]} {
-      set plain 0
-    }
-    lappend loads $load
-  }
-  if {!$plain || [llength $loads] == 0 || [llength $loads] > 2} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$buffer getLocation] x y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > 30000} {
-    continue
-  }
-  lappend gated_work [$buffer getName]
-}
-foreach name $gated_work {
-  set buffer [$block findInst $name]
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $buffer} {
-      continue
-    }
-    if {[is_dummy_load $load]} {
-      odb::dbInst_destroy $load
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  incr gated_removed
-}
-utl::info FLW 833 "Removed $gated_removed gated tree buffers with at most two loads."
 estimate_parasitics -placement
 
 # TREE SLEW
