@@ -864,3 +864,215 @@ fewer behind the nested gates; and a repeater on the 135 um trunk or a wider
 rule there. A global-route comparison of the clock layers on r8's tree was
 started and stopped unfinished, to leave the machine's memory to the
 release run's detailed routing.
+
+Run r9's tree, read by leaf, and trials m1 to m3
+-------------------------------------------------
+
+Read on r9's final database with sign-off's extraction, one corner in the
+session (SS), arrivals including the 17.3 ps at the ``clk_s`` pin. The
+latest ``clk_q`` leaves and the net one level above them:
+
+.. list-table:: r9, SS, latest clk_q leaves
+   :header-rows: 1
+
+   * - leaf
+     - latest register, ps
+     - the net above it
+   * - ``clkbuf_leaf_28_clk_q_regs`` (configuration link, west edge)
+     - 454.2
+     - ``clknet_5_2_0_clk_q_regs``
+   * - ``clkbuf_sram_11`` (holdover history macro)
+     - 449.1
+     - the same
+   * - ``clkbuf_leaf_1_clk_q_regs`` (holdover, west edge)
+     - 448.4
+     - the same
+   * - ``clkbuf_4_1__f__125671_`` (behind the nested Kalman gate)
+     - 446.0
+     - ``clknet_0__125671_``, one of 8 ``BUFx8`` cells with two leaves each
+
+``clkbuf_5_2_0_clk_q_regs`` is a ``BUFx24`` at (88.8, 14.0) um, east of the
+holdover history macros, and five of its nine loads (two leaves, a far-sink
+leaf and two SRAM clock buffers) stand 80 to 129 um away at the west edge.
+Its output was at 348.4 ps and the leaves' outputs at 442 to 445 ps: 94 ps
+for one level, where the levels above it took 29 to 37 ps each. Read at TT
+on the same extraction, that net's slowest buffer input had 150 ps of slew,
+and four more nets of the same level above 85 ps
+(``clknet_5_27_0``, ``5_3_0``, ``5_28_0``, ``5_8_0``), all with loads more
+than 100 um from their driver.
+
+The two slowest clock pins at TT were on leaves of another kind:
+
+- ``clknet_leaf_41_clk_h`` (83.2 ps): the buffer's own output slew was
+  11.5 ps. Its 18 registers lie in two groups (decimator at y = 59 um, FFT
+  twiddle at x = 345 um, y = 72 to 88 um), and the router strung them on
+  M2 (90 segments) and M3 (37), with 2 on M4: 76 um of wire and 3.6 kOhm.
+  Leaf nets drive registers and are routed on the signal layers; the nets
+  above them stay on the clock layers M4 to M7.
+- ``clknet_4_1__leaf_u_tracker.u_holdover.gated_clk`` (59.9 ps, 0.1 ps under
+  the limit): 12 registers within a 10 um box, and their buffer about 30 um
+  away.
+
+The hooks gained four rules (``flow/post_cts.tcl``), each from one of those
+readings:
+
+- leaf place: a buffer that drives only registers and stands more than
+  15 um from their centroid moves to it;
+- leaf spread: a leaf whose registers spread over more than 45 um (half
+  perimeter) is cut at the median across its longer side, and the half
+  away from its buffer gets a buffer of the same size, fed from the parent;
+- far branches: the loads of a tree buffer that are buffers more than 50 um
+  from it move to a ``BUFx16f`` at their centroid, fed from the same net as
+  that tree buffer, so the level count stays and the long run becomes one
+  point-to-point wire on the clock layers;
+- gated levels: a tree buffer behind a clock gate, or feeding only clock
+  gates, with at most two loads (tree buffers or gates) and within 30 um
+  of its driver, is removed. In m3 this runs before the gates are balanced
+  against the ungated registers, and takes the levels out of the trees that
+  feed the three tracker gates and the Kalman filter's nested gates too.
+
+Trials on r9's placement (``make cts-trial``, tree without repair, placement
+parasitics with clock wires on M5, one corner a session, ps from the
+``clk_s`` pin), against the hooks of r9 on the same placement:
+
+.. list-table:: Trials m1 to m3 at tree time
+   :header-rows: 1
+
+   * - trial
+     - corner
+     - clk_s
+     - clk_h
+     - clk_q
+     - skew s
+     - skew h
+     - skew q
+     - s to h
+     - h to q
+     - q to h
+   * - r9's hooks
+     - SS
+     - 300.0
+     - 394.2
+     - 445.9
+     - 60.8
+     - 67.3
+     - 76.0
+     - 63.3
+     - 46.8
+     - 29.8
+   * -
+     - FF
+     - 209.1
+     - 247.1
+     - 295.4
+     - 44.7
+     - 41.7
+     - 57.3
+     - 26.0
+     - 37.4
+     - 20.3
+   * - m1: spread, far branches, gated levels behind gates
+     - SS
+     - 302.0
+     - 399.5
+     - 440.4
+     - 53.3
+     - 72.5
+     - 79.9
+     - 48.8
+     - 40.7
+     - 31.2
+   * - m2: and leaf place
+     - SS
+     - 302.0
+     - 399.5
+     - 440.4
+     - 53.3
+     - 72.5
+     - 75.0
+     - 48.8
+     - 40.7
+     - 31.2
+   * - m3: gated levels on the gates' feed too, before the gates are balanced
+     - SS
+     - 302.0
+     - 399.5
+     - 428.4
+     - 53.3
+     - 72.5
+     - 61.8
+     - 48.8
+     - 41.9
+     - 32.4
+   * -
+     - FF
+     - 205.9
+     - 250.1
+     - 284.6
+     - 32.8
+     - 45.1
+     - 54.4
+     - 15.0
+     - 38.7
+     - 24.3
+   * - m4: as m3, single-load reach measured to 90 um (not adopted)
+     - SS
+     - 302.0
+     - 399.5
+     - 422.2
+     - 53.3
+     - 72.5
+     - 74.4
+     - 48.8
+     - 27.4
+     - 13.4
+   * -
+     - FF
+     - 205.9
+     - 250.1
+     - 276.3
+     - 32.8
+     - 45.1
+     - 55.6
+     - 15.0
+     - 29.1
+     - 14.6
+   * - limit
+     -
+     - 350
+     - 420
+     - 420
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+
+::
+
+   [INFO FLW-0833] Removed 20 gated tree buffers with at most two loads.
+   [INFO FLW-0825] Delayed clock gates by 5 buffers, ungated clk_q registers from 407.9 ps.
+   [INFO FLW-0834] Moved 6 leaf buffers to the centroid of their registers.
+   [INFO FLW-0828] Moved far sinks of 10 leaves onto 16 leaves of their own.
+   [INFO FLW-0831] Split 18 spread leaves in two.
+   [INFO FLW-0832] Moved far loads of 14 tree buffers onto buffers at their centroids.
+   [INFO FLW-0829] Upsized 43 tree buffers for clock slew.
+
+The single-load rule's reach went from 20 to 50 um in m3 as well, and
+removed nothing more: it measures from the removed buffer's driver to its
+one load, and the two first levels of the ``clk_q`` register tree span
+81 um that way.
+Trial m4 raised that reach to 90 um, which took out those two levels
+(``clkbuf_1_0_0`` and ``clkbuf_1_1_0`` of ``clk_q_regs``, a ``BUFx8`` each).
+The ungated registers came 6 ps earlier, while the gated branches kept
+their arrival, so the ``clk_q`` skew rose from 61.8 to 74.4 ps at SS for
+6.2 ps of insertion. m4 was not adopted; run r10 carries m3's hooks.
+
+Tree-time figures read above sign-off's extraction by an amount that
+depends on the leaf. Taking, leaf by leaf, the difference between r9's
+sign-off reading and the r9-hooks trial (4.6 to 39.4 ps, median 26.2 ps for
+``clk_q``), m3's latest ``clk_q`` leaf would read about 433.8 ps at SS with
+sign-off's extraction, or 416.5 ps from the pin: inside the 420 ps budget,
+with less than the 20 ps of margin aimed at. This is an estimate from
+placement parasitics; run r10 reads the routed design.
