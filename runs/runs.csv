@@ -16,3 +16,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 15,r9,clock tree,,,,419.42x91.53,,,,,,17.7,,,signoff_r9.rst
 16,r9,global route,137799,,,419.42x91.53,,,,,,,0,,signoff_r9.rst
 17,r9,sign-off,137807,,18033,419.42x91.53,54.3,,,,,5.7,0,0,signoff_r9.rst
+18,r10,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r10.rst
+19,r10,global route,,,,419.42x91.53,,,,,,,0,,signoff_r10.rst
+20,r10,sign-off,137577,,18021,419.42x91.53,54.3,,,,,-11.1,0,0,signoff_r10.rst

@@ -11,33 +11,35 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r9, coloured by unit](runs/layout_r9.png)
+![beacon_cru routed, run r10, coloured by unit](runs/layout_r10.png)
 
-The final routed database of run r9, drawn by `scripts/layout_picture.py`: data
+The final routed database of run r10, drawn by `scripts/layout_picture.py`: data
 flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two
 history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,807 cells are left without a unit.
+unit; 0 of 137,585 cells are left without a unit.
 
 ## Status
 
-Not signed off. Run r9 (`runs/signoff_r9.rst`) is one `make signoff` from a fresh
-clone of commit 85e9632 in an empty build folder, with the RTL frozen at 0a96c80. It
-ended `SIGNOFF FAIL` with 25 checks passed. Two of the three failed checks, slack and
-electrical, failed only because their pending rows had nothing left under them: hold
-now passes everywhere (+5.7 ps worst, at FF), setup too (+21.8 ps), and every slew and
-capacitance limit is met. Those rows are removed. Still open in `signoff/pending`:
+Not signed off. Run r10 (`runs/signoff_r10.rst`) is one `make signoff` in an empty
+build folder from a fresh clone of commit f4786e8, moved on to commit ac431c1 (tree
+hooks only) before the tree stage began; the RTL is frozen at 0a96c80. It ended
+`SIGNOFF FAIL` with 27 checks passed and one failed, slack, on a single endpoint:
 
-- clock-pin slew at TT, 83.16 ps against 60 on 13 of 13,433 pins in both modes,
-  all on one `clk_h` leaf whose far sinks lie inside the tree hooks' 40 um reach.
+- hold in shift mode at FF, -11.1 ps on one of 27,290 endpoints (`scan_in[2]` to a
+  holdover register's scan input), listed in `signoff/pending` with its cause. The
+  hold ECO stage that would mend it was not run.
 
-The project's clock check fails at SS with sign-off's extraction: `clk_q` insertion
-436.9 ps against 420 and `clk_q` skew 83.4 ps against 80, at the configuration link's
-registers on the west edge. Every FF figure passes. With the current pending list, a recheck of the clocks,
-electrical and slack checks on r9's build leaves clock slew as the only open item.
-`make views` built every hand-off view from r9's final database and passed each of
-its checks (`doc/integration.rst`, section Views). No release has been marked,
-since closure has not ended.
+Clock-pin slew at TT, r9's open item, now passes (51.26 ps against 60), and so does
+every other check. With that row in the pending list the same layout would read
+`SIGNOFF OPEN`; that verdict was not run.
+
+The project's clock check misses `clk_q` insertion at SS by 0.6 ps (420.6 ps against
+420), on one east-end leaf of the decimator's third halfband; `clk_q` skew now passes
+(75.2 ps, 83.4 in r9) and every FF figure passes. The area check passes. The scan
+shift, the four-state run and the hand-off views had not finished for r10 when its
+record was written; their last figures are r9's (all passing). No release has been
+marked, since closure has not ended.
 
 ## Required tools
 
@@ -96,34 +98,36 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures of run r9 (`runs/signoff_r9.rst`, `runs/signoff.csv`, `runs/runs.csv`):
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 85e9632, RTL frozen
-at commit 0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with
+Figures of run r10 (`runs/signoff_r10.rst`, `runs/signoff.csv`, `runs/runs.csv`):
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit f4786e8, moved on to
+ac431c1 before the tree stage, RTL frozen at commit 0a96c80. Rows marked r9 are from
+run r9 (`runs/signoff_r9.rst`, commit 85e9632). Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with
 its own extraction and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +21.8 ps worst | r9, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | +5.7 ps worst | r9, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 275.8 ps, 53.3 ps at SS; 191.9, 39.4 at FF | r9 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 367.7 ps, 65.9 ps at SS; 231.2, 41.0 at FF | r9 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 436.9 ps, 83.4 ps at SS (miss); 294.9, 69.8 at FF | r9 routed |
-| crossing pairs | within 80 ps | s to h 53.4, h to q 54.6, q to h 30.9 ps at SS | r9 routed |
-| clock-pin slew at TT | 60 ps | 83.16 ps on 13 pins of one clk_h leaf (miss) | r9, sign-off |
-| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r9, sign-off |
-| static IR drop | 3% per rail | 2.15% VDD, 1.56% VSS (estimates) | r9, sign-off |
-| routing, DRC, LVS | clean | clean | r9, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r9, sign-off |
-| gate-level bench | every run | 22 of 22 | r9, sign-off |
-| power at TT, workload | | 63.3 mW (an estimate) | r9, sign-off |
+| setup, both modes, SS/TT/FF | no negative slack | +21.7 ps worst | r10, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | -11.1 ps in shift at FF on one endpoint (miss); func +6.8 ps | r10, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 280.7 ps, 51.9 ps at SS; 190.7, 32.2 at FF | r10 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 373.4 ps, 72.0 ps at SS; 233.6, 43.6 at FF | r10 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 420.6 ps (miss by 0.6), 75.2 ps at SS; 281.8, 60.2 at FF | r10 routed |
+| crossing pairs | within 80 ps | s to h 46.1, h to q 55.7, q to h 35.9 ps at SS | r10 routed |
+| clock-pin slew at TT | 60 ps | 51.26 ps | r10, sign-off |
+| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r10, sign-off |
+| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r10, sign-off |
+| routing, DRC, LVS | clean | clean | r10, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r10, sign-off |
+| gate-level bench | every run | pass | r10, sign-off |
+| power at TT, workload | | 63.4 mW (an estimate) | r10, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r9 |
-| cell area | | 18,033 um2 | r9, sign-off |
-| utilization | 54% | 54.3% | r9 final, `scripts/area_check.py` |
-| SLVT share | at most 28% of cells | 9.6% | r9 final, `scripts/area_check.py` |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r9, synthesis |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | pass | r9, sign-off |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r10 |
+| cell area | | 18,021 um2 | r10, sign-off |
+| utilization | 54% | 54.3% | r10 final, `scripts/area_check.py` |
+| SLVT share | at most 28% of cells | 9.6% | r10 final, `scripts/area_check.py` |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r10, synthesis |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r10, sign-off |
+| scan shift, every chain | pass | 8 of 8 | r9 (r10 not finished) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
@@ -133,15 +137,16 @@ sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
 Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
 top-level bench, coverage and mutants in CI; the constraints for both modes; the flow
 to GDS with scan chains, clock gates, the floorplan, the power grid and own
-clock-tree hooks; static IR drop, clock root, static control nets and hold in both
-modes (each missed in run r7, each passing in r9); whole sign-off runs r7, r8 and r9
-with every miss listed; RTL freeze and the frozen outline.
+clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
+r7, each passing since r9), clock-pin slew at TT (missed in r9, passing in r10);
+whole sign-off runs r7 to r10 with every miss listed; RTL freeze and the frozen
+outline.
 
 Open:
 
-- clock-pin slew at TT on one `clk_h` leaf (`signoff/pending`, r9's figure above);
-- `clk_q` insertion and skew at SS in the project's clock check (436.9 and 83.4 ps);
-- the detailed router's peak of 41.1 GB, 87% of the machine, against an aim of 80%;
+- hold in shift mode at FF on one endpoint (`signoff/pending`, r10's figure above);
+- `clk_q` insertion at SS in the project's clock check (420.6 ps against 420);
+- the detailed router's peak of 41.2 GB, 87% of the machine, against an aim of 80%;
 - the 20 ps margin aimed at on each insertion, skew and crossing pair;
 - release 1.0, which waits for closure.
 
