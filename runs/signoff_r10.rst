@@ -169,12 +169,15 @@ figure under 420 ps; none was run.
 The area check (``scripts/area_check.py`` on the final database) read
 utilization 54.3%, outline 4.500:1 and SLVT share 9.6%, all passing.
 
-These two project checks were run from a second checkout of the same
+The scan shift (``scripts/scan_shift.py`` on the final database) passed all
+eight chains (lengths 1,877, 1,876, four of 1,859, 1,858 and 371) in 531 s.
+
+These three project checks were run from a second checkout of the same
 scripts, on r10's final database and sign-off's extraction, while the run's
-own pipeline was still in its later steps. The scan shift through every
-chain of the final netlist, the four-state run and ``make views`` were
-started by the run after the signoff command and had not finished when this
-record was written; they have no r10 figures.
+own pipeline was still in its later steps; the pipeline's own clock check
+then read the same 420.6 ps at SS. The four-state run and ``make views``
+come after them in the pipeline and had not finished when this record was
+written; they have no r10 figures.
 
 Not run
 -------

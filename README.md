@@ -36,9 +36,10 @@ every other check. With that row in the pending list the same layout would read
 
 The project's clock check misses `clk_q` insertion at SS by 0.6 ps (420.6 ps against
 420), on one east-end leaf of the decimator's third halfband; `clk_q` skew now passes
-(75.2 ps, 83.4 in r9) and every FF figure passes. The area check passes. The scan
-shift, the four-state run and the hand-off views had not finished for r10 when its
-record was written; their last figures are r9's (all passing). No release has been
+(75.2 ps, 83.4 in r9) and every FF figure passes. The area check and the scan shift
+through all eight chains pass. The four-state run and the hand-off views had not
+finished for r10 when its record was written; their last figures are r9's (all
+passing). No release has been
 marked, since closure has not ended.
 
 ## Required tools
@@ -127,7 +128,7 @@ its own extraction and 5% derates.
 | SLVT share | at most 28% of cells | 9.6% | r10 final, `scripts/area_check.py` |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r10, synthesis |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r10, sign-off |
-| scan shift, every chain | pass | 8 of 8 | r9 (r10 not finished) |
+| scan shift, every chain | pass | 8 of 8 | r10 final, `scripts/scan_shift.py` |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
