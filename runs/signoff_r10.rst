@@ -175,9 +175,10 @@ eight chains (lengths 1,877, 1,876, four of 1,859, 1,858 and 371) in 531 s.
 These three project checks were run from a second checkout of the same
 scripts, on r10's final database and sign-off's extraction, while the run's
 own pipeline was still in its later steps; the pipeline's own clock check
-then read the same 420.6 ps at SS. The four-state run and ``make views``
-come after them in the pipeline and had not finished when this record was
-written; they have no r10 figures.
+then read the same 420.6 ps at SS. The four-state run (``scripts/fourstate.py``,
+on the RTL, which r10 did not change) passed from that checkout too.
+``make views`` comes last in the pipeline and had not finished when this
+record was written; it has no r10 figures.
 
 Not run
 -------

@@ -37,7 +37,7 @@ every other check. With that row in the pending list the same layout would read
 The project's clock check misses `clk_q` insertion at SS by 0.6 ps (420.6 ps against
 420), on one east-end leaf of the decimator's third halfband; `clk_q` skew now passes
 (75.2 ps, 83.4 in r9) and every FF figure passes. The area check and the scan shift
-through all eight chains pass. The four-state run and the hand-off views had not
+through all eight chains pass. The four-state run passes. The hand-off views had not
 finished for r10 when its record was written; their last figures are r9's (all
 passing). No release has been
 marked, since closure has not ended.
