@@ -14,17 +14,39 @@ out=build/signoff/project
 mkdir -p "$out"
 failed=()
 
-run() {
+# A check runs in the background with "start" and is collected with "finish",
+# in the order started, so the log reads the same however they overlap.
+started=()
+
+start() {
   local name=$1
   shift
-  echo "=== $name"
-  if "$@" > "$out/$name.txt" 2>&1; then
-    echo "=== $name: PASS"
-  else
-    echo "=== $name: FAIL (see $out/$name.txt)"
-    failed+=("$name")
-  fi
-  grep -E "^(beacon_cru_|MISS|SIGNOFF|chain|scan_shift|fourstate)" "$out/$name.txt" | head -60
+  rm -f "$out/$name.txt" "$out/$name.rc"
+  ( "$@" > "$out/$name.txt" 2>&1; echo $? > "$out/$name.rc" ) &
+  started+=("$name:$!")
+}
+
+finish() {
+  local entry name pid
+  for entry in "${started[@]}"; do
+    name=${entry%%:*}
+    pid=${entry##*:}
+    wait "$pid"
+    echo "=== $name"
+    if [ -f "$out/$name.rc" ] && [ "$(cat "$out/$name.rc")" = 0 ]; then
+      echo "=== $name: PASS"
+    else
+      echo "=== $name: FAIL (see $out/$name.txt)"
+      failed+=("$name")
+    fi
+    grep -E "^(beacon_cru_|MISS|SIGNOFF|chain|scan_shift|fourstate)" "$out/$name.txt" | head -60
+  done
+  started=()
+}
+
+run() {
+  start "$@"
+  finish
 }
 
 if [ ! -f "$final" ]; then
@@ -32,11 +54,15 @@ if [ ! -f "$final" ]; then
   exit 1
 fi
 
+# The four-state run reads only the RTL, so it runs beside sign-off. The
+# clock, area and scan checks after it run side by side, each with one copy
+# of the database; the views, which load up to four copies, come last.
+start fourstate python3 scripts/fourstate.py
 run signoff signoff run signoff/beacon_cru.toml -j "${JOBS:-8}" "$@"
-run clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")" CLOCK_SPEF_DIR=build/signoff/beacon_cru/parasitics
-run area-check openroad -exit -no_init -threads 1 -python scripts/area_check.py "$final"
-run scan-shift python3 scripts/scan_shift.py "$final"
-run fourstate python3 scripts/fourstate.py
+start clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")" CLOCK_SPEF_DIR=build/signoff/beacon_cru/parasitics
+start area-check openroad -exit -no_init -threads 1 -python scripts/area_check.py "$final"
+start scan-shift python3 scripts/scan_shift.py "$final"
+finish
 run views make --no-print-directory -j4 views VIEWS_DATABASE_DIR="$(dirname "$final")"
 
 if [ ${#failed[@]} -ne 0 ]; then
