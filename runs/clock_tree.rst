@@ -1076,3 +1076,121 @@ sign-off reading and the r9-hooks trial (4.6 to 39.4 ps, median 26.2 ps for
 sign-off's extraction, or 416.5 ps from the pin: inside the 420 ps budget,
 with less than the 20 ps of margin aimed at. This is an estimate from
 placement parasitics; run r10 reads the routed design.
+
+Trials after run r10
+--------------------
+
+Run r10 read 420.6 ps of ``clk_q`` insertion at SS with sign-off's
+extraction, 0.6 ps over the budget, on ``clkbuf_leaf_156_clk_q_regs`` at the
+east end, 49.6 um from its parent ``clkbuf_5_23_0_clk_q_regs``: just inside
+the far-branch rule's 50 um. Placement is byte-identical in r9 and r10
+(same ``3_place.odb``), and the hooks of r10 on it read exactly m3's
+figures, so the trials below start from the same tree as r10 before timing
+repair.
+
+.. list-table:: Far-branch reach at tree time, r10's placement, ps from the ``clk_s`` pin
+   :header-rows: 1
+
+   * - trial
+     - corner
+     - clk_s
+     - clk_h
+     - clk_q
+     - skew s
+     - skew h
+     - skew q
+     - s to h
+     - h to q
+     - q to h
+   * - r10's hooks (far loads past 50 um, 14 tree buffers)
+     - SS
+     - 302.0
+     - 399.5
+     - 428.4
+     - 53.3
+     - 72.5
+     - 61.8
+     - 48.8
+     - 41.9
+     - 32.4
+   * - f45: far loads past 45 um (17 tree buffers)
+     - SS
+     - 302.0
+     - 407.7
+     - 428.9
+     - 53.3
+     - 80.7
+     - 62.4
+     - 48.8
+     - 41.4
+     - 32.1
+   * - f40: far loads past 40 um (35 tree buffers)
+     - SS
+     - 302.0
+     - 396.5
+     - 429.0
+     - 53.3
+     - 73.7
+     - 63.2
+     - 48.8
+     - 47.9
+     - 34.1
+   * - limit
+     -
+     - 350
+     - 420
+     - 420
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+     - 80
+
+A shorter reach gives no ``clk_q`` insertion: the new buffer at the far
+leaves' centroid is fed from the parent's own input net, so the long wire
+moves from the parent's output to its input, and one more ``BUFx16f`` stands
+in series with it. f45 also broke ``clk_h`` skew (80.7 ps). Neither was
+adopted.
+
+The clock wires of r10's final layout, summed by layer from its DEF, are
+mostly on the lower layers: 9.6 mm on M2, 7.9 on M3, 5.4 on M4, 2.8 on M5,
+0.7 on M6 and 0.03 on M7 (26.4 mm in all), against an estimate that puts
+them all on M5. Global route of r10's tree database (``4_cts.odb``, two
+corners a session, so the slow figures; global-route parasitics; pin access
+left out; ps from the start of time, the ``clk_s`` pin's first load at
+26.4 ps) with the clock layers set by ``set_routing_layers -clock``:
+
+.. list-table:: Clock layers at global route, r10's tree
+   :header-rows: 1
+
+   * - clock layers
+     - clk_s latest
+     - clk_h earliest / latest / skew
+     - clk_q earliest / latest / skew
+     - overflow
+   * - as the flow (M2 to M7)
+     - 345.2
+     - 358.9 / 434.2 / 75.3
+     - 408.8 / 481.9 / 73.2
+     - 0
+   * - M4 to M7
+     - 345.2
+     - 358.9 / 434.2 / 75.3
+     - 408.8 / 481.9 / 73.2
+     - 0
+   * - M5 to M7
+     - 324.9
+     - 346.9 / 420.6 / 73.7
+     - 385.9 / 469.4 / 83.5
+     - 0
+
+The range binds only the tree's upper nets, not the leaf nets that reach the
+registers' pins, and those upper nets already lay on M4 and above: M4 to M7
+routed exactly as the flow does. M5 to M7 took 12.5 ps off the latest
+``clk_q`` register but 22.9 ps off the earliest, so ``clk_q`` skew rose by
+10.3 ps, which at r10's 75.2 ps would break the 80 ps limit. The lever needs
+the early ``clk_q`` branches (the tracker's, at the west end) held back as
+much, and was not adopted. Global route read the latest ``clk_q`` register
+35 ps above sign-off's extraction of r10's routed layout (455.5 ps against
+420.6 from the pin).
