@@ -85,8 +85,6 @@ export POST_CTS_TCL = $(BEACON_FLOW)/post_cts.tcl
 # Hold in shift mode is repaired after the tree (flow/shift_hold.tcl)
 export BEACON_SHIFT_SDC = $(BEACON_ROOT)/constraints/shift.sdc
 export BEACON_SHIFT_HOLD_MARGIN = 18
-# Shift inputs get this much more (flow/shift_hold.tcl, PORT HOLD MARGIN)
-export BEACON_SHIFT_PORT_HOLD_MARGIN = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

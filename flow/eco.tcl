@@ -16,6 +16,11 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(BEACON_FLOW)/final_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# In shift mode the clock gates must pass scan_clk (flow/gate_case.tcl)
+if {[file tail $::env(BEACON_ECO_SDC)] eq "shift.sdc"} {
+  source $::env(BEACON_FLOW)/gate_case.tcl
+  hold_scan_enable_at_flops
+}
 read_spef -corner slow $::env(BEACON_ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(BEACON_ECO_SPEF_DIR)/FF.spef
 

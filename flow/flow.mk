@@ -45,7 +45,7 @@ flow-cts:
 
 # Hold repair in shift mode on the built tree, which then stands in for the
 # tree stage's database
-$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl flow/gate_case.tcl constraints/shift.sdc
 	$(call STEP_TIME,$(FLOW_LOGS)/4_2_shift_hold.log) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 

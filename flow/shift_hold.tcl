@@ -18,25 +18,8 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# PORT HOLD MARGIN
-# An input's hold path launches at the register that sits nearest the scan
-# clock's mean arrival (the SDC's reference pin) and is captured at any leaf,
-# so its slack moves with the spread of the whole tree between placement
-# estimates and sign-off's extraction. In run r10, scan_in[2] was repaired
-# here to at least +17.8 ps and read -11.1 ps at sign-off (FF, a capture
-# leaf 68 ps after the reference), while every register-to-register path
-# kept at least +6.8 ps. This pass therefore repairs the shift inputs of
-# constraints/shift.sdc (SCAN PORTS, FUNCTIONAL PORTS) against a minimum
-# input delay BEACON_SHIFT_PORT_HOLD_MARGIN earlier than the budget's. It
-# changes only what this repair aims at: the SDC that sign-off and the
-# later stages read is unchanged.
-set port_margin $::env(BEACON_SHIFT_PORT_HOLD_MARGIN)
-set shift_inputs [get_ports {scan_in[*] adc_sample0[*] adc_sample1[*] cfg_data[*] cfg_valid cfg_first cfg_last}]
-if {[llength $shift_inputs] == 0} {
-  error "shift_hold: no shift inputs found"
-}
-set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$port_margin}] $shift_inputs
-utl::info FLW 835 "Shift inputs: [llength $shift_inputs] ports repaired with $port_margin ps of extra hold margin."
+source $::env(BEACON_FLOW)/gate_case.tcl
+hold_scan_enable_at_flops
 
 report_worst_slack -min
 report_tns -min
