@@ -82,7 +82,7 @@ flow-eco:
 	test -f $(ECO_SOURCE)/6_final.odb
 	test -f $(ECO_SPEF_DIR)/SS.spef
 	test -f $(ECO_SPEF_DIR)/FF.spef
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)
 	$(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
 	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
