@@ -19,3 +19,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 18,r10,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r10.rst
 19,r10,global route,,,,419.42x91.53,,,,,,,0,,signoff_r10.rst
 20,r10,sign-off,137577,,18021,419.42x91.53,54.3,,,,,-11.1,0,0,signoff_r10.rst
+21,r11,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r11.rst
+22,r11,global route,,,,419.42x91.53,,,,,,,0,,signoff_r11.rst
+23,r11,sign-off,137719,,18031,419.42x91.53,54.3,,,,,-14.9,0,0,signoff_r11.rst

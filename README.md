@@ -21,26 +21,35 @@ unit; 0 of 137,585 cells are left without a unit.
 
 ## Status
 
-Not signed off. Run r10 (`runs/signoff_r10.rst`) is one `make signoff` in an empty
-build folder from a fresh clone of commit f4786e8, moved on to commit ac431c1 (tree
-hooks only) before the tree stage began; the RTL is frozen at 0a96c80. It ended
-`SIGNOFF FAIL` with 27 checks passed and one failed, slack, on a single endpoint:
+Not signed off. Run r11 (`runs/signoff_r11.rst`) is one `make signoff` in an empty
+build folder from a fresh clone of commit 736c94c; the RTL is frozen at 0a96c80. It
+ended `SIGNOFF FAIL` with 27 checks passed and one failed, slack, on a single
+endpoint:
 
-- hold in shift mode at FF, -11.1 ps on one of 27,290 endpoints (`scan_in[2]` to a
-  holdover register's scan input), listed in `signoff/pending` with its cause. The
-  hold ECO stage that would mend it was not run.
+- hold in shift mode at FF, -14.9 ps on one of 27,290 endpoints (`scan_in[2]` to a
+  holdover register's scan input), the same endpoint as r10's -11.1 ps.
 
-Clock-pin slew at TT, r9's open item, now passes (51.26 ps against 60), and so does
-every other check. With that row in the pending list the same layout would read
-`SIGNOFF OPEN`; that verdict was not run.
+Its cause is now read: the shift constraints hold `scan_en` at 1, which also holds
+the clock gates' SE pins, and OpenSTA then passes no clock edge through the gates,
+so 1,837 registers behind them were untimed in the flow's shift-mode hold repair.
+Commit aef2065 holds `scan_en` at the scan flip-flops instead (`flow/gate_case.tcl`)
+in that repair and in the hold ECO stage. On r11's tree database the path then reads
+-24.2 ps before repair, the only shift endpoint under 0. No whole run has been made
+with that fix. `signoff/pending` is empty: a run from aef2065 is expected to pass
+slack.
 
-The project's clock check misses `clk_q` insertion at SS by 0.6 ps (420.6 ps against
-420), on one east-end leaf of the decimator's third halfband; `clk_q` skew now passes
-(75.2 ps, 83.4 in r9) and every FF figure passes. The area check and the scan shift
-through all eight chains pass. The four-state run passes. The hand-off views had not
-finished for r10 when its record was written; their last figures are r9's (all
-passing). No release has been
-marked, since closure has not ended.
+The project's clock check misses `clk_q` insertion at SS by 3.5 ps (423.5 ps against
+420) on the same east-end leaf as r10's 420.6 ps; `clk_q` skew (74.8 ps) and every
+other insertion, skew and pair pass, and every FF figure passes. Three attempts on
+this class, the tree hooks of r8, those of r9 and r10, and the trials after r10
+(far-branch reach, clock layers at global route, removing the first single-load
+level), have not brought it under 420 ps. What limits it: the `clk_q` registers
+span the 421 um core from a clock mux at its middle, through eight buffer levels of
+about 30 ps each at SS after about 90 ps of divider and mux, and each lever tried on
+the east branch also speeds the early west branch, so that `clk_q` skew then breaks
+its 80 ps (`runs/clock_tree.rst`). The area check, the scan shift through all eight
+chains and the four-state run pass. `make views` has no r11 figures; the last views
+are r9's (all passing). No release has been marked.
 
 ## Required tools
 
@@ -99,36 +108,36 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures of run r10 (`runs/signoff_r10.rst`, `runs/signoff.csv`, `runs/runs.csv`):
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit f4786e8, moved on to
-ac431c1 before the tree stage, RTL frozen at commit 0a96c80. Rows marked r9 are from
-run r9 (`runs/signoff_r9.rst`, commit 85e9632). Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with
-its own extraction and 5% derates.
+Figures of run r11 (`runs/signoff_r11.rst`, `runs/runs.csv`): `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit 736c94c, RTL frozen at commit
+0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own
+extraction and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +21.7 ps worst | r10, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | -11.1 ps in shift at FF on one endpoint (miss); func +6.8 ps | r10, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 280.7 ps, 51.9 ps at SS; 190.7, 32.2 at FF | r10 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 373.4 ps, 72.0 ps at SS; 233.6, 43.6 at FF | r10 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 420.6 ps (miss by 0.6), 75.2 ps at SS; 281.8, 60.2 at FF | r10 routed |
-| crossing pairs | within 80 ps | s to h 46.1, h to q 55.7, q to h 35.9 ps at SS | r10 routed |
-| clock-pin slew at TT | 60 ps | 51.26 ps | r10, sign-off |
-| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r10, sign-off |
-| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r10, sign-off |
-| routing, DRC, LVS | clean | clean | r10, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r10, sign-off |
-| gate-level bench | every run | pass | r10, sign-off |
-| power at TT, workload | | 63.4 mW (an estimate) | r10, sign-off |
+| setup, both modes, SS/TT/FF | no negative slack | +21.7 ps worst | r11, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | -14.9 ps in shift at FF on one endpoint (miss); func +9.2 ps | r11, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 280.5 ps, 51.9 ps at SS; 190.5, 32.1 at FF | r11 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 374.4 ps, 72.9 ps at SS; 234.3, 44.3 at FF | r11 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 423.5 ps (miss by 3.5), 74.8 ps at SS; 284.6, 62.1 at FF | r11 routed |
+| crossing pairs | within 80 ps | s to h 46.3, h to q 58.1, q to h 39.0 ps at SS | r11 routed |
+| clock-pin slew at TT | 60 ps | 51.38 ps | r11, sign-off |
+| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r11, sign-off |
+| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r11, sign-off |
+| routing, DRC, LVS | clean | clean | r11, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r11, sign-off |
+| gate-level bench | every run | pass | r11, sign-off |
+| power at TT, workload | | 63.4 mW (an estimate) | r11, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r10 |
-| cell area | | 18,021 um2 | r10, sign-off |
-| utilization | 54% | 54.3% | r10 final, `scripts/area_check.py` |
-| SLVT share | at most 28% of cells | 9.6% | r10 final, `scripts/area_check.py` |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r10, synthesis |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r10, sign-off |
-| scan shift, every chain | pass | 8 of 8 | r10 final, `scripts/scan_shift.py` |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r11 |
+| cell area | | 18,031 um2 | r11, sign-off |
+| utilization | 54% | 54.3% | r11 final, `scripts/area_check.py` |
+| SLVT share | at most 28% of cells | 9.6% | r11 final, `scripts/area_check.py` |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r11, synthesis |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r11, sign-off |
+| scan shift, every chain | pass | 8 of 8 | r11 final, `scripts/scan_shift.py` |
+| detailed-route memory | aim: 80% of the machine | 42.3 GB, 90% (miss) | r11 flow |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
@@ -139,17 +148,19 @@ Closed: the full RTL at N = 256 with its bit-exact model, the unit tests and the
 top-level bench, coverage and mutants in CI; the constraints for both modes; the flow
 to GDS with scan chains, clock gates, the floorplan, the power grid and own
 clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
-r7, each passing since r9), clock-pin slew at TT (missed in r9, passing in r10);
-whole sign-off runs r7 to r10 with every miss listed; RTL freeze and the frozen
+r7, each passing since r9), clock-pin slew at TT (missed in r9, passing since r10);
+whole sign-off runs r7 to r11 with every miss listed; RTL freeze and the frozen
 outline.
 
 Open:
 
-- hold in shift mode at FF on one endpoint (`signoff/pending`, r10's figure above);
-- `clk_q` insertion at SS in the project's clock check (420.6 ps against 420);
-- the detailed router's peak of 41.2 GB, 87% of the machine, against an aim of 80%;
+- hold in shift mode at FF on one endpoint (r11's figure above); its cause is fixed
+  in commit aef2065, which no whole run has used yet;
+- `clk_q` insertion at SS in the project's clock check (423.5 ps against 420), left
+  after three attempts, with what limits it under Status;
+- the detailed router's peak of 42.3 GB, 90% of the machine, against an aim of 80%;
 - the 20 ps margin aimed at on each insertion, skew and crossing pair;
-- release 1.0, which waits for closure.
+- hand-off views of r11, and release 1.0, which waits for closure.
 
-The hold ECO stage (`make flow-eco`, then `make signoff-eco`) exists, and has not
-been run to its end on any routed database.
+The hold ECO stage (`make flow-eco ECO_MODE=shift`, then `make signoff-eco`) now
+carries the same fix for the clock gates.
