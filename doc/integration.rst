@@ -10,11 +10,14 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-The block is not signed off. Run r9, one ``make signoff`` from a fresh clone of
-commit 85e9632, is the latest whole pass from a clean build to GDS, and the figures
-below are from it unless another run is named. It ended ``SIGNOFF FAIL`` with 25
-checks passed; what stays open is listed where it applies. Every figure that rests on
-the SRAM models is marked as an estimate.
+The block is not signed off. Run r11, one ``make signoff`` from a fresh clone of
+commit 736c94c, is the latest whole pass from a clean build to GDS; it ended
+``SIGNOFF FAIL`` with 27 checks passed and one hold miss in shift mode (see Scan).
+Its clock figures are given below. The views, and the figures that rest on them,
+are from run r9 (commit 85e9632, ``SIGNOFF FAIL`` with 25 checks passed), the last
+run whose ``make views`` ran to its end; each figure names its run. What stays open
+is listed where it applies. Every figure that rests on the SRAM models is marked as
+an estimate.
 
 Clocks
 ======
@@ -57,8 +60,8 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r9. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at SS,
-9.5 ps at FF), is taken off. The figures are from the sign-off record of run r9
+r11. The arrival at the pin itself, which the SDC's driving cell sets (17.2 ps at SS,
+9.5 ps at FF), is taken off. The figures are from the sign-off record of run r11
 (section Project checks) and the README's table of targets.
 
 .. list-table::
@@ -70,24 +73,25 @@ r9. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 275.8, 53.3 ps
-     - 367.7, 65.9 ps
-     - 436.9, 83.4 ps (both over their limits)
-     - 53.4, 54.6, 30.9 ps
+     - 280.5, 51.9 ps
+     - 374.4, 72.9 ps
+     - 423.5 ps (over its limit), 74.8 ps
+     - 46.3, 58.1, 39.0 ps
    * - FF
-     - 191.9, 39.4 ps
-     - 231.2, 41.0 ps
-     - 294.9, 69.8 ps
-     - 21.5, 43.0, 19.5 ps
+     - 190.5, 32.1 ps
+     - 234.3, 44.3 ps
+     - 284.6, 62.1 ps
+     - 16.2, 52.2, 26.6 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
 
-The ``clk_q`` insertion and skew at SS are open: the latest register is in the
-configuration link at the west edge. A chip that balances to the block must take
-these figures, not the limits.
+The ``clk_q`` insertion at SS is open: the latest register is in the decimator's
+third halfband at the east end. A chip that balances to the block must take these
+figures, not the limits. The timing models of r9 carry r9's insertion (436.9 ps for
+``clk_q`` at SS), not r11's.
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
 figures only through the load of their clock pins. TT was not measured.
@@ -463,8 +467,13 @@ For the tester:
 - SDFH scan cells have only a QN output, so a chain can invert. The pattern source
   must take each chain's polarity from the netlist.
 
-Hold in shift mode is repaired after the tree with the shift constraints, and sign-off
-of run r9 found no hold miss in shift at any corner (worst hold of both modes +5.7 ps).
+Hold in shift mode is repaired after the tree with the shift constraints. Sign-off of
+run r9 found no hold miss in shift at any corner (worst hold of both modes +5.7 ps);
+runs r10 and r11 each missed one endpoint at FF (``scan_in[2]`` to a holdover
+register's scan input, -11.1 and -14.9 ps), because the flow's shift session left the
+registers behind clock gates untimed. The flow now holds ``scan_en`` at the scan
+flip-flops' SE pins, so that the gates pass ``scan_clk`` in that repair; no whole run
+has used that fix yet.
 The ``test_mode`` net is buffered, and every static control port meets its slew and
 capacitance limits in both modes.
 Our scan shift simulation (``scripts/scan_shift.py``) passed all eight chains on the
@@ -556,6 +565,13 @@ the target passed.
 
 What was run
 ============
+
+Run r11 went from a fresh clone of commit 736c94c in an empty build folder to GDS and
+through ``make signoff`` with its record: ``SIGNOFF FAIL`` with 27 checks passed,
+slack failing on the one shift-mode hold endpoint above. The clock check failed on
+``clk_q`` insertion at SS (423.5 ps) and passed every other figure; the area check,
+the scan shift and the four-state run passed. Its ``make views`` was stopped
+unfinished, so the views below are r9's.
 
 Run r9 went from a fresh clone of commit 85e9632 in an empty build folder to GDS, on
 the RTL frozen at commit 0a96c80, and then through ``make signoff`` with its record.
