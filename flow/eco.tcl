@@ -51,13 +51,39 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Every net of a new or moved cell is routed again
-set touched {}
+# Every net of a new or moved cell is routed again, and so is every net of a
+# cell beside one (within 1 um across the row, and on the rows above and
+# below): on r11 the router stopped with DRT-1231, a pin without an access
+# point, on an untouched flip-flop's SE pin next to a new hold buffer.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
     continue
   }
+  lappend changed $inst
+}
+set reach_x 1000
+set reach_y 300
+set areas {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+set touched {}
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -65,6 +91,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 841 "ECO: [llength $changed] new or moved cells, [llength $neighbours] cells beside them."
 global_route -end_incremental
 foreach net [dict values $touched] {
   set wire [$net getWire]
