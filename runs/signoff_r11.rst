@@ -156,3 +156,26 @@ run passed.
 ``make views`` was started by the pipeline and stopped unfinished, to leave
 the machine's memory to the hold ECO on this database; it has no r11
 figures.
+
+Hold ECO on r11
+---------------
+
+The hold ECO stage ran on r11's final database with the fix of commit
+aef2065 (``make -f flow/flow.mk flow-eco ECO_MODE=shift FLOW_ROUTE_CORES=8``,
+sign-off's SS and FF parasitics of r11, hold margin 8 ps)::
+
+   [INFO FLW-0836] scan_en held at the SE pins of 13418 scan flip-flops, clock gates free; every register clock pin has an arrival.
+   worst slack min -22.29
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   worst slack min 9.17
+   [INFO FLW-0840] ECO: 3 cells added, 6 nets to route again.
+
+Its detailed route then stopped 10 minutes into the first pass::
+
+   [ERROR DRT-1231] Pin u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE does not have access point
+
+on a flip-flop that the ECO had not touched, beside a new hold buffer. The
+router's memory had reached 41.8 GB at 40% of that pass, on 8 threads. The
+stage now routes again the nets of every cell beside a new or moved one
+(commit 3d9b998), and was started again on the same database.
