@@ -163,4 +163,8 @@ Open:
 - hand-off views of r11, and release 1.0, which waits for closure.
 
 The hold ECO stage (`make flow-eco ECO_MODE=shift`, then `make signoff-eco`) now
-carries the same fix for the clock gates.
+carries the same fix for the clock gates. Run on r11's final database, it found the
+one endpoint (-22.3 ps with sign-off's parasitics) and mended it with three hold
+buffers (+9.2 ps before routing), and its detailed route then stopped with DRT-1231
+on a pin beside a new buffer (`runs/signoff_r11.rst`). The stage now routes the
+neighbouring cells' nets again as well; that version has not been run to its end.
