@@ -178,4 +178,17 @@ Its detailed route then stopped 10 minutes into the first pass::
 on a flip-flop that the ECO had not touched, beside a new hold buffer. The
 router's memory had reached 41.8 GB at 40% of that pass, on 8 threads. The
 stage now routes again the nets of every cell beside a new or moved one
-(commit 3d9b998), and was started again on the same database.
+(commit 3d9b998: within 1 um along the row and 0.3 um across). Started again
+on the same database, it took 18 cells beside the 3 new ones and 10 nets to
+route, and stopped at the same point with the same message on the same pin::
+
+   [INFO FLW-0841] ECO: 3 new or moved cells, 18 cells beside them.
+   [INFO FLW-0840] ECO: 3 cells added, 10 nets to route again.
+   [ERROR DRT-1231] Pin u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE does not have access point
+
+So rerouting the neighbours' nets does not cure it: either that flip-flop
+lies outside the reach, or a new buffer's own shapes leave its SE pin no
+access point. The positions of the new buffers against that flip-flop were
+not read. Untried: placing the ECO's new cells with placement padding, or
+catching the error and routing again with that pin's nets cleared. The ECO
+has not produced a routed database, and ``make signoff-eco`` was not run.

@@ -167,4 +167,5 @@ carries the same fix for the clock gates. Run on r11's final database, it found 
 one endpoint (-22.3 ps with sign-off's parasitics) and mended it with three hold
 buffers (+9.2 ps before routing), and its detailed route then stopped with DRT-1231
 on a pin beside a new buffer (`runs/signoff_r11.rst`). The stage now routes the
-neighbouring cells' nets again as well; that version has not been run to its end.
+neighbouring cells' nets again as well; run again, it stopped on the same pin, so the
+ECO has produced no routed database and the fix has to come from a whole run.
