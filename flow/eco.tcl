@@ -104,8 +104,60 @@ report_worst_slack -max
 utl::info FLW 840 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again."
 
 # ROUTING
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that no edit touched: on r11 it named a flip-flop's SE pin 200 um from
+# the new buffers. The wires of every net on each cell so named are then
+# destroyed as well and the route is run again, up to BEACON_ECO_ROUTE_TRIES
+# times in all. The pins come from this stage's own log, which the flow
+# writes as it runs; a stop without a named pin, or any other error, ends
+# the stage.
+proc pins_without_access {log} {
+  set pins {}
+  set f [open $log r]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set log $::env(LOG_DIR)/6_0_eco.log
+set tries $::env(BEACON_ECO_ROUTE_TRIES)
+set cleared {}
+for {set try 1} {1} {incr try} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+    break
+  }
+  if {![string match *DRT-1231* $err] || $try >= $tries} {
+    error "ECO route, try $try of $tries: $err"
+  }
+  set new {}
+  foreach pin [pins_without_access $log] {
+    if {[lsearch -exact $cleared $pin] < 0} {
+      lappend new $pin
+    }
+  }
+  if {![llength $new]} {
+    error "ECO route stopped with DRT-1231 and no pin that was not already cleared"
+  }
+  foreach pin $new {
+    lappend cleared $pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO route: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 842 "ECO route try $try: wires of [$net getName] destroyed, for $pin."
+      }
+    }
+  }
+}
+utl::info FLW 843 "ECO route done at try $try; [llength $cleared] pins cleared after DRT-1231."
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
