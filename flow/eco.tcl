@@ -1,6 +1,6 @@
-# HOLD ECO ON THE ROUTED DATABASE
+# SLEW AND HOLD ECO ON THE ROUTED DATABASE
 # Starts from the final database of BEACON_ECO_FROM with sign-off's own
-# parasitics at both corners, repairs hold in the mode of BEACON_ECO_SDC,
+# parasitics at both corners, repairs slew and hold in the mode of BEACON_ECO_SDC,
 # and routes the changed nets again. The result is the fill stage's
 # database of this variant, for the stock final report and GDS, with the
 # flow's own constraints copied beside it.
@@ -35,7 +35,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(BEACON_ECO_HOLD_MARGIN) -verbose
+# Slew first (BEACON_ECO_SLEW_MARGIN, in percent as the flow's SLEW_MARGIN),
+# then hold (BEACON_ECO_HOLD_MARGIN, in ps); an empty margin leaves that
+# repair out. Run r12's routed database broke the 320 ps slew limit on one
+# 68-load net whose wire the flow's estimates had undercounted.
+if {$::env(BEACON_ECO_SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(BEACON_ECO_SLEW_MARGIN) -verbose
+}
+if {$::env(BEACON_ECO_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(BEACON_ECO_HOLD_MARGIN) -verbose
+}
 
 # Only new and resized cells move in legalisation
 set fixed {}

@@ -71,6 +71,7 @@ ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_MODE ?= shift
 ECO_HOLD_MARGIN ?= 8
+ECO_SLEW_MARGIN ?=
 ECO_ROUTE_TRIES ?= 4
 ECO_SPEF_DIR ?= build/signoff/beacon_cru/parasitics
 ECO_SOURCE := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_FROM)
@@ -87,7 +88,7 @@ flow-eco:
 	$(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
 	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
-	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SLEW_MARGIN="$(ECO_SLEW_MARGIN)" \
 	  BEACON_ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
