@@ -22,3 +22,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 21,r11,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r11.rst
 22,r11,global route,,,,419.42x91.53,,,,,,,0,,signoff_r11.rst
 23,r11,sign-off,137719,,18031,419.42x91.53,54.3,,,,,-14.9,0,0,signoff_r11.rst
+24,r12,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r12.rst
+25,r12,global route,,,,419.42x91.53,,,,,,,0,,signoff_r12.rst
+26,r12,sign-off,137787,13433,18036,419.42x91.53,54.3,,,,,8.7,0,0,signoff_r12.rst
