@@ -131,10 +131,35 @@ proc pins_without_access {log} {
   close $f
   return [lsort -unique $pins]
 }
+proc clear_cell_nets {block pin note} {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO route: no cell for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 842 "ECO route $note: wires of [$net getName] destroyed, for $pin."
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 set log $::env(LOG_DIR)/6_0_eco.log
 set tries $::env(BEACON_ECO_ROUTE_TRIES)
+# Pins that an earlier ECO route on this database named in DRT-1231 (its
+# log, copied by make flow-eco ECO_CLEAR_FROM_LOG=... to
+# eco_clear_from.log) are cleared the same way before the first try, which
+# saves a whole pin access and first pass.
 set cleared {}
+set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
+if {[file exists $clear_log]} {
+  foreach pin [pins_without_access $clear_log] {
+    lappend cleared $pin
+    clear_cell_nets $block $pin "before try 1"
+  }
+  utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
+}
 for {set try 1} {1} {incr try} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
     break
@@ -153,17 +178,7 @@ for {set try 1} {1} {incr try} {
   }
   foreach pin $new {
     lappend cleared $pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO route: no cell for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 842 "ECO route try $try: wires of [$net getName] destroyed, for $pin."
-      }
-    }
+    clear_cell_nets $block $pin "try $try"
   }
 }
 utl::info FLW 843 "ECO route done at try $try; [llength $cleared] pins cleared after DRT-1231."

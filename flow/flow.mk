@@ -73,6 +73,9 @@ ECO_MODE ?= shift
 ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_MARGIN ?=
 ECO_ROUTE_TRIES ?= 4
+# the log of an earlier ECO route on the same database, whose DRT-1231 pins
+# are cleared before the first try
+ECO_CLEAR_FROM_LOG ?=
 ECO_SPEF_DIR ?= build/signoff/beacon_cru/parasitics
 ECO_SOURCE := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_FROM)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_VARIANT)
@@ -85,6 +88,7 @@ flow-eco:
 	test -f $(ECO_SPEF_DIR)/SS.spef
 	test -f $(ECO_SPEF_DIR)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)
+	$(if $(ECO_CLEAR_FROM_LOG),cp $(ECO_CLEAR_FROM_LOG) $(ECO_RESULTS)/eco_clear_from.log,rm -f $(ECO_RESULTS)/eco_clear_from.log)
 	$(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
 	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
