@@ -156,3 +156,48 @@ every change. The ECO's router works over the whole die in its first pass
 (track assignment over 562,468 vertical wires, 41.8 GB), and stops on a
 pin that no edit touched. The stage now catches DRT-1231, destroys the
 wires of every net on the named cell, and routes again (commit f0276ed).
+
+Slew ECO on r12
+---------------
+
+The ECO stage gained a slew repair (commit cfba7b5: ``repair_design`` with
+the flow's 10% slew margin, before the hold repair; either repair is left
+out by an empty margin). It ran on r12's final database with sign-off's SS
+and FF parasitics of r12::
+
+   make -f flow/flow.mk flow-eco ECO_MODE=func ECO_HOLD_MARGIN= ECO_SLEW_MARGIN=10 FLOW_ROUTE_CORES=10
+
+The hold repair was left out, since r12's hold passes sign-off in both
+modes. Its log::
+
+   worst slack min 8.58
+   worst slack max 22.43
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO FLW-0841] ECO: 1 new or moved cells, 20 cells beside them.
+   [INFO FLW-0840] ECO: 1 cells added, 59 nets to route again.
+
+The detailed route stopped at 30% of its first pass with the same message
+as in r11's ECO, on the same pin, though r12's change lies elsewhere::
+
+   [ERROR DRT-1231] Pin u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0842] ECO route try 1: wires of clknet_leaf_226_clk_q_regs destroyed, for u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE.
+   [INFO FLW-0842] ECO route try 1: wires of net11510 destroyed, for u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE.
+
+(with the flip-flop's D, QN and SI nets as well). The second try ran pin
+access again (80,801 groups) and passed that point: its first pass ended
+with 1,010 violations, and its first repair pass had brought them to 766
+at 40% of the die after 11 minutes. Each pass of this route sweeps the
+whole die, as in a full route. The router held up to 45.0 GB on 10
+threads, 93% of the machine, more than the full route's 41.1 GB; the 16 GB
+swap file on /var/cache was not used.
+
+The route had not ended when this record was written, and was stopped
+there, so the ECO has no routed database yet and ``make signoff-eco`` was
+not run. Two hours are
+needed from the start, by this run's times: load and repair 8 minutes, pin access 12, the first
+pass 30, and several whole-die repair passes of about 25 minutes each,
+then the final report and GDS (12 minutes) and sign-off (30 minutes). To
+save the first try, ``make flow-eco ECO_CLEAR_FROM_LOG=...`` (commit
+a12d7cd) now clears the pins that an earlier ECO log names before the
+first route.

@@ -11,45 +11,49 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r10, coloured by unit](runs/layout_r10.png)
+![beacon_cru routed, run r12, coloured by unit](runs/layout_r12.png)
 
-The final routed database of run r10, drawn by `scripts/layout_picture.py`: data
+The final routed database of run r12, drawn by `scripts/layout_picture.py`: data
 flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two
 history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,585 cells are left without a unit.
+unit; 0 of 137,795 cells are left without a unit.
 
 ## Status
 
-Not signed off. Run r11 (`runs/signoff_r11.rst`) is one `make signoff` in an empty
-build folder from a fresh clone of commit 736c94c; the RTL is frozen at 0a96c80. It
-ended `SIGNOFF FAIL` with 27 checks passed and one failed, slack, on a single
-endpoint:
+Not signed off. Run r12 (`runs/signoff_r12.rst`) is one `make signoff` in an empty
+build folder from a fresh clone of commit 9514dd1; the RTL is frozen at 0a96c80. It
+ended `SIGNOFF FAIL` with 27 checks passed and one failed, electrical, on a single
+net:
 
-- hold in shift mode at FF, -14.9 ps on one of 27,290 endpoints (`scan_in[2]` to a
-  holdover register's scan input), the same endpoint as r10's -11.1 ps.
+- slew at SS 339.5 ps against 320 on 37 loads of `net8952`, a 68-load placement
+  repair net in the tracker's holdover logic (also 8 pins at TT, 30 at FF, in both
+  modes). Its driver's own output slew is 142.5 ps: the net's wire makes the rest,
+  and the flow's estimates before routing put it under its 10% margin.
 
-Its cause is now read: the shift constraints hold `scan_en` at 1, which also holds
-the clock gates' SE pins, and OpenSTA then passes no clock edge through the gates,
-so 1,837 registers behind them were untimed in the flow's shift-mode hold repair.
-Commit aef2065 holds `scan_en` at the scan flip-flops instead (`flow/gate_case.tcl`)
-in that repair and in the hold ECO stage. On r11's tree database the path then reads
--24.2 ps before repair, the only shift endpoint under 0. No whole run has been made
-with that fix. `signoff/pending` is empty: a run from aef2065 is expected to pass
-slack.
+Slack now passes in both modes at every corner: hold in shift mode at FF, which
+failed r10 and r11, reads +8.7 ps, since the shift-mode hold repair holds `scan_en`
+at the scan flip-flops and no longer at the port (`flow/gate_case.tcl`). Setup reads
++22.4 ps. `signoff/pending` is empty.
 
-The project's clock check misses `clk_q` insertion at SS by 3.5 ps (423.5 ps against
-420) on the same east-end leaf as r10's 420.6 ps; `clk_q` skew (74.8 ps) and every
-other insertion, skew and pair pass, and every FF figure passes. Three attempts on
-this class, the tree hooks of r8, those of r9 and r10, and the trials after r10
-(far-branch reach, clock layers at global route, removing the first single-load
-level), have not brought it under 420 ps. What limits it: the `clk_q` registers
-span the 421 um core from a clock mux at its middle, through eight buffer levels of
-about 30 ps each at SS after about 90 ps of divider and mux, and each lever tried on
-the east branch also speeds the early west branch, so that `clk_q` skew then breaks
-its 80 ps (`runs/clock_tree.rst`). The area check, the scan shift through all eight
-chains and the four-state run pass. `make views` has no r11 figures; the last views
-are r9's (all passing). No release has been marked.
+The project's clock check misses `clk_q` insertion at SS by 0.7 ps (420.7 ps against
+420); `clk_q` skew (76.3 ps) and every other insertion, skew and pair pass, and every
+FF figure passes. Three attempts on this class, the tree hooks of r8, those of r9 and
+r10, and the trials after r10 (far-branch reach, clock layers at global route,
+removing the first single-load level), have not brought it under 420 ps. What limits
+it: the `clk_q` registers span the 421 um core from a clock mux at its middle,
+through eight buffer levels of about 30 ps each at SS after about 90 ps of divider
+and mux, and each lever tried on the east branch also speeds the early west branch,
+so that `clk_q` skew then breaks its 80 ps (`runs/clock_tree.rst`). The area check,
+the scan shift through all eight chains and the four-state run pass.
+
+The fix for the slew miss is the ECO stage on r12's routed database (`make -f
+flow/flow.mk flow-eco ECO_MODE=func ECO_HOLD_MARGIN= ECO_SLEW_MARGIN=10`, then `make
+signoff-eco`). Its slew repair split the net with one buffer, and its detailed route
+ran past the DRT-1231 stop that ended r11's ECO, by clearing the named flip-flop's
+nets and routing again. That route had not ended when these records were written,
+and was stopped there, so there is no ECO database and no sign-off of it yet (`runs/signoff_r12.rst`). No release has been
+marked.
 
 ## Required tools
 
@@ -90,8 +94,9 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
-Measured: the CI run of commit 8de7588 passed in 3,116 s (52 min) from a clean
-checkout, against 3,726 s (62 min) for the last CI run with the steps in series. The time of each lane was not kept, since a passing CI run keeps no log.
+Measured: the CI run of commit 9514dd1 passed in 2,802 s (47 min) from a clean
+checkout, and that of commit 8de7588 in 3,116 s (52 min), against 3,726 s (62 min)
+for the last CI run with the steps in series. The time of each lane was not kept, since a passing CI run keeps no log.
 
 The flow lane alone is over the 20 minutes aimed at: synthesis and placement of
 131,000 cells take about 30 minutes on 8 threads (run r9: 14.2 min of synthesis,
@@ -108,36 +113,36 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures of run r11 (`runs/signoff_r11.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit 736c94c, RTL frozen at commit
+Figures of run r12 (`runs/signoff_r12.rst`, `runs/runs.csv`): `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit 9514dd1, RTL frozen at commit
 0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own
 extraction and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +21.7 ps worst | r11, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | -14.9 ps in shift at FF on one endpoint (miss); func +9.2 ps | r11, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 280.5 ps, 51.9 ps at SS; 190.5, 32.1 at FF | r11 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 374.4 ps, 72.9 ps at SS; 234.3, 44.3 at FF | r11 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 423.5 ps (miss by 3.5), 74.8 ps at SS; 284.6, 62.1 at FF | r11 routed |
-| crossing pairs | within 80 ps | s to h 46.3, h to q 58.1, q to h 39.0 ps at SS | r11 routed |
-| clock-pin slew at TT | 60 ps | 51.38 ps | r11, sign-off |
-| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | r11, sign-off |
-| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r11, sign-off |
-| routing, DRC, LVS | clean | clean | r11, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r11, sign-off |
-| gate-level bench | every run | pass | r11, sign-off |
-| power at TT, workload | | 63.4 mW (an estimate) | r11, sign-off |
+| setup, both modes, SS/TT/FF | no negative slack | +22.4 ps worst | r12, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | +8.7 ps worst (FF, func and shift) | r12, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 279.8 ps, 51.0 ps at SS; 190.8, 32.2 at FF | r12 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 374.4 ps, 72.4 ps at SS; 234.5, 44.2 at FF | r12 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 420.7 ps (miss by 0.7), 76.3 ps at SS; 282.1, 60.7 at FF | r12 routed |
+| crossing pairs | within 80 ps | s to h 46.3, h to q 54.7, q to h 35.3 ps at SS | r12 routed |
+| clock-pin slew at TT | 60 ps | 49.97 ps | r12, sign-off |
+| slew, capacitance | Liberty and SDC limits | slew 339.5 ps against 320 on one net at SS (miss); capacitance met | r12, sign-off |
+| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r12, sign-off |
+| routing, DRC, LVS | clean | clean | r12, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r12, sign-off |
+| gate-level bench | every run | pass | r12, sign-off |
+| power at TT, workload | | 63.4 mW (an estimate) | r12, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r11 |
-| cell area | | 18,031 um2 | r11, sign-off |
-| utilization | 54% | 54.3% | r11 final, `scripts/area_check.py` |
-| SLVT share | at most 28% of cells | 9.6% | r11 final, `scripts/area_check.py` |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r11, synthesis |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r11, sign-off |
-| scan shift, every chain | pass | 8 of 8 | r11 final, `scripts/scan_shift.py` |
-| detailed-route memory | aim: 80% of the machine | 42.3 GB, 90% (miss) | r11 flow |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r12 |
+| cell area | | 18,036 um2 | r12, sign-off |
+| utilization | 54% | 54.3% | r12 final, `scripts/area_check.py` |
+| SLVT share | at most 28% of cells | 9.6% | r12 final, `scripts/area_check.py` |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r12, synthesis |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r12, sign-off |
+| scan shift, every chain | pass | 8 of 8 | r12 final, `scripts/scan_shift.py` |
+| detailed-route memory | aim: 80% of the machine | 41.1 GB, 87% (miss) | r12 flow |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
@@ -149,23 +154,21 @@ top-level bench, coverage and mutants in CI; the constraints for both modes; the
 to GDS with scan chains, clock gates, the floorplan, the power grid and own
 clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
 r7, each passing since r9), clock-pin slew at TT (missed in r9, passing since r10);
-whole sign-off runs r7 to r11 with every miss listed; RTL freeze and the frozen
-outline.
+hold in shift mode (missed in r10 and r11, passing in r12); whole sign-off runs r7 to
+r12 with every miss listed; the hand-off views of r12 with all their checks passing;
+RTL freeze and the frozen outline.
 
 Open:
 
-- hold in shift mode at FF on one endpoint (r11's figure above); its cause is fixed
-  in commit aef2065, which no whole run has used yet;
-- `clk_q` insertion at SS in the project's clock check (423.5 ps against 420), left
+- slew on one net in r12 (339.5 ps against 320, above), to be mended by the ECO
+  stage on r12's routed database (below);
+- `clk_q` insertion at SS in the project's clock check (420.7 ps against 420), left
   after three attempts, with what limits it under Status;
-- the detailed router's peak of 42.3 GB, 90% of the machine, against an aim of 80%;
+- the detailed router's peak of 41.1 GB, 87% of the machine, against an aim of 80%;
 - the 20 ps margin aimed at on each insertion, skew and crossing pair;
-- hand-off views of r11, and release 1.0, which waits for closure.
+- release 1.0, which waits for closure.
 
-The hold ECO stage (`make flow-eco ECO_MODE=shift`, then `make signoff-eco`) now
-carries the same fix for the clock gates. Run on r11's final database, it found the
-one endpoint (-22.3 ps with sign-off's parasitics) and mended it with three hold
-buffers (+9.2 ps before routing), and its detailed route then stopped with DRT-1231
-on a pin beside a new buffer (`runs/signoff_r11.rst`). The stage now routes the
-neighbouring cells' nets again as well; run again, it stopped on the same pin, so the
-ECO has produced no routed database and the fix has to come from a whole run.
+The ECO stage's route sweeps the whole die in every pass, as a full route does, and
+held up to 45.0 GB on 10 threads; from r12's times it needs about two hours to its
+database, and `ECO_CLEAR_FROM_LOG` now lets it start with the DRT-1231 pins already
+cleared.
