@@ -596,7 +596,7 @@ on ``clk_q`` at SS (insertion 436.9 ps, skew 83.4 ps), and passed every FF figur
 ``make views`` built every view and passed each of its checks.
 
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
-grid, and the hold ECO stage to its end. The SRAMs are the platform's placeholder
+grid, and the ECO stage to a clean route (on r12 its route ended with 232 violations). The SRAMs are the platform's placeholder
 macros, with typical-only Liberty and no layout, so every timing figure on a path to
 or from an SRAM, the power and the IR drop are estimates until real memories replace
 them.

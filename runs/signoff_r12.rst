@@ -185,19 +185,34 @@ as in r11's ECO, on the same pin, though r12's change lies elsewhere::
    [INFO FLW-0842] ECO route try 1: wires of net11510 destroyed, for u_pilot_extractor.holding_i\[26\]\[6\]$_DFF_P_/SE.
 
 (with the flip-flop's D, QN and SI nets as well). The second try ran pin
-access again (80,801 groups) and passed that point: its first pass ended
-with 1,010 violations, and its first repair pass had brought them to 766
-at 40% of the die after 11 minutes. Each pass of this route sweeps the
-whole die, as in a full route. The router held up to 45.0 GB on 10
-threads, 93% of the machine, more than the full route's 41.1 GB; the 16 GB
-swap file on /var/cache was not used.
+access again (80,801 groups) and passed that point. Its passes, each
+sweeping the whole die as in a full route for the first three::
 
-The route had not ended when this record was written, and was stopped
-there, so the ECO has no routed database yet and ``make signoff-eco`` was
-not run. Two hours are
-needed from the start, by this run's times: load and repair 8 minutes, pin access 12, the first
-pass 30, and several whole-die repair passes of about 25 minutes each,
-then the final report and GDS (12 minutes) and sign-off (30 minutes). To
-save the first try, ``make flow-eco ECO_CLEAR_FROM_LOG=...`` (commit
-a12d7cd) now clears the pins that an earlier ECO log names before the
-first route.
+   [INFO DRT-0199]   Number of violations = 1010.     (first pass)
+   [INFO DRT-0199]   Number of violations = 431.      (first repair pass, 26 min)
+   [INFO DRT-0199]   Number of violations = 232.      (64th pass)
+   [INFO FLW-0843] ECO route done at try 2; 1 pins cleared after DRT-1231.
+   Elapsed time: 1:53:53[h:]min:sec. CPU time: user 54994.85 sys 1332.29 (824%). Peak memory: 46724908KB.
+
+The route ended with 232 violations that 61 passes did not change: 84
+shorts, 84 end-of-line keep-outs, 51 metal spacings and 13 others, 132 of
+them on M2 and 78 on M3, between x = 39 and 304 um. The nets named most are
+routed nets of the tracker's holdover logic beside the new buffer
+(``net8791`` in 27, the neighbouring 54-load net), the supply rails (38),
+and clock nets of the gated holdover and Kalman registers. The first try
+had already counted 232 violations at 30% of its pass, before any
+repair. Their cause was not read: whether they come from the nets whose
+wires the stage destroys after global routing's incremental end (routed
+again on their old guides), or from the partial route of the first try.
+The stage was stopped in the final report, so the ECO has no database for
+sign-off and ``make signoff-eco`` was not run.
+
+The stage peaked at 44.6 GB (46,724,908 kB), 94% of the machine, on 10
+threads: more than the full route's 41.1 GB. Whether the 16 GB swap file
+on /var/cache was touched was not logged; it was empty afterwards. The
+whole stage took 1 h 54 min, against 2 h 41 min for the full flow from
+synthesis.
+
+``make flow-eco ECO_CLEAR_FROM_LOG=...`` (commit a12d7cd) now clears the
+pins that an earlier ECO log names before the first route, which saves the
+first try's pin access and partial pass.

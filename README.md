@@ -47,13 +47,13 @@ and mux, and each lever tried on the east branch also speeds the early west bran
 so that `clk_q` skew then breaks its 80 ps (`runs/clock_tree.rst`). The area check,
 the scan shift through all eight chains and the four-state run pass.
 
-The fix for the slew miss is the ECO stage on r12's routed database (`make -f
+The fix tried for the slew miss is the ECO stage on r12's routed database (`make -f
 flow/flow.mk flow-eco ECO_MODE=func ECO_HOLD_MARGIN= ECO_SLEW_MARGIN=10`, then `make
 signoff-eco`). Its slew repair split the net with one buffer, and its detailed route
 ran past the DRT-1231 stop that ended r11's ECO, by clearing the named flip-flop's
-nets and routing again. That route had not ended when these records were written,
-and was stopped there, so there is no ECO database and no sign-off of it yet (`runs/signoff_r12.rst`). No release has been
-marked.
+nets and routing again. The route then ended after 64 passes with 232 violations
+(shorts, end-of-line and spacing, on M2 and M3 in the tracker's area), so the ECO
+gave no database for sign-off (`runs/signoff_r12.rst`). No release has been marked.
 
 ## Required tools
 
@@ -160,15 +160,15 @@ RTL freeze and the frozen outline.
 
 Open:
 
-- slew on one net in r12 (339.5 ps against 320, above), to be mended by the ECO
-  stage on r12's routed database (below);
+- slew on one net in r12 (339.5 ps against 320, above); the ECO stage's route on
+  r12's database did not end clean (below);
 - `clk_q` insertion at SS in the project's clock check (420.7 ps against 420), left
   after three attempts, with what limits it under Status;
 - the detailed router's peak of 41.1 GB, 87% of the machine, against an aim of 80%;
 - the 20 ps margin aimed at on each insertion, skew and crossing pair;
 - release 1.0, which waits for closure.
 
-The ECO stage's route sweeps the whole die in every pass, as a full route does, and
-held up to 45.0 GB on 10 threads; from r12's times it needs about two hours to its
-database, and `ECO_CLEAR_FROM_LOG` now lets it start with the DRT-1231 pins already
-cleared.
+The ECO stage's route sweeps the whole die in its first passes, as a full route
+does, took 1 h 54 min in all and peaked at 44.6 GB on 10 threads; it left 232
+violations whose cause was not read. `ECO_CLEAR_FROM_LOG` now lets it start with the
+DRT-1231 pins already cleared.
