@@ -201,7 +201,11 @@ routed nets of the tracker's holdover logic beside the new buffer
 (``net8791`` in 27, the neighbouring 54-load net), the supply rails (38),
 and clock nets of the gated holdover and Kalman registers. The first try
 had already counted 232 violations at 30% of its pass, before any
-repair. Their cause was not read: whether they come from the nets whose
+repair. The new buffer is ``load_slew22738`` (BUFx16f) at (61.9, 47.5) um,
+so the violations lie along the long nets that the stage destroyed (the
+neighbours' nets, among them a gated clock root, and the cleared
+flip-flop's clock leaf and 50-load SE net), not at the buffer. Their cause
+was not read further: whether they come from the nets whose
 wires the stage destroys after global routing's incremental end (routed
 again on their old guides), or from the partial route of the first try.
 The stage was stopped in the final report, so the ECO has no database for
