@@ -202,9 +202,11 @@ routed nets of the tracker's holdover logic beside the new buffer
 and clock nets of the gated holdover and Kalman registers. The first try
 had already counted 232 violations at 30% of its pass, before any
 repair. The new buffer is ``load_slew22738`` (BUFx16f) at (61.9, 47.5) um,
-so the violations lie along the long nets that the stage destroyed (the
-neighbours' nets, among them a gated clock root, and the cleared
-flip-flop's clock leaf and 50-load SE net), not at the buffer. Their cause
+while the violations spread from x = 39 to 304 um along long nets (the
+neighbouring 54-load net, a gated clock root, the rails); the destroyed
+nets include the cleared flip-flop's clock leaf and its 50-load SE net
+at x = 206 um. Which of the violating nets the stage had destroyed was not
+listed. Their cause
 was not read further: whether they come from the nets whose
 wires the stage destroys after global routing's incremental end (routed
 again on their old guides), or from the partial route of the first try.
