@@ -65,6 +65,7 @@ export POST_DETAIL_PLACE_TCL = $(BEACON_FLOW)/supply_connect.tcl
 # net met 0.32 ns by the flow's estimate and read 0.3253 ns with sign-off's
 # extraction.
 export SLEW_MARGIN = 10
+# After global route the margin is 20% (flow/grt_pre.tcl, from run r12).
 export SETUP_SLACK_MARGIN = 0
 # In run r8 one scan path lost 12.3 ps of hold at FF between global route
 # and sign-off's extraction (its capture leaf read 67 ps at FF), against a
@@ -89,6 +90,7 @@ export BEACON_SHIFT_HOLD_MARGIN = 18
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(BEACON_FLOW)/grt_pre.tcl
 # Repair after global route adds buffers, which join the supplies here
 export POST_GLOBAL_ROUTE_TCL = $(BEACON_FLOW)/supply_connect.tcl
 export PRE_FINAL_REPORT_TCL = $(BEACON_FLOW)/final_rc.tcl
