@@ -26,3 +26,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 25,r12,global route,,,,419.42x91.53,,,,,,,0,,signoff_r12.rst
 26,r12,sign-off,137787,13433,18036,419.42x91.53,54.3,,,,,8.7,0,0,signoff_r12.rst
 27,r12 ECO,ECO detailed route,137788,13433,,419.42x91.53,,,,,,,,232,signoff_r12.rst
+28,r13,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r13.rst
+29,r13,global route,,,,419.42x91.53,,,,,,,0,,signoff_r13.rst
+30,r13,sign-off,137800,13433,18038,419.42x91.53,54.3,,,,,9.0,0,0,signoff_r13.rst
