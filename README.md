@@ -11,49 +11,53 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r12, coloured by unit](runs/layout_r12.png)
+![beacon_cru routed, run r13, coloured by unit](runs/layout_r13.png)
 
-The final routed database of run r12, drawn by `scripts/layout_picture.py`: data
+The final routed database of run r13, drawn by `scripts/layout_picture.py`: data
 flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two
 history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,795 cells are left without a unit.
+unit; 0 of 137,808 cells are left without a unit.
 
 ## Status
 
-Not signed off. Run r12 (`runs/signoff_r12.rst`) is one `make signoff` in an empty
-build folder from a fresh clone of commit 9514dd1; the RTL is frozen at 0a96c80. It
-ended `SIGNOFF FAIL` with 27 checks passed and one failed, electrical, on a single
-net:
+Signed off. Run r13 (`runs/signoff_r13.rst`) is one `make signoff` in an empty build
+folder from a fresh clone of commit 00e4c90; the RTL is frozen at 0a96c80. It ended
+`SIGNOFF PASS` with 28 checks passed; lock, frozen, antenna, rebuilt, levels and
+record had nothing to judge (the clone has no locked copy beside it; the release run
+below compares the lock and passes it). `signoff/pending` is empty.
 
-- slew at SS 339.5 ps against 320 on 37 loads of `net8952`, a 68-load placement
-  repair net in the tracker's holdover logic (also 8 pins at TT, 30 at FF, in both
-  modes). Its driver's own output slew is 142.5 ps: the net's wire makes the rest,
-  and the flow's estimates before routing put it under its 10% margin.
+- Electrical passes in both modes: worst slew 277.1 ps at SS against 320. Run r12
+  missed it on one placement repair net, which read 1.194 times global route's slew
+  estimate once extracted; the repair after global route now aims 20% under the
+  limit (`flow/grt_pre.tcl`), and split that net.
+- Slack passes in both modes at every corner: setup +21.3 ps, hold +9.0 ps (FF, func
+  and shift).
 
-Slack now passes in both modes at every corner: hold in shift mode at FF, which
-failed r10 and r11, reads +8.7 ps, since the shift-mode hold repair holds `scan_en`
-at the scan flip-flops and no longer at the port (`flow/gate_case.tcl`). Setup reads
-+22.4 ps. `signoff/pending` is empty.
+The project's clock check misses `clk_q` insertion at SS by 3.8 ps (423.8 ps against
+420; r12 read 420.7 on the same tree); `clk_q` skew (77.0 ps) and every other
+insertion, skew and pair pass, and every FF figure passes. Three attempts on this
+class, the tree hooks of r8, those of r9 and r10, and the trials after r10 (far-branch
+reach, clock layers at global route, removing the first single-load level), have not
+brought it under 420 ps. What limits it: the `clk_q` registers span the 421 um core
+from a clock mux at its middle, through eight buffer levels of about 30 ps each at SS
+after about 90 ps of divider and mux, and each lever tried on the east branch also
+speeds the early west branch, so that `clk_q` skew then breaks its 80 ps
+(`runs/clock_tree.rst`). A chip that balances to the block must take the measured
+insertion, which the timing models carry. The area check, the scan shift through all
+eight chains and the four-state run pass.
 
-The project's clock check misses `clk_q` insertion at SS by 0.7 ps (420.7 ps against
-420); `clk_q` skew (76.3 ps) and every other insertion, skew and pair pass, and every
-FF figure passes. Three attempts on this class, the tree hooks of r8, those of r9 and
-r10, and the trials after r10 (far-branch reach, clock layers at global route,
-removing the first single-load level), have not brought it under 420 ps. What limits
-it: the `clk_q` registers span the 421 um core from a clock mux at its middle,
-through eight buffer levels of about 30 ps each at SS after about 90 ps of divider
-and mux, and each lever tried on the east branch also speeds the early west branch,
-so that `clk_q` skew then breaks its 80 ps (`runs/clock_tree.rst`). The area check,
-the scan shift through all eight chains and the four-state run pass.
+## Release 1.0
 
-The fix tried for the slew miss is the ECO stage on r12's routed database (`make -f
-flow/flow.mk flow-eco ECO_MODE=func ECO_HOLD_MARGIN= ECO_SLEW_MARGIN=10`, then `make
-signoff-eco`). Its slew repair split the net with one buffer, and its detailed route
-ran past the DRT-1231 stop that ended r11's ECO, by clearing the named flip-flop's
-nets and routing again. The route then ended after 64 passes with 232 violations
-(shorts, end-of-line and spacing, on M2 and M3 in the tracker's area), so the ECO
-gave no database for sign-off (`runs/signoff_r12.rst`). No release has been marked.
+Release 1.0 is commit 00e4c90: run r13 was made from a fresh clone of it, then the
+head of main, in an empty build folder, and is the release run
+(`runs/release_1.0.rst`). Its verdict and figures are those of this README. The
+commits after it add records and documents only. `signoff run signoff/beacon_cru.toml
+--release` on r13's build, from commit e32d126 (00e4c90 with r13's recorded figures),
+ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`, with the lock, the project's fault and the record compared and passing. The
+project's clock check still misses `clk_q` insertion at SS (under Status), which
+`signoff` does not judge.
 
 ## Required tools
 
@@ -113,36 +117,36 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures of run r12 (`runs/signoff_r12.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit 9514dd1, RTL frozen at commit
+Figures of run r13 (`runs/signoff_r13.rst`, `runs/runs.csv`): `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit 00e4c90, RTL frozen at commit
 0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own
 extraction and 5% derates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +22.4 ps worst | r12, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | +8.7 ps worst (FF, func and shift) | r12, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 279.8 ps, 51.0 ps at SS; 190.8, 32.2 at FF | r12 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 374.4 ps, 72.4 ps at SS; 234.5, 44.2 at FF | r12 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 420.7 ps (miss by 0.7), 76.3 ps at SS; 282.1, 60.7 at FF | r12 routed |
-| crossing pairs | within 80 ps | s to h 46.3, h to q 54.7, q to h 35.3 ps at SS | r12 routed |
-| clock-pin slew at TT | 60 ps | 49.97 ps | r12, sign-off |
-| slew, capacitance | Liberty and SDC limits | slew 339.5 ps against 320 on one net at SS (miss); capacitance met | r12, sign-off |
-| static IR drop | 3% per rail | 1.73% (12.1 mV, an estimate) | r12, sign-off |
-| routing, DRC, LVS | clean | clean | r12, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r12, sign-off |
-| gate-level bench | every run | pass | r12, sign-off |
-| power at TT, workload | | 63.4 mW (an estimate) | r12, sign-off |
+| setup, both modes, SS/TT/FF | no negative slack | +21.3 ps worst (func, SS) | r13, sign-off |
+| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | r13, sign-off |
+| clk_s insertion, skew | 350 ps, 80 ps | 279.3 ps, 50.4 ps at SS; 190.6, 32.1 at FF | r13 routed |
+| clk_h insertion, skew | 420 ps, 80 ps | 374.5 ps, 72.5 ps at SS; 234.3, 43.8 at FF | r13 routed |
+| clk_q insertion, skew | 420 ps, 80 ps | 423.8 ps (miss by 3.8), 77.0 ps at SS; 284.4, 62.0 at FF | r13 routed |
+| crossing pairs | within 80 ps | s to h 47.0, h to q 57.6, q to h 36.3 ps at SS | r13 routed |
+| clock-pin slew at TT | 60 ps | 49.88 ps | r13, sign-off |
+| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; capacitance 12.46 fF against 23.04 | r13, sign-off |
+| static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | r13, sign-off |
+| routing, DRC, LVS | clean | clean | r13, sign-off |
+| equivalence, RTL match, crossings | proved | pass | r13, sign-off |
+| gate-level bench | every run | pass | r13, sign-off |
+| power at TT, workload | | 63.4 mW (an estimate) | r13, sign-off |
 | update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
 | loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r12 |
-| cell area | | 18,036 um2 | r12, sign-off |
-| utilization | 54% | 54.3% | r12 final, `scripts/area_check.py` |
-| SLVT share | at most 28% of cells | 9.6% | r12 final, `scripts/area_check.py` |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r12, synthesis |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r12, sign-off |
-| scan shift, every chain | pass | 8 of 8 | r12 final, `scripts/scan_shift.py` |
-| detailed-route memory | aim: 80% of the machine | 41.1 GB, 87% (miss) | r12 flow |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r13 |
+| cell area | | 18,038 um2 | r13, sign-off |
+| utilization | 54% | 54.3% | r13 final, `scripts/area_check.py` |
+| SLVT share | at most 28% of cells | 9.6% | r13 final, `scripts/area_check.py` |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r13, synthesis |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r13, sign-off |
+| scan shift, every chain | pass | 8 of 8 | r13 final, `scripts/scan_shift.py` |
+| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | r13 flow |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
@@ -154,21 +158,18 @@ top-level bench, coverage and mutants in CI; the constraints for both modes; the
 to GDS with scan chains, clock gates, the floorplan, the power grid and own
 clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
 r7, each passing since r9), clock-pin slew at TT (missed in r9, passing since r10);
-hold in shift mode (missed in r10 and r11, passing in r12); whole sign-off runs r7 to
-r12 with every miss listed; the hand-off views of r12 with all their checks passing;
-RTL freeze and the frozen outline.
+hold in shift mode (missed in r10 and r11, passing since r12); slew on every net
+(missed in r8 and r12, passing in r13); `SIGNOFF PASS` in run r13 from a clean
+checkout (the misses of runs r7 to r12 are listed in their records); the hand-off views
+of r13 with all their checks passing; RTL freeze and the frozen outline; release 1.0.
 
 Open:
 
-- slew on one net in r12 (339.5 ps against 320, above); the ECO stage's route on
-  r12's database did not end clean (below);
-- `clk_q` insertion at SS in the project's clock check (420.7 ps against 420), left
+- `clk_q` insertion at SS in the project's clock check (423.8 ps against 420), left
   after three attempts, with what limits it under Status;
-- the detailed router's peak of 41.1 GB, 87% of the machine, against an aim of 80%;
-- the 20 ps margin aimed at on each insertion, skew and crossing pair;
-- release 1.0, which waits for closure.
-
-The ECO stage's route sweeps the whole die in its first passes, as a full route
-does, took 1 h 54 min in all and peaked at 44.6 GB on 10 threads; it left 232
-violations whose cause was not read. `ECO_CLEAR_FROM_LOG` now lets it start with the
-DRT-1231 pins already cleared.
+- the detailed router's peak of 41.4 GB, 87.7% of the machine, against an aim of 80%;
+- the 20 ps margin aimed at on each insertion, skew and crossing pair (`clk_h` skew
+  72.5 ps, `clk_q` skew 77.0 ps, `clk_s` insertion 279.3 ps at SS are inside their
+  limits by less);
+- the ECO stage's route, which on r12's database ended after 64 passes with 232
+  violations whose cause was not read (`runs/signoff_r12.rst`); r13 needed no ECO.
