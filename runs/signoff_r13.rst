@@ -89,7 +89,8 @@ The verdict::
    SIGNOFF PASS beacon_cru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 ``lock`` is not applicable in the clone, which has no locked copy beside it
-to compare with; the release run below compares it and passes. ``record``
+to compare with; the release run (``runs/release_1.0.rst``) compares it and
+passes. ``record``
 wrote the run's figures to ``runs/signoff.csv``.
 
 ``electrical`` passes in both modes::
@@ -149,3 +150,18 @@ the routes differ). It stays open after the three attempts of
 ``runs/clock_tree.rst``. The area check read utilization 54.3%, outline
 4.500:1 and SLVT share 9.6%, all passing. The scan shift passed all eight
 chains (437 s). The four-state run passed.
+
+Views
+-----
+
+``make views`` ran inside the run on r13's final database and passed every
+check: GDS, netlist and SPEF equal to their sources, the LEF read back with
+254 pins, the four standalone SDCs timing the same endpoints (27,480 setup;
+27,470 or 27,468 hold) with no slack difference above 0.0000 ps, the models
+within 0.001 ps of flat timing on 134 input and 356 output port edges at SS
+and FF, and the pin table equal to ``doc/pin_order.csv``. The model's
+``clk_q`` insertion at SS runs from 295.2 to 421.8 ps; the clock check reads
+423.8 ps, and the 2 ps between them was not read. ``make views-faults`` was
+then run on these views: each check failed on its bad input, and the target
+passed. ``make signoff`` exits with an error on this run, since the clock
+check is one of the project checks that it runs.
