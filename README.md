@@ -45,7 +45,8 @@ after about 90 ps of divider and mux, and each lever tried on the east branch al
 speeds the early west branch, so that `clk_q` skew then breaks its 80 ps
 (`runs/clock_tree.rst`). A chip that balances to the block must take the measured
 insertion, which the timing models carry. The area check, the scan shift through all
-eight chains and the four-state run pass.
+eight chains and the four-state run pass. `make signoff` runs these project checks after
+`signoff`, and so exits with an error on r13 because of the clock check.
 
 ## Release 1.0
 
