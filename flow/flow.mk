@@ -8,6 +8,14 @@ FLOW_CORES ?= 8
 # the peak on twelve threads (run r7), 41.9 GB on ten (run r8), and 30 GB at
 # a tenth of the first pass of an ECO route on four.
 FLOW_ROUTE_CORES ?= 12
+# With glibc's allocator the router's resident memory stays at the level of
+# its busiest batch of workers: 38.4 GB at the end of the first pass of run
+# r13, 42.4 GB at the peak (87.7% of 48 GB). Under jemalloc the same router
+# on r13's global route fell back to 9.9 GB between batches (30% of the first
+# pass, against 29.9 GB). Global and detailed routing, and the ECO's route,
+# run with it preloaded, and stop if it is missing (Debian: libjemalloc2).
+FLOW_MALLOC ?= /lib/x86_64-linux-gnu/libjemalloc.so.2
+FLOW_WITH_MALLOC = test -f $(FLOW_MALLOC) || { echo "missing $(FLOW_MALLOC) (apt-get install libjemalloc2)"; exit 1; }; LD_PRELOAD=$(FLOW_MALLOC)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/beacon_cru/$(FLOW_VARIANT)
 
@@ -50,7 +58,7 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
 flow-route: flow-cts
-	$(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) route
+	$(FLOW_WITH_MALLOC) $(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) route
 
 flow-final: flow-route
 	$(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) finish
@@ -89,7 +97,7 @@ flow-eco:
 	test -f $(ECO_SPEF_DIR)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)
 	$(if $(ECO_CLEAR_FROM_LOG),cp $(ECO_CLEAR_FROM_LOG) $(ECO_RESULTS)/eco_clear_from.log,rm -f $(ECO_RESULTS)/eco_clear_from.log)
-	$(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
+	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
 	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
 	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SLEW_MARGIN="$(ECO_SLEW_MARGIN)" \

@@ -943,6 +943,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 829 "Upsized $upsized tree buffers for clock slew."
 
+source $::env(BEACON_FLOW)/late_chain.tcl
+
 # TIMING REPAIR
 # A trial build of the tree (scripts/cts_trial.tcl) stops before repair.
 if {[info exists ::env(BEACON_CTS_TRIAL)]} {
