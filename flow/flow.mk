@@ -9,11 +9,12 @@ FLOW_CORES ?= 8
 # a tenth of the first pass of an ECO route on four.
 FLOW_ROUTE_CORES ?= 12
 # With glibc's allocator the router's resident memory stays at the level of
-# its busiest batch of workers: 38.4 GB at the end of the first pass of run
-# r13, 42.4 GB at the peak (87.7% of 48 GB). Under jemalloc the same router
-# on r13's global route fell back to 9.9 GB between batches (30% of the first
-# pass, against 29.9 GB). Global and detailed routing, and the ECO's route,
-# run with it preloaded, and stop if it is missing (Debian: libjemalloc2).
+# its busiest batch of workers: 37.0 GB at the end of the first pass of run
+# r13, 40.4 GB at that pass's peak and 42.4 GB in the second (87.7% of the
+# machine). Under jemalloc the same first pass on r13's global route gave the
+# same 35,975 violations, ended at 4.3 GB and peaked at 37.6 GB, in 23.6
+# minutes against 26.8. Global and detailed routing, and the ECO's route, run
+# with it preloaded, and stop if it is missing (Debian: libjemalloc2).
 FLOW_MALLOC ?= /lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_WITH_MALLOC = test -f $(FLOW_MALLOC) || { echo "missing $(FLOW_MALLOC) (apt-get install libjemalloc2)"; exit 1; }; LD_PRELOAD=$(FLOW_MALLOC)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
