@@ -66,6 +66,8 @@ project's clock check still misses `clk_q` insertion at SS (under Status), which
   Only `SIGNOFF PASS` from it counts as signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
   `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy.
+- jemalloc (Debian's `libjemalloc2`), which routing preloads to keep the detailed
+  router's memory down (`flow/flow.mk`). The routing stages stop if it is missing.
 
 ## Test
 
