@@ -392,8 +392,9 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
     With h_resets, a window is lost when it holds an invalid sample, when the clk_h domain is in
     reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to the
     clk_q edge that captures its last bin pair, 560 clk_s edges after its last write), and when it is
-    the first window to start after the release, which the overlap buffer's read side ignores. A
-    reset that first acts on that capture edge or later leaves the window whole.
+    the first window to start after the release with its older hop begun before it, which the overlap
+    buffer's read side ignores. When hop 0 of a clk_q release starts after the rst_h_n release, window 0
+    is read. A reset that first acts on that capture edge or later leaves the window whole.
     """
     samples_i, samples_q, valid, edges = decimator_trace(sample0, sample1, HOP_CLK_S * (windows + 1) + 200,
                                                          start, kind, h_resets)
@@ -412,7 +413,7 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
         for fall, rise in h_resets:
             low = even_at_or_after(fall)
             high = even_at_or_after(rise) + H_RELEASE
-            first_after = begin > high and (number == 0 or write_edge[start_sample] <= high)
+            first_after = begin > high and write_edge[start_sample] <= high
             lost = lost or (begin <= high and finish > low) or first_after
         if lost:
             continue
