@@ -80,7 +80,8 @@
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=idle +seed=10",
-      "+test=restart +seed=11"
+      "+test=restart +seed=11",
+      "+test=staggered +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

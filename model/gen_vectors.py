@@ -72,6 +72,15 @@ H_RESET_MIN = 2                     # clk_s cycles of each rst_h_n pulse
 # last pair, so window 15 is whole and window 16 never reaches the extractor.
 H_RESET_LINES = (5308, 8889)
 
+# Staggered resets: rst_q_n falls before STAGGER_Q_LINE for four lines, just after window 11 has been read, so
+# that window is still in the FFT when the extractor leaves reset. rst_h_n is low from STAGGER_H_FALL to
+# STAGGER_H_RISE, which holds back hop 0 of the new count. Lines count from the power-up release.
+STAGGER_Q_LINE = 6292
+STAGGER_Q_LENGTH = 4
+STAGGER_H_FALL = 6356
+STAGGER_H_RISE = 6524
+STAGGER_UPDATES = 6
+
 
 # STIMULUS
 
@@ -600,6 +609,27 @@ def restart(offset_ns):
     write_lines(os.path.join(OUTPUT, "restart", "expect_restart.hex"), lines)
 
 
+def staggered(offset_ns):
+    """Periodic comb with rst_q_n and then rst_h_n at fixed lines, and the first updates after them.
+
+    After the release the bench swaps in the table that both banks still hold, so the registers keep
+    their reset values. The window that was in the FFT at the rst_q_n pulse is captured without a
+    live bank and gives no update.
+    """
+    table = table_of(COMB_BINS)
+    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
+    note = "32 pilots, 0.25 ns timing error, played in a loop"
+    emit("staggered", sample0, sample1, configuration(table), note, [("table_a", table)])
+    start = STAGGER_Q_LINE + STAGGER_Q_LENGTH
+    pulse = (STAGGER_H_FALL - start, STAGGER_H_RISE - start)
+    words = configuration(table, write_registers=False)
+    updates = chained_updates(sample0, sample1, words, STAGGER_UPDATES + 2, start % len(sample0), KIND_Q,
+                              h_resets=[pulse])
+    write_expect(os.path.join(OUTPUT, "staggered"), updates[:STAGGER_UPDATES],
+                 f"{note}, rst_q_n low from line {STAGGER_Q_LINE} to {start}, rst_h_n low from line "
+                 f"{STAGGER_H_FALL} to {STAGGER_H_RISE}; windows count from the rst_q_n release")
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -609,6 +639,7 @@ def main():
     periodic(offset_ns)
     config(offset_ns)
     restart(offset_ns)
+    staggered(offset_ns)
 
 
 if __name__ == "__main__":

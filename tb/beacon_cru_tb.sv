@@ -38,6 +38,9 @@ module beacon_cru_tb;
   localparam int RESTART_SPACING = 2048;    // restart lines in the vectors lie this far apart
   localparam int RESTART_UPDATES = 4;       // updates after each restart that the vectors give
   localparam int H_RESET_LINES [2] = '{5308, 8889};  // the restart run pulls rst_h_n low before these lines
+  localparam int STAGGER_Q_LINE = 6292;     // staggered run: rst_q_n low before this line for RESET_MIN_Q lines
+  localparam int STAGGER_H_FALL = 6356;     // and rst_h_n low from this line
+  localparam int STAGGER_H_RISE = 6524;     // to this one
   localparam int ERROR_LIMIT = 20;
   localparam int KIND_S = 1;
   localparam int KIND_H = 2;
@@ -206,6 +209,7 @@ module beacon_cru_tb;
   // ALIGNED RELEASES
   bit     release_wanted = 1'b0;     // release once the next clk_q edge meets a restart line
   bit     h_reset_planned = 1'b0;
+  bit     stagger_planned = 1'b0;
   int     h_reset_index = 0;
   int     restart_kind;
   longint restart_line;
@@ -578,6 +582,8 @@ module beacon_cru_tb;
       h_reset_index++;
       h_reset_planned = h_reset_index < $size(H_RESET_LINES);
     end
+    if (stagger_planned)
+      stagger_resets();
     if (release_wanted && position == 3 && ((stream_index - 1) % adc_lines) % RESTART_SPACING < 4) begin
       release_wanted = 1'b0;
       restart_line = (stream_index - 1) % adc_lines;
@@ -1177,6 +1183,52 @@ module beacon_cru_tb;
     end
   endtask
 
+  // STAGGERED RESETS
+  // Pins change with the line that the next clk_s edge samples, as the vectors' generator places them.
+  task automatic stagger_resets();
+    longint line;
+    line = stream_index - 1;
+    if (line == STAGGER_Q_LINE)
+      assert_resets(KIND_Q);
+    if (line == STAGGER_Q_LINE + RESET_MIN_Q) begin
+      rst_q_n = 1'b1;
+      queue_swap();
+      expect_active = expect_lines > 0;
+    end
+    if (line == STAGGER_H_FALL) begin
+      rst_h_n = 1'b0;
+      reset_count++;
+    end
+    if (line == STAGGER_H_RISE) begin
+      rst_h_n = 1'b1;
+      stagger_planned = 1'b0;
+    end
+  endtask
+
+  // A short rst_q_n just after a window has been read leaves that window in the FFT, and the extractor,
+  // already out of reset, captures it. rst_h_n then holds back hop 0 of the new count, so the new windows
+  // reach the extractor about 350 clk_q cycles after it. Pilots on odd bins must still take their half
+  // turn on odd windows of the new count, which the model's words show.
+  task automatic run_staggered();
+    longint limit_q;
+    configure_and_track("first configuration");
+    if (stream_index - 1 >= STAGGER_Q_LINE)
+      fail("tracking came after the line of the staggered rst_q_n");
+    stagger_planned = 1'b1;
+    while (stagger_planned && !finished)
+      @(cycle_done);
+    $display("STAGGER rst_q_n low before lines %0d to %0d, rst_h_n low before lines %0d to %0d", STAGGER_Q_LINE,
+             STAGGER_Q_LINE + RESET_MIN_Q - 1, STAGGER_H_FALL, STAGGER_H_RISE - 1);
+    limit_q = q_edges + (expect_lines + 6) * HOP;
+    while (expect_index < expect_lines && q_edges < limit_q)
+      @(cycle_done);
+    expect_active = 1'b0;
+    if (expect_lines == 0 || expect_index < expect_lines)
+      fail($sformatf("%0d of %0d updates after the staggered resets compared", expect_index, expect_lines));
+    if (state_now != STATE_TRACKING)
+      fail("no tracking after the staggered resets");
+  endtask
+
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
   // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
   // reset values after each release.
@@ -1302,6 +1354,7 @@ module beacon_cru_tb;
       "alignment": run_alignment();
       "idle": run_idle();
       "restart": run_restart();
+      "staggered": run_staggered();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
