@@ -203,12 +203,23 @@ Runs
        registers must be back at their reset values. A reset that leaves any
        tracker state or register behind shows here.
      - L3, R2
+   * - ``+test=staggered +seed=12``
+     - A periodic comb with pilots on odd and even bins. After tracking,
+       ``rst_q_n`` is low for its minimum length before line 6292, three
+       ``clk_q`` cycles after window 11's last sample has been read. That
+       window is still in the FFT, and the extractor, out of reset by then,
+       captures it without a live bank, so it gives no update. ``rst_h_n`` is
+       then low from line 6356 to line 6523, which holds back hop 0 of the
+       new count by 61 ``clk_q`` cycles. A swap alone brings the table back,
+       and the first six updates of the new count are compared with the
+       model.
+     - R2
 
 Run times
 ---------
 
 Verilator 5.046, one thread, on the RTL as it stands. ``signoff run --only
-bench`` passes all 11 runs, with under 1 s of simulation in all.
+bench`` passes all 12 runs, with under 2 s of simulation in all.
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +260,21 @@ bench`` passes all 11 runs, with under 1 s of simulation in all.
      - 15,740
      - 48
      - 0.21 s
+   * - staggered
+     - 2,780
+     - 6
+     - 0.05 s
 
-Coverage from these runs is 99.7% of lines and 98.9% of branches. They catch
-29 of 30 drawn mutants, and 16 of 20 in control logic.
+Coverage from the first 11 runs is 99.7% of lines and 98.9% of branches,
+and it was not measured again with the staggered run. The 12 runs catch 29
+of 30 drawn mutants, and 17 of 20 in control logic.
 
 Surviving mutants
 -----------------
 
 Every mutant that survived a draw was traced to what it changes at the
-ports. Two now fail a run. The other five change nothing at the ports under
-legal stimulus, for the reasons below.
+ports. Three now fail a run. The other four change nothing at the ports
+under legal stimulus, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +291,9 @@ legal stimulus, for the reasons below.
        changes by K times the sum of all weights. That sum is zero for a
        legal bank, whose positive bins come first because it is sorted.
        With 20-bit weights that sum to zero, the 24-bit sum of the positive
-       weights never saturates.
+       weights never saturates. Every unwrap step is below half a turn, so
+       the 32 phases stay within 16 turns, either way, and the 128-turn
+       saturation of the unwrapped phase never acts.
    * - ``divider.sv:20``, ``load`` inverted for the divisor register
      - The first quotient bit of the gain divide uses ``P00 + R`` from
        before the covariance prediction.
@@ -297,7 +315,10 @@ legal stimulus, for the reasons below.
        readback restarts at the holdover entry and its result is taken at
        the third holdover event, 384 cycles later. A stale completion within
        two cycles of the restart is overwritten by the real one within 260
-       cycles.
+       cycles. A readback that a good window's update cuts short leaves
+       only values that the next readback replaces. The holdover run has
+       a short loss (three bad windows, fewer than ``LOST_WINDOWS``) and a
+       long one, and both match the model with this mutant.
    * - ``comb_fit.sv:297``, ``fit_done`` stuck at 1
      - A window event without a window is taken as good when the window
        before it was good, so the filter updates with the old fit instead
@@ -311,14 +332,17 @@ legal stimulus, for the reasons below.
        and has the prediction ready at 47. Windows reach the tracker on the
        128-cycle grid of the overlap buffer's write side, which only a
        ``clk_q`` reset moves, and that reset also sends the tracker to idle.
+       The one window off that grid, left in the FFT by a short ``rst_q_n``,
+       reaches an idle tracker before any bank is swapped in.
    * - ``pilot_extractor.sv:157``, ``hop_timer[6]`` inverted
-     - The window parity changes for windows that start 63 to 126 cycles
-       (modulo 128) after the first window counted since the reset.
-     - Not visible. Windows start on the 128-cycle grid. The only other
-       start is a window still in the FFT when a short ``clk_q`` reset
-       asserts, which leads the first new window by about 290 to 300 cycles
-       (34 to 45 off the grid). In the reset runs the first window after a
-       release is captured 296 to 301 cycles after it.
+     - The window parity changes for windows that start 64 to 127 cycles
+       (modulo 128) after the first window captured since the reset.
+     - ``staggered``: the window left in the FFT by ``rst_q_n`` starts the
+       count, and ``rst_h_n`` holds back the new windows to 350 cycles
+       after it. The half turn then goes to the even windows of the new
+       count, and all six compared updates fail (update 0: DCO
+       ``7ffbeb05``, model ``7ffe84b5``). Without ``rst_h_n`` the new
+       windows come 290 to 300 cycles after it, where the mutant agrees.
 
 Vectors
 -------
@@ -349,7 +373,9 @@ comments.
    * - ``expect.hex``
      - one update per line: window, ``out_dco``, ``out_lo0`` to ``out_lo3``,
        state. The window is the overlap buffer's number (hops w-1 and w). In
-       ``restart`` it covers the start of the run with its ``rst_h_n`` pulses.
+       ``restart`` it covers the start of the run with its ``rst_h_n`` pulses,
+       and in ``staggered`` the first six updates after the ``rst_q_n``
+       release, with windows counted from that release.
    * - ``expect_restart.hex``
      - as ``expect.hex``, led by the reset kind (1 block, 4 ``clk_q`` alone)
        and the stream line of the first ``clk_q`` edge after the release, for
@@ -475,13 +501,28 @@ Open points
 * For ``rst_h_n`` alone the generator takes the windows lost from the
   overlap and FFT notes: a window with an invalid sample, a window read or in
   the FFT while the ``clk_h`` domain is in reset, and the first window to
-  start after the release. A window stays whole when the reset first acts on
-  the ``clk_q`` edge that captures its last bin pair (560 ``clk_s`` edges
-  after its last overlap write) or later, and is lost when it acts one
-  ``clk_h`` edge earlier. With pulses before lines 5296 to 5308 of the
-  restart stream the RTL loses window 8 up to line 5302 and keeps it from
-  line 5304, which is this edge. The RTL agrees with the generator for the
-  two placements of the restart run.
+  start after the release while its older hop began before it. When hop 0 of
+  a ``clk_q`` release starts after the ``rst_h_n`` release, that window is
+  read, as the staggered run shows. A window stays whole when the reset
+  first acts on the ``clk_q`` edge that captures its last bin pair (560
+  ``clk_s`` edges after its last overlap write) or later, and is lost when
+  it acts one ``clk_h`` edge earlier. With pulses before lines 5296 to 5308
+  of the restart stream the RTL loses window 8 up to line 5302 and keeps it
+  from line 5304, which is this edge. The RTL agrees with the generator for
+  the two placements of the restart run.
 * The reset run checks its first updates through the output rule and the
   state only. The word-for-word check after resets is in the restart run,
   whose releases are placed on known stream lines.
+* The extractor counts the window parity from the first window captured
+  after a ``clk_q`` reset, and that can be a window left in the FFT by a
+  short ``rst_q_n``. The model counts windows from hop 0 of the new count.
+  The two agree while the new windows arrive 0 to 127 cycles, modulo 256,
+  after the window left in the FFT. They arrive 290 to 300 cycles after it
+  when ``rst_q_n`` acts alone, and 350 in the staggered run. With
+  ``rst_h_n`` held until line 6927 instead of 6523, they arrive 450 cycles
+  after it. In a trial build of the staggered run with that pulse and
+  vectors from the generator, the RTL put the half turn on the even
+  windows of the new count and all six updates differed from the model
+  (update 0: DCO ``8006d14d``, model ``80053232``). The RTL and the bench
+  are unchanged. Either the extractor must count from the new hop 0 or the
+  extractor notes must state this case.
