@@ -1194,3 +1194,147 @@ the early ``clk_q`` branches (the tracker's, at the west end) held back as
 much, and was not adopted. Global route read the latest ``clk_q`` register
 35 ps above sign-off's extraction of r10's routed layout (455.5 ps against
 420.6 from the pin).
+
+Run r13's latest leaf and the late chain
+----------------------------------------
+
+Run r13 read 423.8 ps of ``clk_q`` insertion at SS with sign-off's
+extraction. Read leaf by leaf on its final database and SS extraction, one
+corner in the session, only one leaf was over the budget:
+
+.. list-table:: r13, SS, latest clk_q leaves
+   :header-rows: 1
+
+   * - leaf
+     - latest register, ps
+     - registers over 405 ps
+   * - ``clkbuf_leaf_156_clk_q_regs`` (third half-band filter, east end)
+     - 423.8
+     - 30
+   * - ``clkbuf_leaf_154_clk_q_regs`` (the same filter)
+     - 418.1
+     - 26
+   * - ``clkbuf_4_1__f__125671_`` (behind the nested Kalman gate)
+     - 414.2
+     - 23
+   * - ``clkbuf_sram_11`` (holdover history macro)
+     - 412.4
+     - 1
+
+The latest register's clock path after the mux, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - location, um
+     - input, ps
+     - output, ps
+   * - ``clkbuf_root_u_mux_q`` (BUFx24)
+     - 215, 44
+     - 118.6
+     - 144.6
+   * - ``clkbuf_0_clk_q_regs`` (BUFx12)
+     - 208, 47
+     - 149.7
+     - 176.7
+   * - ``clkbuf_1_1_0_clk_q_regs`` (BUFx8, one load)
+     - 243, 47
+     - 179.6
+     - 205.9
+   * - ``clkbuf_1_1_1_clk_q_regs`` (BUFx8)
+     - 289, 47
+     - 210.6
+     - 236.8
+   * - ``clkbuf_2_2_0_clk_q_regs`` (BUFx8)
+     - 294, 46
+     - 237.8
+     - 266.7
+   * - ``clkbuf_3_5_0_clk_q_regs`` (BUFx24)
+     - 328, 38
+     - 274.0
+     - 304.6
+   * - ``clkbuf_5_23_0_clk_q_regs`` (BUFx24)
+     - 359, 27
+     - 323.9
+     - 357.8
+   * - ``clkbuf_leaf_156_clk_q_regs`` (BUFx12)
+     - 404, 31
+     - 377.9
+     - 417.1
+
+``clkbuf_1_1_0`` has one load, 46 um east of it, and its driver stands 35 um
+to the west. The chained-buffer rule measures 81 um from driver to load and
+keeps it, because its reach is 50 um.
+
+Each trial below ran global route on r13's ``4_cts.odb`` in a session with
+the slow corner alone and ``estimate_parasitics -global_routing``. Global
+route reads ``clk_q`` about 30 ps above sign-off's extraction, so each
+register's figure is predicted as its r13 sign-off arrival plus the change
+that the trial made at global route.
+
+.. list-table:: Trials on r13's tree, ps from the clk_s pin at SS
+   :header-rows: 1
+
+   * - trial
+     - clk_q latest, global route
+     - clk_q skew, global route
+     - clk_q latest, predicted at sign-off
+     - clk_q skew, predicted at sign-off
+   * - r13's tree
+     - 455.5
+     - 73.2
+     - 423.8 (r13)
+     - 77.0 (r13)
+   * - double width and spacing on the 151 clock nets above the leaves
+     - 426.0
+     - 70.8
+     - not used, see below
+     -
+   * - tree buffers with loads over 40 um away moved to their loads' centroid (13 buffers)
+     - 456.5
+     - 73.1
+     - not computed
+     -
+   * - ``clkbuf_1_1_0`` removed
+     - 454.3
+     - 70.8
+     - 416.9
+     - 70.0
+   * - ``clkbuf_1_1_0`` and its west twin ``clkbuf_1_0_0`` removed
+     - 454.3
+     - 85.4
+     - not computed
+     -
+
+The wide rule took 29.5 ps off at global route, whose estimate scales a
+wire's resistance with its width. Sign-off's extraction does not. OpenRCX
+with the platform's rules, on one 100 um M4 wire at widths of 0.024, 0.048
+and 0.120 um, gave 1,804, 1,805 and 1,806 ohms, since the rules hold one
+width a layer. The same test by layer gave, per 100 um, 2,972 ohms and
+6.3 fF on M2, 1,804 ohms and 6.7 fF on M4, 1,900 ohms and 6.7 fF on M5, and
+1,188 ohms and 9.5 fF on M6. The product of the two differs by under 10%
+from M4 to M7, so neither a wider rule nor a higher layer shortens the
+tree's wires at sign-off. Neither was adopted.
+
+Removing ``clkbuf_1_1_0`` moved each of the 3,540 registers below it by
+-17.1 to -18.2 ps and no other register by more than 1 ps, except the west
+subtree behind ``clkbuf_0_clk_q_regs``, whose holdover history macro came
+4.5 ps later because that buffer now drives the long east wire itself. Its
+west twin leads to the configuration link, which holds the earliest ungated
+registers, and removing it as well gave 85.4 ps of skew.
+
+The hooks gained the late-chain rule (``flow/late_chain.tcl``), after the
+tree slew rule. A single-load buffer of the tree builder on the clock path
+of the latest ``clk_q`` register is removed, and its load joins its input
+net, when the domain's skew at tree time, with the buffer's whole delay
+taken off every register below it, stays at or under 70 ps. Run on r13's
+tree database it removed ``clkbuf_1_1_0`` alone::
+
+   [INFO FLW-0837] Late chain: clkbuf_1_1_0_clk_q_regs (BUFx8_ASAP7_75t_SL, 28.2 ps, 3540 registers below), skew 64.7 to 67.9 ps, latest 459.0 to 458.5 ps.
+   [INFO FLW-0837] Late chain: clkbuf_0_clk_q (BUFx12_ASAP7_75t_SL, 37.9 ps, 1141 registers below), skew 64.1 to 80.6 ps, latest 458.5 to 457.8 ps.
+   [INFO FLW-0838] Late chain: removed 1 buffers (clkbuf_1_1_0_clk_q_regs).
+
+The rule leaves ``clkbuf_0_clk_q_regs`` at its size, so the west subtree
+carries the 4.5 ps noted above. The predicted margin is about 3 ps, not the
+20 ps aimed at.
