@@ -29,3 +29,7 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 28,r13,clock tree,,,,419.42x91.53,,,,,,17.8,,,signoff_r13.rst
 29,r13,global route,,,,419.42x91.53,,,,,,,0,,signoff_r13.rst
 30,r13,sign-off,137800,13433,18038,419.42x91.53,54.3,,,,,9.0,0,0,signoff_r13.rst
+31,r13 trials,global route,,,,419.42x91.53,,,,,,,,,clock_tree.rst
+32,r14,clock tree,,,,419.42x91.53,,,,,,9.3,,,signoff_r14.rst
+33,r14,global route,,,,419.42x91.53,,,,,,,0,,signoff_r14.rst
+34,r14,sign-off,137622,13433,18025,419.42x91.53,54.3,,,,,-3.0,0,0,signoff_r14.rst
