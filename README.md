@@ -11,49 +11,47 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r13, coloured by unit](runs/layout_r13.png)
+![beacon_cru routed, run r14, coloured by unit](runs/layout_r14.png)
 
-The final routed database of run r13, drawn by `scripts/layout_picture.py`: data
+The final routed database of run r14, drawn by `scripts/layout_picture.py`: data
 flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two
 history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,808 cells are left without a unit.
+unit; 0 of 137,630 cells are left without a unit. Release 1.0 (run r13) has the same
+floorplan and placement (`runs/layout_r13.png`).
 
 ## Status
 
-Signed off. Run r13 (`runs/signoff_r13.rst`) is one `make signoff` in an empty build
-folder from a fresh clone of commit 00e4c90; the RTL is frozen at 0a96c80. It ended
-`SIGNOFF PASS` with 28 checks passed; lock, frozen, antenna, rebuilt, levels and
-record had nothing to judge (the clone has no locked copy beside it; the release run
-below compares the lock and passes it). `signoff/pending` is empty.
+The head of main is not signed off. Run r14 (`runs/signoff_r14.rst`) is one `make
+signoff` in an empty build folder from a fresh clone, synthesis to placement on commit
+0d588f5 and the tree onward on commit 57b2058, which changes nothing read before the
+tree. It ended `SIGNOFF FAIL` with 27 checks passed and one failed: hold in shift mode
+at FF misses by 3.0 ps on one endpoint of 27,290 (`scan_in[4]` to the scan input of a
+CORDIC register), listed in `signoff/pending`. Every project check passes on r14.
 
-- Electrical passes in both modes: worst slew 277.1 ps at SS against 320. Run r12
-  missed it on one placement repair net, which read 1.194 times global route's slew
-  estimate once extracted; the repair after global route now aims 20% under the
-  limit (`flow/grt_pre.tcl`), and split that net.
-- Slack passes in both modes at every corner: setup +21.3 ps, hold +9.0 ps (FF, func
-  and shift).
+- The project's clock check now passes at SS and FF: `clk_q` insertion 416.8 ps at SS
+  against 420 (r13: 423.8), `clk_q` skew 67.0 ps (r13: 77.0). The late-chain rule
+  (`flow/late_chain.tcl`) takes a single-load buffer out of the path of the latest
+  `clk_q` registers, where the three earlier attempts of `runs/clock_tree.rst` had
+  failed.
+- The same change moved the shift inputs' reference register 20.4 ps earlier at SS,
+  which caused the hold miss. The hold ECO stage (`make flow-eco ECO_MODE=shift`, then
+  `make signoff-eco`) is the fix; it was not run on r14.
+- The detailed router peaked at 77.9% of the machine's memory (r13: 87.7%), with
+  jemalloc preloaded for routing.
 
-The project's clock check misses `clk_q` insertion at SS by 3.8 ps (423.8 ps against
-420; r12 read 420.7 on the same tree); `clk_q` skew (77.0 ps) and every other
-insertion, skew and pair pass, and every FF figure passes. Three attempts on this
-class, the tree hooks of r8, those of r9 and r10, and the trials after r10 (far-branch
-reach, clock layers at global route, removing the first single-load level), have not
-brought it under 420 ps. What limits it: the `clk_q` registers span the 421 um core
-from a clock mux at its middle, through eight buffer levels of about 30 ps each at SS
-after about 90 ps of divider and mux, and each lever tried on the east branch also
-speeds the early west branch, so that `clk_q` skew then breaks its 80 ps
-(`runs/clock_tree.rst`). A chip that balances to the block must take the measured
-insertion, which the timing models carry. The area check, the scan shift through all
-eight chains and the four-state run pass. `make signoff` runs these project checks after
-`signoff`, and so exits with an error on r13 because of the clock check.
+Release 1.0 (run r13, commit 00e4c90) is signed off by `signoff` (`SIGNOFF PASS`, 28
+checks passed), with the project's clock check missing `clk_q` insertion at SS by 3.8
+ps there. `make signoff` runs the project checks after `signoff`, and so exits with an
+error on both r13 (clock check) and r14 (sign-off).
 
 ## Release 1.0
 
 Release 1.0 is commit 00e4c90: run r13 was made from a fresh clone of it, then the
 head of main, in an empty build folder, and is the release run
-(`runs/release_1.0.rst`). Its verdict and figures are those of this README. The
-commits after it add records and documents only. `signoff run signoff/beacon_cru.toml
+(`runs/release_1.0.rst`). Its figures are the r13 column of the table below. Later
+commits change the clock-tree hooks and routing's allocator (measured by run r14) and
+add one bench run (the staggered resets, not yet in a whole run). `signoff run signoff/beacon_cru.toml
 --release` on r13's build, from commit e32d126 (00e4c90 with r13's recorded figures),
 ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`, with the lock, the project's fault and the record compared and passing. The
@@ -120,39 +118,43 @@ a run repeats exactly.
 
 ## Targets and results
 
-Figures of run r13 (`runs/signoff_r13.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit 00e4c90, RTL frozen at commit
-0a96c80. Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own
-extraction and 5% derates.
+Figures of runs r13 (release 1.0, `runs/signoff_r13.rst`) and r14 (the head's flow,
+`runs/signoff_r14.rst`), each a `make signoff SIGNOFF_ARGS=--record` in an empty build
+folder of a fresh clone, RTL frozen at commit 0a96c80. Sign-off times the layout at SS
+(0.63 V, 100 C), TT and FF with its own extraction and 5% derates.
 
-| target | limit | measured | run |
+| target | limit | r13, release 1.0 | r14, head |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +21.3 ps worst (func, SS) | r13, sign-off |
-| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | r13, sign-off |
-| clk_s insertion, skew | 350 ps, 80 ps | 279.3 ps, 50.4 ps at SS; 190.6, 32.1 at FF | r13 routed |
-| clk_h insertion, skew | 420 ps, 80 ps | 374.5 ps, 72.5 ps at SS; 234.3, 43.8 at FF | r13 routed |
-| clk_q insertion, skew | 420 ps, 80 ps | 423.8 ps (miss by 3.8), 77.0 ps at SS; 284.4, 62.0 at FF | r13 routed |
-| crossing pairs | within 80 ps | s to h 47.0, h to q 57.6, q to h 36.3 ps at SS | r13 routed |
-| clock-pin slew at TT | 60 ps | 49.88 ps | r13, sign-off |
-| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; capacitance 12.46 fF against 23.04 | r13, sign-off |
-| static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | r13, sign-off |
-| routing, DRC, LVS | clean | clean | r13, sign-off |
-| equivalence, RTL match, crossings | proved | pass | r13, sign-off |
-| gate-level bench | every run | pass | r13, sign-off |
-| power at TT, workload | | 63.4 mW (an estimate) | r13, sign-off |
-| update interval | at most 128 clk_q cycles | 128 | bench `+test=workload` |
-| loop latency | at most 400 clk_q cycles | 209 | bench `+test=workload` |
-| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | r13 |
-| cell area | | 18,038 um2 | r13, sign-off |
-| utilization | 54% | 54.3% | r13 final, `scripts/area_check.py` |
-| SLVT share | at most 28% of cells | 9.6% | r13 final, `scripts/area_check.py` |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | r13, synthesis |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | r13, sign-off |
-| scan shift, every chain | pass | 8 of 8 | r13 final, `scripts/scan_shift.py` |
-| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | r13 flow |
+| setup, both modes, SS/TT/FF | no negative slack | +21.3 ps worst (func, SS) | +23.5 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | -3.0 ps (shift, FF, one endpoint; miss); func +9.2 ps at FF |
+| clk_s insertion, skew | 350 ps, 80 ps | 279.3, 50.4 ps at SS; 190.6, 32.1 at FF | 278.6, 50.5 ps at SS; 190.2, 32.3 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 374.5, 72.5 ps at SS; 234.3, 43.8 at FF | 374.5, 73.3 ps at SS; 234.3, 44.5 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 423.8 (miss by 3.8), 77.0 ps at SS; 284.4, 62.0 at FF | 416.8, 67.0 ps at SS; 273.9, 51.8 at FF |
+| crossing pairs | within 80 ps | s to h 47.0, h to q 57.6, q to h 36.3 ps at SS | s to h 47.2, h to q 39.1, q to h 16.9 ps at SS |
+| clock-pin slew at TT | 60 ps | 49.88 ps | 49.78 ps |
+| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; 12.46 fF against 23.04 | slew 273.3 ps at SS; 12.09 fF |
+| static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | 1.73% VDD, 1.56% VSS (an estimate) |
+| routing, DRC, LVS | clean | clean | clean |
+| equivalence, RTL match, crossings | proved | pass | pass |
+| gate-level bench | every run | pass | pass |
+| power at TT, workload | | 63.4 mW (an estimate) | 63.4 mW (an estimate) |
+| update interval | at most 128 clk_q cycles | 128 | 128 |
+| loop latency | at most 400 clk_q cycles | 209 | 209 |
+| outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
+| cell area | | 18,038 um2 | 18,025 um2 |
+| utilization | 54% | 54.3% | 54.3% |
+| SLVT share | at most 28% of cells | 9.6% | 9.6% |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | 130,971 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | 99.7%, 99.0%; pass |
+| scan shift, every chain | pass | 8 of 8 | 8 of 8 |
+| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | 36.8 GiB, 77.9% |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
-sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin.
+sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
+update interval and loop latency come from the bench's `+test=workload`, and the
+area, utilization and SLVT share from `scripts/area_check.py`. With the staggered
+reset run added after r14, the bench catches 29 of 30 drawn mutants and 17 of 20 in
+control logic (`doc/units/verification.rst`).
 
 ## Closed and open
 
@@ -161,18 +163,26 @@ top-level bench, coverage and mutants in CI; the constraints for both modes; the
 to GDS with scan chains, clock gates, the floorplan, the power grid and own
 clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
 r7, each passing since r9), clock-pin slew at TT (missed in r9, passing since r10);
-hold in shift mode (missed in r10 and r11, passing since r12); slew on every net
-(missed in r8 and r12, passing in r13); `SIGNOFF PASS` in run r13 from a clean
-checkout (the misses of runs r7 to r12 are listed in their records); the hand-off views
-of r13 with all their checks passing; RTL freeze and the frozen outline; release 1.0.
+slew on every net (missed in r8 and r12, passing since r13); `SIGNOFF PASS` in run r13
+from a clean checkout (the misses of runs r7 to r12 are listed in their records); the
+hand-off views of r13 with all their checks passing; RTL freeze and the frozen
+outline; release 1.0; `clk_q` insertion and every other clock figure of the project's
+clock check (missed from r8 to r13, passing in r14); the detailed router's memory
+under 80% of the machine (missed from r7 to r13, 77.9% in r14).
 
 Open:
 
-- `clk_q` insertion at SS in the project's clock check (423.8 ps against 420), left
-  after three attempts, with what limits it under Status;
-- the detailed router's peak of 41.4 GB, 87.7% of the machine, against an aim of 80%;
-- the 20 ps margin aimed at on each insertion, skew and crossing pair (`clk_h` skew
-  72.5 ps, `clk_q` skew 77.0 ps, `clk_s` insertion 279.3 ps at SS are inside their
-  limits by less);
+- hold in shift mode at FF, -3.0 ps on one endpoint in r14 (`signoff/pending`), from
+  the late-chain change; the hold ECO stage on r14's database was not run, and no
+  whole run of the head has passed sign-off;
+- the 20 ps margin aimed at on each insertion and skew (in r14 `clk_q` insertion is
+  3.2 ps inside its budget, `clk_h` skew 6.7 ps and `clk_q` skew 13.0 ps inside);
+  the crossing pairs and the `clk_s` skew have it;
 - the ECO stage's route, which on r12's database ended after 64 passes with 232
-  violations whose cause was not read (`runs/signoff_r12.rst`); r13 needed no ECO.
+  violations whose cause was not read (`runs/signoff_r12.rst`); r13 needed no ECO;
+- a case where the extractor and the model part: the extractor counts the window
+  parity from the first window captured after a `clk_q` reset, which can be a window
+  left in the FFT by a short `rst_q_n`, so with `rst_h_n` held long enough after it
+  the half turn goes to the wrong windows. It was seen in a trial build only, is not
+  in the bench, and the frozen RTL is unchanged (`doc/units/verification.rst`, open
+  points).
