@@ -10,10 +10,12 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-The block is signed off. Run r13, one ``make signoff`` from a fresh clone of
+Release 1.0 is signed off. Run r13, one ``make signoff`` from a fresh clone of
 commit 00e4c90, went from a clean build to GDS and ended ``SIGNOFF PASS`` (see What
 was run); it is the run of release 1.0. Its clock figures and its views are given
-below; each figure names its run. What stays open is listed where it applies. Every figure that rests on the SRAM models is marked as
+below; each figure names its run. The head of main, measured by run r14, is not
+signed off: one shift-mode hold endpoint misses at FF by 3.0 ps, while its ``clk_q``
+insertion passes (see What was run). The views handed off are those of release 1.0. What stays open is listed where it applies. Every figure that rests on the SRAM models is marked as
 an estimate.
 
 Clocks
@@ -569,6 +571,19 @@ views.
 
 What was run
 ============
+
+Run r14 went from a fresh clone in an empty build folder to GDS and through
+``make signoff`` with its record, synthesis to placement on commit 0d588f5 and the
+tree onward on commit 57b2058. The late-chain rule took one single-load buffer out
+of the east ``clk_q`` branch, and routing ran with jemalloc. ``SIGNOFF FAIL`` with 27
+checks passed: hold in shift mode at FF missed by 3.0 ps on ``scan_in[4]`` to the
+scan input of ``u_pilot_extractor.u_cordic.stage_y[7][0]``, because the shift inputs'
+reference register is now 20.4 ps earlier at SS. Setup passed with +23.5 ps and
+functional hold with +9.2 ps. The clock check passed every figure at SS and FF
+(``clk_q`` insertion 416.8 ps and skew 67.0 ps at SS, pairs at most 47.2 ps), and the
+area check, the scan shift, the four-state run and ``make views`` passed. Its model
+carries ``clk_q`` insertion from 195.0 to 275.8 ps at FF. The hold ECO stage was not
+run on it.
 
 Run r13 went from a fresh clone of commit 00e4c90 in an empty build folder to GDS and
 through ``make signoff`` with its record: ``SIGNOFF PASS`` with 28 checks passed. The
