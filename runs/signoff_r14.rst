@@ -181,6 +181,18 @@ the ``clk_h`` and ``clk_q`` skews.
 The area check read utilization 54.3%, outline 4.500:1 and SLVT share 9.6%.
 The scan shift passed all eight chains (336 s). The four-state run passed.
 
+Views
+-----
+
+``make views`` ran inside the run on r14's final database and passed every
+check: the standalone SDCs timed the same endpoints as sign-off's constraints
+(27,480 setup and 27,470 hold in func) with no slack difference above
+0.0000 ps, and the models agreed with flat port timing within 0.1 ps at SS
+and FF. The model's ``clk_q`` insertion runs from 298.0 to 414.7 ps at SS,
+where the clock check reads 416.8 ps for the latest register, as in r13 about
+2 ps apart; the difference was not read. The views handed off stay those of
+release 1.0 (r13).
+
 Not run
 -------
 
