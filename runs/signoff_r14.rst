@@ -190,8 +190,12 @@ check: the standalone SDCs timed the same endpoints as sign-off's constraints
 0.0000 ps, and the models agreed with flat port timing within 0.1 ps at SS
 and FF. The model's ``clk_q`` insertion runs from 298.0 to 414.7 ps at SS,
 where the clock check reads 416.8 ps for the latest register, as in r13 about
-2 ps apart; the difference was not read. The views handed off stay those of
-release 1.0 (r13).
+2 ps apart. Read in two sessions on r14's database and SS extraction, the
+difference comes from the clock port's edge. The model's SDC has no driving
+cell, so the port's slew is 0 against 32.2 ps, and the divider's clock pins
+come 23.2 ps after the port net's first load against 28.2 ps. The model also
+counts the port net's own 3.2 ps, which the clock check takes off. The views
+handed off stay those of release 1.0 (r13).
 
 Not run
 -------
