@@ -32,8 +32,8 @@ Flow
 ----
 
 Stage figures from ``scripts/run_stages.py`` on the run's logs. A log of a
-global-route reading taken beside the run (``s9_dumpg.log``) lies in the
-same folder and has no stage time.
+global-route reading taken beside the run lies in the same folder and has
+no stage time.
 
 .. list-table::
    :header-rows: 1
