@@ -36,7 +36,7 @@ FLOW_MAKE_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_ARGS)
 FLOW_MAKE = $(call FLOW_MAKE_AT,$(FLOW_CORES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco early floorplan-check flow-ci clock-check area-check
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco eco-swap-probe early floorplan-check flow-ci clock-check area-check
 
 # STAGES
 flow-synth:
@@ -75,10 +75,17 @@ flow-redo-%:
 # HOLD ECO
 # On the final database of ECO_FROM, with sign-off's parasitics of that
 # layout, into a variant of its own: make flow-eco ECO_MODE=shift, then
-# make signoff-eco
+# make signoff-eco. ECO_FIX = route repairs with new buffers and routes
+# them (flow/eco.tcl); ECO_FIX = swap gives buffers on the failing paths
+# slower cells of the same footprint and leaves every wire as it is
+# (flow/eco_swap.tcl, fast corner only, hold only).
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_MODE ?= shift
+ECO_FIX ?= route
+# setup slack in ps that a swapped cell's output must have at FF beforehand
+ECO_SWAP_SETUP ?= 200
+ECO_SCRIPT := $(abspath flow/$(if $(filter swap,$(ECO_FIX)),eco_swap.tcl,eco.tcl))
 ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_MARGIN ?=
 ECO_ROUTE_TRIES ?= 4
@@ -86,6 +93,8 @@ ECO_ROUTE_TRIES ?= 4
 # are cleared before the first try
 ECO_CLEAR_FROM_LOG ?=
 ECO_SPEF_DIR ?= build/signoff/beacon_cru/parasitics
+# sign-off's constraints of ECO_MODE at FF as it applied them (ECO_FIX = swap)
+ECO_SIGNOFF_SDC ?= build/signoff/beacon_cru/timing/$(ECO_MODE)/FF/effective.sdc
 ECO_SOURCE := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_FROM)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(ECO_VARIANT)
 FLOW_ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -96,17 +105,31 @@ flow-eco:
 	test -f $(ECO_SOURCE)/6_final.odb
 	test -f $(ECO_SPEF_DIR)/SS.spef
 	test -f $(ECO_SPEF_DIR)/FF.spef
+	$(if $(filter swap,$(ECO_FIX)),test -f $(ECO_SIGNOFF_SDC))
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)
 	$(if $(ECO_CLEAR_FROM_LOG),cp $(ECO_CLEAR_FROM_LOG) $(ECO_RESULTS)/eco_clear_from.log,rm -f $(ECO_RESULTS)/eco_clear_from.log)
 	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(FLOW_WORK)/logs/asap7/beacon_cru/$(ECO_VARIANT)/6_0_eco.log) \
-	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
 	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SLEW_MARGIN="$(ECO_SLEW_MARGIN)" \
-	  BEACON_ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
+	  BEACON_ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) BEACON_ECO_SWAP_SETUP=$(ECO_SWAP_SETUP) BEACON_ECO_SWAP_PROBE= \
+	  BEACON_ECO_SIGNOFF_SDC=$(abspath $(ECO_SIGNOFF_SDC))
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(FLOW_ECO_MAKE) do-6_report do-gds
+
+# What the swap's wiring check says of given "instance master" pairs, with
+# no change: make eco-swap-probe ECO_SWAP_PROBE="hold19829 HB1xp67_ASAP7_75t_R"
+ECO_SWAP_PROBE ?=
+eco-swap-probe:
+	test -n "$(ECO_SWAP_PROBE)"
+	mkdir -p $(FLOW_WORK)/logs/asap7/beacon_cru/swap_probe
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=swap_probe \
+	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS) run RUN_SCRIPT=$(abspath flow/eco_swap.tcl) RUN_LOG_NAME_STEM=swap_probe \
+	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SWAP_SETUP=$(ECO_SWAP_SETUP) BEACON_ECO_SWAP_PROBE="$(ECO_SWAP_PROBE)" \
+	  BEACON_ECO_SIGNOFF_SDC=$(abspath $(ECO_SIGNOFF_SDC))
 
 # CHECKS ON THE PLACED DESIGN
 early: flow-place
