@@ -6,7 +6,7 @@ beacon_cru,core_area_um2,38389.3
 beacon_cru,die_area_um2,39497.6
 beacon_cru,excepted_endpoints,3590
 beacon_cru,exceptions,12
-beacon_cru,hold_slack_ns,-0.003022
+beacon_cru,hold_slack_ns,0.009219
 beacon_cru,max_delays_ns,10.33
 beacon_cru,period_ns,0.8138
 beacon_cru,power_mw,63.4011
