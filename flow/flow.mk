@@ -58,7 +58,19 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 	$(call STEP_TIME,$(FLOW_LOGS)/4_2_shift_hold.log) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
+# Hold in shift mode once more on the global route's parasitics, before the
+# detailed route (flow/grt_shift_hold.tcl), with this margin in ps; empty
+# leaves the pass out. It is off until a whole run has carried it: tried on
+# run r14's global route, where placement parasitics had left one scan input
+# path 21 ps short at sign-off (runs/signoff_r14_eco.rst).
+GRT_SHIFT_HOLD_MARGIN ?=
 flow-route: flow-cts
+ifneq ($(GRT_SHIFT_HOLD_MARGIN),)
+	$(FLOW_WITH_MALLOC) $(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) grt
+	$(call STEP_TIME,$(FLOW_LOGS)/5_1_grt_shift_hold.log) $(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) run \
+	  RUN_SCRIPT=$(abspath flow/grt_shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_grt_shift_hold \
+	  BEACON_GRT_SHIFT_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN)
+endif
 	$(FLOW_WITH_MALLOC) $(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) route
 
 flow-final: flow-route
