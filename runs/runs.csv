@@ -33,3 +33,4 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 32,r14,clock tree,,,,419.42x91.53,,,,,,9.3,,,signoff_r14.rst
 33,r14,global route,,,,419.42x91.53,,,,,,,0,,signoff_r14.rst
 34,r14,sign-off,137622,13433,18025,419.42x91.53,54.3,,,,,-3.0,0,0,signoff_r14.rst
+35,r14 ECO,sign-off after the hold ECO (one cell swapped),137622,13433,18025,419.42x91.53,54.3,,,,,9.2,0,0,signoff_r14_eco.rst

@@ -17,46 +17,60 @@ The final routed database of run r14, drawn by `scripts/layout_picture.py`: data
 flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two
 history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,630 cells are left without a unit. Release 1.0 (run r13) has the same
+unit; 0 of 137,630 cells are left without a unit. The hold ECO of release 1.1 swaps
+one cell in place and leaves the picture as it is. Release 1.0 (run r13) has the same
 floorplan and placement (`runs/layout_r13.png`).
 
 ## Status
 
-The head of main is not signed off. Run r14 (`runs/signoff_r14.rst`) is one `make
-signoff` in an empty build folder from a fresh clone, synthesis to placement on commit
-0d588f5 and the tree onward on commit 57b2058, which changes nothing read before the
-tree. It ended `SIGNOFF FAIL` with 27 checks passed and one failed: hold in shift mode
-at FF misses by 3.0 ps on one endpoint of 27,290 (`scan_in[4]` to the scan input of a
-CORDIC register), listed in `signoff/pending`. Every project check passes on r14.
+Release 1.1 is signed off. It is run r14 followed by the hold ECO stage on r14's
+final database (run r14 ECO, `runs/signoff_r14_eco.rst`):
 
-- The project's clock check now passes at SS and FF: `clk_q` insertion 416.8 ps at SS
-  against 420 (r13: 423.8), `clk_q` skew 67.0 ps (r13: 77.0). The late-chain rule
-  (`flow/late_chain.tcl`) takes a single-load buffer out of the path of the latest
-  `clk_q` registers, where the three earlier attempts of `runs/clock_tree.rst` had
-  failed.
-- The same change moved the shift inputs' reference register 20.4 ps earlier at SS,
-  which caused the hold miss. The hold ECO stage (`make flow-eco ECO_MODE=shift`, then
-  `make signoff-eco`) is the fix; it was not run on r14.
-- The detailed router peaked at 77.9% of the machine's memory (r13: 87.7%), with
-  jemalloc preloaded for routing.
+    make signoff SIGNOFF_ARGS=--record JOBS=12      # run r14, in an empty build folder of a fresh clone
+    make flow-eco ECO_FIX=swap ECO_MODE=shift       # the hold ECO on r14's final database
+    make signoff-eco SIGNOFF_ARGS=--record JOBS=12  # sign-off of the ECO variant
 
-Release 1.0 (run r13, commit 00e4c90) is signed off by `signoff` (`SIGNOFF PASS`, 28
-checks passed), with the project's clock check missing `clk_q` insertion at SS by 3.8
-ps there. `make signoff` runs the project checks after `signoff`, and so exits with an
-error on both r13 (clock check) and r14 (sign-off).
+The first command exits with an error, since sign-off fails on r14; the ECO stage reads
+that sign-off's extraction and constraints from `build/signoff/beacon_cru`.
+
+- Run r14 (`runs/signoff_r14.rst`) ended `SIGNOFF FAIL`, 27 checks passed, on one
+  endpoint: hold in shift mode at FF, -3.0 ps from `scan_in[4]` to the scan input of a
+  CORDIC register, whose path is a single RVT hold buffer.
+- The ECO stage (`flow/eco_swap.tcl`) gave that buffer the hold buffer HB2xp67 of the
+  same outline, whose pins cover the routed vias, so no wire changed. The endpoint went
+  to +39.5 ps at FF.
+- The ECO variant's sign-off passed every item of every check; the one failure it
+  reported was the pending row for the miss, which it asked to remove. With the row
+  removed, the release run of the same build ended `SIGNOFF PASS beacon_cru: 30 passed;
+  not applicable: frozen, antenna, rebuilt, levels`.
+- Every project check passes on it: the clock check at SS and FF (`clk_q` insertion
+  416.8 ps at SS against 420), area, the scan shift through all eight chains on the
+  ECO's netlist, the four-state run, and `make views` with each of its view checks.
+
+No whole `make signoff` from a clean checkout includes the ECO stage: a clean `make
+signoff` rebuilds r14 and its one hold miss, and the two ECO commands above then
+rebuild release 1.1. Release 1.0 (run r13, commit 00e4c90) stays on record, signed off
+with the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
+
+## Release 1.1
+
+Release 1.1 is commit 5f73fa1 (`runs/release_1.1.rst`). Its layout is run r14 and the
+hold ECO above; no commit from 0d588f5 to 5f73fa1 changes what synthesis and placement
+read, and none after 57b2058 changes what the flow reads before the ECO stage.
+`signoff run signoff/beacon_cru.toml --release -D variant=eco` on that build, from the
+checkout at 5f73fa1, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, with the lock, the project's fault and the record compared
+and passing. Its figures are the r14 ECO column of the table below. Its views come from
+`make views` on the ECO's final database, and every view check passed. The release was
+not rebuilt from a clean checkout of 5f73fa1.
 
 ## Release 1.0
 
-Release 1.0 is commit 00e4c90: run r13 was made from a fresh clone of it, then the
-head of main, in an empty build folder, and is the release run
-(`runs/release_1.0.rst`). Its figures are the r13 column of the table below. Later
-commits change the clock-tree hooks and routing's allocator (measured by run r14) and
-add one bench run (the staggered resets, not yet in a whole run). `signoff run signoff/beacon_cru.toml
---release` on r13's build, from commit e32d126 (00e4c90 with r13's recorded figures),
-ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna, rebuilt,
-levels`, with the lock, the project's fault and the record compared and passing. The
-project's clock check still misses `clk_q` insertion at SS (under Status), which
-`signoff` does not judge.
+Release 1.0 is commit 00e4c90: run r13, from a fresh clone of it in an empty build
+folder (`runs/release_1.0.rst`). `signoff run signoff/beacon_cru.toml --release` on
+r13's build ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`. The project's clock check missed `clk_q` insertion at SS
+there (423.8 ps against 420), which `signoff` does not judge.
 
 ## Required tools
 
@@ -112,27 +126,36 @@ stages before it), `make cts-trial` (a clock tree without repair, with its clock
 figures), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
 `make scan-shift`, and `make signoff`, which builds everything from a clean checkout
 to GDS and runs `scripts/signoff_all.sh`: the `signoff` command, then the project's
-clock, area, scan-shift (on the final database) and four-state checks. Synthesis,
-placement and the tree run on 8 threads, routing and the final stage on 12, so that
-a run repeats exactly.
+clock, area, scan-shift (on the final database) and four-state checks, and the views.
+Synthesis, placement and the tree run on 8 threads, routing and the final stage on
+12, so that a run repeats exactly.
+
+After `make signoff`, `make flow-eco` repairs hold on the final database with
+sign-off's parasitics, into the variant `eco`, and `make signoff-eco` signs that
+variant off the same way. `ECO_FIX=swap` (`flow/eco_swap.tcl`) swaps buffers on the
+failing paths for slower cells of the same outline and changes no wire; `ECO_FIX=route`
+(`flow/eco.tcl`, the default) inserts buffers and routes them. `make eco-swap-probe
+ECO_SWAP_PROBE="INSTANCE MASTER ..."` prints what the swap's wiring check says of
+given pairs and changes nothing.
 
 ## Targets and results
 
-Figures of runs r13 (release 1.0, `runs/signoff_r13.rst`) and r14 (the head's flow,
-`runs/signoff_r14.rst`), each a `make signoff SIGNOFF_ARGS=--record` in an empty build
-folder of a fresh clone, RTL frozen at commit 0a96c80. Sign-off times the layout at SS
+Figures of run r13 (release 1.0, `runs/signoff_r13.rst`), a `make signoff
+SIGNOFF_ARGS=--record` in an empty build folder of a fresh clone, and of run r14 ECO
+(release 1.1, `runs/signoff_r14_eco.rst`): run r14 made the same way, then the hold
+ECO and `make signoff-eco SIGNOFF_ARGS=--record`. RTL frozen at commit 0a96c80. Sign-off times the layout at SS
 (0.63 V, 100 C), TT and FF with its own extraction and 5% derates.
 
-| target | limit | r13, release 1.0 | r14, head |
+| target | limit | r13, release 1.0 | r14 ECO, release 1.1 |
 |---|---|---|---|
 | setup, both modes, SS/TT/FF | no negative slack | +21.3 ps worst (func, SS) | +23.5 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | -3.0 ps (shift, FF, one endpoint; miss); func +9.2 ps at FF |
+| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | +9.2 ps worst (FF, func and shift); r14 before the ECO -3.0 ps (shift, FF, one endpoint) |
 | clk_s insertion, skew | 350 ps, 80 ps | 279.3, 50.4 ps at SS; 190.6, 32.1 at FF | 278.6, 50.5 ps at SS; 190.2, 32.3 at FF |
 | clk_h insertion, skew | 420 ps, 80 ps | 374.5, 72.5 ps at SS; 234.3, 43.8 at FF | 374.5, 73.3 ps at SS; 234.3, 44.5 at FF |
 | clk_q insertion, skew | 420 ps, 80 ps | 423.8 (miss by 3.8), 77.0 ps at SS; 284.4, 62.0 at FF | 416.8, 67.0 ps at SS; 273.9, 51.8 at FF |
 | crossing pairs | within 80 ps | s to h 47.0, h to q 57.6, q to h 36.3 ps at SS | s to h 47.2, h to q 39.1, q to h 16.9 ps at SS |
 | clock-pin slew at TT | 60 ps | 49.88 ps | 49.78 ps |
-| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; 12.46 fF against 23.04 | slew 273.3 ps at SS; 12.09 fF |
+| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; 12.46 fF against 23.04 | slew 296.5 ps at SS (the ECO's cell; r14 273.3); 12.6 fF |
 | static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | 1.73% VDD, 1.56% VSS (an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
@@ -145,16 +168,17 @@ folder of a fresh clone, RTL frozen at commit 0a96c80. Sign-off times the layout
 | utilization | 54% | 54.3% | 54.3% |
 | SLVT share | at most 28% of cells | 9.6% | 9.6% |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | 130,971 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | 99.7%, 99.0%; pass |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | 99.7%, 99.0%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | 36.8 GiB, 77.9% |
+| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | 36.8 GiB, 77.9% (r14; the ECO routes nothing) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
 update interval and loop latency come from the bench's `+test=workload`, and the
-area, utilization and SLVT share from `scripts/area_check.py`. With the staggered
-reset run added after r14, the bench catches 29 of 30 drawn mutants and 17 of 20 in
-control logic (`doc/units/verification.rst`).
+area, utilization and SLVT share from `scripts/area_check.py`. The sign-off of the
+ECO variant ran the bench with the staggered reset run, added after r14: 12 of 12 runs
+pass on the RTL and on both netlists, and they catch 29 of 30 drawn mutants and 17 of
+20 in control logic (`doc/units/verification.rst`).
 
 ## Closed and open
 
@@ -168,18 +192,27 @@ from a clean checkout (the misses of runs r7 to r12 are listed in their records)
 hand-off views of r13 with all their checks passing; RTL freeze and the frozen
 outline; release 1.0; `clk_q` insertion and every other clock figure of the project's
 clock check (missed from r8 to r13, passing in r14); the detailed router's memory
-under 80% of the machine (missed from r7 to r13, 77.9% in r14).
+under 80% of the machine (missed from r7 to r13, 77.9% in r14); hold in shift mode at
+FF (missed in r14 by 3.0 ps, passing after the hold ECO); release 1.1 with every
+sign-off and project check passing.
 
 Open:
 
-- hold in shift mode at FF, -3.0 ps on one endpoint in r14 (`signoff/pending`), from
-  the late-chain change; the hold ECO stage on r14's database was not run, and no
-  whole run of the head has passed sign-off;
+- a clean `make signoff` alone does not pass: it rebuilds r14 and its one shift hold
+  miss, which the ECO stage then mends. The flow's shift hold repair runs on placement
+  parasitics, which put 24.8 ps more into that `scan_in[4]` path (routed on M4 and M6)
+  than sign-off's extraction does. A second shift hold repair on global routing's
+  parasitics (`flow/grt_shift_hold.tcl`, `GRT_SHIFT_HOLD_MARGIN`, off by default) read
+  that path at +6.4 ps on r14's global route and added 263 buffers at an 18 ps margin;
+  it has not been through a detailed route or sign-off (`runs/signoff_r14_eco.rst`);
+- the worst slew is now 296.5 ps at SS against 320, at the scan input that the ECO's
+  hold buffer drives;
 - the 20 ps margin aimed at on each insertion and skew (in r14 `clk_q` insertion is
   3.2 ps inside its budget, `clk_h` skew 6.7 ps and `clk_q` skew 13.0 ps inside);
   the crossing pairs and the `clk_s` skew have it;
-- the ECO stage's route, which on r12's database ended after 64 passes with 232
-  violations whose cause was not read (`runs/signoff_r12.rst`); r13 needed no ECO;
+- the ECO stage's route (`ECO_FIX=route`), which on r12's database ended after 64
+  passes with 232 violations whose cause was not read (`runs/signoff_r12.rst`); release
+  1.1 used the swap, which routes nothing;
 - a case where the extractor and the model part: the extractor counts the window
   parity from the first window captured after a `clk_q` reset, which can be a window
   left in the FFT by a short `rst_q_n`, so with `rst_h_n` held long enough after it
