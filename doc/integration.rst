@@ -477,7 +477,10 @@ flip-flops' SE pins, so that the gates pass ``scan_clk`` in that repair. Runs r1
 r13 used that fix, and their sign-off found no hold miss in either mode (worst +8.7
 and +9.0 ps at FF). Run r14 missed one ``scan_in[4]`` endpoint at FF by 3.0 ps; the
 hold ECO gave its hold buffer a slower cell of the same outline, and sign-off of run
-r14 ECO found no hold miss (worst +9.2 ps at FF, that endpoint +39.5 ps).
+r14 ECO found no hold miss (worst +9.2 ps at FF, that endpoint +39.5 ps). The flow
+after release 1.1 repairs shift hold once more on global routing's parasitics; on a
+copy of r14's tree (trial r15, not a release) that endpoint came out at +11.0 ps
+without an ECO.
 The ``test_mode`` net is buffered, and every static control port meets its slew and
 capacitance limits in both modes.
 Our scan shift simulation (``scripts/scan_shift.py``) passed all eight chains on the

@@ -60,10 +60,12 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 
 # Hold in shift mode once more on the global route's parasitics, before the
 # detailed route (flow/grt_shift_hold.tcl), with this margin in ps; empty
-# leaves the pass out. It is off until a whole run has carried it: tried on
-# run r14's global route, where placement parasitics had left one scan input
-# path 21 ps short at sign-off (runs/signoff_r14_eco.rst).
-GRT_SHIFT_HOLD_MARGIN ?=
+# leaves the pass out. In run r14 placement parasitics had left one scan
+# input path 21 ps short at sign-off (runs/signoff_r14_eco.rst). Trial r15
+# ran the pass at 18 ps on r14's tree: 263 hold buffers, and sign-off's slack
+# check then passed with that path at +11.0 ps at FF (runs/trial_r15.rst).
+# No whole run from a clean checkout has carried it yet.
+GRT_SHIFT_HOLD_MARGIN ?= 18
 flow-route: flow-cts
 ifneq ($(GRT_SHIFT_HOLD_MARGIN),)
 	$(FLOW_WITH_MALLOC) $(call FLOW_MAKE_AT,$(FLOW_ROUTE_CORES)) grt

@@ -263,10 +263,11 @@ route database (``5_1_grt.odb``), in a scratch variant, on 8 threads:
   shift setup +168.6 ps afterwards on the global route's parasitics; the
   global routing before the repair had no overflow.
 
-Neither database was routed in detail or signed off, and functional timing
-was not read after the repair. The pass is in the flow behind
-``GRT_SHIFT_HOLD_MARGIN`` (empty by default, so that ``make signoff``
-rebuilds release 1.1's r14), to be switched on in the next whole run.
+Neither of these databases was routed in detail or signed off, and
+functional timing was not read after the repair. Trial r15
+(``runs/trial_r15.rst``) then carried the pass through the detailed route
+and a partial sign-off, and the flow now runs it by default
+(``GRT_SHIFT_HOLD_MARGIN``).
 
 Not run
 -------
@@ -275,5 +276,5 @@ Not run
   the signed-off layout is r14's ``make signoff`` followed by the two
   commands above.
 - The route mode of the ECO stage (``ECO_FIX=route``) was not run on r14.
-- The shift hold repair after global routing was tried on r14's global
-  route only (above), not through a detailed route and sign-off.
+- The shift hold repair after global routing was tried here on r14's global
+  route only (above); trial r15 routed and partly signed it off.

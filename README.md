@@ -47,9 +47,17 @@ that sign-off's extraction and constraints from `build/signoff/beacon_cru`.
   416.8 ps at SS against 420), area, the scan shift through all eight chains on the
   ECO's netlist, the four-state run, and `make views` with each of its view checks.
 
-No whole `make signoff` from a clean checkout includes the ECO stage: a clean `make
-signoff` rebuilds r14 and its one hold miss, and the two ECO commands above then
-rebuild release 1.1. Release 1.0 (run r13, commit 00e4c90) stays on record, signed off
+No whole `make signoff` from a clean checkout includes the ECO stage: on a checkout of
+release 1.1 (5f73fa1), a clean `make signoff` rebuilds r14 and its one hold miss, and
+the two ECO commands above then rebuild the release.
+
+The head's flow adds a shift-mode hold repair on global routing's parasitics
+(`flow/grt_shift_hold.tcl`, `GRT_SHIFT_HOLD_MARGIN`, 18 ps by default), which meets
+that miss at its cause. Trial r15 (`runs/trial_r15.rst`) ran it on a copy of r14's
+tree, routed in detail and signed off parasitics, slack, electrical and clocks with
+`--only`: `SIGNOFF PARTIAL`, 4 passed, hold in shift at FF +11.0 ps on the former miss
+without an ECO, setup +22.2 ps, and the clock check's `clk_q` insertion 417.2 ps at SS.
+No whole `make signoff` of the head has been run; the head is not signed off. Release 1.0 (run r13, commit 00e4c90) stays on record, signed off
 with the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
 
 ## Release 1.1
@@ -198,13 +206,12 @@ sign-off and project check passing.
 
 Open:
 
-- a clean `make signoff` alone does not pass: it rebuilds r14 and its one shift hold
-  miss, which the ECO stage then mends. The flow's shift hold repair runs on placement
-  parasitics, which put 24.8 ps more into that `scan_in[4]` path (routed on M4 and M6)
-  than sign-off's extraction does. A second shift hold repair on global routing's
-  parasitics (`flow/grt_shift_hold.tcl`, `GRT_SHIFT_HOLD_MARGIN`, off by default) read
-  that path at +6.4 ps on r14's global route and added 263 buffers at an 18 ps margin;
-  it has not been through a detailed route or sign-off (`runs/signoff_r14_eco.rst`);
+- a whole `make signoff` of the head, whose flow adds the shift hold repair on global
+  routing's parasitics: the tree's repair runs on placement parasitics, which put
+  24.8 ps more into r14's failing `scan_in[4]` path (routed on M4 and M6) than
+  sign-off's extraction does (`runs/signoff_r14_eco.rst`). The new pass was carried
+  through the detailed route and a partial sign-off in trial r15 only, and that
+  trial's detailed route peaked at 79.8% of the machine's memory;
 - the worst slew is now 296.5 ps at SS against 320, at the scan input that the ECO's
   hold buffer drives;
 - the 20 ps margin aimed at on each insertion and skew (in r14 `clk_q` insertion is
