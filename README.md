@@ -24,7 +24,8 @@ floorplan and placement (`runs/layout_r13.png`).
 ## Status
 
 Release 1.1 is signed off. It is run r14 followed by the hold ECO stage on r14's
-final database (run r14 ECO, `runs/signoff_r14_eco.rst`):
+final database (run r14 ECO, `runs/signoff_r14_eco.rst`), which on a checkout of
+release 1.1 (commit 5f73fa1) are:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12      # run r14, in an empty build folder of a fresh clone
     make flow-eco ECO_FIX=swap ECO_MODE=shift       # the hold ECO on r14's final database
@@ -57,8 +58,10 @@ that miss at its cause. Trial r15 (`runs/trial_r15.rst`) ran it on a copy of r14
 tree, routed in detail and signed off parasitics, slack, electrical and clocks with
 `--only`: `SIGNOFF PARTIAL`, 4 passed, hold in shift at FF +11.0 ps on the former miss
 without an ECO, setup +22.2 ps, and the clock check's `clk_q` insertion 417.2 ps at SS.
-No whole `make signoff` of the head has been run; the head is not signed off. Release 1.0 (run r13, commit 00e4c90) stays on record, signed off
-with the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
+No whole `make signoff` of the head has been run; the head is not signed off.
+
+Release 1.0 (run r13, commit 00e4c90) stays on record, signed off with the project's
+clock check missing `clk_q` insertion at SS by 3.8 ps.
 
 ## Release 1.1
 
