@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/beacon_cru.toml
 JOBS ?= 8
 
-.PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff signoff-eco clean
+.PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff signoff-hold-eco signoff-eco clean
 
 # CI
 ci:
@@ -33,8 +33,16 @@ coverage:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the signoff command and the
 # project's own checks. make signoff SIGNOFF_ARGS=--record records the run.
+# A base layout that misses only hold, in one mode, with every project check
+# passing, gets the swap ECO and its variant is signed off in the same run.
 signoff: flow-final
-	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS)
+	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS) || $(MAKE) --no-print-directory signoff-hold-eco
+
+signoff-hold-eco:
+	mode=$$(python3 scripts/eco_needed.py build/signoff/beacon_cru/report.json build/signoff/project) || { echo "$$mode"; exit 1; }; \
+	echo "hold ECO in $$mode mode"; \
+	$(MAKE) --no-print-directory flow-eco ECO_FIX=swap ECO_MODE=$$mode && \
+	$(MAKE) --no-print-directory signoff-eco
 
 # After make flow-eco: the same sign-off of the ECO variant
 signoff-eco:

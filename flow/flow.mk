@@ -19,6 +19,8 @@ FLOW_MALLOC ?= /lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_WITH_MALLOC = test -f $(FLOW_MALLOC) || { echo "missing $(FLOW_MALLOC) (apt-get install libjemalloc2)"; exit 1; }; LD_PRELOAD=$(FLOW_MALLOC)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/beacon_cru/$(FLOW_VARIANT)
+# Checks and trials log outside the flow's stage logs
+ANALYSIS_LOGS := $(abspath build/analysis/logs)
 
 # A step of our own ends its log with the line that the stock stages write
 STEP_TIME = /usr/bin/time -a -o $(1) -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
@@ -36,7 +38,7 @@ FLOW_MAKE_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_ARGS)
 FLOW_MAKE = $(call FLOW_MAKE_AT,$(FLOW_CORES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco eco-swap-probe early floorplan-check flow-ci clock-check area-check
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco eco-swap-probe early floorplan-check flow-ci clock-check area-check cts-trial cts-trial-grt
 
 # STAGES
 flow-synth:
@@ -140,7 +142,7 @@ eco-swap-probe:
 	test -n "$(ECO_SWAP_PROBE)"
 	mkdir -p $(FLOW_WORK)/logs/asap7/beacon_cru/swap_probe
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=swap_probe \
-	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS) run RUN_SCRIPT=$(abspath flow/eco_swap.tcl) RUN_LOG_NAME_STEM=swap_probe \
+	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS) run RUN_SCRIPT=$(abspath flow/eco_swap.tcl) RUN_LOG_NAME_STEM=swap_probe LOG_DIR=$(ANALYSIS_LOGS) \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	  BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SWAP_SETUP=$(ECO_SWAP_SETUP) BEACON_ECO_SWAP_PROBE="$(ECO_SWAP_PROBE)" \
 	  BEACON_ECO_SIGNOFF_SDC=$(abspath $(ECO_SIGNOFF_SDC))
@@ -163,6 +165,7 @@ FLOW_DATABASE ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 
 # With CLOCK_SPEF_DIR (sign-off's parasitics folder) each corner reads
 # sign-off's own extraction, SS.spef and FF.spef.
 CLOCK_SPEF_DIR ?=
+CLOCK_GLOBAL_ROUTE ?= 0
 clock-check:
 	status=0; \
 	for corner in slow fast; do \
@@ -171,8 +174,8 @@ clock-check:
 	    spef=$(abspath $(CLOCK_SPEF_DIR))/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
 	    [ -f "$$spef" ] || { echo "MISS no parasitics $$spef"; exit 1; }; \
 	  fi; \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check_$$corner \
-	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) BEACON_SPEF=$$spef || status=1; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check_$$corner LOG_DIR=$(ANALYSIS_LOGS) \
+	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) BEACON_SPEF=$$spef BEACON_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) || status=1; \
 	done; \
 	exit $$status
 
@@ -189,7 +192,12 @@ TRIAL_DB = $(abspath build/trials/$(TRIAL).odb)
 
 cts-trial:
 	mkdir -p build/trials
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=cts_trial_$(TRIAL) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=cts_trial_$(TRIAL) LOG_DIR=$(ANALYSIS_LOGS) \
 	  BEACON_CTS_TRIAL=1 BEACON_CTS_ARGS="$(CTS_TRIAL_ARGS)" BEACON_TRIAL_DB=$(TRIAL_DB)
 	$(MAKE) --no-print-directory clock-check FLOW_DATABASE=$(TRIAL_DB) > build/trials/$(TRIAL).clock.txt 2>&1 || true
 	grep -E "^(beacon_cru_|MISS|clk_)" build/trials/$(TRIAL).clock.txt
+
+# The same figures on a global route of the trial tree
+cts-trial-grt:
+	$(MAKE) --no-print-directory clock-check FLOW_DATABASE=$(TRIAL_DB) CLOCK_GLOBAL_ROUTE=1 > build/trials/$(TRIAL).grt.txt 2>&1 || true
+	grep -E "^(beacon_cru_|MISS|clk_)" build/trials/$(TRIAL).grt.txt

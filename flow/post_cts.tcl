@@ -943,6 +943,54 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 829 "Upsized $upsized tree buffers for clock slew."
 
+proc clock_names_of {pin} {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  return $names
+}
+
+# GATE AND SRAM DRIVE
+# Synthesis maps every nested gate to an ICGx1. Behind the nested Kalman gate
+# the tree builder hung a BUFx24 on it, and the latest clk_q registers of run
+# r15 sat below that pair (417.2 ps at SS from the clk_s pin). Read on r15's
+# routed layout with sign-off's SS extraction, an ICGx2 there took 6.7 ps off
+# them, and a clk_q SRAM leaf as BUFx16f took 6.2 ps off the holdover history
+# macro, which its feed of 43 um then made the latest. Only clk_q SRAMs are
+# resized, because an earlier clk_h SRAM would widen the clk_h skew.
+set gate_resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_(ASAP7_75t_.*)$} $master_name -> flavor]} {
+    continue
+  }
+  set heavy 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match BUFx24_* [[[$iterm getInst] getMaster] getName]]} {
+      set heavy 1
+    }
+  }
+  if {$heavy} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_$flavor]
+    incr gate_resized
+  }
+}
+set sram_resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/A]
+  if {"clk_q" ni [clock_names_of $pin]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  incr sram_resized
+}
+estimate_parasitics -placement
+utl::info FLW 839 "Resized $gate_resized clock gates to ICGx2 and $sram_resized clk_q SRAM leaves to BUFx16f."
+
 source $::env(BEACON_FLOW)/late_chain.tcl
 
 # TIMING REPAIR

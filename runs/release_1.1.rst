@@ -80,3 +80,59 @@ What stays open at release 1.1 is listed in the README: a clean ``make
 signoff`` alone still ends on the hold miss that the ECO mends, the 20 ps
 margins aimed at on the insertions and skews, the ECO stage's route mode,
 and a reset case where the extractor and the model part.
+
+Rebuild from a clean checkout
+-----------------------------
+
+Release 1.1 was built once more from a fresh clone of commit 5f73fa1, in an
+empty build folder, with the three commands above and ``JOBS=12``, on a
+machine of the same kind (15 cores, 48 GiB). The verdicts held:
+
+- ``make signoff`` ended ``SIGNOFF FAIL`` on slack alone, with
+  ``fail hold/shift/FF: -0.002498 ns`` on the same endpoint (``scan_in[4]``
+  to ``u_pilot_extractor.u_cordic.stage_y[7][0]$_DFF_P_/SI``, 1 of 27,290),
+  where r14 read -0.003022 ns. Every project check and the views passed.
+- ``make flow-eco`` swapped the same cell (``hold19829`` from
+  ``BUFx2_ASAP7_75t_R`` to ``HB2xp67_ASAP7_75t_R``, hold -2.5 to +39.0 ps).
+- ``make signoff-eco`` gave ``SIGNOFF PASS beacon_cru: 29 passed``, and every
+  project check and view check passed.
+
+Synthesis through global route repeated r14's figures (8,034 hold buffers at
+the tree, 2,619 in the shift hold pass, 17.26% of global-route resources, 16
+slew violations, 30 setup and 165 hold buffers after global route). Detailed
+route took 40.7 min, peaked at 37,645 MB and ended with other wires, so the
+signed-off figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14 ECO
+     - rebuild
+   * - setup, worst
+     - +23.5 ps
+     - +21.8 ps
+   * - hold, worst
+     - +9.2 ps
+     - +10.6 ps
+   * - ``clk_s`` insertion, skew at SS
+     - 278.6, 50.5 ps
+     - 280.6, 52.4 ps
+   * - ``clk_h`` insertion, skew at SS
+     - 374.5, 73.3 ps
+     - 376.7, 75.6 ps
+   * - ``clk_q`` insertion, skew at SS
+     - 416.8, 67.0 ps
+     - 416.3, 66.9 ps
+   * - pairs s to h, h to q, q to h at SS
+     - 47.2, 39.1, 16.9 ps
+     - 47.3, 39.0, 15.6 ps
+   * - wire length
+     - 545,253 um
+     - 545,516 um
+   * - detailed route, first pass
+     - 36,325 violations
+     - 36,679 violations
+
+The figures moved by up to 2.3 ps. Why detailed routing differed, and what
+repeats now, is in ``runs/signoff_r16.rst``.

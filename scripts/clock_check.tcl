@@ -18,7 +18,8 @@ source $::env(BEACON_FUNC_SDC)
 
 # PARASITICS
 # A routed database is extracted. Before routing the clock wires are
-# estimated on M5, as the flow does.
+# estimated on M5, as the flow does, or read from a global route
+# (BEACON_GLOBAL_ROUTE=1) to judge a tree trial.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -31,6 +32,10 @@ if {[info exists ::env(BEACON_SPEF)] && $::env(BEACON_SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[info exists ::env(BEACON_GLOBAL_ROUTE)] && $::env(BEACON_GLOBAL_ROUTE) eq "1"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
