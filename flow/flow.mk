@@ -38,7 +38,7 @@ FLOW_MAKE_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_ARGS)
 FLOW_MAKE = $(call FLOW_MAKE_AT,$(FLOW_CORES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco eco-swap-probe early floorplan-check flow-ci clock-check area-check cts-trial cts-trial-grt
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-clean flow-eco eco-swap-probe early floorplan-check flow-ci clock-check clock-leaves area-check cts-trial cts-trial-grt
 
 # STAGES
 flow-synth:
@@ -178,6 +178,17 @@ clock-check:
 	    BEACON_CORNER=$$corner BEACON_DB=$(FLOW_DATABASE) BEACON_SPEF=$$spef BEACON_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) || status=1; \
 	done; \
 	exit $$status
+
+# Leaves of one clock by their latest sink at SS, with sign-off's SS
+# extraction, and what-if sizes: make clock-leaves CLOCK_SPEF_DIR=...
+# CLOCK_LEAVES_SWAPS="inst master ..."
+CLOCK_LEAVES_CLOCK ?= clk_q
+CLOCK_LEAVES_SWAPS ?=
+clock-leaves:
+	test -f $(abspath $(CLOCK_SPEF_DIR))/SS.spef
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_leaves.tcl) RUN_LOG_NAME_STEM=clock_leaves LOG_DIR=$(ANALYSIS_LOGS) \
+	  BEACON_DB=$(FLOW_DATABASE) BEACON_SPEF=$(abspath $(CLOCK_SPEF_DIR))/SS.spef BEACON_CLOCK=$(CLOCK_LEAVES_CLOCK) \
+	  BEACON_SWAPS="$(CLOCK_LEAVES_SWAPS)" | grep -E "^(swap|late|early|path|  )"
 
 area-check:
 	openroad -exit -no_init -threads 1 -python scripts/area_check.py $(FLOW_DATABASE)

@@ -1338,3 +1338,143 @@ tree database it removed ``clkbuf_1_1_0`` alone::
 The rule leaves ``clkbuf_0_clk_q_regs`` at its size, so the west subtree
 carries the 4.5 ps noted above. The predicted margin is about 3 ps, not the
 20 ps aimed at.
+
+Trial r15's latest leaves and the gate drive
+--------------------------------------------
+
+Trial r15 read 417.2 ps of ``clk_q`` insertion at SS with sign-off's
+extraction, 2.8 ps inside the budget. Read leaf by leaf on its final database
+with sign-off's SS extraction (``make clock-leaves``), the latest six leaves hang below the
+nested Kalman gate ``_243200_``, and the holdover history macro comes
+seventh. Arrivals below count from the ``clk_s`` pin, whose
+own arrival is 17.2 ps.
+
+.. list-table:: Trial r15, SS, latest and earliest clk_q leaves
+   :header-rows: 1
+
+   * - leaf
+     - latest sink, ps
+     - sinks
+   * - ``clknet_4_1__leaf__125671_`` (nested Kalman gate)
+     - 417.2
+     - 23
+   * - five more leaves of the same gate
+     - 411.3 to 414.9
+     - 11 to 16 each
+   * - ``clknet_sram_11`` (holdover history macro, even half)
+     - 411.0
+     - 1
+   * - ``clknet_leaf_1_clk_q_regs`` (latest ungated leaf)
+     - 403.0
+     - 30
+   * - ``clknet_leaf_0_u_tracker.u_comb_fit.gated_clk_regs`` (earliest)
+     - 351.1
+     - 30
+
+The Kalman path runs from the mux through ``clkbuf_0_clk_q`` (134 um west of
+the root, 68.6 ps with its wire), the gate delay buffer ``clkbuf_gate_2``,
+the Kalman gate (ICGx2), one BUFx12, the nested gate ``_243200_`` and a
+BUFx24 that drives 16 leaf buffers. Synthesis maps every nested gate to an
+ICGx1, and this is the only one whose load is a BUFx24. It took 23.2 ps from
+its clock pin, against 17.6 to 17.8 ps for the nine other gates from synthesis, which drive a
+BUFx12, and the BUFx24 behind it took 30.8 ps. The macro's path ends in
+``clkbuf_far_2`` (BUFx16f) and the macro's own leaf ``clkbuf_sram_11``
+(BUFx12), which stands at the pin 43 um north of it and drives the 25 fF
+clock pin.
+
+Each size was changed in one session on the same database and extraction,
+with the wires kept:
+
+.. list-table:: What-if sizes on trial r15's routed layout, SS, ps from the clk_s pin
+   :header-rows: 1
+
+   * - change
+     - Kalman latest
+     - macro
+     - note
+   * - none
+     - 417.2
+     - 411.0
+     -
+   * - ``_243200_`` to ICGx2
+     - 410.5
+     - 411.0
+     - ICGx3 410.1, ICGx4 410.7, ICGx5 412.1
+   * - and ``clkbuf_0_clk_q_regs`` to BUFx24
+     - 411.1
+     - 409.0
+     - ungated leaves 2 ps earlier, the shared root slower
+   * - and ``clkbuf_far_2`` to BUFx24
+     - 410.5
+     - 416.3
+     - its larger input slows the level above
+   * - and ``clkbuf_sram_11`` to BUFx16f
+     - 410.5
+     - 404.8
+     - the Kalman leaf is again the latest
+
+The lever named after r14, a larger ``clkbuf_0_clk_q_regs`` for the long east
+wire, no longer reaches the latest register, since that register now sits
+behind a gate on the other root branch. It was not adopted.
+
+The hooks gained the gate and SRAM drive rule (``flow/post_cts.tcl``, before
+the late-chain rule). An ICGx1 whose gated clock drives a BUFx24 becomes an
+ICGx2, and each SRAM leaf buffer on ``clk_q`` becomes a BUFx16f. The clk_h
+SRAM leaves keep their size, because an earlier clk_h macro would widen the
+clk_h skew, the tightest of the three. The rule was judged by ``make
+cts-trial`` on r14's placement (tree-time placement parasitics) and by
+``make cts-trial-grt`` on the same trees (global route and its parasitics):
+
+.. list-table:: Trials on r14's placement, ps
+   :header-rows: 1
+
+   * - figure
+     - r14's hooks, tree time
+     - with the rule, tree time
+     - r14's hooks, global route
+     - with the rule, global route
+   * - ``clk_q`` insertion, skew at SS
+     - 428.3, 61.7
+     - 426.0, 59.3
+     - 451.0, 68.5
+     - 444.8, 62.2
+   * - ``clk_q`` insertion, skew at FF
+     - 281.4, 49.8
+     - 280.3, 48.7
+     - 300.2, 59.0
+     - 297.2, 57.0
+   * - ``clk_s`` and ``clk_h`` at SS
+     - 302.0, 53.3 and 399.5, 72.5
+     - the same
+     - 323.0, 62.9 and 415.6, 75.8
+     - the same
+   * - pairs s to h, h to q, q to h at SS
+     - 48.8, 26.2, 14.6
+     - 48.8, 26.2, 15.5
+     - 43.3, 29.6, 21.3
+     - 43.3, 29.8, 22.0
+   * - pairs s to h, h to q, q to h at FF
+     - 15.0, 28.8, 14.4
+     - 15.0, 28.8, 15.0
+     - 6.7, 34.4, 23.0
+     - 6.9, 34.4, 24.0
+
+Global route reads ``clk_q`` about 30 ps above sign-off's extraction, so
+neither figure is the sign-off figure. The rule took 6.2 ps off the insertion
+and 6.3 ps off the skew at global route and changed no other domain. The
+``clk_q`` to ``clk_h`` pair rose by 0.7 ps at SS and 1.0 ps at FF, 56 ps
+inside its limit. The rule was adopted for run r16.
+
+The late-chain decision no longer rests on a bound 2 ps away. With the rule,
+removing ``clkbuf_1_1_0_clk_q_regs`` takes the tree-time skew from 61.8 to
+59.3 ps against the 70 ps bound, where r14's hooks gave 65.5 ps on the same
+placement. The west twin, now the second candidate because the latest tree-time
+register sits on the west side, would give 81.2 ps and is kept::
+
+   [INFO FLW-0839] Resized 1 clock gates to ICGx2 and 5 clk_q SRAM leaves to BUFx16f.
+   [INFO FLW-0837] Late chain: clkbuf_1_1_0_clk_q_regs (BUFx8_ASAP7_75t_SL, 28.2 ps, 3540 registers below), skew 61.8 to 59.3 ps, latest 454.3 to 448.0 ps.
+   [INFO FLW-0837] Late chain: clkbuf_1_0_0_clk_q_regs (BUFx8_ASAP7_75t_SL, 29.8 ps, 3923 registers below), skew 59.3 to 81.2 ps, latest 451.8 to 448.0 ps.
+   [INFO FLW-0838] Late chain: removed 1 buffers (clkbuf_1_1_0_clk_q_regs).
+
+Both decisions sit 10.7 ps or more from the bound, several times the 2 ps by
+which a rebuild moved the clock figures (``runs/release_1.1.rst``).

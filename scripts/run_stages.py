@@ -7,6 +7,7 @@ the time command's line; global routing gives its overflow and detailed
 routing its violations after each pass. A stage log without its time line
 is reported as unfinished, and the script then fails.
 """
+import hashlib
 import pathlib
 import re
 import sys
@@ -15,6 +16,9 @@ TIME = re.compile(r"Elapsed time: (\S+)\[h:\]min:sec\. CPU time: user (\S+) sys 
 OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)")
 VIOLATIONS = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)")
 MEMORY = re.compile(r"\[INFO DRT-0267\].*peak = ([\d.]+) \(MB\)")
+DIGEST = re.compile(r"^(\S+)\s+\d+\s+\d+\s+([0-9a-f]{20})\s*$", re.MULTILINE)
+# Own steps that write a stock stage's database
+WRITES = {"5_1_grt_shift_hold": "5_1_grt.odb"}
 
 
 def seconds(text):
@@ -36,7 +40,8 @@ def main():
     if meminfo.exists():
         total_memory = int(meminfo.read_text().split()[1]) / 1024
     unfinished = []
-    print(f"{'stage':24s} {'elapsed':>9s} {'peak GB':>8s} {'of RAM':>7s}  notes")
+    results = pathlib.Path(str(folder.resolve()).replace("/logs/", "/results/", 1))
+    print(f"{'stage':24s} {'elapsed':>9s} {'peak GB':>8s} {'of RAM':>7s}  {'odb sha1':20s}  notes")
     for log in logs:
         text = log.read_text(errors="replace")
         match = None
@@ -53,13 +58,20 @@ def main():
             peaks = [float(value) for value in MEMORY.findall(text)]
             if peaks:
                 notes.append(f"router peak {max(peaks) / 1024:.1f} GB")
+        digest = "-"
+        stock = [item for item in DIGEST.findall(text) if item[0] == log.stem]
+        database = results / WRITES.get(log.stem, f"{log.stem}.odb")
+        if stock:
+            digest = stock[-1][1]
+        elif database.exists():
+            digest = hashlib.sha1(database.read_bytes()).hexdigest()[:20]
         if not match:
             unfinished.append(log.name)
-            print(f"{log.stem:24s} {'-':>9s} {'-':>8s} {'-':>7s}  unfinished {' '.join(notes)}")
+            print(f"{log.stem:24s} {'-':>9s} {'-':>8s} {'-':>7s}  {digest:20s}  unfinished {' '.join(notes)}")
             continue
         elapsed = seconds(match.group(1))
         peak = int(match.group(5)) / 1024
-        print(f"{log.stem:24s} {elapsed / 60:8.1f}m {peak / 1024:8.1f} {100 * peak / total_memory:6.1f}%  {', '.join(notes)}")
+        print(f"{log.stem:24s} {elapsed / 60:8.1f}m {peak / 1024:8.1f} {100 * peak / total_memory:6.1f}%  {digest:20s}  {', '.join(notes)}")
     if unfinished:
         raise SystemExit(f"unfinished: {' '.join(unfinished)}")
 
