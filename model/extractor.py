@@ -57,8 +57,9 @@ def extract_window(bins_i, bins_q, bank, window_index):
 
     bins_i and bins_q hold the window's 256 bins in natural order (24-bit
     signed). bank is the 32 table words that captured the window. window_index
-    counts hops of 128 samples from the first window after the clk_q reset; a
-    pilot on an odd bin gets half a turn added on odd windows.
+    is the number of the window's older hop, counted from hop 0 of the overlap
+    buffer's write side after its last reset; a pilot on an odd bin gets half a
+    turn added on odd windows.
     """
     entries = [unpack_entry(word) for word in bank]
     positions = [position for position, _ in entries]

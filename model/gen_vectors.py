@@ -81,6 +81,20 @@ STAGGER_H_FALL = 6356
 STAGGER_H_RISE = 6524
 STAGGER_UPDATES = 6
 
+# Placements where a count of hops from the first window captured after the rst_q_n release gives another
+# parity than hop 0 of the new count, as (folder, rst_q_n fall, rst_q_n rise, rst_h_n fall, rst_h_n rise) in
+# the staggered run's lines. Each four lines of rst_h_n move the new windows one clk_q cycle later, and the
+# hold cases place window 0 of the new count 384, 451, 511 and 640 cycles after the window left in the FFT.
+# In odd_first rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
+# hop 0, so window 1 is the first whole window of the count.
+PARITY_CASES = (
+    ("hold_384", 6292, 6296, 6356, 6660),
+    ("hold_451", 6292, 6296, 6356, 6928),
+    ("hold_511", 6292, 6296, 6356, 7168),
+    ("hold_640", 6292, 6296, 6356, 7684),
+    ("odd_first", 6292, 7092, 7200, 7202),
+)
+
 
 # STIMULUS
 
@@ -609,25 +623,51 @@ def restart(offset_ns):
     write_lines(os.path.join(OUTPUT, "restart", "expect_restart.hex"), lines)
 
 
+def staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise):
+    """The first updates after rst_q_n and rst_h_n pulses on known lines, windows counted from the rst_q_n release.
+
+    After the release the bench swaps in the table that both banks still hold, so the registers keep their
+    reset values. Each hop that rst_h_n holds back costs a window at the start of the count.
+    """
+    words = configuration(table, write_registers=False)
+    windows = STAGGER_UPDATES + 2 + (h_rise - q_rise) // HOP_CLK_S
+    pulse = (h_fall - q_rise, h_rise - q_rise)
+    updates = chained_updates(sample0, sample1, words, windows, q_rise % len(sample0), KIND_Q, h_resets=[pulse])
+    return updates[:STAGGER_UPDATES]
+
+
 def staggered(offset_ns):
     """Periodic comb with rst_q_n and then rst_h_n at fixed lines, and the first updates after them.
 
-    After the release the bench swaps in the table that both banks still hold, so the registers keep
-    their reset values. The window that was in the FFT at the rst_q_n pulse is captured without a
-    live bank and gives no update.
+    The window that was in the FFT at the rst_q_n pulse is captured without a live bank and gives no update.
     """
     table = table_of(COMB_BINS)
     sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
     note = "32 pilots, 0.25 ns timing error, played in a loop"
     emit("staggered", sample0, sample1, configuration(table), note, [("table_a", table)])
     start = STAGGER_Q_LINE + STAGGER_Q_LENGTH
-    pulse = (STAGGER_H_FALL - start, STAGGER_H_RISE - start)
-    words = configuration(table, write_registers=False)
-    updates = chained_updates(sample0, sample1, words, STAGGER_UPDATES + 2, start % len(sample0), KIND_Q,
-                              h_resets=[pulse])
-    write_expect(os.path.join(OUTPUT, "staggered"), updates[:STAGGER_UPDATES],
+    updates = staggered_updates(sample0, sample1, table, start, STAGGER_H_FALL, STAGGER_H_RISE)
+    write_expect(os.path.join(OUTPUT, "staggered"), updates,
                  f"{note}, rst_q_n low from line {STAGGER_Q_LINE} to {start}, rst_h_n low from line "
                  f"{STAGGER_H_FALL} to {STAGGER_H_RISE}; windows count from the rst_q_n release")
+
+
+def parity(offset_ns):
+    """The staggered stimulus with the reset placements of PARITY_CASES, one folder each under parity/.
+
+    resets.hex gives the bench the four lines, in the order fall and rise of rst_q_n, then of rst_h_n.
+    """
+    table = table_of(COMB_BINS)
+    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
+    for name, q_fall, q_rise, h_fall, h_rise in PARITY_CASES:
+        folder = os.path.join("parity", name)
+        note = (f"32 pilots, 0.25 ns timing error, played in a loop, rst_q_n low from line {q_fall} to {q_rise}, "
+                f"rst_h_n low from line {h_fall} to {h_rise}")
+        emit(folder, sample0, sample1, configuration(table), note, [("table_a", table)])
+        write_words(os.path.join(OUTPUT, folder), "resets.hex", [q_fall, q_rise, h_fall, h_rise],
+                    "stream lines: rst_q_n falls, rises, rst_h_n falls, rises")
+        updates = staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise)
+        write_expect(os.path.join(OUTPUT, folder), updates, f"{note}; windows count from the rst_q_n release")
 
 
 def main():
@@ -640,6 +680,7 @@ def main():
     config(offset_ns)
     restart(offset_ns)
     staggered(offset_ns)
+    parity(offset_ns)
 
 
 if __name__ == "__main__":

@@ -40,7 +40,7 @@ module beacon_cru_tb;
   localparam int H_RESET_LINES [2] = '{5308, 8889};  // the restart run pulls rst_h_n low before these lines
   localparam int STAGGER_Q_LINE = 6292;     // staggered run: rst_q_n low before this line for RESET_MIN_Q lines
   localparam int STAGGER_H_FALL = 6356;     // and rst_h_n low from this line
-  localparam int STAGGER_H_RISE = 6524;     // to this one
+  localparam int STAGGER_H_RISE = 6524;     // to this one, unless the vectors give resets.hex
   localparam int ERROR_LIMIT = 20;
   localparam int KIND_S = 1;
   localparam int KIND_H = 2;
@@ -206,6 +206,12 @@ module beacon_cru_tb;
   int     state_now = 0;
   longint state_seen [4] = '{0, 0, 0, 0};
 
+  // STAGGERED PLACEMENT
+  longint stagger_q_fall = STAGGER_Q_LINE;
+  longint stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
+  longint stagger_h_fall = STAGGER_H_FALL;
+  longint stagger_h_rise = STAGGER_H_RISE;
+
   // ALIGNED RELEASES
   bit     release_wanted = 1'b0;     // release once the next clk_q edge meets a restart line
   bit     h_reset_planned = 1'b0;
@@ -339,6 +345,17 @@ module beacon_cru_tb;
       while (RESTART_FIELDS * restart_lines < RESTART_DEPTH
              && restart_memory[RESTART_FIELDS * restart_lines] != 32'hFFFF_FFFF)
         restart_lines++;
+    end
+    expect_file = $fopen({vector_path, "/resets.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      load_words("resets.hex", words, 4);
+      stagger_q_fall = longint'(words[0]);
+      stagger_q_rise = longint'(words[1]);
+      stagger_h_fall = longint'(words[2]);
+      stagger_h_rise = longint'(words[3]);
+      if (stagger_q_rise - stagger_q_fall < RESET_MIN_Q || stagger_h_rise - stagger_h_fall < RESET_MIN_H)
+        fail("resets.hex holds a pulse below its minimum");
     end
     if (adc_lines == 0)
       fail({"no ADC vectors in ", vector_path});
@@ -1188,37 +1205,37 @@ module beacon_cru_tb;
   task automatic stagger_resets();
     longint line;
     line = stream_index - 1;
-    if (line == STAGGER_Q_LINE)
+    if (line == stagger_q_fall)
       assert_resets(KIND_Q);
-    if (line == STAGGER_Q_LINE + RESET_MIN_Q) begin
+    if (line == stagger_q_rise) begin
       rst_q_n = 1'b1;
       queue_swap();
       expect_active = expect_lines > 0;
     end
-    if (line == STAGGER_H_FALL) begin
+    if (line == stagger_h_fall) begin
       rst_h_n = 1'b0;
       reset_count++;
     end
-    if (line == STAGGER_H_RISE) begin
+    if (line == stagger_h_rise)
       rst_h_n = 1'b1;
+    if (line >= stagger_q_rise && line >= stagger_h_rise)
       stagger_planned = 1'b0;
-    end
   endtask
 
   // A short rst_q_n just after a window has been read leaves that window in the FFT, and the extractor,
   // already out of reset, captures it. rst_h_n then holds back hop 0 of the new count, so the new windows
-  // reach the extractor about 350 clk_q cycles after it. Pilots on odd bins must still take their half
-  // turn on odd windows of the new count, which the model's words show.
+  // reach the extractor about 350 clk_q cycles after it, or later with the placements of resets.hex. Pilots
+  // on odd bins must still take their half turn on odd windows of the new count, which the model's words show.
   task automatic run_staggered();
     longint limit_q;
     configure_and_track("first configuration");
-    if (stream_index - 1 >= STAGGER_Q_LINE)
-      fail("tracking came after the line of the staggered rst_q_n");
+    if (stream_index - 1 >= stagger_q_fall || stream_index - 1 >= stagger_h_fall)
+      fail("tracking came after the line of a staggered reset");
     stagger_planned = 1'b1;
     while (stagger_planned && !finished)
       @(cycle_done);
-    $display("STAGGER rst_q_n low before lines %0d to %0d, rst_h_n low before lines %0d to %0d", STAGGER_Q_LINE,
-             STAGGER_Q_LINE + RESET_MIN_Q - 1, STAGGER_H_FALL, STAGGER_H_RISE - 1);
+    $display("STAGGER rst_q_n low before lines %0d to %0d, rst_h_n low before lines %0d to %0d", stagger_q_fall,
+             stagger_q_rise - 1, stagger_h_fall, stagger_h_rise - 1);
     limit_q = q_edges + (expect_lines + 6) * HOP;
     while (expect_index < expect_lines && q_edges < limit_q)
       @(cycle_done);
