@@ -3,6 +3,7 @@ SIGNOFF_CONFIG := signoff/beacon_cru.toml
 JOBS ?= 8
 
 .PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff signoff-eco clean
+.PHONY: eco-src eco-unit eco-bench eco-mutants bench-parity bench-parity-eco
 
 # CI
 ci:
@@ -42,6 +43,45 @@ signoff-eco:
 
 clean:
 	rm -rf build/*
+
+# WINDOW PARITY FIX
+# The frozen RTL and tests stay as they are. eco-src copies them to
+# build/eco/src and applies the patches in eco/, whose sign-off configuration
+# is signoff/beacon_cru_eco.toml.
+PARITY_CONFIG := signoff/beacon_cru_eco.toml
+PARITY_SOURCE := build/eco/src
+PARITY_PATCHES := eco/rtl_parity.patch eco/tests_parity.patch
+PARITY_JOBS ?= 4
+
+eco-src:
+	rm -rf $(PARITY_SOURCE)
+	mkdir -p $(PARITY_SOURCE)/scripts
+	cp -r rtl tb tests sim model design.json $(PARITY_SOURCE)/
+	cp scripts/fourstate.py $(PARITY_SOURCE)/scripts/
+	set -e; for patch in $(PARITY_PATCHES); do patch -p1 -d $(PARITY_SOURCE) < $$patch; done
+	python3 $(PARITY_SOURCE)/tests/cases/extractor/generate.py
+
+eco-unit: eco-src
+	set -e; for test in $(PARITY_SOURCE)/tests/unit/*/run.sh; do bash $$test; done
+	set -e; for test in $(PARITY_SOURCE)/tests/unit/*/run.py; do python3 $$test; done
+	python3 $(PARITY_SOURCE)/scripts/fourstate.py
+
+eco-bench: eco-src
+	signoff run $(PARITY_CONFIG) --only lock,design,bench -j $(PARITY_JOBS) --out build/signoff/eco_bench
+
+eco-mutants: eco-src
+	signoff run $(PARITY_CONFIG) --only coverage,mutants -j $(PARITY_JOBS) --out build/signoff/eco_mutants
+
+# The parity runs on the frozen RTL fail, and their mismatches are printed.
+bench-parity:
+	signoff run $(PARITY_CONFIG) -D bench=parity_frozen --only design,bench -j $(PARITY_JOBS) \
+	  --out build/signoff/parity_frozen; status=$$?; \
+	  for log in build/signoff/parity_frozen/bench/run.*.log; do \
+	    echo "$$(basename "$$log" .log)"; grep "^ERROR" "$$log"; \
+	  done; exit $$status
+
+bench-parity-eco: eco-src
+	signoff run $(PARITY_CONFIG) -D bench=parity --only design,bench -j $(PARITY_JOBS) --out build/signoff/parity_eco
 
 -include flow/flow.mk
 
