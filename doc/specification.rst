@@ -232,6 +232,33 @@ least three after the release.
      - every domain restarts as above, and the divider is re-phased
      - 
 
+Window parity after a reset
+---------------------------
+
+A pilot on an odd bin takes half a turn on odd windows (extractor notes, CORDIC).
+The window number that sets the parity is the number of the window's older hop,
+counted on the overlap buffer's write side from hop 0, the hop that starts with the
+first valid sample after the write side leaves reset. Window 0 is therefore hops 0
+and 1 of the count, and a lost window still advances the number. The model numbers
+windows in the same way.
+
+* After ``rst_q_n`` alone, or ``rst_s_n``, the write side restarts and the count
+  starts again at hop 0. A window that was already read when the reset asserted can
+  still leave the FFT after the release. It belongs to no count, arrives before any
+  bank is live, and neither starts nor moves the count.
+* After ``rst_h_n`` alone the write side runs on, so the count goes on through the
+  reset. The windows that the reset costs still advance it.
+* After staggered releases the count is that of the last ``rst_q_n`` (or
+  ``rst_s_n``) release. While the ``clk_h`` domain is in reset the decimator
+  delivers no valid sample, so a ``rst_h_n`` held past the ``rst_q_n`` release
+  holds back hop 0 until after its own release. A ``rst_h_n`` pulse that leaves
+  invalid samples in hop 0 costs window 0, and the first window of the count is
+  then window 1, which is odd.
+
+The frozen RTL counts the parity from the first window that the extractor captures
+after its reset, and it fails some of these placements. The top-level testbench
+notes (window parity runs) list them together with the fix.
+
 Floorplan
 =========
 

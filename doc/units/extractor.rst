@@ -37,6 +37,11 @@ Ports
      - in
      - 24
      - two's complement bins
+   * - ``overlap_bank``
+     - in
+     - 1
+     - the overlap buffer's write bank, which is the parity of the hop being
+       written (parity fix only, not in the frozen RTL)
    * - ``table_write_valid``
      - in
      - 1
@@ -111,10 +116,10 @@ bitrev8(2p) in ``old`` and bitrev8(2p + 1) = bitrev8(2p) + 128 in ``new``.
 A window is wholly valid when all 128 captures had both valid flags. A new
 start before pair 127 drops the partial window, which produces no phases.
 
-Windows are numbered by time, not by count. The first window after reset is
-window 0, and a later window that starts 128 m cycles after it is window m, so
-a lost window still advances the number. The FFT starts every window on the
-128-cycle grid, and the extractor relies on that.
+Windows are numbered by time, not by count. Window n is the window whose older
+hop is hop n of the overlap buffer's write side, counted from hop 0 after the
+write side's last reset, so a lost window still advances the number. The FFT
+starts every window of a count on its 128-cycle grid.
 
 Pilot sums
 ----------
@@ -158,6 +163,28 @@ of the exact angle (``model/cordic.py``).
 For a pilot on an odd bin, the phase moves by half a turn per hop of 128
 samples. The extractor adds half a turn (2^15) to such a pilot on odd windows,
 by starting its angle there, so the number is part of the bit-exact result.
+
+Window parity
+^^^^^^^^^^^^^
+
+The parity follows the write side's count, as the specification's reset
+section gives it and the model computes it:
+
+* after ``rst_q_n`` alone, or a block reset, window 0 is hops 0 and 1 of the
+  new count. A window left in the FFT by a short ``rst_q_n`` can be captured
+  after the release, off the new grid and with ``table_ready`` low. It has no
+  number and does not set the parity of the windows after it.
+* after ``rst_h_n`` alone the count runs on, and the lost windows advance it.
+* after staggered releases the count starts at the ``rst_q_n`` release. A
+  ``rst_h_n`` held past it moves hop 0 later, and one that spoils hop 0 makes
+  window 1 the first that the extractor sees.
+
+The frozen RTL instead counts hops of 128 cycles from the first window captured
+after its reset. This equals the write side's parity only when window 0 of the
+count starts 0 to 127 cycles, modulo 256, after that window. The parity fix
+takes the parity from ``overlap_bank`` when pair 0 of a window is captured. The
+write side is then 13 cycles into the hop two after the window's older hop,
+which has the same parity.
 
 Timing
 ------
@@ -267,8 +294,8 @@ state and ``table_ready``, and makes bank 0 active. Sums, positions and the
 holding bank are not reset, because every use of them is qualified by a valid
 flag. A window in capture or in the CORDIC when the reset asserts produces no
 more phases. After the release the extractor waits for the next
-``bin_first_old`` and numbers windows again from there. In a reset cycle
-``table_write_ready`` is low.
+``bin_first_old``, and windows are numbered as given under window parity. In a
+reset cycle ``table_write_ready`` is low.
 
 Verification
 ------------
@@ -290,3 +317,8 @@ phase bit for bit. The stream covers:
   window, at pair 95, which lands a window later, and between windows
 * a table packet that runs into a drain
 * the first-phase latency of every window
+
+With the parity fix the stream starts with a window that stands for one left in
+the FFT, 192 cycles before slot 0, and carries the write bank for
+``overlap_bank``. The frozen extractor fails that stream with the half turn on the
+even slots (ph_phase 18750 for 51518 in the first checked window).
