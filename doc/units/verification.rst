@@ -7,7 +7,7 @@ and it compares every update that the block makes in its scripted runs with
 the bit-exact model, word for word. The stimulus and the expected words come
 from ``model/gen_vectors.py``, which writes ``tests/cases/bench/`` and calls
 ``model/beacon_cru.py`` for the updates. ``python3 model/gen_vectors.py``
-rewrites every file deterministically in about 15 s.
+rewrites every file deterministically in about 30 s.
 
 Bench structure
 ---------------
@@ -380,6 +380,11 @@ comments.
      - as ``expect.hex``, led by the reset kind (1 block, 4 ``clk_q`` alone)
        and the stream line of the first ``clk_q`` edge after the release, for
        every line that is a multiple of 2,048 plus 0 to 3
+   * - ``resets.hex``
+     - the stream lines at which ``rst_q_n`` falls and rises and then
+       ``rst_h_n`` falls and rises, for a staggered run. Only the window
+       parity folders have one, and the ``staggered`` folder uses the bench's
+       own lines.
 
 Stimulus
 --------
@@ -489,6 +494,166 @@ give a pulse one ``clk_s`` edge short of its minimum, when it drew no extra
 cycle and the pin fell after a rising edge but rose before one. It now keeps
 every pulse at or above the minimum.
 
+Window parity runs
+------------------
+
+A pilot on an odd bin takes its half turn on the odd windows of the write
+side's count (specification, window parity after a reset). Five runs of the
+staggered test place the resets so that a count of hops from the first window
+captured after the ``rst_q_n`` release gives the other parity. Their vectors come
+from ``model/gen_vectors.py`` like the others, one folder each under
+``tests/cases/bench/parity/``.
+
+The runs are not in the release's bench list. That list already holds the twelve
+runs that sign-off allows, and the frozen RTL must keep passing its own sign-off.
+The configuration ``signoff/beacon_cru_eco.toml`` runs them instead. Its bench is
+chosen with ``-D bench=``: ``parity_frozen`` runs them on the frozen RTL, and
+``parity`` on the patched sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - ``rst_q_n`` low, lines
+     - ``rst_h_n`` low, lines
+     - Window 0 of the count after the window left in the FFT
+     - Frozen RTL
+     - Parity fix
+   * - ``hold_384``
+     - 6292 to 6295
+     - 6356 to 6659
+     - 384 cycles
+     - fails, 6 of 6 updates
+     - passes
+   * - ``hold_451``
+     - 6292 to 6295
+     - 6356 to 6927
+     - 451 cycles
+     - fails, 6 of 6 updates
+     - passes
+   * - ``hold_511``
+     - 6292 to 6295
+     - 6356 to 7167
+     - 511 cycles
+     - fails, 6 of 6 updates
+     - passes
+   * - ``hold_640``
+     - 6292 to 6295
+     - 6356 to 7683
+     - 640 cycles
+     - fails, 6 of 6 updates
+     - passes
+   * - ``odd_first``
+     - 6292 to 7091
+     - 7200 to 7201
+     - no window left, window 1 is the first of the count
+     - fails, 6 of 6 updates
+     - passes
+
+Each four lines of ``rst_h_n`` move the new windows one ``clk_q`` cycle later.
+The cycle counts were read in a copy of the bench that printed the extractor's
+window starts. In that copy the frozen RTL also passed with window 0 of the
+count 383 and 512 cycles after the window left in the FFT, so the failing band
+is 384 to 511 cycles, modulo 256. In ``odd_first`` the window in the FFT passes
+while ``rst_q_n`` is low, and the ``rst_h_n`` pulse leaves samples 2 to 30 of
+hop 0 invalid in the generator's decimator model.
+
+``make bench-parity`` gives ``SIGNOFF FAIL`` with 0 of 5 runs passing and prints
+the mismatches. The first of each run:
+
+.. code-block:: text
+
+   hold_384   ERROR q=2173 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
+   hold_451   ERROR q=2241 update 0 (window 1): dco 8006d14d lo 4006d14d 4006d14d 4006d14d 4006d14d state 1; model dco 80053232 lo 40053232 40053232 40053232 40053232 state 1
+   hold_511   ERROR q=2300 update 0 (window 1): dco 7ffdf00a lo 3ffdf00a 3ffdf00a 3ffdf00a 3ffdf00a state 1; model dco 800089bb lo 400089bb 400089bb 400089bb 400089bb state 1
+   hold_640   ERROR q=2431 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
+   odd_first  ERROR q=2406 update 0 (window 2): dco 7ffa801b lo 3ffa801b 3ffa801b 3ffa801b 3ffa801b state 1; model dco 7ff8e0ff lo 3ff8e0ff 3ff8e0ff 3ff8e0ff 3ff8e0ff state 1
+
+The DCO words of ``hold_451``, the placement of the earlier trial build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update
+     - RTL
+     - Model
+   * - 0 (acquiring)
+     - ``8006d14d``
+     - ``80053232``
+   * - 1
+     - ``8006dcd3``
+     - ``8005315d``
+   * - 2
+     - ``8006dc61``
+     - ``80053533``
+   * - 3
+     - ``8006e5c5``
+     - ``8005336a``
+   * - 4
+     - ``8006ea12``
+     - ``8005321d``
+   * - 5
+     - ``8006f562``
+     - ``80053106``
+
+``hold_384`` and ``hold_640`` give the same words, since their new windows lie
+two hops apart on a periodic comb.
+
+Parity fix
+----------
+
+The fix is a patch on a copy of the sources, because the RTL is frozen.
+``make eco-src`` copies ``rtl``, ``tb``, ``tests``, ``sim`` and ``model`` to
+``build/eco/src`` and applies ``eco/rtl_parity.patch`` and
+``eco/tests_parity.patch``.
+
+* ``overlap_buffer`` gets the output ``write_bank``, the register that already
+  selects the macro being written, which is the parity of the hop.
+* ``pilot_extractor`` gets the input ``overlap_bank`` and loads the window
+  parity from it when pair 0 of a window is captured. The hop timer and its
+  start flag go. ``beacon_cru`` joins the two ports, and the block's ports
+  are unchanged.
+* The extractor unit test starts its stream with a window left in the FFT and
+  drives ``overlap_bank``. The overlap unit test checks ``write_bank`` at every
+  window.
+
+Results on the patched sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Command
+     - Result
+   * - the twelve release runs, with lock and design
+     - ``make eco-bench``
+     - 12 of 12 pass
+   * - the five parity runs
+     - ``make bench-parity-eco``
+     - 5 of 5 pass
+   * - unit tests and the four-state run
+     - ``make eco-unit``
+     - all pass
+   * - coverage, release and parity runs
+     - ``make eco-mutants``
+     - 99.7% of lines (1,520 of 1,524), 98.9% of branches (751 of 759)
+   * - mutants, release and parity runs
+     - ``make eco-mutants``
+     - 29 of 30 caught, 17 of 20 in control logic
+
+The patched sources have ten lines and five branches fewer than the frozen RTL,
+which are the hop timer's. The survivors are four of those listed above
+(``comb_fit.sv:155``, ``cordic.sv:62``, ``tracker.sv:143`` and
+``kalman_filter.sv:48``), with the same reasons. The parity runs count for
+coverage and mutants as an extra bench, and the release runs alone also catch 29
+of 30 and 17 of 20.
+
+Not run on the patched sources: the gate-level bench, equivalence and every
+layout check, which need the layout ECO. The configuration's fault entry was not
+run by sign-off either. By hand, with the fault's patch in a copy of the
+checkout, ``make eco-src`` and the four-state run on ``build/eco/src`` gave
+``FOURSTATE FAIL``, and the same run passes without it.
+
 Open points
 -----------
 
@@ -513,16 +678,14 @@ Open points
 * The reset run checks its first updates through the output rule and the
   state only. The word-for-word check after resets is in the restart run,
   whose releases are placed on known stream lines.
-* The extractor counts the window parity from the first window captured
-  after a ``clk_q`` reset, and that can be a window left in the FFT by a
-  short ``rst_q_n``. The model counts windows from hop 0 of the new count.
-  The two agree while the new windows arrive 0 to 127 cycles, modulo 256,
-  after the window left in the FFT. They arrive 290 to 300 cycles after it
-  when ``rst_q_n`` acts alone, and 350 in the staggered run. With
-  ``rst_h_n`` held until line 6927 instead of 6523, they arrive 450 cycles
-  after it. In a trial build of the staggered run with that pulse and
-  vectors from the generator, the RTL put the half turn on the even
-  windows of the new count and all six updates differed from the model
-  (update 0: DCO ``8006d14d``, model ``80053232``). The RTL and the bench
-  are unchanged. Either the extractor must count from the new hop 0 or the
-  extractor notes must state this case.
+* The frozen RTL counts the window parity from the first window captured
+  after a ``clk_q`` reset, which can be a window left in the FFT by a short
+  ``rst_q_n``, while the specification and the model count from hop 0 of the
+  new count. The two agree while window 0 of the count arrives 0 to 127
+  cycles, modulo 256, after the first window captured. It arrives 290 to 300
+  cycles after it when ``rst_q_n`` acts alone, and 350 in the staggered run.
+  The frozen RTL fails the five window parity runs above (``make
+  bench-parity``), and it stays as it is. The fix exists only as the parity
+  fix patch, which passes every run on a copy of the sources. It adds a port
+  to ``overlap_buffer`` and one to ``pilot_extractor``, and the layout ECO that
+  would carry it into the database has not been done.

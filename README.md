@@ -227,6 +227,11 @@ Open:
 - a case where the extractor and the model part: the extractor counts the window
   parity from the first window captured after a `clk_q` reset, which can be a window
   left in the FFT by a short `rst_q_n`, so with `rst_h_n` held long enough after it
-  the half turn goes to the wrong windows. It was seen in a trial build only, is not
-  in the bench, and the frozen RTL is unchanged (`doc/units/verification.rst`, open
-  points).
+  the half turn goes to the wrong windows. The frozen RTL fails the five window
+  parity runs of the bench (`make bench-parity`) and stays as it is. The fix is a
+  patch in `eco/` that `make eco-src` applies to a copy in `build/eco/src`, with
+  its own sign-off configuration (`signoff/beacon_cru_eco.toml`). On that copy the
+  release runs, the parity runs and the unit tests pass (`make eco-bench`,
+  `make bench-parity-eco`, `make eco-unit`, `make eco-mutants`). The fix adds a
+  port to two units, and its layout ECO has not been done
+  (`doc/units/verification.rst`, window parity runs).
