@@ -6,7 +6,8 @@ The plan was reviewed twice before design work, the first time from the requirem
 the plan, the second time from the plan alone. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``), unit tests by their folder under
-``tests/unit``.
+``tests/unit``. The window parity fix, a later change to the frozen design, was reviewed
+in the same way, and its result closes the file.
 
 First review
 ============
@@ -132,3 +133,84 @@ Second review
      - After every ``clk_q`` reset the tracker stays idle with ``out_valid`` low until a
        bank swap has taken effect, and acquires on the first whole window captured with it.
      - ``+test=idle``, ``tests/unit/tracker``
+
+Window parity fix
+=================
+
+The parity fix adds one net inside the block, from the overlap buffer's ``write_bank``
+to the extractor's ``overlap_bank``, and removes the extractor's hop timer. It was
+checked on the patched sources against the specification (resets, window parity after a
+reset), the overlap buffer notes (crossing and read schedule) and the FFT notes (exact
+latency). The row below is the fault that the fix closes. No further fault was found,
+and no crossing scheme or timing exception is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - After a short ``rst_q_n`` the extractor captured a window left in the FFT and
+       counted the parity from it. With ``rst_h_n`` held until window 0 of the new count
+       came 384 to 511 cycles later, modulo 256, the half turn went to the even windows
+       and every update after acquisition differed from the model.
+     - high
+     - The extractor loads the parity from the overlap buffer's write bank at pair 0 of
+       each window, and the hop timer is removed. The fix is a patch on a copy of the
+       sources, and its layout ECO has not been built.
+     - ``+test=staggered`` with ``+vectors=parity/hold_384``, ``hold_451``, ``hold_511``,
+       ``hold_640`` and ``odd_first``, ``tests/unit/extractor``, ``tests/unit/overlap``
+
+What was checked:
+
+* ``write_bank`` is a ``clk_q`` register of the overlap write side, and the extractor
+  runs on ``clk_q``. Both take the one synchronized ``clk_q`` reset, so the net crosses
+  no clock and no reset domain. It is an ordinary path of one ``clk_q`` period. Neither
+  mode's constraints name an instance of either unit, so none refers to the removed
+  registers.
+* The write side's position at pair 0 follows from the two notes. Let 2T be the
+  ``clk_h`` edge that writes sample 0 of hop k, so that window k - 1 is being read.
+  Its ``out_first`` is high in cycle 2T + 4, ``bin_first_old`` in cycle 2T + 279, and
+  the parity loads at edge 2T + 282, which writes sample 13 of hop k + 1. That hop has
+  the parity of window k - 1. Every step is a fixed pipeline started by the write side's
+  own hop, so the position does not depend on any reset. The parity stays right for a
+  change of that latency from 13 ``clk_q`` cycles shorter to 114 cycles longer.
+* After ``rst_q_n`` alone or ``rst_s_n``, ``write_bank`` returns to 0 together with the
+  extractor, and hop 0 is written to bank 0. A window left in the FFT reaches pair 0
+  before the write side's first write, with ``write_bank`` at 0 and ``table_ready``
+  low. A swap takes effect no sooner than 32 shadow reads after its request, so no bank
+  can be live for that window. After ``rst_h_n`` alone the write side and its bank run
+  on. After staggered releases hop 0 starts with the first valid sample after the
+  ``rst_q_n`` release, which a ``rst_h_n`` still held delays, as the specification
+  states.
+* A copy of the bench with a probe recorded the write side at every pair 0 in the
+  twelve release runs and the five parity runs. All 602 windows captured while the
+  write side ran found it at sample 13 of the hop two after the window's older hop,
+  with the matching bank. The five windows left in the FFT, in the staggered run and
+  four parity runs, came before the write side's first write and with ``table_ready``
+  low.
+* A random sequence of 7,200 reset events on the patched top level (``rst_q_n``,
+  ``rst_h_n`` and ``rst_s_n`` alone, staggered in both orders, and short ``rst_q_n``
+  pulses with a long ``rst_h_n`` after them) captured 9,904 windows. All 9,834 captured
+  while the write side ran gave the same result. The other 70 were windows left in the
+  FFT, captured 1 to 9 cycles after the extractor's release and before the write
+  side's first write. The probe and the random sequence are not part of the project.
+* The net joins two scanned ``clk_q`` flip-flops, so it stays inside one chain domain,
+  and in shift it is a functional path that ``scan_en`` deselects. In ``test_mode`` both
+  units take the same reset pin through the bypassed synchronizer.
+* The overlap macros sit at 0.83 of the core width and the pilot table at 0.47, so the
+  net is a buffered wire of about 150 um against a ``clk_q`` period of 3.26 ns. This is
+  an estimate from the macro plan, not from a placed netlist.
+* On the patched sources the parity runs (``make bench-parity-eco``), the twelve release
+  runs (``make eco-bench``), the unit tests and the four-state run (``make eco-unit``)
+  pass.
+
+Not checked, because they need the layout ECO's netlist and database: the gate-level
+bench, equivalence, the sign-off crossing and timing checks, and the scan shift
+simulation. The removed hop timer takes nine flip-flops off a ``clk_q`` chain that is
+stitched in the layout database, so the layout ECO must close the chain around them
+before that simulation can run. Coverage and mutants were not run again.
