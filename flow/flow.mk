@@ -193,3 +193,19 @@ cts-trial:
 	  BEACON_CTS_TRIAL=1 BEACON_CTS_ARGS="$(CTS_TRIAL_ARGS)" BEACON_TRIAL_DB=$(TRIAL_DB)
 	$(MAKE) --no-print-directory clock-check FLOW_DATABASE=$(TRIAL_DB) > build/trials/$(TRIAL).clock.txt 2>&1 || true
 	grep -E "^(beacon_cru_|MISS|clk_)" build/trials/$(TRIAL).clock.txt
+
+# WINDOW PARITY ECO
+# The patched sources (make eco-src) are synthesised with the flow's own
+# settings into a variant of their own, whose netlist is files.synth of
+# signoff/beacon_cru_eco.toml.
+PARITY_SYNTH_VARIANT := parity_synth
+PARITY_CORES ?= 4
+PARITY_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+PARITY_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(PARITY_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: flow-eco-parity-synth
+
+flow-eco-parity-synth:
+	test -f build/eco/src/rtl/beacon_cru.sv
+	$(PARITY_MAKE) FLOW_VARIANT=$(PARITY_SYNTH_VARIANT) VERILOG_FILES="$(abspath $(PARITY_RTL))" synth
