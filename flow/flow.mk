@@ -197,15 +197,56 @@ cts-trial:
 # WINDOW PARITY ECO
 # The patched sources (make eco-src) are synthesised with the flow's own
 # settings into a variant of their own, whose netlist is files.synth of
-# signoff/beacon_cru_eco.toml.
+# signoff/beacon_cru_eco.toml. The changed registers' cones are then copied
+# from it into the final database of ECO_FROM, which is saved in the variant
+# parity as the routing step's input: make flow-eco-parity ECO_FROM=eco.
 PARITY_SYNTH_VARIANT := parity_synth
+PARITY_VARIANT := parity
 PARITY_CORES ?= 4
 PARITY_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+PARITY_SYNTH := $(FLOW_WORK)/results/asap7/beacon_cru/$(PARITY_SYNTH_VARIANT)
+PARITY_RESULTS := $(FLOW_WORK)/results/asap7/beacon_cru/$(PARITY_VARIANT)
+PARITY_LOGS := $(FLOW_WORK)/logs/asap7/beacon_cru/$(PARITY_VARIANT)
+PARITY_OBJECTS := $(FLOW_WORK)/objects/asap7/beacon_cru/$(PARITY_VARIANT)
+# the frozen RTL as the flow's front end reads it, beside the patched one
+PARITY_START_VARIANT := parity_start
+PARITY_START := $(FLOW_WORK)/results/asap7/beacon_cru/$(PARITY_START_VARIANT)
 PARITY_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(PARITY_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: flow-eco-parity-synth
+.PHONY: flow-eco-parity flow-eco-parity-synth flow-eco-parity-edit
+
+flow-eco-parity: eco-src
+	$(MAKE) --no-print-directory flow-eco-parity-synth
+	$(MAKE) --no-print-directory flow-eco-parity-edit
 
 flow-eco-parity-synth:
 	test -f build/eco/src/rtl/beacon_cru.sv
 	$(PARITY_MAKE) FLOW_VARIANT=$(PARITY_SYNTH_VARIANT) VERILOG_FILES="$(abspath $(PARITY_RTL))" synth
+
+# Registers are matched by name between the start netlist and the patched
+# one. Each register input whose cone differs gets the patched cone, built
+# from new cells in free sites; registers that the patch drops leave their
+# scan chains, and the gates that then drive nothing are swept. The edited
+# database, its netlist and the nets to route again go to the variant parity
+# (flow/eco_parity.tcl), and the report to its reports folder.
+flow-eco-parity-edit:
+	test -f $(ECO_SOURCE)/6_final.odb
+	test -f $(ECO_SOURCE)/1_2_yosys.v
+	test -f $(PARITY_SYNTH)/1_2_yosys.v
+	mkdir -p $(PARITY_RESULTS) $(PARITY_LOGS) $(PARITY_OBJECTS)
+	$(PARITY_MAKE) FLOW_VARIANT=$(PARITY_START_VARIANT) do-yosys-canonicalize > $(PARITY_LOGS)/6_0_eco_start_rtl.log
+	set -o pipefail; $(PARITY_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) run-yosys RUN_YOSYS_ARGS="-c $(abspath flow/eco_netlists.tcl)" \
+	  BEACON_ECO_START_RTLIL=$(PARITY_START)/1_1_yosys_canonicalize.rtlil BEACON_ECO_SYNTH_RTLIL=$(PARITY_SYNTH)/1_1_yosys_canonicalize.rtlil \
+	  BEACON_ECO_START_NETLIST=$(ECO_SOURCE)/1_2_yosys.v BEACON_ECO_SYNTH_NETLIST=$(PARITY_SYNTH)/1_2_yosys.v \
+	  2>&1 | tee $(PARITY_LOGS)/6_0_eco_netlists.log | tail -n 3
+	set -o pipefail; libraries="$$($(PARITY_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	  python3 flow/eco_cones.py --top beacon_cru --liberty $$libraries \
+	    --start-rtl $(PARITY_OBJECTS)/eco_start_rtl.json --synth-rtl $(PARITY_OBJECTS)/eco_synth_rtl.json \
+	    --start $(PARITY_OBJECTS)/eco_start.json --synth $(PARITY_OBJECTS)/eco_synth.json \
+	    --out $(PARITY_RESULTS)/6_0_eco_edits.txt 2>&1 | tee $(PARITY_LOGS)/6_0_eco_cones.log
+	$(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_netlist.log) $(PARITY_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/eco_parity.tcl) RUN_LOG_NAME_STEM=6_0_eco_netlist \
+	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_EDITS=$(PARITY_RESULTS)/6_0_eco_edits.txt
+	cp $(PARITY_SYNTH)/1_2_yosys.v $(PARITY_RESULTS)/1_2_yosys.v
+	cp $(ECO_SOURCE)/6_final.sdc $(PARITY_RESULTS)/6_0_eco_netlist.sdc
