@@ -79,7 +79,7 @@ foreach line [split [read $edits] "\n"] {
   }
 }
 close $edits
-utl::info FLW 860 "ECO parity: [llength $endpoints] changed register inputs, [llength $gates] gates to copy, [llength $removed] registers removed."
+utl::info FLW 870 "ECO parity: [llength $endpoints] changed register inputs, [llength $gates] gates to copy, [llength $removed] registers removed."
 
 # COPIED CONES
 # Each cone net of the patched netlist becomes a new net, except at its
@@ -275,7 +275,7 @@ foreach name $removed {
   lappend swept [list [$inst getName] [[$inst getMaster] getName] "register not in the patched netlist"]
   odb::dbInst_destroy $inst
 }
-utl::info FLW 861 "ECO parity: [llength $added] cells added, [llength $swept] removed."
+utl::info FLW 871 "ECO parity: [llength $added] cells added, [llength $swept] removed."
 
 # PLACEMENT
 # Each new cell starts at the mean of the cells that it drives, or of its
@@ -480,7 +480,7 @@ foreach entry $reroute {
   puts $nets [[lindex $entry 0] getName]
 }
 close $nets
-utl::info FLW 862 "ECO parity: cells_added [expr {[llength $added] + $fill_added}], cells_removed [expr {[llength $swept] + [llength $fill_removed]}], nets_rerouted [llength $reroute], start cells moved 0."
+utl::info FLW 872 "ECO parity: cells_added [expr {[llength $added] + $fill_added}], cells_removed [expr {[llength $swept] + [llength $fill_removed]}], nets_rerouted [llength $reroute], start cells moved 0."
 
 write_db $::env(RESULTS_DIR)/6_0_eco_netlist.odb
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_0_eco_netlist.v
