@@ -250,3 +250,24 @@ flow-eco-parity-edit:
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_EDITS=$(PARITY_RESULTS)/6_0_eco_edits.txt
 	cp $(PARITY_SYNTH)/1_2_yosys.v $(PARITY_RESULTS)/1_2_yosys.v
 	cp $(ECO_SOURCE)/6_final.sdc $(PARITY_RESULTS)/6_0_eco_netlist.sdc
+
+# A quick own equivalence check of the edited netlist against the patched
+# RTL's synthesis, register by register (flow/eco_equiv.tcl, then ABC's
+# cec); sign-off's equiv is the real one. It must fail with
+# PARITY_EQUIV_GOLD=$(ECO_SOURCE)/1_2_yosys.v, the frozen RTL's synthesis,
+# or with a netlist whose copied gates were changed as PARITY_EQUIV_GATE.
+PARITY_EQUIV_GOLD ?= $(PARITY_SYNTH)/1_2_yosys.v
+PARITY_EQUIV_GATE ?= $(PARITY_RESULTS)/6_0_eco_netlist.v
+
+.PHONY: flow-eco-parity-equiv
+flow-eco-parity-equiv:
+	test -f $(PARITY_EQUIV_GATE)
+	set -o pipefail; for design in gold gate; do \
+	  netlist=$$([ $$design = gold ] && echo $(PARITY_EQUIV_GOLD) || echo $(PARITY_EQUIV_GATE)); \
+	  $(PARITY_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) run-yosys RUN_YOSYS_ARGS="-c $(abspath flow/eco_equiv.tcl)" \
+	    BEACON_EQUIV_NETLIST=$$netlist BEACON_EQUIV_AIGER=$(PARITY_OBJECTS)/equiv_$$design.aig \
+	    > $(PARITY_LOGS)/6_0_eco_equiv_$$design.log 2>&1 || exit 1; \
+	done
+	set -o pipefail; yosys-abc -c "cec $(PARITY_OBJECTS)/equiv_gold.aig $(PARITY_OBJECTS)/equiv_gate.aig" \
+	  2>&1 | tee $(PARITY_LOGS)/6_0_eco_equiv.log
+	grep -q "Networks are equivalent" $(PARITY_LOGS)/6_0_eco_equiv.log
