@@ -10,15 +10,35 @@ patience = 4
 bench = "design"
 start = "eco"
 
-# The layout ECO is not built yet. It starts from release 1.1's final database.
+# The layout ECO starts from release 1.1's final database (variant eco, or
+# -D start=base after make flow-eco-parity ECO_FROM=base). Its netlist stage
+# is make flow-eco-parity; the routing step, which writes 6_final.odb and
+# 6_final.gds of the variant parity, is not built yet.
 [files]
 synth = "build/flow/results/asap7/beacon_cru/parity/1_2_yosys.v"
 odb = "build/flow/results/asap7/beacon_cru/parity/6_final.odb"
 gds = "build/flow/results/asap7/beacon_cru/parity/6_final.gds"
 
+# Not kept, each for a change that the fix makes by design:
+# - netlist and logic: the window parity register gets a new cone, and
+#   hop_started and hop_timer leave with their gates;
+# - clock_tree: those nine registers were sinks of two clk_q leaf nets;
+# - placement and base_layers: the removed cells leave their sites, new
+#   gates go to free sites and the gaps are filled again. The ECO stage
+#   itself stops if any cell of the start database moved.
 [frozen]
 start = "build/flow/results/asap7/beacon_cru/$start/6_final.odb"
 keep = ["ports", "pin_order", "pins", "outline"]
+
+# The plan of the netlist stage on run r15's final database: 4 gates and
+# 52 fill cells added, and 21 nets whose pins changed
+[[goal]]
+figure = "cells_added"
+max = 56
+
+[[goal]]
+figure = "nets_rerouted"
+max = 21
 
 # PARITY RUNS
 # They count for coverage and mutants beside the release runs.
