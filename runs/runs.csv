@@ -36,3 +36,4 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 35,r14 ECO,sign-off after the hold ECO (one cell swapped),137622,13433,18025,419.42x91.53,54.3,,,,,9.2,0,0,signoff_r14_eco.rst
 36,r15 trial,global route and shift hold pass,,,,419.42x91.53,,,,,,17.9,0,,trial_r15.rst
 37,r15 trial,partial sign-off (parasitics slack electrical clocks),,13433,,419.42x91.53,54.3,,,,,11.0,0,0,trial_r15.rst
+38,r15 parity ECO,netlist stage (cone copied and placed; not routed),137866,13424,,419.42x91.53,,,,,,,,,eco_parity_r15.rst

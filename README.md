@@ -233,5 +233,11 @@ Open:
   its own sign-off configuration (`signoff/beacon_cru_eco.toml`). On that copy the
   release runs, the parity runs and the unit tests pass (`make eco-bench`,
   `make bench-parity-eco`, `make eco-unit`, `make eco-mutants`). The fix adds a
-  port to two units, and its layout ECO has not been done
-  (`doc/units/verification.rst`, window parity runs).
+  port to two units (`doc/units/verification.rst`, window parity runs). Its
+  layout ECO has a netlist stage only: `make flow-eco-parity ECO_FROM=eco`
+  synthesises the patched sources, copies the changed cone into the final
+  database and sweeps the dead logic, into the variant `parity`, and
+  `make flow-eco-parity-equiv` compares its netlist with that synthesis. On
+  trial r15's database it added 4 gates, removed 9 registers and 22 gates,
+  left 21 nets to route again and moved no cell (`runs/eco_parity_r15.rst`).
+  The routing step and the sign-off of the ECO have not been run.
