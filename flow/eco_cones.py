@@ -363,10 +363,8 @@ def main():
         if key[0] == "register":
             if key[1] in synth.registers:
                 changed.append((key[1], "D", 0))
-            elif key[1] in start_registers:
-                raise EcoError(f"register {key[1]} changed but is not in the patched netlist")
             else:
-                print(f"eco_cones: register {key[1]} changed in the RTL and is left out by both syntheses")
+                raise EcoError(f"register {key[1]} changed in the RTL but is not in the patched netlist")
         elif key[0] == "memory":
             words = [name for name in synth.registers if name.startswith(key[1] + "[")]
             if not words:
