@@ -29,7 +29,9 @@ ran on 4 threads and alone:
 4. ``scripts/scan_shift.py`` on the edited netlist, 340 s.
 
 A second ``make flow-eco-parity-edit`` wrote the same netlist and report,
-byte for byte. No routing, global or detailed, was run, and sign-off was
+byte for byte, and so did the whole ``make flow-eco-parity ECO_FROM=base``
+afterwards (``eco-src``, synthesis and the edit, 17 min 22 s, 2.0 GB at the
+peak). No routing, global or detailed, was run, and sign-off was
 not run.
 
 Finding the changed registers
