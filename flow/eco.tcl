@@ -113,13 +113,12 @@ report_worst_slack -max
 utl::info FLW 840 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again."
 
 # ROUTING
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that no edit touched: on r11 it named a flip-flop's SE pin 200 um from
-# the new buffers. The wires of every net on each cell so named are then
-# destroyed as well and the route is run again, up to BEACON_ECO_ROUTE_TRIES
-# times in all. The pins come from this stage's own log, which the flow
-# writes as it runs; a stop without a named pin, or any other error, ends
-# the stage.
+# DRT-1231 (a pin without an access point) can name an untouched pin: on r11
+# and r12 the same flip-flop's SE pin, 200 and 140 um from the edits. The
+# stage then stops, and the next run takes its log as ECO_CLEAR_FROM_LOG and
+# destroys the wires on each named cell first. A second detailed_route in one
+# session keeps the first one's partial routing and markers (r12: 232 markers
+# that 60 passes never visited), so the route is never retried here.
 proc pins_without_access {log} {
   set pins {}
   set f [open $log r]
@@ -127,11 +126,24 @@ proc pins_without_access {log} {
     if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       lappend pins $pin
     }
+    if {[regexp {\[INFO FLW-0842\] .* destroyed, for (\S+)\.$} $line -> pin]} {
+      lappend pins $pin
+    }
   }
   close $f
   return [lsort -unique $pins]
 }
-proc clear_cell_nets {block pin note} {
+set_propagated_clock [all_clocks]
+
+# Pins named by an earlier ECO route on this database, and those it had
+# cleared itself, from its log (copied by make flow-eco
+# ECO_CLEAR_FROM_LOG=... to eco_clear_from.log)
+set cleared {}
+set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
+if {[file exists $clear_log]} {
+  set cleared [pins_without_access $clear_log]
+}
+foreach pin $cleared {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
     error "ECO route: no cell for pin $pin"
@@ -140,48 +152,29 @@ proc clear_cell_nets {block pin note} {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      utl::info FLW 842 "ECO route $note: wires of [$net getName] destroyed, for $pin."
+      utl::info FLW 842 "ECO route: wires of [$net getName] destroyed, for $pin."
     }
   }
 }
-set_propagated_clock [all_clocks]
+utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
+
 set log $::env(LOG_DIR)/6_0_eco.log
-set tries $::env(BEACON_ECO_ROUTE_TRIES)
-# Pins that an earlier ECO route on this database named in DRT-1231 (its
-# log, copied by make flow-eco ECO_CLEAR_FROM_LOG=... to
-# eco_clear_from.log) are cleared the same way before the first try, which
-# saves a whole pin access and first pass.
-set cleared {}
-set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
-if {[file exists $clear_log]} {
-  foreach pin [pins_without_access $clear_log] {
-    lappend cleared $pin
-    clear_cell_nets $block $pin "before try 1"
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+  if {![string match *DRT-1231* $err]} {
+    error "ECO route: $err"
   }
-  utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
-}
-for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
-    break
-  }
-  if {![string match *DRT-1231* $err] || $try >= $tries} {
-    error "ECO route, try $try of $tries: $err"
-  }
-  set new {}
+  set named {}
   foreach pin [pins_without_access $log] {
     if {[lsearch -exact $cleared $pin] < 0} {
-      lappend new $pin
+      lappend named $pin
     }
   }
-  if {![llength $new]} {
+  if {![llength $named]} {
     error "ECO route stopped with DRT-1231 and no pin that was not already cleared"
   }
-  foreach pin $new {
-    lappend cleared $pin
-    clear_cell_nets $block $pin "try $try"
-  }
+  error "ECO route stopped with DRT-1231 on [join $named {, }]. Run the stage again with ECO_CLEAR_FROM_LOG=$log"
 }
-utl::info FLW 843 "ECO route done at try $try; [llength $cleared] pins cleared after DRT-1231."
+utl::info FLW 843 "ECO route done; [llength $cleared] pins cleared before it."
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
