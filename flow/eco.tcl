@@ -159,7 +159,8 @@ foreach pin $cleared {
 utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
 
 set log $::env(LOG_DIR)/6_0_eco.log
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} err]} {
   if {![string match *DRT-1231* $err]} {
     error "ECO route: $err"
   }
@@ -175,6 +176,16 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -dr
   error "ECO route stopped with DRT-1231 on [join $named {, }]. Run the stage again with ECO_CLEAR_FROM_LOG=$log"
 }
 utl::info FLW 843 "ECO route done; [llength $cleared] pins cleared before it."
+
+# Route result
+set f [open $drc_report r]
+set violations [regexp -all -line {^violation type:} [read $f]]
+close $f
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+  error "ECO route left $violations violations ($drc_report); its database is 6_0_eco_route.odb"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
