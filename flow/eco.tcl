@@ -32,7 +32,7 @@ report_worst_slack -max
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 # Slew first (BEACON_ECO_SLEW_MARGIN, in percent as the flow's SLEW_MARGIN),
@@ -49,7 +49,9 @@ if {$::env(BEACON_ECO_HOLD_MARGIN) ne ""} {
 # Only new and resized cells move in legalisation
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -60,14 +62,14 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Every net of a new or moved cell is routed again, and so is every net of a
+# Every net of a new, moved or resized cell is routed again, and so is every net of a
 # cell beside one (within 1 um across the row, and on the rows above and
 # below): on r11 the router stopped with DRT-1231, a pin without an access
 # point, on an untouched flip-flop's SE pin next to a new hold buffer.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   lappend changed $inst
@@ -100,7 +102,7 @@ foreach inst [concat $changed $neighbours] {
     }
   }
 }
-utl::info FLW 841 "ECO: [llength $changed] new or moved cells, [llength $neighbours] cells beside them."
+utl::info FLW 841 "ECO: [llength $changed] new, moved or resized cells, [llength $neighbours] cells beside them."
 global_route -end_incremental
 foreach net [dict values $touched] {
   set wire [$net getWire]
