@@ -30,9 +30,23 @@ report_worst_slack -max
 
 # EDITS
 remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
 # Slew first (BEACON_ECO_SLEW_MARGIN, in percent as the flow's SLEW_MARGIN),
@@ -62,10 +76,10 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Every net of a new, moved or resized cell is routed again, and so is every net of a
-# cell beside one (within 1 um across the row, and on the rows above and
-# below): on r11 the router stopped with DRT-1231, a pin without an access
-# point, on an untouched flip-flop's SE pin next to a new hold buffer.
+# Nets to route again: those whose pins changed, and every net of a new,
+# moved or resized cell. Neighbours keep their wires, since the router moves
+# them where it must. On r12 the wires of every cell within 1 um of the one
+# new buffer were destroyed too: 57 more nets, named in 178 of 232 markers.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -74,27 +88,8 @@ foreach inst [$block getInsts] {
   }
   lappend changed $inst
 }
-set reach_x 1000
-set reach_y 300
-set areas {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend neighbours $inst
-      break
-    }
-  }
-}
 set touched {}
-foreach inst [concat $changed $neighbours] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -102,7 +97,16 @@ foreach inst [concat $changed $neighbours] {
     }
   }
 }
-utl::info FLW 841 "ECO: [llength $changed] new, moved or resized cells, [llength $neighbours] cells beside them."
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+utl::info FLW 841 "ECO: [llength $changed] new, moved or resized cells."
 global_route -end_incremental
 foreach net [dict values $touched] {
   set wire [$net getWire]
