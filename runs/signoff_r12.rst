@@ -222,3 +222,8 @@ synthesis.
 ``make flow-eco ECO_CLEAR_FROM_LOG=...`` (commit a12d7cd) now clears the
 pins that an earlier ECO log names before the first route, which saves the
 first try's pin access and partial pass.
+
+The cause was read afterwards, without a new route, in the record ECO route
+on r12. The 232 markers were those of the stopped first try, which the
+second try in the same session kept. The written database shows none of
+them.
