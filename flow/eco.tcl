@@ -30,9 +30,23 @@ report_worst_slack -max
 
 # EDITS
 remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
 # Slew first (BEACON_ECO_SLEW_MARGIN, in percent as the flow's SLEW_MARGIN),
@@ -49,7 +63,9 @@ if {$::env(BEACON_ECO_HOLD_MARGIN) ne ""} {
 # Only new and resized cells move in legalisation
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -60,39 +76,20 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Every net of a new or moved cell is routed again, and so is every net of a
-# cell beside one (within 1 um across the row, and on the rows above and
-# below): on r11 the router stopped with DRT-1231, a pin without an access
-# point, on an untouched flip-flop's SE pin next to a new hold buffer.
+# Nets to route again: those whose pins changed, and every net of a new,
+# moved or resized cell. Neighbours keep their wires, since the router moves
+# them where it must. On r12 the wires of every cell within 1 um of the one
+# new buffer were destroyed too: 57 more nets, named in 178 of 232 markers.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   lappend changed $inst
 }
-set reach_x 1000
-set reach_y 300
-set areas {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend neighbours $inst
-      break
-    }
-  }
-}
 set touched {}
-foreach inst [concat $changed $neighbours] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -100,7 +97,16 @@ foreach inst [concat $changed $neighbours] {
     }
   }
 }
-utl::info FLW 841 "ECO: [llength $changed] new or moved cells, [llength $neighbours] cells beside them."
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+utl::info FLW 841 "ECO: [llength $changed] new, moved or resized cells."
 global_route -end_incremental
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -113,13 +119,12 @@ report_worst_slack -max
 utl::info FLW 840 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again."
 
 # ROUTING
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that no edit touched: on r11 it named a flip-flop's SE pin 200 um from
-# the new buffers. The wires of every net on each cell so named are then
-# destroyed as well and the route is run again, up to BEACON_ECO_ROUTE_TRIES
-# times in all. The pins come from this stage's own log, which the flow
-# writes as it runs; a stop without a named pin, or any other error, ends
-# the stage.
+# DRT-1231 (a pin without an access point) can name an untouched pin: on r11
+# and r12 the same flip-flop's SE pin, 200 and 140 um from the edits. The
+# stage then stops, and the next run takes its log as ECO_CLEAR_FROM_LOG and
+# destroys the wires on each named cell first. A second detailed_route in one
+# session keeps the first one's partial routing and markers (r12: 232 markers
+# that 60 passes never visited), so the route is never retried here.
 proc pins_without_access {log} {
   set pins {}
   set f [open $log r]
@@ -127,11 +132,24 @@ proc pins_without_access {log} {
     if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       lappend pins $pin
     }
+    if {[regexp {\[INFO FLW-0842\] .* destroyed, for (\S+)\.$} $line -> pin]} {
+      lappend pins $pin
+    }
   }
   close $f
   return [lsort -unique $pins]
 }
-proc clear_cell_nets {block pin note} {
+set_propagated_clock [all_clocks]
+
+# Pins named by an earlier ECO route on this database, and those it had
+# cleared itself, from its log (copied by make flow-eco
+# ECO_CLEAR_FROM_LOG=... to eco_clear_from.log)
+set cleared {}
+set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
+if {[file exists $clear_log]} {
+  set cleared [pins_without_access $clear_log]
+}
+foreach pin $cleared {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
     error "ECO route: no cell for pin $pin"
@@ -140,48 +158,40 @@ proc clear_cell_nets {block pin note} {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      utl::info FLW 842 "ECO route $note: wires of [$net getName] destroyed, for $pin."
+      utl::info FLW 842 "ECO route: wires of [$net getName] destroyed, for $pin."
     }
   }
 }
-set_propagated_clock [all_clocks]
+utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
+
 set log $::env(LOG_DIR)/6_0_eco.log
-set tries $::env(BEACON_ECO_ROUTE_TRIES)
-# Pins that an earlier ECO route on this database named in DRT-1231 (its
-# log, copied by make flow-eco ECO_CLEAR_FROM_LOG=... to
-# eco_clear_from.log) are cleared the same way before the first try, which
-# saves a whole pin access and first pass.
-set cleared {}
-set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
-if {[file exists $clear_log]} {
-  foreach pin [pins_without_access $clear_log] {
-    lappend cleared $pin
-    clear_cell_nets $block $pin "before try 1"
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} err]} {
+  if {![string match *DRT-1231* $err]} {
+    error "ECO route: $err"
   }
-  utl::info FLW 844 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
-}
-for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
-    break
-  }
-  if {![string match *DRT-1231* $err] || $try >= $tries} {
-    error "ECO route, try $try of $tries: $err"
-  }
-  set new {}
+  set named {}
   foreach pin [pins_without_access $log] {
     if {[lsearch -exact $cleared $pin] < 0} {
-      lappend new $pin
+      lappend named $pin
     }
   }
-  if {![llength $new]} {
+  if {![llength $named]} {
     error "ECO route stopped with DRT-1231 and no pin that was not already cleared"
   }
-  foreach pin $new {
-    lappend cleared $pin
-    clear_cell_nets $block $pin "try $try"
-  }
+  error "ECO route stopped with DRT-1231 on [join $named {, }]. Run the stage again with ECO_CLEAR_FROM_LOG=$log"
 }
-utl::info FLW 843 "ECO route done at try $try; [llength $cleared] pins cleared after DRT-1231."
+utl::info FLW 843 "ECO route done; [llength $cleared] pins cleared before it."
+
+# Route result
+set f [open $drc_report r]
+set violations [regexp -all -line {^violation type:} [read $f]]
+close $f
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+  error "ECO route left $violations violations ($drc_report); its database is 6_0_eco_route.odb"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
