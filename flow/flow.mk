@@ -104,9 +104,8 @@ ECO_SWAP_SETUP ?= 200
 ECO_SCRIPT := $(abspath flow/$(if $(filter swap,$(ECO_FIX)),eco_swap.tcl,eco.tcl))
 ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_MARGIN ?=
-ECO_ROUTE_TRIES ?= 4
 # the log of an earlier ECO route on the same database, whose DRT-1231 pins
-# are cleared before the first try
+# are cleared before its route
 ECO_CLEAR_FROM_LOG ?=
 ECO_SPEF_DIR ?= build/signoff/beacon_cru/parasitics
 # sign-off's constraints of ECO_MODE at FF as it applied them (ECO_FIX = swap)
@@ -128,7 +127,7 @@ flow-eco:
 	  $(FLOW_ECO_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_SDC=$(abspath constraints/$(ECO_MODE).sdc) \
 	  BEACON_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) BEACON_ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" BEACON_ECO_SLEW_MARGIN="$(ECO_SLEW_MARGIN)" \
-	  BEACON_ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) BEACON_ECO_SWAP_SETUP=$(ECO_SWAP_SETUP) BEACON_ECO_SWAP_PROBE= \
+	  BEACON_ECO_SWAP_SETUP=$(ECO_SWAP_SETUP) BEACON_ECO_SWAP_PROBE= \
 	  BEACON_ECO_SIGNOFF_SDC=$(abspath $(ECO_SIGNOFF_SDC))
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
