@@ -10,14 +10,12 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-Release 1.1 is signed off. It is run r14, one ``make signoff`` from a fresh clone
-in an empty build folder, followed by the hold ECO stage on r14's final database and
-the sign-off of that variant (run r14 ECO, see What was run). The ECO swapped one hold
-buffer in place for a slower one of the same outline and changed no wire. Its clock
-figures and its views are given below; each figure names its run, and the views
-handed off are those of release 1.1. Release 1.0 (run r13) stays on record, with
-``clk_q`` insertion at SS 3.8 ps over its limit. What stays open is listed where it applies. Every figure that rests on the SRAM models is marked as
-an estimate.
+Release 1.2 is signed off. It is run r16, one ``make signoff`` from a fresh clone in
+an empty build folder, with no ECO stage (see What was run). Its clock figures and its
+views are given below; each figure names its run, and the views handed off are those
+of release 1.2. Releases 1.1 (run r14 and a hold ECO) and 1.0 (run r13) stay on record.
+What stays open is listed where it applies. Every figure that rests on the SRAM models
+is marked as an estimate.
 
 Clocks
 ======
@@ -60,9 +58,9 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r14 ECO. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at
-SS), is taken off. The figures are from the clock check of run r14 ECO, which equal
-r14's (the ECO left the tree as it was), and the README's table of targets.
+r16. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at SS),
+is taken off. The figures are from the clock check of run r16 and the README's table
+of targets.
 
 .. list-table::
    :header-rows: 1
@@ -73,25 +71,26 @@ r14's (the ECO left the tree as it was), and the README's table of targets.
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 278.6, 50.5 ps
-     - 374.5, 73.3 ps
-     - 416.8, 67.0 ps
-     - 47.2, 39.1, 16.9 ps
+     - 279.3, 50.8 ps
+     - 374.3, 73.9 ps
+     - 410.4, 62.9 ps
+     - 46.4, 39.3, 19.0 ps
    * - FF
-     - 190.2, 32.3 ps
-     - 234.3, 44.5 ps
-     - 273.9, 51.8 ps
-     - 16.8, 40.7, 13.1 ps
+     - 190.3, 32.1 ps
+     - 234.3, 45.1 ps
+     - 271.7, 50.4 ps
+     - 16.1, 41.6, 15.2 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
 
-The ``clk_q`` insertion at SS is 3.2 ps inside its limit, short of the 20 ps margin
-aimed at. A chip that balances to the block must take these figures, not the limits.
-The timing models of r14 ECO carry its insertion, counted there from the ``clk_s``
-pin's own arrival (see Views).
+The ``clk_q`` insertion at SS is 9.6 ps inside its limit and the ``clk_h`` skew 6.1 ps,
+short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved
+these figures by up to 2.3 ps. A chip that balances to the block must take these
+figures, not the limits. The timing models of r16 carry its insertion, counted there
+from the ``clk_s`` pin's own arrival (see Views).
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
 figures only through the load of their clock pins. TT was not measured.
@@ -101,10 +100,9 @@ Port budgets count from the mean clock arrival at the port registers, not from t
 the block's insertion delay for the port's clock, which the timing model is to carry.
 
 A tree buffer (``clkbuf_divider``) sits between the ``clk_s`` pin and the divider, so
-no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on all
-but 13 of 13,433 clock pins; those 13 lie on one ``clk_h`` leaf in the FFT and read
-83.16 ps against 60. This is open. The SDC assumes ``BUFx4_ASAP7_75t_R`` as the
-chip's driver of ``clk_s``.
+no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on
+every one of the 13,433 register clock pins (50.11 ps against 60 in r16). The SDC
+assumes ``BUFx4_ASAP7_75t_R`` as the chip's driver of ``clk_s``.
 
 Clock alignment after reset
 ---------------------------
@@ -208,7 +206,7 @@ registers (sign-off's ``at_mean_arrival``). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF. Setup uncertainty is 3% of
 each period (24.5, 48.9 and 97.7 ps), hold uncertainty 8 ps, and all delays carry 5%
 derates early and late, 10% on the SRAMs. Pin positions are the centres of the pins
-in the final database of run r14 ECO (the same as in r7, r9, r12 and r13), along the edge from its west or south end. The east
+in the final database of run r16 (the same as in r7, r9, r12, r13 and r14), along the edge from its west or south end. The east
 edge has no pin.
 
 .. list-table:: North edge, pins on M5
@@ -369,7 +367,7 @@ sign-off is given, every second M9 strap of each rail in two rows, 20 points a r
 The limit is 3% of the supply on each rail, 21 mV at the typical corner (0.70 V) at
 which sign-off computes power, and it is the block's own drop from those points. The
 chip grid's drop to the feed points adds to it and must come out of the chip's own
-share. Sign-off of run r14 ECO read 1.73% on ``VDD`` (12.1 mV) and 1.56% on ``VSS``
+share. Sign-off of run r16 read 1.73% on ``VDD`` (12.1 mV) and 1.56% on ``VSS``
 (10.9 mV), both worst at the 32x46 FFT macro near (255.8, 84) um, both estimates.
 Power at TT with the workload's activity was 63.4 mW (an estimate). The SRAMs' power
 is only what their Liberty and the plan's figures (3 mW per SRAM on ``clk_h``, 2 mW
@@ -434,8 +432,8 @@ Scan
 ====
 
 The block has full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``. Every
-chain stays in one clock domain, so no lockup latch is needed. The chains of run r14 ECO
-(the same as r9's, r12's and r13's):
+chain stays in one clock domain, so no lockup latch is needed. The chains of run r16
+(the same as r9's, r12's, r13's and r14's):
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +475,14 @@ flip-flops' SE pins, so that the gates pass ``scan_clk`` in that repair. Runs r1
 r13 used that fix, and their sign-off found no hold miss in either mode (worst +8.7
 and +9.0 ps at FF). Run r14 missed one ``scan_in[4]`` endpoint at FF by 3.0 ps; the
 hold ECO gave its hold buffer a slower cell of the same outline, and sign-off of run
-r14 ECO found no hold miss (worst +9.2 ps at FF, that endpoint +39.5 ps). The flow
-after release 1.1 repairs shift hold once more on global routing's parasitics; on a
-copy of r14's tree (trial r15, not a release) that endpoint came out at +11.0 ps
-without an ECO.
+r14 ECO found no hold miss (worst +9.2 ps at FF, that endpoint +39.5 ps). Since
+release 1.2 the flow repairs shift hold once more on global routing's parasitics, and
+sign-off of run r16 found no hold miss in either mode without an ECO (worst +11.2 ps at
+FF).
 The ``test_mode`` net is buffered, and every static control port meets its slew and
 capacitance limits in both modes.
 Our scan shift simulation (``scripts/scan_shift.py``) passed all eight chains on the
-final database of run r14 ECO, in 3,818 shift cycles.
+final database of run r16, in 3,818 shift cycles.
 
 Routing layers and keep-outs
 ============================
@@ -505,8 +503,7 @@ Views
 hand-off views into ``build/views`` from the final database of a flow variant and
 from sign-off's extraction. Each timing session loads one corner only, and the
 models are written from an SDC without ``set_driving_cell``. The results below are
-from the views of run r14 ECO, built by its ``make signoff-eco`` from the final
-database of the ECO variant.
+from the views of run r16, built by its ``make signoff`` from the final database.
 
 .. list-table::
    :header-rows: 1
@@ -517,31 +514,31 @@ database of the ECO variant.
    * - GDS (``beacon_cru.gds``)
      - a copy of the flow's final GDS, in which the SRAMs are abstract views with no
        layout inside
-     - compared byte for byte with the flow's GDS: equal (r14 ECO).
+     - compared byte for byte with the flow's GDS: equal (r16).
    * - LEF (``beacon_cru.lef``)
      - the abstract of the final database, with the occupied layers bloated into
        obstructions on M1 to M7 and the M8 and M9 supply straps given as ``VDD`` and
        ``VSS`` pin shapes
      - the database's straps, the die size and every signal pin having a shape, and
        read back as a block with as many pins as the database has ports: passed in
-       r14 ECO, with 254 pins read back.
+       r16.
    * - netlists (``netlist/beacon_cru.v``, ``netlist/beacon_cru_pg.v``)
      - the final netlist without supply pins and without the fill, decap and tap
        cells, and the one with supply pins that keeps them for layout versus
        schematic
      - the first compared byte for byte with the flow's final netlist, the second
-       checked for its module and supply connections: both held (r14 ECO).
+       checked for its module and supply connections: both held (r16).
    * - SPEF (``spef/beacon_cru_SS.spef``, ``spef/beacon_cru_FF.spef``)
      - copies of sign-off's own extraction at SS and FF, from which the timing
        figures come
-     - compared byte for byte with sign-off's files: equal (r14 ECO).
+     - compared byte for byte with sign-off's files: equal (r16).
    * - SDC (``sdc/beacon_cru_MODE_CORNER.sdc``)
      - standalone constraints for ``func`` and ``shift`` at SS and FF, with every
        port budget's clock and reference register resolved as sign-off resolves them
        at that corner, and each exception's comment kept
      - the slack of every endpoint against the mode's own SDC on the final netlist
        (within 0.001 ps, with the same endpoints timed), and the worst setup and hold
-       slack against sign-off's figures. In r14 ECO all four (func and shift at SS and
+       slack against sign-off's figures. In r16 all four (func and shift at SS and
        FF) timed the same endpoints (27,480 setup, 27,470 or 27,468 hold) with no
        slack difference above 0.0000 ps, and their worst slacks matched sign-off's
        within 0.001 ps.
@@ -552,13 +549,13 @@ database of the ECO variant.
        is modelled on ``clk_s``, with its cycle as a multicycle in the parent. Shift
        has no model.
      - the setup and hold slack of every clocked port against flat timing of the
-       routed design at the same corner (within 0.1 ps). In r14 ECO at SS, 134 input
+       routed design at the same corner (within 0.1 ps). In r16 at SS, 134 input
        and 356 output port edges agreed within 0.001 ps. At FF, the same port
        edges agreed within 0.001 ps.
-       The model's clock insertion from the ``clk_s`` pin at SS runs from 298.0 to
-       414.7 ps for ``clk_q`` (195.0 to 275.8 ps at FF), from 257.6 to 372.4 ps for
-       ``clk_h`` (166.6 to 236.2 at FF) and from 21.8 to 274.6 ps for ``clk_s`` (15.1
-       to 191.4 at FF). The clock check reads 416.8 ps for ``clk_q`` at SS; the model's
+       The model's clock insertion from the ``clk_s`` pin at SS runs from 296.1 to
+       408.4 ps for ``clk_q`` (194.3 to 273.7 ps at FF), from 257.0 to 372.2 ps for
+       ``clk_h`` (166.1 to 236.3 at FF) and from 21.7 to 275.2 ps for ``clk_s`` (15.1
+       to 191.5 at FF). The clock check reads 410.4 ps for ``clk_q`` at SS; the model's
        SDC has no driving cell at the clock port, which makes its divider about 5 ps
        earlier, and the model also counts the port net's 3.2 ps.
        Its figures rest on the SRAM models and are estimates.
@@ -566,7 +563,7 @@ database of the ECO variant.
      - every signal port with its direction, edge, order along the edge, layer and
        centre, generated from the final database
      - the table written again from the final database, which must be equal: equal
-       in r14 ECO, and the same as r7's, r9's, r12's and r13's.
+       in r16, and the same as r7's, r9's, r12's, r13's and r14's.
 
 ``make views-faults`` feeds each comparison a bad input (one ADC budget 5 ps longer
 in a standalone SDC, one ``clk_q`` setup arc 5 ps longer in a model, and a missing
@@ -577,10 +574,21 @@ the target passed. Run again on r13's views, it failed each comparison in the sa
 way (every endpoint of the bad SDC 5.000 ps off, ``cfg_data[0]`` setup 5.000 ps off
 flat timing, and the missing SPEF and report), and passed, and so it did on the views
 of r14 ECO (48 endpoints of the bad SDC 5.000 ps off, ``cfg_data[0]`` setup 5.000 ps
-off flat timing, and the missing SPEF and report). It was not run on r12's views.
+off flat timing, and the missing SPEF and report). It was not run on r12's or r16's
+views.
 
 What was run
 ============
+
+Run r16 went from a fresh clone of commit 61bd4cd in an empty build folder to GDS and
+through ``make signoff`` with its record, with no step by hand: ``SIGNOFF PASS`` with
+28 checks passed and no ECO stage. The flow now repairs shift hold once more on global
+routing's parasitics, and the tree drives the nested Kalman gate and the ``clk_q``
+SRAM leaves harder. Setup passed with +22.1 ps and hold with +11.2 ps in both modes;
+the worst slew is 304.6 ps at SS against 320. The clock check passed every figure at
+SS and FF (``clk_q`` insertion 410.4 ps and skew 62.9 ps at SS, pairs at most 46.4 ps),
+and the area check, the scan shift, the four-state run and ``make views`` passed. The
+release run of that build is described in the README (Release 1.2).
 
 Run r14 ECO is the hold ECO stage on run r14's final database, ``make flow-eco
 ECO_FIX=swap ECO_MODE=shift`` on commit 4bd9c2e, then ``make signoff-eco`` with its
@@ -645,8 +653,9 @@ on ``clk_q`` at SS (insertion 436.9 ps, skew 83.4 ps), and passed every FF figur
 ``make views`` built every view and passed each of its checks.
 
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
-grid, and the ECO stage's route to a clean result (on r12 its route ended with 232
-violations; release 1.1 used the swap, which routes nothing). The SRAMs are the platform's placeholder
+grid, and the ECO stage's route to a clean result (on r12 its route reported 232
+violations that were markers of a stopped first try, ``runs/eco_route_r12.rst``; the
+fixed stage has not been run). The SRAMs are the platform's placeholder
 macros, with typical-only Liberty and no layout, so every timing figure on a path to
 or from an SRAM, the power and the IR drop are estimates until real memories replace
 them.

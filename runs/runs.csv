@@ -37,3 +37,6 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 36,r15 trial,global route and shift hold pass,,,,419.42x91.53,,,,,,17.9,0,,trial_r15.rst
 37,r15 trial,partial sign-off (parasitics slack electrical clocks),,13433,,419.42x91.53,54.3,,,,,11.0,0,0,trial_r15.rst
 38,r15 parity ECO,netlist stage (cone copied and placed; not routed),137866,13424,,419.42x91.53,,,,,,,,,eco_parity_r15.rst
+39,tree trial,gate and SRAM drive rule at global route (r14 placement),,,,419.42x91.53,,,,,,,0,,clock_tree.rst
+40,r16,global route and shift hold pass,,,,419.42x91.53,,,,,,18.0,0,,signoff_r16.rst
+41,r16,sign-off,137914,13433,18051,419.42x91.53,54.3,,,,,11.2,0,0,signoff_r16.rst

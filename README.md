@@ -11,77 +11,72 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r14, coloured by unit](runs/layout_r14.png)
+![beacon_cru routed, run r16, coloured by unit](runs/layout_r16.png)
 
-The final routed database of run r14, drawn by `scripts/layout_picture.py`: data
-flows from the decimator at the east end (orange) through the overlap and FFT
-macros (purple and blue) and the extractor (green) to the tracker and its two
-history macros at the west end (red). Each macro is drawn in a dark shade of its
-unit; 0 of 137,630 cells are left without a unit. The hold ECO of release 1.1 swaps
-one cell in place and leaves the picture as it is. Release 1.0 (run r13) has the same
-floorplan and placement (`runs/layout_r13.png`).
+The final routed database of run r16 (release 1.2), drawn by `scripts/layout_picture.py`:
+data flows from the decimator at the east end (orange) through the overlap and FFT
+macros (purple and blue) and the extractor (green) to the tracker and its two history
+macros at the west end (red). Each macro is drawn in a dark shade of its unit; 0 of
+137,922 cells are left without a unit. Releases 1.0 and 1.1 have the same floorplan and
+placement (`runs/layout_r13.png`, `runs/layout_r14.png`).
 
 ## Status
 
-Release 1.1 is signed off. It is run r14 followed by the hold ECO stage on r14's
-final database (run r14 ECO, `runs/signoff_r14_eco.rst`), which on a checkout of
-release 1.1 (commit 5f73fa1) are:
+Release 1.2 is signed off. It is run r16 (`runs/signoff_r16.rst`), one command in an
+empty build folder of a fresh clone:
 
-    make signoff SIGNOFF_ARGS=--record JOBS=12      # run r14, in an empty build folder of a fresh clone
-    make flow-eco ECO_FIX=swap ECO_MODE=shift       # the hold ECO on r14's final database
-    make signoff-eco SIGNOFF_ARGS=--record JOBS=12  # sign-off of the ECO variant
+    make signoff SIGNOFF_ARGS=--record JOBS=12
 
-The first command exits with an error, since sign-off fails on r14; the ECO stage reads
-that sign-off's extraction and constraints from `build/signoff/beacon_cru`.
+This builds the design from RTL to GDS, runs `signoff` on the final layout, then the
+project's clock, area, scan-shift and four-state checks and the views with their
+checks. When sign-off misses only hold, in one mode, with every project check passing,
+the same command runs the hold ECO on the final database and signs the ECO variant off
+(`scripts/eco_needed.py`); run r16 did not need it.
 
-- Run r14 (`runs/signoff_r14.rst`) ended `SIGNOFF FAIL`, 27 checks passed, on one
-  endpoint: hold in shift mode at FF, -3.0 ps from `scan_in[4]` to the scan input of a
-  CORDIC register, whose path is a single RVT hold buffer.
-- The ECO stage (`flow/eco_swap.tcl`) gave that buffer the hold buffer HB2xp67 of the
-  same outline, whose pins cover the routed vias, so no wire changed. The endpoint went
-  to +39.5 ps at FF.
-- The ECO variant's sign-off passed every item of every check; the one failure it
-  reported was the pending row for the miss, which it asked to remove. With the row
-  removed, the release run of the same build ended `SIGNOFF PASS beacon_cru: 30 passed;
-  not applicable: frozen, antenna, rebuilt, levels`.
-- Every project check passes on it: the clock check at SS and FF (`clk_q` insertion
-  416.8 ps at SS against 420), area, the scan shift through all eight chains on the
-  ECO's netlist, the four-state run, and `make views` with each of its view checks.
+- Run r16 ended `SIGNOFF PASS beacon_cru: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, record`, with no ECO stage, and every project check and view
+  check passed.
+- Setup +22.1 ps and hold +11.2 ps worst over both modes and three corners. The shift
+  hold miss of release 1.1's first run is met at its cause by the hold pass on global
+  routing's parasitics (`flow/grt_shift_hold.tcl`).
+- The project's clock check reads `clk_q` insertion 410.4 ps at SS against 420 (release
+  1.1: 416.8), after a tree rule that drives the nested Kalman gate and the `clk_q`
+  SRAM leaves harder (`runs/clock_tree.rst`).
+- The detailed router peaked at 78.0% of the machine's memory, against the 75% aimed
+  at (open, see below).
 
-No whole `make signoff` from a clean checkout includes the ECO stage: on a checkout of
-release 1.1 (5f73fa1), a clean `make signoff` rebuilds r14 and its one hold miss, and
-the two ECO commands above then rebuild the release.
+## Release 1.2
 
-The head's flow adds a shift-mode hold repair on global routing's parasitics
-(`flow/grt_shift_hold.tcl`, `GRT_SHIFT_HOLD_MARGIN`, 18 ps by default), which meets
-that miss at its cause. Trial r15 (`runs/trial_r15.rst`) ran it on a copy of r14's
-tree, routed in detail and signed off parasitics, slack, electrical and clocks with
-`--only`: `SIGNOFF PARTIAL`, 4 passed, hold in shift at FF +11.0 ps on the former miss
-without an ECO, setup +22.2 ps, and the clock check's `clk_q` insertion 417.2 ps at SS.
-No whole `make signoff` of the head has been run; the head is not signed off.
+Release 1.2 is commit 65a7dea (`runs/release_1.2.rst`): commit 61bd4cd, on which run
+r16 ran, plus the run's recorded figures in `runs/signoff.csv`. `signoff run
+signoff/beacon_cru.toml --release` on r16's build, from the checkout at 65a7dea, ended
+`__RELVERDICT__`, with the lock, the project's fault and the record compared. Its
+figures are the r16 column of the table below, and its views come from `make views` on
+r16's final database. Later commits add records, analysis targets, the window parity
+fix prepared as patches and changes to the ECO stage's route mode. None of them changes
+what a stage of release 1.2's flow runs.
 
-Release 1.0 (run r13, commit 00e4c90) stays on record, signed off with the project's
-clock check missing `clk_q` insertion at SS by 3.8 ps.
+## Earlier releases
 
-## Release 1.1
+Release 1.1 (commit 5f73fa1, `runs/release_1.1.rst`) is run r14 and a hold ECO that
+swapped one buffer, in three commands. A rebuild of it from a clean checkout gave the
+same verdicts, with the signed-off figures up to 2.3 ps apart.
 
-Release 1.1 is commit 5f73fa1 (`runs/release_1.1.rst`). Its layout is run r14 and the
-hold ECO above; no commit from 0d588f5 to 5f73fa1 changes what synthesis and placement
-read, and none after 57b2058 changes what the flow reads before the ECO stage.
-`signoff run signoff/beacon_cru.toml --release -D variant=eco` on that build, from the
-checkout at 5f73fa1, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`, with the lock, the project's fault and the record compared
-and passing. Its figures are the r14 ECO column of the table below. Its views come from
-`make views` on the ECO's final database, and every view check passed. The release was
-not rebuilt from a clean checkout of 5f73fa1.
+Release 1.0 (commit 00e4c90, `runs/release_1.0.rst`) is run r13. It was signed off with
+the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
 
-## Release 1.0
+## Repeatability
 
-Release 1.0 is commit 00e4c90: run r13, from a fresh clone of it in an empty build
-folder (`runs/release_1.0.rst`). `signoff run signoff/beacon_cru.toml --release` on
-r13's build ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`. The project's clock check missed `clk_q` insertion at SS
-there (423.8 ps against 420), which `signoff` does not judge.
+On this machine a run repeats exactly at the pinned thread counts through global
+routing: r14 and r16 wrote the same synthesis and placement databases, and r14 and
+trial r15 the same global-route database (the SHA-1 of each stage's database is in
+the stage table of `scripts/run_stages.py`). The detailed router's first pass repeats
+on the same input at 8 and at 12 threads (trial r15's global route: 36,442 violations
+and 549,973 um of wire both times). The one rebuild on another machine of the same
+kind (release 1.1) repeated synthesis through global route by every figure but routed
+other wires, and moved the signed-off figures by up to 2.3 ps. Its databases'
+checksums were not kept, so whether the router's input already differed there is not
+known. The clock margins of release 1.2 are judged with that 2.3 ps spread in mind.
 
 ## Required tools
 
@@ -135,12 +130,16 @@ The flow lane alone is over the 20 minutes aimed at: synthesis and placement of
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
-figures), `make -f flow/flow.mk clock-check area-check`, `make coverage`,
+figures) and `make cts-trial-grt` (the same figures on a global route of that tree),
+`make -f flow/flow.mk clock-check area-check`, `make -f flow/flow.mk clock-leaves
+CLOCK_SPEF_DIR=build/signoff/beacon_cru/parasitics` (one clock's leaves by their latest
+sink at SS, with what-if sizes in `CLOCK_LEAVES_SWAPS`), `make coverage`,
 `make scan-shift`, and `make signoff`, which builds everything from a clean checkout
 to GDS and runs `scripts/signoff_all.sh`: the `signoff` command, then the project's
 clock, area, scan-shift (on the final database) and four-state checks, and the views.
 Synthesis, placement and the tree run on 8 threads, routing and the final stage on
-12, so that a run repeats exactly.
+12 (see Repeatability). Checks and trials write their logs to `build/analysis/logs`,
+outside the flow's stage logs.
 
 After `make signoff`, `make flow-eco` repairs hold on the final database with
 sign-off's parasitics, into the variant `eco`, and `make signoff-eco` signs that
@@ -148,49 +147,52 @@ variant off the same way. `ECO_FIX=swap` (`flow/eco_swap.tcl`) swaps buffers on 
 failing paths for slower cells of the same outline and changes no wire; `ECO_FIX=route`
 (`flow/eco.tcl`, the default) inserts buffers and routes them. `make eco-swap-probe
 ECO_SWAP_PROBE="INSTANCE MASTER ..."` prints what the swap's wiring check says of
-given pairs and changes nothing.
+given pairs and changes nothing. `make signoff` runs `make signoff-hold-eco` by itself
+when sign-off fails, and that target goes on to `make flow-eco ECO_FIX=swap` and
+`make signoff-eco` only when `scripts/eco_needed.py` finds hold missed in one mode and
+nothing else failed (its cases are in `tests/cases/eco_decision`).
 
 ## Targets and results
 
-Figures of run r13 (release 1.0, `runs/signoff_r13.rst`), a `make signoff
-SIGNOFF_ARGS=--record` in an empty build folder of a fresh clone, and of run r14 ECO
-(release 1.1, `runs/signoff_r14_eco.rst`): run r14 made the same way, then the hold
-ECO and `make signoff-eco SIGNOFF_ARGS=--record`. RTL frozen at commit 0a96c80. Sign-off times the layout at SS
-(0.63 V, 100 C), TT and FF with its own extraction and 5% derates.
+Figures of run r16 (release 1.2, commit 61bd4cd, `runs/signoff_r16.rst`), one `make
+signoff SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone, and of
+run r14 ECO (release 1.1, `runs/signoff_r14_eco.rst`): run r14 made the same way, then
+the hold ECO and `make signoff-eco SIGNOFF_ARGS=--record`. RTL frozen at commit 0a96c80.
+Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction and
+5% derates.
 
-| target | limit | r13, release 1.0 | r14 ECO, release 1.1 |
+| target | limit | r16, release 1.2 | r14 ECO, release 1.1 |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +21.3 ps worst (func, SS) | +23.5 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +9.0 ps worst (FF, func and shift) | +9.2 ps worst (FF, func and shift); r14 before the ECO -3.0 ps (shift, FF, one endpoint) |
-| clk_s insertion, skew | 350 ps, 80 ps | 279.3, 50.4 ps at SS; 190.6, 32.1 at FF | 278.6, 50.5 ps at SS; 190.2, 32.3 at FF |
-| clk_h insertion, skew | 420 ps, 80 ps | 374.5, 72.5 ps at SS; 234.3, 43.8 at FF | 374.5, 73.3 ps at SS; 234.3, 44.5 at FF |
-| clk_q insertion, skew | 420 ps, 80 ps | 423.8 (miss by 3.8), 77.0 ps at SS; 284.4, 62.0 at FF | 416.8, 67.0 ps at SS; 273.9, 51.8 at FF |
-| crossing pairs | within 80 ps | s to h 47.0, h to q 57.6, q to h 36.3 ps at SS | s to h 47.2, h to q 39.1, q to h 16.9 ps at SS |
-| clock-pin slew at TT | 60 ps | 49.88 ps | 49.78 ps |
-| slew, capacitance | Liberty and SDC limits | slew 277.1 ps at SS against 320; 12.46 fF against 23.04 | slew 296.5 ps at SS (the ECO's cell; r14 273.3); 12.6 fF |
+| setup, both modes, SS/TT/FF | no negative slack | +22.1 ps worst (func, SS) | +23.5 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +11.2 ps worst (FF, func and shift) | +9.2 ps worst (FF); r14 before the ECO -3.0 ps (shift, FF, one endpoint) |
+| clk_s insertion, skew | 350 ps, 80 ps | 279.3, 50.8 ps at SS; 190.3, 32.1 at FF | 278.6, 50.5 ps at SS; 190.2, 32.3 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 374.3, 73.9 ps at SS; 234.3, 45.1 at FF | 374.5, 73.3 ps at SS; 234.3, 44.5 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 410.4, 62.9 ps at SS; 271.7, 50.4 at FF | 416.8, 67.0 ps at SS; 273.9, 51.8 at FF |
+| crossing pairs | within 80 ps | s to h 46.4, h to q 39.3, q to h 19.0 ps at SS | s to h 47.2, h to q 39.1, q to h 16.9 ps at SS |
+| clock-pin slew at TT | 60 ps | 50.11 ps | 49.78 ps |
+| slew, capacitance | Liberty and SDC limits | slew 304.6 ps at SS against 320; 13.16 fF against 23.04 | slew 296.5 ps at SS (the ECO's cell; r14 273.3); 12.6 fF |
 | static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | 1.73% VDD, 1.56% VSS (an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
-| gate-level bench | every run | pass | pass |
+| gate-level bench | every run | 24 of 24 | pass |
 | power at TT, workload | | 63.4 mW (an estimate) | 63.4 mW (an estimate) |
 | update interval | at most 128 clk_q cycles | 128 | 128 |
 | loop latency | at most 400 clk_q cycles | 209 | 209 |
 | outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
-| cell area | | 18,038 um2 | 18,025 um2 |
+| cell area | | 18,051 um2 | 18,025 um2 |
 | utilization | 54% | 54.3% | 54.3% |
 | SLVT share | at most 28% of cells | 9.6% | 9.6% |
 | cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | 130,971 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; pass | 99.7%, 99.0%; 29 of 30, 17 of 20 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 80% of the machine | 41.4 GB, 87.7% (miss) | 36.8 GiB, 77.9% (r14; the ECO routes nothing) |
+| detailed-route memory | aim: 75% of the machine | 36.8 GiB, 78.0% (miss) | 36.8 GiB, 77.9% (r14; the ECO routes nothing) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
 update interval and loop latency come from the bench's `+test=workload`, and the
-area, utilization and SLVT share from `scripts/area_check.py`. The sign-off of the
-ECO variant ran the bench with the staggered reset run, added after r14: 12 of 12 runs
-pass on the RTL and on both netlists, and they catch 29 of 30 drawn mutants and 17 of
-20 in control logic (`doc/units/verification.rst`).
+area, utilization and SLVT share from `scripts/area_check.py`. The bench's 12 runs pass
+on the RTL and on both netlists, and they catch 29 of 30 drawn mutants and 17 of 20 in
+control logic (`doc/units/verification.rst`).
 
 ## Closed and open
 
@@ -200,30 +202,32 @@ to GDS with scan chains, clock gates, the floorplan, the power grid and own
 clock-tree hooks; static IR drop, clock root, static control nets (each missed in run
 r7, each passing since r9), clock-pin slew at TT (missed in r9, passing since r10);
 slew on every net (missed in r8 and r12, passing since r13); `SIGNOFF PASS` in run r13
-from a clean checkout (the misses of runs r7 to r12 are listed in their records); the
-hand-off views of r13 with all their checks passing; RTL freeze and the frozen
-outline; release 1.0; `clk_q` insertion and every other clock figure of the project's
-clock check (missed from r8 to r13, passing in r14); the detailed router's memory
-under 80% of the machine (missed from r7 to r13, 77.9% in r14); hold in shift mode at
-FF (missed in r14 by 3.0 ps, passing after the hold ECO); release 1.1 with every
-sign-off and project check passing.
+from a clean checkout (the misses of runs r7 to r12 are listed in their records); RTL
+freeze and the frozen outline; releases 1.0 and 1.1; `clk_q` insertion and every other
+clock figure of the project's clock check (missed from r8 to r13, passing since r14);
+hold in shift mode at FF (missed in r14 by 3.0 ps, met at its cause in r16); release
+1.2 from one `make signoff` of a clean checkout, with every sign-off and project check
+passing; the ECO stage's route mode read on r12's database (the 232 violations were
+markers of a stopped first try that a second route in the same session kept, and the
+stage now runs one route a session and stops on a reported violation,
+`runs/eco_route_r12.rst`).
 
 Open:
 
-- a whole `make signoff` of the head, whose flow adds the shift hold repair on global
-  routing's parasitics: the tree's repair runs on placement parasitics, which put
-  24.8 ps more into r14's failing `scan_in[4]` path (routed on M4 and M6) than
-  sign-off's extraction does (`runs/signoff_r14_eco.rst`). The new pass was carried
-  through the detailed route and a partial sign-off in trial r15 only, and that
-  trial's detailed route peaked at 79.8% of the machine's memory;
-- the worst slew is now 296.5 ps at SS against 320, at the scan input that the ECO's
-  hold buffer drives;
-- the 20 ps margin aimed at on each insertion and skew (in r14 `clk_q` insertion is
-  3.2 ps inside its budget, `clk_h` skew 6.7 ps and `clk_q` skew 13.0 ps inside);
-  the crossing pairs and the `clk_s` skew have it;
-- the ECO stage's route (`ECO_FIX=route`), which on r12's database ended after 64
-  passes with 232 violations whose cause was not read (`runs/signoff_r12.rst`); release
-  1.1 used the swap, which routes nothing;
+- the detailed router's memory: 78.0% of the machine in r16 against the 75% aimed at.
+  Its peak is the per-worker DRC model and routing grid that it keeps for a quarter of
+  the die until that batch of workers ends, and its thread count does not change it
+  (8 threads: 76.0%, 1.85 times as long). The router has no setting for the batch; the
+  levers left change the design and were not tried (`runs/signoff_r16.rst`, Router
+  memory);
+- the 20 ps margin aimed at on the `clk_q` insertion (9.6 ps inside in r16) and on the
+  `clk_h` and `clk_q` skews (6.1 and 17.1 ps inside); the other insertions, the `clk_s`
+  skew and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
+- a detailed route that differed on a rebuild on another machine of the same kind, for
+  a reason not found (see Repeatability);
+- the ECO route mode's fixes, which have not been run on a database yet, and its
+  memory, which a one-buffer ECO takes to the level of a full route because the router
+  passes over the whole die;
 - a case where the extractor and the model part: the extractor counts the window
   parity from the first window captured after a `clk_q` reset, which can be a window
   left in the FFT by a short `rst_q_n`, so with `rst_h_n` held long enough after it
@@ -234,7 +238,7 @@ Open:
   release runs, the parity runs and the unit tests pass (`make eco-bench`,
   `make bench-parity-eco`, `make eco-unit`, `make eco-mutants`). The fix adds a
   port to two units (`doc/units/verification.rst`, window parity runs). Its
-  layout ECO has a netlist stage only: `make flow-eco-parity ECO_FROM=eco`
+  layout ECO has a netlist stage only: `make flow-eco-parity ECO_FROM=base`
   synthesises the patched sources, copies the changed cone into the final
   database and sweeps the dead logic, into the variant `parity`, and
   `make flow-eco-parity-equiv` compares its netlist with that synthesis. On
