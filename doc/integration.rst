@@ -652,6 +652,16 @@ the scan shift through all eight chains, the area check (utilization 54.3%, outl
 on ``clk_q`` at SS (insertion 436.9 ps, skew 83.4 ps), and passed every FF figure.
 ``make views`` built every view and passed each of its checks.
 
+A run repeats exactly on this machine at the pinned thread counts through global
+routing (r14 and r16 wrote byte-equal synthesis and placement databases, r14 and trial
+r15 byte-equal global-route databases), and the detailed router's first pass repeated
+on the same input at 8 and at 12 threads. One rebuild of release 1.1 on another machine
+of the same kind routed other wires in detail and moved the signed-off figures by up to
+2.3 ps (``clk_h`` skew at SS 73.3 against 75.6 ps, ``clk_q`` insertion 416.8 against
+416.3 ps). Why its detailed route differed was not found, since its databases'
+checksums were not kept. A chip that takes these figures should allow for that
+spread.
+
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
 grid, and the ECO stage's route to a clean result (on r12 its route reported 232
 violations that were markers of a stopped first try, ``runs/eco_route_r12.rst``; the
