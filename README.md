@@ -50,7 +50,9 @@ the same command runs the hold ECO on the final database and signs the ECO varia
 Release 1.2 is commit 65a7dea (`runs/release_1.2.rst`): commit 61bd4cd, on which run
 r16 ran, plus the run's recorded figures in `runs/signoff.csv`. `signoff run
 signoff/beacon_cru.toml --release` on r16's build, from the checkout at 65a7dea, ended
-`__RELVERDICT__`, with the lock, the project's fault and the record compared. Its
+`SIGNOFF PASS beacon_cru: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels`, with the project's fault and the record compared. The lock was compared by
+`signoff lock` from the project's own checkout (`LOCK PASS`). Its
 figures are the r16 column of the table below, and its views come from `make views` on
 r16's final database. Later commits add records, analysis targets, the window parity
 fix prepared as patches and changes to the ECO stage's route mode. None of them changes
