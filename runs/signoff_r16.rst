@@ -98,8 +98,8 @@ The verdict::
 
    SIGNOFF PASS beacon_cru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-``lock`` and ``record`` are compared only by the release run
-(``runs/release_1.2.rst``). The main items::
+``record`` is compared by the release run (``runs/release_1.2.rst``), and
+the lock by ``signoff lock`` from the project's own checkout. The main items::
 
    setup/func/SS: 0.022084 ns (at least 0), u_mixer_halfband1.inner_product[0]$_DFF_P_/QN to u_mixer_halfband1.result_q[15]$_DFF_P_/D
    hold/func/FF: 0.011209 ns (at least 0), u_halfband3.new_history[1][142]$_DFF_P_/QN to u_halfband3.new_history[1][126]$_DFF_P_/D
