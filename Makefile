@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/beacon_cru.toml
 JOBS ?= 8
 
 .PHONY: ci unit fourstate vectors bench bench-mutants coverage signoff signoff-hold-eco signoff-eco clean
-.PHONY: eco-src eco-unit eco-bench eco-mutants bench-parity bench-parity-eco
+.PHONY: eco-src eco-unit eco-bench eco-mutants bench-parity bench-parity-eco gates-parity-frozen signoff-parity
 
 # CI
 ci:
@@ -36,8 +36,16 @@ coverage:
 # project's own checks. make signoff SIGNOFF_ARGS=--record records the run.
 # A base layout that misses only hold, in one mode, with every project check
 # passing, gets the swap ECO and its variant is signed off in the same run.
+# The signed-off layout (release 1.2) then takes the window parity fix as a
+# functional ECO (make flow-eco-parity), and that variant, release 1.3, is
+# signed off by its own configuration (make signoff-parity).
 signoff: flow-final
-	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS) || $(MAKE) --no-print-directory signoff-hold-eco
+	mkdir -p build/signoff
+	rm -f build/signoff/parity_start
+	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS) && echo base > build/signoff/parity_start || \
+	  { $(MAKE) --no-print-directory signoff-hold-eco && echo eco > build/signoff/parity_start; }
+	$(MAKE) --no-print-directory flow-eco-parity ECO_FROM=$$(cat build/signoff/parity_start)
+	$(MAKE) --no-print-directory signoff-parity PARITY_START=$$(cat build/signoff/parity_start)
 
 signoff-hold-eco:
 	mode=$$(python3 scripts/eco_needed.py build/signoff/beacon_cru/report.json build/signoff/project) || { echo "$$mode"; exit 1; }; \
@@ -88,8 +96,28 @@ bench-parity:
 	    echo "$$(basename "$$log" .log)"; grep "^ERROR" "$$log"; \
 	  done; exit $$status
 
+# The parity runs at gate level on release 1.2's synthesis and final
+# netlist, where they fail, with their mismatches printed
+gates-parity-frozen:
+	signoff run $(PARITY_CONFIG) -D variant=base -D bench=parity_frozen --only design,gatesim -j $(PARITY_JOBS) \
+	  --out build/signoff/parity_frozen_gates; status=$$?; \
+	  for log in build/signoff/parity_frozen_gates/gatesim/*/run.*.log; do \
+	    echo "$$(basename "$$(dirname "$$log")") $$(basename "$$log" .log)"; grep -m 1 "^ERROR" "$$log"; \
+	  done; exit $$status
+
 bench-parity-eco: eco-src
 	signoff run $(PARITY_CONFIG) -D bench=parity --only design,bench -j $(PARITY_JOBS) --out build/signoff/parity_eco
+
+# The whole sign-off of the variant parity after make flow-eco-parity: the
+# signoff command with the ECO's configuration, whose [frozen] start is the
+# final database of PARITY_START, then the project's checks on the
+# variant's database and its views in build/views_parity
+PARITY_START ?= base
+signoff-parity:
+	test -f build/eco/src/scripts/fourstate.py
+	JOBS=$(JOBS) FLOW_RESULTS=build/flow/results/asap7/beacon_cru/parity SIGNOFF_CONFIG=$(PARITY_CONFIG) \
+	  PROJECT_OUT=build/signoff/project_parity FOURSTATE=$(PARITY_SOURCE)/scripts/fourstate.py VIEWS_DIR=build/views_parity \
+	  bash scripts/signoff_all.sh -D start=$(PARITY_START) $(SIGNOFF_ARGS)
 
 -include flow/flow.mk
 

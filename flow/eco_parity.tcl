@@ -330,6 +330,59 @@ while {[llength $unplaced]} {
   set unplaced $waiting
 }
 
+# BRANCH BUFFERS
+# A start net that now reaches a new cell far from its driver would carry
+# that wire on the driver alone. On release 1.2's database the bank register
+# u_overlap_buffer.write_bank (SDFHx1) reached the extractor's new gate 201 um
+# away: 37.8 fF and 480 to 574 ps of slew at SS on placement estimates,
+# against the 320 ps limit. A new load further than BEACON_ECO_BRANCH_UM from
+# its start driver is driven by a buffer of its own (BEACON_ECO_BRANCH_BUFFER),
+# placed at that driver, so that the driver sees only a short stub.
+set branch_reach [expr {$::env(BEACON_ECO_BRANCH_UM) * [$block getDbUnitsPerMicron]}]
+set branch_master [$db findMaster $::env(BEACON_ECO_BRANCH_BUFFER)]
+if {$branch_master eq "NULL"} {
+  error "ECO parity: no master $::env(BEACON_ECO_BRANCH_BUFFER)"
+}
+set new_cells {}
+foreach entry $added {
+  dict set new_cells [[lindex $entry 0] getName] 1
+}
+set branches 0
+dict for {label leaf} $leaves {
+  if {![dict exists $cone_nets $label] || [lindex $leaf 0] ne "register"} {
+    continue
+  }
+  set net [dict get $cone_nets $label]
+  set driver [register [lindex $leaf 1]]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $new_cells [$inst getName]] || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $branch_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $branch_master "parity_eco_buf_$branches"]
+  set out [new_net "parity_eco_branch_$branches"]
+  move_pin [$buffer findITerm A] $net
+  foreach iterm $far {
+    move_pin $iterm $out
+  }
+  move_pin [$buffer findITerm Y] $out
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend added [list $buffer "branch of [$net getName]"]
+  utl::info FLW 873 "ECO parity: [$buffer getName] drives [llength $far] loads of [$net getName] from [$driver getName]."
+  incr branches
+}
+
 # Fill within 2 um across and one row up or down of each new cell
 set dbu [$block getDbUnitsPerMicron]
 set reach_x [expr {2 * $dbu}]

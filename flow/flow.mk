@@ -232,11 +232,13 @@ PARITY_START := $(FLOW_WORK)/results/asap7/beacon_cru/$(PARITY_START_VARIANT)
 PARITY_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(PARITY_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: flow-eco-parity flow-eco-parity-synth flow-eco-parity-edit
+.PHONY: flow-eco-parity flow-eco-parity-synth flow-eco-parity-edit flow-eco-parity-route flow-eco-parity-final
 
 flow-eco-parity: eco-src
 	$(MAKE) --no-print-directory flow-eco-parity-synth
 	$(MAKE) --no-print-directory flow-eco-parity-edit
+	$(MAKE) --no-print-directory flow-eco-parity-route
+	$(MAKE) --no-print-directory flow-eco-parity-final
 
 flow-eco-parity-synth:
 	test -f build/eco/src/rtl/beacon_cru.sv
@@ -248,6 +250,11 @@ flow-eco-parity-synth:
 # scan chains, and the gates that then drive nothing are swept. The edited
 # database, its netlist and the nets to route again go to the variant parity
 # (flow/eco_parity.tcl), and the report to its reports folder.
+# A new load further than this from the start net's driver gets a buffer of
+# its own at that driver (flow/eco_parity.tcl, BRANCH BUFFERS)
+PARITY_BRANCH_UM ?= 40
+PARITY_BRANCH_BUFFER ?= BUFx4f_ASAP7_75t_R
+
 flow-eco-parity-edit:
 	test -f $(ECO_SOURCE)/6_final.odb
 	test -f $(ECO_SOURCE)/1_2_yosys.v
@@ -265,7 +272,8 @@ flow-eco-parity-edit:
 	    --out $(PARITY_RESULTS)/6_0_eco_edits.txt 2>&1 | tee $(PARITY_LOGS)/6_0_eco_cones.log
 	$(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_netlist.log) $(PARITY_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) run \
 	  RUN_SCRIPT=$(abspath flow/eco_parity.tcl) RUN_LOG_NAME_STEM=6_0_eco_netlist \
-	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_EDITS=$(PARITY_RESULTS)/6_0_eco_edits.txt
+	  BEACON_ECO_FROM=$(ECO_SOURCE) BEACON_ECO_EDITS=$(PARITY_RESULTS)/6_0_eco_edits.txt \
+	  BEACON_ECO_BRANCH_UM=$(PARITY_BRANCH_UM) BEACON_ECO_BRANCH_BUFFER=$(PARITY_BRANCH_BUFFER)
 	cp $(PARITY_SYNTH)/1_2_yosys.v $(PARITY_RESULTS)/1_2_yosys.v
 	cp $(ECO_SOURCE)/6_final.sdc $(PARITY_RESULTS)/6_0_eco_netlist.sdc
 
@@ -289,3 +297,39 @@ flow-eco-parity-equiv:
 	set -o pipefail; yosys-abc -c "cec $(PARITY_OBJECTS)/equiv_gold.aig $(PARITY_OBJECTS)/equiv_gate.aig" \
 	  2>&1 | tee $(PARITY_LOGS)/6_0_eco_equiv.log
 	grep -q "Networks are equivalent" $(PARITY_LOGS)/6_0_eco_equiv.log
+
+# The routing step: guides for the nets that the netlist stage let go by an
+# incremental global route (flow/eco_parity_grt.tcl), then the detailed
+# route (flow/eco_parity_route.tcl), on PARITY_ROUTE_CORES threads with the
+# flow's allocator. A route
+# that stops on a pin without an access point (DRT-1231) is run once more
+# with that log, whose named cells lose their wires first.
+PARITY_ROUTE_CORES ?= $(FLOW_ROUTE_CORES)
+# Nets further than this from the nets to route stay out of the router's
+# view (flow/eco_parity_route.tcl, THE ROUTER'S VIEW); empty, the default,
+# leaves every net in view, as in the route of release 1.3
+PARITY_ROUTE_WINDOW_UM ?=
+PARITY_ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+PARITY_ROUTE_RUN = $(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
+  RUN_SCRIPT=$(abspath flow/eco_parity_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route BEACON_ECO_ROUTE_WINDOW_UM=$(PARITY_ROUTE_WINDOW_UM)
+
+flow-eco-parity-route:
+	test -f $(PARITY_RESULTS)/6_0_eco_netlist.odb
+	test -f $(PARITY_RESULTS)/6_0_eco_netlist.sdc
+	test -f $(PARITY_RESULTS)/6_0_eco_nets.txt
+	rm -f $(PARITY_RESULTS)/eco_clear_from.log $(PARITY_RESULTS)/6_1_fill.odb $(PARITY_RESULTS)/6_0_eco_guides.txt
+	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_grt.log) $(PARITY_ROUTE_MAKE) run \
+	  RUN_SCRIPT=$(abspath flow/eco_parity_grt.tcl) RUN_LOG_NAME_STEM=6_0_eco_grt
+	$(PARITY_ROUTE_RUN) || { \
+	  grep -q "ERROR DRT-1231" $(PARITY_LOGS)/6_0_eco_route.log || exit 1; \
+	  cp $(PARITY_LOGS)/6_0_eco_route.log $(PARITY_RESULTS)/eco_clear_from.log; \
+	  cp $(PARITY_LOGS)/6_0_eco_route.log $(PARITY_LOGS)/6_0_eco_route_first.log; \
+	  $(PARITY_ROUTE_RUN); }
+	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_1_fill.sdc
+	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_final.sdc
+
+# The final report and GDS of the variant by the flow's own stages
+flow-eco-parity-final:
+	test -f $(PARITY_RESULTS)/6_1_fill.odb
+	$(PARITY_ROUTE_MAKE) do-6_report do-gds

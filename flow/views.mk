@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # Written from the final database of a flow variant and from sign-off's
-# parasitics into build/views. Every timing session loads one corner only and
+# parasitics into VIEWS_DIR (build/views). Every timing session loads one corner only and
 # takes about 2.5 GB, so make -j4 views runs four of them at once.
 VIEWS_DATABASE_DIR ?= build/flow/results/asap7/beacon_cru/base
 VIEWS_SIGNOFF_DIR ?= build/signoff/beacon_cru
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CORNERS := SS FF
 VIEWS_MODES := func shift
@@ -33,7 +33,7 @@ VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/beacon_cru_$(c
 .PHONY: views views-inputs views-pins pin-table views-faults
 
 views: $(VIEWS_DIR)/beacon_cru.gds $(VIEWS_DIR)/beacon_cru.lef $(VIEWS_SPEF) $(VIEWS_SDC_CHECKS) $(VIEWS_MODEL_CHECKS) views-pins
-	@echo "VIEWS PASS: build/views"
+	@echo "VIEWS PASS: $(VIEWS_DIR)"
 
 views-inputs:
 	@status=0; \

@@ -6,11 +6,20 @@
 # run), and the hand-off views with their own checks. Each check's output
 # goes to build/signoff/project/. Extra arguments
 # go to the signoff command (make signoff SIGNOFF_ARGS=--record).
+#
+# The environment names what is signed off: FLOW_RESULTS (the variant's
+# results folder), SIGNOFF_CONFIG, PROJECT_OUT (the project checks' folder),
+# FOURSTATE (the four-state run's script, which reads that variant's
+# sources) and VIEWS_DIR. Unset, they give the base layout.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 final=${FLOW_RESULTS:-build/flow/results/asap7/beacon_cru/base}/6_final.odb
-out=build/signoff/project
+config=${SIGNOFF_CONFIG:-signoff/beacon_cru.toml}
+signoff_dir=build/signoff/$(basename "$config" .toml)
+out=${PROJECT_OUT:-build/signoff/project}
+fourstate=${FOURSTATE:-scripts/fourstate.py}
+views_dir=${VIEWS_DIR:-build/views}
 mkdir -p "$out"
 failed=()
 
@@ -57,13 +66,13 @@ fi
 # The four-state run reads only the RTL, so it runs beside sign-off. The
 # clock, area and scan checks after it run side by side, each with one copy
 # of the database; the views, which load up to four copies, come last.
-start fourstate python3 scripts/fourstate.py
-run signoff signoff run signoff/beacon_cru.toml -j "${JOBS:-8}" "$@"
-start clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")" CLOCK_SPEF_DIR=build/signoff/beacon_cru/parasitics
+start fourstate python3 "$fourstate"
+run signoff signoff run "$config" -j "${JOBS:-8}" "$@"
+start clock-check make --no-print-directory clock-check FLOW_DATABASE="$(realpath "$final")" CLOCK_SPEF_DIR="$signoff_dir/parasitics"
 start area-check openroad -exit -no_init -threads 1 -python scripts/area_check.py "$final"
 start scan-shift python3 scripts/scan_shift.py "$final"
 finish
-run views make --no-print-directory -j4 views VIEWS_DATABASE_DIR="$(dirname "$final")"
+run views make --no-print-directory -j4 views VIEWS_DATABASE_DIR="$(dirname "$final")" VIEWS_SIGNOFF_DIR="$signoff_dir" VIEWS_DIR="$views_dir"
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "sign-off: failed or missed: ${failed[*]}"

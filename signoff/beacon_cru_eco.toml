@@ -8,16 +8,19 @@ patience = 4
 # eco/parity_frozen.json (the parity runs on the frozen RTL, which fail).
 [vars]
 bench = "design"
-start = "eco"
+start = "base"
+variant = "parity"
 
-# The layout ECO starts from release 1.1's final database (variant eco, or
-# -D start=base after make flow-eco-parity ECO_FROM=base). Its netlist stage
-# is make flow-eco-parity; the routing step, which writes 6_final.odb and
-# 6_final.gds of the variant parity, is not built yet.
+# The layout ECO starts from release 1.2's final database, variant base (or
+# variant eco, -D start=eco, where the base layout needed the hold ECO).
+# make flow-eco-parity runs its netlist stage, its routing step and the
+# flow's final report and GDS into the variant parity. With -D variant=base
+# and -D bench=parity_frozen the gate-level bench runs the parity runs on
+# release 1.2's own netlists (make gates-parity-frozen), where they fail.
 [files]
-synth = "build/flow/results/asap7/beacon_cru/parity/1_2_yosys.v"
-odb = "build/flow/results/asap7/beacon_cru/parity/6_final.odb"
-gds = "build/flow/results/asap7/beacon_cru/parity/6_final.gds"
+synth = "build/flow/results/asap7/beacon_cru/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/beacon_cru/$variant/6_final.odb"
+gds = "build/flow/results/asap7/beacon_cru/$variant/6_final.gds"
 
 # Not kept, each for a change that the fix makes by design:
 # - netlist and logic: the window parity register gets a new cone, and
@@ -30,15 +33,16 @@ gds = "build/flow/results/asap7/beacon_cru/parity/6_final.gds"
 start = "build/flow/results/asap7/beacon_cru/$start/6_final.odb"
 keep = ["ports", "pin_order", "pins", "outline"]
 
-# The plan of the netlist stage on run r15's final database: 4 gates and
-# 52 fill cells added, and 21 nets whose pins changed
+# The plan of the netlist stage on release 1.2's final database (run r16),
+# before its route: 4 gates, 1 branch buffer and 54 fill cells added, and 22
+# nets whose pins changed
 [[goal]]
 figure = "cells_added"
-max = 56
+max = 59
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 22
 
 # PARITY RUNS
 # They count for coverage and mutants beside the release runs.

@@ -569,6 +569,22 @@ the mismatches. The first of each run:
    hold_640   ERROR q=2431 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
    odd_first  ERROR q=2406 update 0 (window 2): dco 7ffa801b lo 3ffa801b 3ffa801b 3ffa801b 3ffa801b state 1; model dco 7ff8e0ff lo 3ff8e0ff 3ff8e0ff 3ff8e0ff 3ff8e0ff state 1
 
+The same five runs at gate level on release 1.2's own netlists (its synthesis
+and run r16's final netlist), ``make gates-parity-frozen``, fail 10 of 10 items:
+every run fails from all four starts on both netlists, with the RTL's words. The
+first mismatch of each run on the final netlist, from the all-ones start:
+
+.. code-block:: text
+
+   hold_384   ERROR q=2173 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
+   hold_451   ERROR q=2240 update 0 (window 1): dco 8006d14d lo 4006d14d 4006d14d 4006d14d 4006d14d state 1; model dco 80053232 lo 40053232 40053232 40053232 40053232 state 1
+   hold_511   ERROR q=2300 update 0 (window 1): dco 7ffdf00a lo 3ffdf00a 3ffdf00a 3ffdf00a 3ffdf00a state 1; model dco 800089bb lo 400089bb 400089bb 400089bb 400089bb state 1
+   hold_640   ERROR q=2431 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
+   odd_first  ERROR q=2406 update 0 (window 2): dco 7ffa801b lo 3ffa801b 3ffa801b 3ffa801b 3ffa801b state 1; model dco 7ff8e0ff lo 3ff8e0ff 3ff8e0ff 3ff8e0ff 3ff8e0ff state 1
+
+The cycle of the first mismatch moves by one between starts in some runs (2240
+and 2241 in ``hold_451``); the words are the same.
+
 The DCO words of ``hold_451``, the placement of the earlier trial build:
 
 .. list-table::
