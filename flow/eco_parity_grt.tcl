@@ -2,10 +2,9 @@
 # Starts from the netlist stage's database of the variant parity and writes
 # the guides that an incremental global route gives the nets in
 # 6_0_eco_nets.txt to 6_0_eco_guides.txt, one line a guide. The database is
-# not written: the global router writes every net's guides again when it
-# ends, and on release 1.2's database the detailed router then found
-# guides that no longer reached their pins (DRT-0218) on nets it had not
-# touched.
+# not written, so that the routing step reads every other net's guides
+# exactly as the start database has them, whatever the global router does
+# with them when it ends.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_netlist.odb 6_0_eco_netlist.sdc
 set block [ord::get_db_block]

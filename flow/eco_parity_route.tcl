@@ -50,8 +50,7 @@ utl::info FLW 881 "ECO route: [llength $fill] fill cells taken out for the route
 
 # GUIDES
 # The global route of these nets ran in a session of its own
-# (flow/eco_parity_grt.tcl), since the global router writes every net's
-# guides again when it ends; here only the nets to route get the guides that
+# (flow/eco_parity_grt.tcl); here only the nets to route get the guides that
 # it gave them, and every other net keeps the database's own.
 set tech [[ord::get_db] getTech]
 set f [open $::env(RESULTS_DIR)/6_0_eco_guides.txt r]
@@ -131,9 +130,10 @@ utl::info FLW 883 "ECO route: [llength $cleared] pins cleared from an earlier ro
 # routes it, and is marked back afterwards; its wires stay as they are in
 # the database. Empty leaves every net in the router's view.
 #
-# On release 1.2's database the first try, which kept the hidden nets'
-# guides, stopped on them (DRT-0218); the whole-die route that replaced it
-# peaked at 77.1% of the machine's memory.
+# On release 1.2's database a first version, which left the hidden nets'
+# guides in place, stopped on them (DRT-0218: guide not connected to the
+# design). The whole-die route peaked at 77.4% of the machine's memory, the
+# route with a 10 um window at 57.3%.
 set hidden {}
 if {$::env(BEACON_ECO_ROUTE_WINDOW_UM) ne ""} {
   set margin [expr {round($::env(BEACON_ECO_ROUTE_WINDOW_UM) * $dbu)}]
@@ -211,11 +211,44 @@ proc show_hidden_nets {} {
   set ::hidden {}
 }
 
+# NETS HELD
+# On release 1.2's database the router stopped on pins of nets that the ECO
+# had not touched (DRT-1231): a flip-flop's SE pin in the output unit, an SI
+# pin in the tracker, a D pin in the FFT, one in each try, 10 to 40 minutes
+# in. With BEACON_ECO_ROUTE_HOLD = 1 every routed net in view that the ECO
+# does not route is held FIXED for the route and gets its own wire type back
+# afterwards. Tried once with the 10 um window: the router gave the same
+# counts of violations after passes 0 and 1 and stopped on the same SI pin,
+# so holding does not keep it off those pins; the default is 0.
+set held_nets {}
+if {$::env(BEACON_ECO_ROUTE_HOLD) eq "1"} {
+  set routing {}
+  foreach net $nets {
+    dict set routing [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routing [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lappend held_nets [list $net [$net getWireType]]
+    $net setWireType FIXED
+  }
+}
+utl::info FLW 889 "ECO route: [llength $held_nets] routed nets held fixed."
+proc release_held_nets {} {
+  foreach entry $::held_nets {
+    lassign $entry net type
+    $net setWireType $type
+  }
+  set ::held_nets {}
+}
+
 set_propagated_clock [all_clocks]
 set log $::env(LOG_DIR)/6_0_eco_route.log
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} err]
 show_hidden_nets
+release_held_nets
 if {$failed} {
   if {![string match *DRT-1231* $err]} {
     error "ECO route: $err"
