@@ -133,7 +133,7 @@ utl::info FLW 883 "ECO route: [llength $cleared] pins cleared from an earlier ro
 # On release 1.2's database a first version, which left the hidden nets'
 # guides in place, stopped on them (DRT-0218: guide not connected to the
 # design). The whole-die route peaked at 77.4% of the machine's memory, the
-# route with a 10 um window at 57.3%.
+# route with a 10 um window at 55.9%.
 set hidden {}
 if {$::env(BEACON_ECO_ROUTE_WINDOW_UM) ne ""} {
   set margin [expr {round($::env(BEACON_ECO_ROUTE_WINDOW_UM) * $dbu)}]
@@ -179,7 +179,9 @@ if {$::env(BEACON_ECO_ROUTE_WINDOW_UM) ne ""} {
         break
       }
     }
-    if {!$near} {
+    # A port's net stays in view: the router's reading of ports above the
+    # top layer stopped (signal 11) on ports that had let go of their net.
+    if {!$near && ![llength [$net getBTerms]]} {
       # The router reads every net's guides and stops (DRT-0218) on those of
       # a special net, so they are kept aside and put back after the route.
       set guides {}
@@ -188,17 +190,29 @@ if {$::env(BEACON_ECO_ROUTE_WINDOW_UM) ne ""} {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
           [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
       }
+      # The router writes an access point back for each pin of a special
+      # net's cells and crashed there (signal 11 in
+      # io::Writer::updateDbAccessPoints) after a clean route, so the net
+      # lets go of its pins for the route too.
+      set iterms [$net getITerms]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
       $net clearGuides
       $net setSpecial
-      lappend hidden [list $net $guides]
+      lappend hidden [list $net $guides $iterms]
     }
   }
 }
+set hidden_record [lmap entry $hidden {[lindex $entry 0] getName}]
 utl::info FLW 886 "ECO route: [llength $hidden] nets out of the router's view."
 proc show_hidden_nets {} {
   foreach entry $::hidden {
-    lassign $entry net guides
+    lassign $entry net guides iterms
     $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
       set box [odb::Rect]
@@ -273,8 +287,37 @@ if {$violations > 0} {
   error "ECO route left $violations violations ($drc_report); its database is 6_0_eco_route_failed.odb"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO route: the design has unrouted nets"
+# Nets of two pins or more without wires, by kind, to the report and log
+set kinds {}
+foreach net $nets {
+  dict set kinds [$net getName] "rerouted"
+}
+foreach entry $hidden_record {
+  dict set kinds $entry "out of view"
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1 || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set kind [expr {[dict exists $kinds [$net getName]] ? [dict get $kinds [$net getName]] : "other"}]
+  lappend unrouted [list [$net getName] $kind]
+}
+set f [open $::env(REPORTS_DIR)/eco_unrouted.rpt w]
+foreach entry $unrouted {
+  puts $f [join $entry " "]
+}
+close $f
+if {[llength $unrouted]} {
+  set counts {}
+  foreach entry $unrouted {
+    dict incr counts [lindex $entry 1]
+  }
+  write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
+  error "ECO route: [llength $unrouted] nets without wires ($counts, eco_unrouted.rpt); its database is 6_0_eco_route_failed.odb"
 }
 
 # FILL BACK

@@ -31,7 +31,9 @@ This builds the design from RTL to GDS, runs `signoff` on the final layout, then
 project's clock, area, scan-shift and four-state checks and the views with their
 checks. When sign-off misses only hold, in one mode, with every project check passing,
 the same command runs the hold ECO on the final database and signs the ECO variant off
-(`scripts/eco_needed.py`); run r16 did not need it.
+(`scripts/eco_needed.py`); run r16 did not need it. Since commit d671646 the same
+command goes on to the window parity ECO and its own sign-off (below); no run of
+that whole command has been made yet.
 
 - Run r16 ended `SIGNOFF PASS beacon_cru: 28 passed; not applicable: lock, frozen,
   antenna, rebuilt, levels, record`, with no ECO stage, and every project check and view
@@ -55,8 +57,33 @@ levels`, with the project's fault and the record compared. The lock was compared
 `signoff lock` from the project's own checkout (`LOCK PASS`). Its
 figures are the r16 column of the table below, and its views come from `make views` on
 r16's final database. Later commits add records, analysis targets, the window parity
-fix prepared as patches and changes to the ECO stage's route mode. None of them changes
-what a stage of release 1.2's flow runs.
+fix and its layout ECO, which `make signoff` runs after release 1.2's sign-off. None of
+them changes what a stage of release 1.2's flow runs.
+
+## Window parity ECO (release 1.3, in progress)
+
+The frozen design fails the five window parity runs of the bench, on the RTL
+(`make bench-parity`) and at gate level on release 1.2's synthesis and final
+netlist (`make gates-parity-frozen`, 10 of 10 items failing; `runs/eco_parity.rst`).
+That fault is fixed only in release 1.3, which is not recorded yet. The fix is a
+patch on a copy of the sources (`eco/`, `make eco-src`) and a functional ECO on
+release 1.2's final database into the flow variant `parity`:
+
+- `make flow-eco-parity ECO_FROM=base` runs the netlist stage (the patched sources'
+  synthesis, the changed cone copied into the database, dead logic swept, new cells
+  placed in free sites, a branch buffer where a new load lies far from its driver),
+  the routing step (`flow/eco_parity_grt.tcl`, then `flow/eco_parity_route.tcl`) and
+  the flow's final report and GDS;
+- `make signoff-parity` signs the variant off with `signoff/beacon_cru_eco.toml` and
+  runs the project's checks and the views on its database (`build/views_parity`);
+- `make signoff` runs both after the base sign-off.
+
+On release 1.2's database the netlist stage adds 4 gates, a branch buffer and 54
+fill cells, removes 31 cells and 6 fill cells, leaves 22 nets to route and moves no
+start cell. The detailed route is not yet through: it stopped on pins of untouched
+nets (DRT-1231) in each try, and with the far nets out of its view it peaked at
+56 to 62% of the machine's memory against 77% for the whole die. No `make signoff` has
+run the ECO, and the ECO configuration has not been signed off.
 
 ## Earlier releases
 
@@ -98,7 +125,10 @@ CI runs `.ci/run`, which runs:
 `scripts/ci.sh` runs three lanes side by side, each step with its own log in
 `build/ci/`. The unit lane runs the unit tests under `tests/unit` one after another
 and then the four-state Icarus run (`scripts/fourstate.py`). The sources lane runs
-`signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants`. The
+`signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants` and
+then `make eco-bench`: the window parity fix's configuration
+(`signoff/beacon_cru_eco.toml`) on its patched copy of the sources, with the lock,
+the design and every bench run, the five parity runs among them. The
 flow lane runs the flow through placement (`scripts/ci_flow.sh place`) and then, side
 by side on the placed database, the placement checks (`scripts/ci_flow.sh checks`: the
 checks of `scripts/flow_checks.tcl` in both modes, `signoff run --early` and the
@@ -117,7 +147,7 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) |
 | flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) |
 | flow | scan shift | 4 | 7 min (422 s on the final database of run r7) |
-| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) |
+| sources | lock, design, bench, coverage, mutants; then the ECO configuration's lock, design and bench | 3 | 20 min (8.3 on 8 cores), then no figure on record |
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
@@ -228,23 +258,18 @@ Open:
   skew and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
 - a detailed route that differed on a rebuild on another machine of the same kind, for
   a reason not found (see Repeatability);
-- the ECO route mode's fixes, which have not been run on a database yet, and its
-  memory, which a one-buffer ECO takes to the level of a full route because the router
-  passes over the whole die;
-- a case where the extractor and the model part: the extractor counts the window
-  parity from the first window captured after a `clk_q` reset, which can be a window
-  left in the FFT by a short `rst_q_n`, so with `rst_h_n` held long enough after it
-  the half turn goes to the wrong windows. The frozen RTL fails the five window
-  parity runs of the bench (`make bench-parity`) and stays as it is. The fix is a
-  patch in `eco/` that `make eco-src` applies to a copy in `build/eco/src`, with
-  its own sign-off configuration (`signoff/beacon_cru_eco.toml`). On that copy the
-  release runs, the parity runs and the unit tests pass (`make eco-bench`,
-  `make bench-parity-eco`, `make eco-unit`, `make eco-mutants`). The fix adds a
-  port to two units (`doc/units/verification.rst`, window parity runs). Its
-  layout ECO has a netlist stage only: `make flow-eco-parity ECO_FROM=base`
-  synthesises the patched sources, copies the changed cone into the final
-  database and sweeps the dead logic, into the variant `parity`, and
-  `make flow-eco-parity-equiv` compares its netlist with that synthesis. On
-  trial r15's database it added 4 gates, removed 9 registers and 22 gates,
-  left 21 nets to route again and moved no cell (`runs/eco_parity_r15.rst`).
-  The routing step and the sign-off of the ECO have not been run.
+- the hold ECO's route mode (`flow/eco.tcl`, `ECO_FIX=route`), whose fixes have not
+  been run on a database; the window parity ECO's routing step replaces it for that
+  fix;
+- the window parity fault of the frozen design, fixed only in release 1.3, which is
+  not yet built: the extractor counts the window parity from the first window
+  captured after a `clk_q` reset, which can be a window left in the FFT by a short
+  `rst_q_n`, so with `rst_h_n` held long enough after it the half turn goes to the
+  wrong windows. The frozen RTL and release 1.2's netlists fail the five window
+  parity runs (`make bench-parity`, `make gates-parity-frozen`); the patched sources
+  pass them and every other bench run (`make eco-bench`, `make bench-parity-eco`,
+  `make eco-unit`, `make eco-mutants`; `doc/units/verification.rst`, window parity
+  runs). Its layout ECO has run on release 1.2's database through the netlist stage
+  and the global route; its detailed route stopped on pins of nets that the ECO had
+  not touched (DRT-1231) in every try so far, and its sign-off has not run
+  (`runs/eco_parity.rst`).
