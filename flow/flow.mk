@@ -315,10 +315,12 @@ PARITY_ROUTE_HOLD ?= 0
 # and DRT-1231 cells the first try clears
 PARITY_ROUTE_CLEAR_FROM ?=
 # Nets further than this from the nets to route stay out of the router's
-# view (flow/eco_parity_route.tcl, THE ROUTER'S VIEW); empty leaves every net
-# in view. On release 1.2's database the whole-die route peaked at 77.4% of
-# the machine's memory and the route with 10 um at 55.9%.
-PARITY_ROUTE_WINDOW_UM ?= 10
+# view (flow/eco_parity_route.tcl, THE ROUTER'S VIEW); empty, the default,
+# leaves every net in view. On release 1.2's database the whole-die route
+# peaked at 77.4% of the machine's memory and the route with 10 um at 55.8 to
+# 61.7%, but the router removed the wires of every hidden net when it wrote
+# its result back (102,200 nets), so a window is not usable as it stands.
+PARITY_ROUTE_WINDOW_UM ?=
 PARITY_ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 PARITY_ROUTE_RUN = $(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
