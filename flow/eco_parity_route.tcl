@@ -133,7 +133,7 @@ utl::info FLW 883 "ECO route: [llength $cleared] pins cleared from an earlier ro
 # On release 1.2's database a first version, which left the hidden nets'
 # guides in place, stopped on them (DRT-0218: guide not connected to the
 # design). The whole-die route peaked at 77.4% of the machine's memory, the
-# route with a 10 um window at 55.8 to 61.7%. But the router removes the
+# route with a 10 um window at 55.8 to 61.8%. But the router removes the
 # wires of every special net when it writes its result back: after a clean
 # route with the window, 102,200 hidden nets had no wires, and the check
 # below stopped the stage. The window is therefore off by default.

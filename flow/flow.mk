@@ -318,7 +318,7 @@ PARITY_ROUTE_CLEAR_FROM ?=
 # view (flow/eco_parity_route.tcl, THE ROUTER'S VIEW); empty, the default,
 # leaves every net in view. On release 1.2's database the whole-die route
 # peaked at 77.4% of the machine's memory and the route with 10 um at 55.8 to
-# 61.7%, but the router removed the wires of every hidden net when it wrote
+# 61.8%, but the router removed the wires of every hidden net when it wrote
 # its result back (102,200 nets), so a window is not usable as it stands.
 PARITY_ROUTE_WINDOW_UM ?=
 PARITY_ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \

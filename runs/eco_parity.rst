@@ -189,10 +189,22 @@ fill, and put back under its own names after it.
        wires, and it stopped without writing the database
      - 21 min 33 s
      - 29,824 MiB (61.7%)
+   * - 9
+     - as 8, with the stage's check reporting the nets without wires by kind
+     - route complete again (200, 82, 67, 0 violations); 102,200 nets
+       without wires, every one of them a hidden net; database written as
+       ``6_0_eco_route_failed.odb`` for reading
+     - 22 min 6 s
+     - 29,869 MiB (61.8%)
 
-Hiding the far nets took the route's peak from 77.4% to 55.8 to 61.7% of the
-machine. Holding the untouched nets fixed changed nothing that the router
-reported, so it is left off (``PARITY_ROUTE_HOLD``, default 0). The
+Hiding the far nets took the route's peak from 77.4% to 55.8 to 61.8% of the
+machine, but the router removes the wires of every special net when it writes
+its result back. A quick session showed that letting go of a pin and marking a
+net special leave its wire in the database, so the router's write-back took
+them. The window is therefore off by default (``PARITY_ROUTE_WINDOW_UM``
+empty), and the stage's check of nets without wires stands. Holding the
+untouched nets fixed changed nothing that the router reported, so it is left
+off too (``PARITY_ROUTE_HOLD``, default 0). The
 DRT-1231 stops name pins of nets that the ECO did not change, up to 180 um
 from it. Pin access found an access point for every pin of every unique
 instance in each try (``#stdCellPinNoAp = 0``), and the whole-die tries gave
@@ -201,3 +213,23 @@ generated), so why the router finds none for these pins inside a worker is
 not known. The remedy that the stage applies, as the flow's notes advise,
 is to destroy the wires of the named cell's nets and route again; each try
 found one more such pin.
+
+State and next steps
+--------------------
+
+No routed database of the ECO exists. Not run: the final report and GDS
+(``make flow-eco-parity-final``), the ECO's sign-off (``make
+signoff-parity``), any ``make signoff`` that includes the ECO, and the release
+run. The stage's defaults are the whole-die route, with up to four tries,
+each clearing the cells named by the tries before it. On this database, three
+such cells are known: ``u_output_unit.out_lo0[18]``,
+``u_tracker.u_comb_fit.s2_weight[11]`` and
+``u_fft.u_stage_5.u_delay.g_registers.stages[1][30]``. Whether a whole-die
+route with them cleared completes, and at what memory, is not known. The
+window's route completed only after the last two were cleared.
+
+Each clearing destroys the wires of a cell's nets, clock leaves among them,
+and adds them to the nets rerouted. The goal of at most 22 rerouted nets
+holds only if no cell has to be cleared. Ways to keep the router away from
+untouched nets, or to keep the hidden nets' wires through its write-back,
+were not found.

@@ -40,3 +40,4 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 39,tree trial,gate and SRAM drive rule at global route (r14 placement),,,,419.42x91.53,,,,,,,0,,clock_tree.rst
 40,r16,global route and shift hold pass,,,,419.42x91.53,,,,,,18.0,0,,signoff_r16.rst
 41,r16,sign-off,137914,13433,18051,419.42x91.53,54.3,,,,,11.2,0,0,signoff_r16.rst
+42,parity,ECO netlist stage and route tries on release 1.2 (r16),,,,,,,,,,,,,eco_parity.rst

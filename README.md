@@ -80,10 +80,12 @@ release 1.2's final database into the flow variant `parity`:
 
 On release 1.2's database the netlist stage adds 4 gates, a branch buffer and 54
 fill cells, removes 31 cells and 6 fill cells, leaves 22 nets to route and moves no
-start cell. The detailed route is not yet through: it stopped on pins of untouched
-nets (DRT-1231) in each try, and with the far nets out of its view it peaked at
-56 to 62% of the machine's memory against 77% for the whole die. No `make signoff` has
-run the ECO, and the ECO configuration has not been signed off.
+start cell. The detailed route has not produced a database. Over the whole die it
+stopped on pins of untouched nets (DRT-1231), one per try, and peaked at 77% of the
+machine's memory. With the far nets out of its view it peaked at 56 to 62% and, once
+two such cells were cleared, routed to 0 violations, but it removed the hidden nets'
+wires when it wrote its result back, so that mode is off. No `make signoff` has run
+the ECO, and the ECO configuration has not been signed off.
 
 ## Earlier releases
 
