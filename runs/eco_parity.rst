@@ -12,7 +12,8 @@ The failing runs on the frozen design
 ``make bench-parity`` runs the five parity runs on the frozen RTL, and
 ``make gates-parity-frozen`` on release 1.2's own synthesis and final netlist
 (``signoff run signoff/beacon_cru_eco.toml -D variant=base -D
-bench=parity_frozen --only design,gatesim``, 9 min 50 s on 2 jobs). Every run
+bench=parity_frozen --only design,gatesim``, 9 min 50 s on 2 jobs, beside a
+route try). Every run
 fails, on the RTL and on both netlists, from each of the four starts::
 
    PASS  design       14 of 14 items passed, 46 s
