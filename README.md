@@ -153,9 +153,10 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
-Measured: the CI run of commit caa7ab1 passed in 2,668 s (44 min) from a clean
-checkout with an empty HOME, 12 of 12 steps, beside a release run of sign-off on
-the same machine; that of commit 5adaff7 in 2,002 s (33 min, 11 of 11 steps), that of commit 8c34e16 in 1,983 s, that of
+Measured: the CI run of commit f3ead98 passed in 2,384 s (40 min) from a clean
+checkout with an empty HOME, 13 of 13 steps (the ECO configuration's step took
+31 s); that of commit caa7ab1 in 2,668 s (44 min), 12 of 12 steps, beside a release
+run of sign-off on the same machine; that of commit 5adaff7 in 2,002 s (33 min, 11 of 11 steps), that of commit 8c34e16 in 1,983 s, that of
 commit 7ff6047 in 2,328 s (39 min), that of commit ba57698 in 2,794 s (47 min), that of commit 9514dd1 in 2,802 s, and that of commit 8de7588 in 3,116 s (52 min), against 3,726 s (62 min)
 for the last CI run with the steps in series. The time of each lane was not kept, since a passing CI run keeps no log.
 
