@@ -1,13 +1,25 @@
-# WINDOW PARITY ECO: ROUTING STEP
+# WINDOW PARITY ECO: DETAILED ROUTE OF THE CHANGED NETS
 # Starts from the netlist stage's database of the variant parity
 # (6_0_eco_netlist.odb), whose nets in 6_0_eco_nets.txt have neither wires
 # nor guides. They take the guides of the incremental global route
-# (6_0_eco_guides.txt) and get wires from the detailed router; every other
-# net keeps its wires unless the router has to move one. The result is the
-# fill stage's database of the variant, for the stock final report and GDS.
+# (6_0_eco_guides.txt) and get wires from the detailed router, in a view of
+# the layout made for the route and taken down after it (THE ROUTER'S
+# VIEW), so that no other net's wires or pins change. The result is the fill
+# stage's database of the variant, 6_1_fill.odb, for the flow's own final
+# report and GDS.
+#
+# Why a view: the detailed router reads the wires of every routed net and
+# models each region that it visits. Over the whole die of release 1.2 it
+# peaked at 77.4% of the machine's memory, and in its first pass it stopped
+# on pins of nets that the ECO had not touched (DRT-1231: no access point),
+# a new pin in each try, although pin access had found an access point for
+# every pin; a probe of the same database found the stored and the fresh
+# access points of all 485,460 cell pins equal. The router also rewrites
+# nets near its markers, and each such net counts as rerouted.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_netlist.odb 6_0_eco_netlist.sdc
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 proc net_list {path} {
@@ -17,8 +29,8 @@ proc net_list {path} {
   return $names
 }
 
-# NETS TO ROUTE
 set nets {}
+set routing {}
 foreach name [net_list $::env(RESULTS_DIR)/6_0_eco_nets.txt] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -28,42 +40,24 @@ foreach name [net_list $::env(RESULTS_DIR)/6_0_eco_nets.txt] {
     error "ECO route: $name still has wires"
   }
   lappend nets $net
+  dict set routing $name 1
 }
 if {![llength $nets]} {
   error "ECO route: no net to route"
 }
 utl::info FLW 880 "ECO route: [llength $nets] nets to route."
 
-# FILL
-# The base layout was routed before its fill went in, and the router builds
-# a shape model of every cell in each region that it visits. The fill is
-# taken out for the route and put back under its own names in its own
-# places afterwards.
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fill [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
-}
-utl::info FLW 881 "ECO route: [llength $fill] fill cells taken out for the route."
-
 # GUIDES
-# The global route of these nets ran in a session of its own
-# (flow/eco_parity_grt.tcl); here only the nets to route get the guides that
-# it gave them, and every other net keeps the database's own.
-set tech [[ord::get_db] getTech]
+# Every other net's guides go with the net below; the nets to route get those
+# of the incremental global route.
 set f [open $::env(RESULTS_DIR)/6_0_eco_guides.txt r]
 set guide_count 0
 foreach line [split [string trim [read $f]] "\n"] {
   lassign $line name layer via_layer x0 y0 x1 y1 congested to_term jumper
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO route: guide for an unknown net $name"
-  }
-  if {[lsearch -exact $nets $net] < 0} {
+  if {![dict exists $routing $name]} {
     error "ECO route: guide for $name, which is not a net to route"
   }
+  set net [$block findNet $name]
   set box [odb::Rect]
   $box init $x0 $y0 $x1 $y1
   set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
@@ -79,208 +73,233 @@ foreach net $nets {
 }
 utl::info FLW 888 "ECO route: $guide_count guides of [llength $nets] nets read."
 
-# DETAILED ROUTE
-# DRT-1231 (a pin without an access point) can name an untouched pin: on r11
-# and r12 a flip-flop's SE pin 140 to 200 um from the edits. The stage then
-# stops, and make runs it again with its log as ECO_CLEAR_FROM_LOG, which
-# destroys the wires on each named cell first. A second detailed_route in one
-# session keeps the first one's partial routing and markers (r12: 232
-# markers that 60 passes never visited), so the route is never retried here.
-proc pins_without_access {log} {
-  set pins {}
-  set f [open $log r]
-  foreach line [split [read $f] "\n"] {
-    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-    if {[regexp {\[INFO FLW-0882\] .* destroyed, for (\S+)\.$} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $f
-  return [lsort -unique $pins]
-}
-set cleared {}
-set clear_log $::env(RESULTS_DIR)/eco_clear_from.log
-if {[file exists $clear_log]} {
-  set cleared [pins_without_access $clear_log]
-}
-foreach pin $cleared {
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO route: no cell for pin $pin"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 882 "ECO route: wires of [$net getName] destroyed, for $pin."
-    }
-  }
-}
-utl::info FLW 883 "ECO route: [llength $cleared] pins cleared from an earlier route's log."
-
 # THE ROUTER'S VIEW
-# The router models every shape of each region that it visits and keeps a
-# quarter of the die's models at once: the base layout's route peaked at
-# 78.0% of the machine's memory (run r16). Only the regions of the nets to
-# route can change here. A net whose guides and pins all lie further than
-# BEACON_ECO_ROUTE_WINDOW_UM from every guide of a net to route is marked
-# special for the route, so that the router reads neither its wires nor
-# routes it, and is marked back afterwards; its wires stay as they are in
-# the database. Empty leaves every net in the router's view.
-#
-# On release 1.2's database a first version, which left the hidden nets'
-# guides in place, stopped on them (DRT-0218: guide not connected to the
-# design). The whole-die route peaked at 77.4% of the machine's memory, the
-# route with a 10 um window at 55.8 to 61.8%. But the router removes the
-# wires of every special net when it writes its result back: after a clean
-# route with the window, 102,200 hidden nets had no wires, and the check
-# below stopped the stage. The window is therefore off by default.
-set hidden {}
-if {$::env(BEACON_ECO_ROUTE_WINDOW_UM) ne ""} {
-  set margin [expr {round($::env(BEACON_ECO_ROUTE_WINDOW_UM) * $dbu)}]
-  # a net's extent: the box around its guides and pins
-  proc extent {net} {
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
-    foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
-    }
-    if {![llength $boxes]} {
-      return {}
-    }
-    set x0 [lmap box $boxes {$box xMin}]
-    set y0 [lmap box $boxes {$box yMin}]
-    set x1 [lmap box $boxes {$box xMax}]
-    set y1 [lmap box $boxes {$box yMax}]
-    return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
-      [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+# The router sees the nets to route and, around them, the layout as it
+# stands, but no other net that it could analyse or rewrite:
+# - the windows: each net to route's box (guides and pins), widened by
+#   BEACON_ECO_ROUTE_WINDOW_UM on each side;
+# - every wire and via of another signal net that meets a window is copied
+#   as a shape of one special net, eco_route_view_obstacles, which the
+#   router keeps clear of as it does of the supply grid;
+# - every other signal net's wire is detached from it, where the router
+#   neither reads nor writes it, and its guides are put aside; the net lets
+#   go of its cell pins and is marked special. A port keeps its net, since
+#   the router's reading of ports stopped (signal 11) on ports that had let
+#   go of theirs (run on release 1.2's database);
+# - fill leaves, since the flow's own route ran before fill, and returns
+#   with its names, places and supply pins' nets as they were;
+# - supply nets, cells with their pins and obstructions, and macros stay.
+# After the route each wire, pin, guide and fill cell returns, the
+# obstacles' net is destroyed, and every net that the ECO does not route is
+# compared with its state before the view: a difference stops the step.
+set margin [expr {round($::env(BEACON_ECO_ROUTE_WINDOW_UM) * $dbu)}]
+set windows {}
+foreach net $nets {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
   }
-  set windows {}
-  foreach net $nets {
-    lassign [extent $net] x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
   }
-  set routed {}
-  foreach net $nets {
-    dict set routed [$net getName] 1
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+proc meets_window {x0 y0 x1 y1} {
+  foreach window $::windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0} {
+      return 1
+    }
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
-      continue
-    }
-    set box [extent $net]
-    if {![llength $box]} {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    set near 0
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0} {
-        set near 1
+  return 0
+}
+set area 0.0
+foreach window $windows {
+  lassign $window wx0 wy0 wx1 wy1
+  set area [expr {$area + double($wx1 - $wx0) * ($wy1 - $wy0) / $dbu / $dbu}]
+}
+utl::info FLW 890 "ECO route: [llength $windows] windows, [format %.0f $area] um2 in all (overlaps counted twice)."
+
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set pins [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
+    lappend fill [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+      [$inst getSourceType] $pins]
+    odb::dbInst_destroy $inst
+  }
+}
+
+# A net's state as the comparison after the route reads it: wire opcodes and
+# points, pins, guides and kind, kept as its length and CRC-32. Junction
+# values and rectangles are left out (the decoder does not return a
+# rectangle here).
+proc net_state {net} {
+  set state [net_record $net]
+  return [list [string length $state] [zlib crc32 $state]]
+}
+proc net_record {net} {
+  set state [list [$net isSpecial] [$net getSigType] [$net getWireType]]
+  lappend state [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  lappend state [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]
+  lappend state [lsort [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
         break
       }
-    }
-    # A port's net stays in view: the router's reading of ports above the
-    # top layer stopped (signal 11) on ports that had let go of their net.
-    if {!$near && ![llength [$net getBTerms]]} {
-      # The router reads every net's guides and stops (DRT-0218) on those of
-      # a special net, so they are kept aside and put back after the route.
-      set guides {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lappend state [list $op {*}[$decoder getPoint]]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend state [list $op {*}[$decoder getPoint_ext]]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        lappend state [list $op [[$decoder getTechVia] getName]]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        lappend state [list $op [[$decoder getVia] getName]]
+      } elseif {$op == $odb::dbWireDecoder_PATH} {
+        lappend state [list $op [[$decoder getLayer] getName] [$decoder getWireType]]
+      } else {
+        lappend state $op
       }
-      # The router writes an access point back for each pin of a special
-      # net's cells and crashed there (signal 11 in
-      # io::Writer::updateDbAccessPoints) after a clean route, so the net
-      # lets go of its pins for the route too.
-      set iterms [$net getITerms]
-      foreach iterm $iterms {
-        $iterm disconnect
-      }
-      $net clearGuides
-      $net setSpecial
-      lappend hidden [list $net $guides $iterms]
     }
   }
-}
-set hidden_record [lmap entry $hidden {[lindex $entry 0] getName}]
-utl::info FLW 886 "ECO route: [llength $hidden] nets out of the router's view."
-proc show_hidden_nets {} {
-  foreach entry $::hidden {
-    lassign $entry net guides iterms
-    $net clearSpecial
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsConnectedToTerm $to_term
-      $restored setIsJumper $jumper
-    }
-  }
-  set ::hidden {}
+  return $state
 }
 
-# NETS HELD
-# On release 1.2's database the router stopped on pins of nets that the ECO
-# had not touched (DRT-1231): a flip-flop's SE pin in the output unit, an SI
-# pin in the tracker, a D pin in the FFT, one in each try, 10 to 40 minutes
-# in. With BEACON_ECO_ROUTE_HOLD = 1 every routed net in view that the ECO
-# does not route is held FIXED for the route and gets its own wire type back
-# afterwards. Tried once with the 10 um window: the router gave the same
-# counts of violations after passes 0 and 1 and stopped on the same SI pin,
-# so holding does not keep it off those pins; the default is 0.
-set held_nets {}
-if {$::env(BEACON_ECO_ROUTE_HOLD) eq "1"} {
-  set routing {}
-  foreach net $nets {
-    dict set routing [$net getName] 1
+set obstacles [odb::dbNet_create $block eco_route_view_obstacles]
+if {$obstacles eq "NULL"} {
+  error "ECO route: the design already has a net eco_route_view_obstacles"
+}
+$obstacles setSpecial
+set swire [odb::dbSWire_create $obstacles ROUTED]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+set shapes 0
+set obstacle_nets 0
+set hidden {}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routing [$net getName]] || $net eq $obstacles} {
+    continue
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routing [$net getName]] || [$net getWire] eq "NULL"} {
-      continue
+  dict set before [$net getName] [net_state $net]
+  set wire [$net getWire]
+  set met 0
+  if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![meets_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          continue
+        }
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+        set met 1
+      }
     }
-    lappend held_nets [list $net [$net getWireType]]
-    $net setWireType FIXED
+    $wire detach
   }
-}
-utl::info FLW 889 "ECO route: [llength $held_nets] routed nets held fixed."
-proc release_held_nets {} {
-  foreach entry $::held_nets {
-    lassign $entry net type
-    $net setWireType $type
+  incr obstacle_nets $met
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
   }
-  set ::held_nets {}
+  $net clearGuides
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  $net setSpecial
+  lappend hidden [list $net $wire $guides $iterms]
 }
+utl::info FLW 886 "ECO route: $shapes shapes of $obstacle_nets nets copied as obstacles; [llength $hidden] nets and [llength $fill] fill cells out of the view."
 
+# DETAILED ROUTE
 set_propagated_clock [all_clocks]
-set log $::env(LOG_DIR)/6_0_eco_route.log
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} err]
-show_hidden_nets
-release_held_nets
-if {$failed} {
-  if {![string match *DRT-1231* $err]} {
-    error "ECO route: $err"
+
+# TAKING THE VIEW DOWN
+odb::dbNet_destroy $obstacles
+foreach entry $hidden {
+  lassign $entry net wire guides iterms
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "ECO route: the router gave [$net getName] a wire while it was out of view"
   }
-  set named {}
-  foreach pin [pins_without_access $log] {
-    if {[lsearch -exact $cleared $pin] < 0} {
-      lappend named $pin
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $to_term
+    $restored setIsJumper $jumper
+  }
+}
+foreach entry $fill {
+  lassign $entry name master location orient status source pins
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  $inst setSourceType $source
+  foreach pin $pins {
+    lassign $pin mterm net
+    if {$net ne "NULL"} {
+      [$inst findITerm $mterm] connect $net
     }
   }
-  if {![llength $named]} {
-    error "ECO route stopped with DRT-1231 and no pin that was not already cleared"
-  }
-  error "ECO route stopped with DRT-1231 on [join $named {, }]. Run the stage again with ECO_CLEAR_FROM_LOG=$log"
 }
+if {$failed} {
+  error "ECO route: $err"
+}
+
+set changed {}
+foreach net [$block getNets] {
+  if {[dict exists $before [$net getName]] && [net_state $net] ne [dict get $before [$net getName]]} {
+    lappend changed [$net getName]
+  }
+}
+set gone 0
+dict for {name state} $before {
+  if {[$block findNet $name] eq "NULL"} {
+    incr gone
+  }
+}
+if {[llength $changed] || $gone} {
+  error "ECO route: [llength $changed] nets that the ECO does not route changed and $gone are gone: [join [lrange $changed 0 9] {, }]"
+}
+utl::info FLW 893 "ECO route: all [dict size $before] other nets as they were before the route."
 
 set f [open $drc_report r]
 set violations [regexp -all -line {^violation type:} [read $f]]
@@ -289,51 +308,17 @@ if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
   error "ECO route left $violations violations ($drc_report); its database is 6_0_eco_route_failed.odb"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-# Nets of two pins or more without wires, by kind, to the report and log
-set kinds {}
-foreach net $nets {
-  dict set kinds [$net getName] "rerouted"
-}
-foreach entry $hidden_record {
-  dict set kinds $entry "out of view"
-}
 set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+foreach net $nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1 || [$net getWire] ne "NULL"} {
-    continue
-  }
-  set kind [expr {[dict exists $kinds [$net getName]] ? [dict get $kinds [$net getName]] : "other"}]
-  lappend unrouted [list [$net getName] $kind]
 }
-set f [open $::env(REPORTS_DIR)/eco_unrouted.rpt w]
-foreach entry $unrouted {
-  puts $f [join $entry " "]
-}
-close $f
 if {[llength $unrouted]} {
-  set counts {}
-  foreach entry $unrouted {
-    dict incr counts [lindex $entry 1]
-  }
   write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
-  error "ECO route: [llength $unrouted] nets without wires ($counts, eco_unrouted.rpt); its database is 6_0_eco_route_failed.odb"
+  error "ECO route: [llength $unrouted] nets without wires: [join $unrouted {, }]"
 }
-
-# FILL BACK
-# Each fill cell returns where it was. One that would now overlap a cell
-# stops the stage, since the router moves no cell.
-foreach entry $fill {
-  lassign $entry name master location orient status
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus $status
-}
-global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 check_placement -verbose
 utl::info FLW 884 "ECO route: [llength $fill] fill cells back in place."
 

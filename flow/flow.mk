@@ -300,49 +300,24 @@ flow-eco-parity-equiv:
 
 # The routing step: guides for the nets that the netlist stage let go by an
 # incremental global route (flow/eco_parity_grt.tcl), then the detailed
-# route (flow/eco_parity_route.tcl), on PARITY_ROUTE_CORES threads with the
-# flow's allocator. A route that stops on a pin without an access point
-# (DRT-1231) is run again with that log, whose named cells, and those of
-# the tries before it, lose their wires first.
+# route (flow/eco_parity_route.tcl) in a view where the router sees those
+# nets and, as fixed shapes, the wires of every other net within
+# PARITY_ROUTE_WINDOW_UM of them, on PARITY_ROUTE_CORES threads with the
+# flow's allocator.
 PARITY_ROUTE_CORES ?= $(FLOW_ROUTE_CORES)
-# Each try that stops on DRT-1231 adds its pin's cell to those whose wires
-# the next try destroys first; the log of each such try is kept
-PARITY_ROUTE_TRIES ?= 4
-# 1: the routed nets that the ECO does not route are held fixed for the
-# route (flow/eco_parity_route.tcl, NETS HELD)
-PARITY_ROUTE_HOLD ?= 0
-# the log of an earlier route on the same netlist database, whose cleared
-# and DRT-1231 cells the first try clears
-PARITY_ROUTE_CLEAR_FROM ?=
-# Nets further than this from the nets to route stay out of the router's
-# view (flow/eco_parity_route.tcl, THE ROUTER'S VIEW); empty, the default,
-# leaves every net in view. On release 1.2's database the whole-die route
-# peaked at 77.4% of the machine's memory and the route with 10 um at 55.8 to
-# 61.8%, but the router removed the wires of every hidden net when it wrote
-# its result back (102,200 nets), so a window is not usable as it stands.
-PARITY_ROUTE_WINDOW_UM ?=
+PARITY_ROUTE_WINDOW_UM ?= 10
 PARITY_ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
-PARITY_ROUTE_RUN = $(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
-  RUN_SCRIPT=$(abspath flow/eco_parity_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route BEACON_ECO_ROUTE_WINDOW_UM=$(PARITY_ROUTE_WINDOW_UM) \
-  BEACON_ECO_ROUTE_HOLD=$(PARITY_ROUTE_HOLD)
 
 flow-eco-parity-route:
 	test -f $(PARITY_RESULTS)/6_0_eco_netlist.odb
 	test -f $(PARITY_RESULTS)/6_0_eco_netlist.sdc
 	test -f $(PARITY_RESULTS)/6_0_eco_nets.txt
-	rm -f $(PARITY_RESULTS)/eco_clear_from.log $(PARITY_RESULTS)/6_1_fill.odb $(PARITY_RESULTS)/6_0_eco_guides.txt
+	rm -f $(PARITY_RESULTS)/6_1_fill.odb $(PARITY_RESULTS)/6_0_eco_guides.txt $(PARITY_RESULTS)/6_0_eco_route_failed.odb
 	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_grt.log) $(PARITY_ROUTE_MAKE) run \
 	  RUN_SCRIPT=$(abspath flow/eco_parity_grt.tcl) RUN_LOG_NAME_STEM=6_0_eco_grt
-	rm -f $(PARITY_LOGS)/6_0_eco_route_try*.log
-	$(if $(PARITY_ROUTE_CLEAR_FROM),cp $(PARITY_ROUTE_CLEAR_FROM) $(PARITY_RESULTS)/eco_clear_from.log)
-	for try in $$(seq 1 $(PARITY_ROUTE_TRIES)); do \
-	  $(PARITY_ROUTE_RUN) && break; \
-	  grep -q "ERROR DRT-1231" $(PARITY_LOGS)/6_0_eco_route.log || exit 1; \
-	  cp $(PARITY_LOGS)/6_0_eco_route.log $(PARITY_LOGS)/6_0_eco_route_try$$try.log; \
-	  [ $$try -lt $(PARITY_ROUTE_TRIES) ] || exit 1; \
-	  cp $(PARITY_LOGS)/6_0_eco_route.log $(PARITY_RESULTS)/eco_clear_from.log; \
-	done
+	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
+	  RUN_SCRIPT=$(abspath flow/eco_parity_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route BEACON_ECO_ROUTE_WINDOW_UM=$(PARITY_ROUTE_WINDOW_UM)
 	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_1_fill.sdc
 	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_final.sdc
 
