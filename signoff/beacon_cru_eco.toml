@@ -22,27 +22,50 @@ synth = "build/flow/results/asap7/beacon_cru/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/beacon_cru/$variant/6_final.odb"
 gds = "build/flow/results/asap7/beacon_cru/$variant/6_final.gds"
 
-# Not kept, each for a change that the fix makes by design:
+# Kept: ports, pins and their order, the outline, placement (no start cell
+# moved or removed) and the clock tree (its cells, places and sinks), except
+# for the 31 cells that the fix removes. Not kept, each for a change that the
+# fix makes by design:
 # - netlist and logic: the window parity register gets a new cone, and
 #   hop_started and hop_timer leave with their gates;
-# - clock_tree: those nine registers were sinks of two clk_q leaf nets;
-# - placement and base_layers: the removed cells leave their sites, new
-#   gates go to free sites and the gaps are filled again. The ECO stage
-#   itself stops if any cell of the start database moved.
+# - base_layers: new gates go to free sites, the gaps around them are filled
+#   again, and 22 nets get new wires.
+# The fix adds no register, so the scan chains keep their flip-flops but
+# those nine, and the clock tree gains no sink.
 [frozen]
 start = "build/flow/results/asap7/beacon_cru/$start/6_final.odb"
-keep = ["ports", "pin_order", "pins", "outline"]
+keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
+except = [
+  "u_pilot_extractor.hop_started*", "u_pilot_extractor.hop_timer*",
+  "_202852_", "_202853_", "_202854_", "_202855_", "_202856_", "_202857_", "_202858_", "_202859_",
+  "_202860_", "_202861_", "_202862_", "_202863_", "_202864_", "_202865_", "_202866_", "_202867_",
+  "_202868_", "_207840_", "_207858_", "_207859_", "_207906_", "_207907_",
+]
+reason = """The fix removes the hop timer: its nine registers (hop_started, hop_timer[7:0]), sinks of two clk_q leaf nets, and the 22 gates that fed only them, as the netlist stage's report lists them. Removed, not moved."""
 
-# The plan of the netlist stage on release 1.2's final database (run r16),
-# before its route: 4 gates, 1 branch buffer and 54 fill cells added, and 22
-# nets whose pins changed
+# GOALS, from the netlist stage's plan on release 1.2's final database (run
+# r16), made before its route: 4 gates and 1 branch buffer added (the figure
+# counts no fill; 54 fill cells were added too), 31 cells removed, no start
+# cell moved, and 53 nets rerouted: the 22 whose pins changed and get new
+# wires, and the 31 that the netlist stage deleted with the removed cells.
+# The first goals (cells_added at most 59, nets_rerouted at most 22) counted
+# fill and left the deleted nets out; the figure counts them as rerouted
+# (read on the ECO's database: 17 nets rewired, 5 new, 31 gone).
 [[goal]]
 figure = "cells_added"
-max = 59
+max = 5
+
+[[goal]]
+figure = "cells_removed"
+max = 31
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 53
 
 # PARITY RUNS
 # They count for coverage and mutants beside the release runs.
