@@ -177,6 +177,40 @@ proc net_record {net} {
   return $state
 }
 
+# Patches: the wire path iterator gives each segment and via but not the
+# router's patch rectangles (227,621 in release 1.2's routing), so they are
+# read from the DEF that this session writes of the database. A RECT that
+# the pattern does not read stops the step.
+set def_file $::env(RESULTS_DIR)/6_0_eco_route_view.def
+write_def $def_file
+set patches {}
+set rect_lines 0
+set f [open $def_file r]
+set in_nets 0
+while {[gets $f line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[string first " RECT " $line] < 0} {
+    continue
+  }
+  incr rect_lines
+  if {![regexp {^\s*(?:\+ ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+      -> layer x y dx0 dy0 dx1 dy1]} {
+    error "ECO route: a patch that the step does not read: $line"
+  }
+  lappend patches [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+}
+close $f
+file delete $def_file
+if {$rect_lines != [llength $patches]} {
+  error "ECO route: $rect_lines patch lines, [llength $patches] read"
+}
+
 set obstacles [odb::dbNet_create $block eco_route_view_obstacles]
 if {$obstacles eq "NULL"} {
   error "ECO route: the design already has a net eco_route_view_obstacles"
@@ -236,6 +270,44 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend hidden [list $net $wire $guides $iterms]
 }
+set patch_shapes 0
+foreach patch $patches {
+  lassign $patch layer x0 y0 x1 y1
+  if {[meets_window $x0 $y0 $x1 $y1]} {
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    incr patch_shapes
+  }
+}
+utl::info FLW 894 "ECO route: [llength $patches] patches in the routing, $patch_shapes of them copied as obstacles."
+
+# Keep-outs: each marker that the rule check after an earlier try found on a
+# routed net (flow/eco_parity_check.tcl, 6_0_eco_keepouts.txt) becomes a
+# shape of the obstacles' net over the marker's box, so that the router moves
+# its wire off the corner that the rule names. A box without width or height
+# gets 1 DBU on each side.
+set keepouts 0
+set keepout_file $::env(RESULTS_DIR)/6_0_eco_keepouts.txt
+if {[file exists $keepout_file]} {
+  set f [open $keepout_file r]
+  foreach line [split [string trim [read $f]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line type layer x0 y0 x1 y1
+    if {$x0 == $x1} {
+      incr x0 -1
+      incr x1
+    }
+    if {$y0 == $y1} {
+      incr y0 -1
+      incr y1
+    }
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    incr keepouts
+  }
+  close $f
+}
+utl::info FLW 896 "ECO route: $keepouts keep-outs from earlier tries' rule checks."
 utl::info FLW 886 "ECO route: $shapes shapes of $obstacle_nets nets copied as obstacles; [llength $hidden] nets and [llength $fill] fill cells out of the view."
 
 # DETAILED ROUTE

@@ -303,9 +303,15 @@ flow-eco-parity-equiv:
 # route (flow/eco_parity_route.tcl) in a view where the router sees those
 # nets and, as fixed shapes, the wires of every other net within
 # PARITY_ROUTE_WINDOW_UM of them, on PARITY_ROUTE_CORES threads with the
-# flow's allocator.
+# flow's allocator. The router's rule check over the routed nets' area
+# follows (flow/eco_parity_check.tcl); its markers on routed nets become
+# keep-outs of the next try, up to PARITY_ROUTE_TRIES tries.
 PARITY_ROUTE_CORES ?= $(FLOW_ROUTE_CORES)
 PARITY_ROUTE_WINDOW_UM ?= 10
+PARITY_ROUTE_TRIES ?= 3
+# markers of an earlier rule check on the same netlist database, which the
+# first try takes as keep-outs
+PARITY_ROUTE_KEEPOUTS_FROM ?=
 PARITY_ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
@@ -313,13 +319,25 @@ flow-eco-parity-route:
 	test -f $(PARITY_RESULTS)/6_0_eco_netlist.odb
 	test -f $(PARITY_RESULTS)/6_0_eco_netlist.sdc
 	test -f $(PARITY_RESULTS)/6_0_eco_nets.txt
-	rm -f $(PARITY_RESULTS)/6_1_fill.odb $(PARITY_RESULTS)/6_0_eco_guides.txt $(PARITY_RESULTS)/6_0_eco_route_failed.odb
+	rm -f $(PARITY_RESULTS)/6_1_fill.odb $(PARITY_RESULTS)/6_0_eco_guides.txt $(PARITY_RESULTS)/6_0_eco_route_failed.odb \
+	  $(PARITY_RESULTS)/6_0_eco_keepouts.txt $(PARITY_RESULTS)/6_0_eco_markers.txt $(PARITY_LOGS)/6_0_eco_*_try*.log
 	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_grt.log) $(PARITY_ROUTE_MAKE) run \
 	  RUN_SCRIPT=$(abspath flow/eco_parity_grt.tcl) RUN_LOG_NAME_STEM=6_0_eco_grt
-	$(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
-	  RUN_SCRIPT=$(abspath flow/eco_parity_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route BEACON_ECO_ROUTE_WINDOW_UM=$(PARITY_ROUTE_WINDOW_UM)
 	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_1_fill.sdc
 	cp $(PARITY_RESULTS)/6_0_eco_netlist.sdc $(PARITY_RESULTS)/6_final.sdc
+	$(if $(PARITY_ROUTE_KEEPOUTS_FROM),cp $(PARITY_ROUTE_KEEPOUTS_FROM) $(PARITY_RESULTS)/6_0_eco_keepouts.txt)
+	for try in $$(seq 1 $(PARITY_ROUTE_TRIES)); do \
+	  rm -f $(PARITY_RESULTS)/6_1_fill.odb; \
+	  $(FLOW_WITH_MALLOC) $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_route.log) $(PARITY_ROUTE_MAKE) run \
+	    RUN_SCRIPT=$(abspath flow/eco_parity_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route BEACON_ECO_ROUTE_WINDOW_UM=$(PARITY_ROUTE_WINDOW_UM) || exit 1; \
+	  cp $(PARITY_LOGS)/6_0_eco_route.log $(PARITY_LOGS)/6_0_eco_route_try$$try.log; \
+	  $(call STEP_TIME,$(PARITY_LOGS)/6_0_eco_check.log) $(PARITY_ROUTE_MAKE) run \
+	    RUN_SCRIPT=$(abspath flow/eco_parity_check.tcl) RUN_LOG_NAME_STEM=6_0_eco_check && break; \
+	  cp $(PARITY_LOGS)/6_0_eco_check.log $(PARITY_LOGS)/6_0_eco_check_try$$try.log; \
+	  grep -q "ECO check: .* markers on the routed nets" $(PARITY_LOGS)/6_0_eco_check.log || exit 1; \
+	  [ $$try -lt $(PARITY_ROUTE_TRIES) ] || exit 1; \
+	  cat $(PARITY_RESULTS)/6_0_eco_markers.txt >> $(PARITY_RESULTS)/6_0_eco_keepouts.txt; \
+	done
 
 # The final report and GDS of the variant by the flow's own stages
 flow-eco-parity-final:
