@@ -41,3 +41,4 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 40,r16,global route and shift hold pass,,,,419.42x91.53,,,,,,18.0,0,,signoff_r16.rst
 41,r16,sign-off,137914,13433,18051,419.42x91.53,54.3,,,,,11.2,0,0,signoff_r16.rst
 42,parity,ECO netlist stage and route tries on release 1.2 (r16),,,,,,,,,,,,,eco_parity.rst
+43,parity,ECO route in the router's view with rule check and keep-outs (tries 10 to 12 on release 1.2's database),,,,,,,,,,,,,eco_parity.rst

@@ -72,7 +72,8 @@ release 1.2's final database into the flow variant `parity`:
 - `make flow-eco-parity ECO_FROM=base` runs the netlist stage (the patched sources'
   synthesis, the changed cone copied into the database, dead logic swept, new cells
   placed in free sites, a branch buffer where a new load lies far from its driver),
-  the routing step (`flow/eco_parity_grt.tcl`, then `flow/eco_parity_route.tcl`) and
+  the routing step (`flow/eco_parity_grt.tcl`, then `flow/eco_parity_route.tcl` and
+  `flow/eco_parity_check.tcl` in up to three tries) and
   the flow's final report and GDS;
 - `make signoff-parity` signs the variant off with `signoff/beacon_cru_eco.toml` and
   runs the project's checks and the views on its database (`build/views_parity`);
@@ -80,12 +81,22 @@ release 1.2's final database into the flow variant `parity`:
 
 On release 1.2's database the netlist stage adds 4 gates, a branch buffer and 54
 fill cells, removes 31 cells and 6 fill cells, leaves 22 nets to route and moves no
-start cell. The detailed route has not produced a database. Over the whole die it
-stopped on pins of untouched nets (DRT-1231), one per try, and peaked at 77% of the
-machine's memory. With the far nets out of its view it peaked at 56 to 62% and, once
-two such cells were cleared, routed to 0 violations, but it removed the hidden nets'
-wires when it wrote its result back, so that mode is off. No `make signoff` has run
-the ECO, and the ECO configuration has not been signed off.
+start cell. The detailed router works in a view of the layout built for the route:
+it sees the 22 nets, and the wires of every other net within 10 um of them as fixed
+shapes; every other net's wires are set aside and come back unchanged, which the
+stage checks net by net. After each try the router's own rule check runs over the
+routed nets' area, and a marker on a routed net becomes a keep-out of the next try.
+That is needed because the router does not apply the M2 and M3 corner spacing rule
+against fixed shapes: the first routed database failed sign-off there at five places.
+Each route try took 24 to 34 minutes at an 11.5 GiB peak (24% of the machine), the
+rule check 2.5 minutes at 28.2 GiB (60%).
+
+The third try of the last route left no marker on a routed net, and the flow's final
+report and GDS followed (`runs/eco_parity.rst`, try 12). The ECO's whole
+sign-off on that database, release 1.3 and a `make signoff` from a clean checkout that
+includes the ECO have not run. The database before it (try 10) passed every sign-off
+check but routing and DRC, whose five corner spacing errors led to the rule check and
+keep-outs.
 
 ## Earlier releases
 
@@ -272,7 +283,5 @@ Open:
   parity runs (`make bench-parity`, `make gates-parity-frozen`); the patched sources
   pass them and every other bench run (`make eco-bench`, `make bench-parity-eco`,
   `make eco-unit`, `make eco-mutants`; `doc/units/verification.rst`, window parity
-  runs). Its layout ECO has run on release 1.2's database through the netlist stage
-  and the global route; its detailed route stopped on pins of nets that the ECO had
-  not touched (DRT-1231) in every try so far, and its sign-off has not run
-  (`runs/eco_parity.rst`).
+  runs). Its layout ECO has a routed database on release 1.2's, whose whole
+  sign-off has not run (`runs/eco_parity.rst`).
