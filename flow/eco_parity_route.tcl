@@ -13,9 +13,12 @@
 # peaked at 77.4% of the machine's memory, and in its first pass it stopped
 # on pins of nets that the ECO had not touched (DRT-1231: no access point),
 # a new pin in each try, although pin access had found an access point for
-# every pin; a probe of the same database found the stored and the fresh
-# access points of all 485,460 cell pins equal. The router also rewrites
-# nets near its markers, and each such net counts as rerouted.
+# every pin; a probe of the same database found every cell pin's stored and
+# fresh access points equal. The router also rewrites nets near its
+# markers, and each such net counts as rerouted. In the view the router does
+# not apply the M2 and M3 corner spacing rule against the fixed shapes, so
+# flow/eco_parity_check.tcl checks each try and its markers become
+# keep-outs of the next (KEEP-OUTS below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_netlist.odb 6_0_eco_netlist.sdc
 set block [ord::get_db_block]
@@ -280,7 +283,8 @@ foreach patch $patches {
 }
 utl::info FLW 894 "ECO route: [llength $patches] patches in the routing, $patch_shapes of them copied as obstacles."
 
-# Keep-outs: each marker that the rule check after an earlier try found on a
+# KEEP-OUTS
+# Each marker that the rule check after an earlier try found on a
 # routed net (flow/eco_parity_check.tcl, 6_0_eco_keepouts.txt) becomes a
 # shape of the obstacles' net over the marker's box, so that the router moves
 # its wire off the corner that the rule names. A box without width or height
