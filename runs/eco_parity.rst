@@ -376,7 +376,19 @@ State and next steps
 
 Try 12's third route is the ECO's routed database (``6_1_fill.odb`` of the
 variant ``parity`` in r16's build). ``make flow-eco-parity-final`` then wrote
-its final report and GDS.
+its final report and GDS. Then ``signoff run signoff/beacon_cru_eco.toml -D start=base --only
+routing,drc,frozen,goals,antenna -j 12`` on it (26 min; a partial run, which
+is no sign-off)::
+
+   PASS  frozen       7 of 7 items passed, 506 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   PASS  routing      6 of 6 items passed, 1380 s
+   ERROR goals        4 of 7 items passed, 0 s
+
+The goals' errors are the three locked goals whose figures only a whole run
+measures; the ECO's four goals pass: cells_added 5, cells_removed 31,
+cells_moved 0, nets_rerouted 53. The router's violations and the DRC
+violations read 0.
 
 Not run on it: the ECO's whole sign-off (``make signoff-parity``; try 10's
 database passed every check but routing and DRC), the release run, and any

@@ -92,7 +92,9 @@ Each route try took 24 to 34 minutes at an 11.5 GiB peak (24% of the machine), t
 rule check 2.5 minutes at 28.2 GiB (60%).
 
 The third try of the last route left no marker on a routed net, and the flow's final
-report and GDS followed (`runs/eco_parity.rst`, try 12). The ECO's whole
+report and GDS followed (`runs/eco_parity.rst`, try 12). A partial sign-off run on it
+(`--only routing,drc,frozen,goals`) passed routing, DRC and frozen, and the ECO's four
+goals (5 cells added, 31 removed, none moved, 53 nets rerouted). The ECO's whole
 sign-off on that database, release 1.3 and a `make signoff` from a clean checkout that
 includes the ECO have not run. The database before it (try 10) passed every sign-off
 check but routing and DRC, whose five corner spacing errors led to the rule check and
