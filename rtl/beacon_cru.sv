@@ -208,6 +208,7 @@ module beacon_cru (
   logic        window_first;
   logic [15:0] window_i;
   logic [15:0] window_q;
+  logic        overlap_bank;
 
   overlap_buffer u_overlap_buffer (
     .clk_q(clk_q),
@@ -215,6 +216,7 @@ module beacon_cru (
     .in_valid(decimated_valid),
     .in_i(decimated_i),
     .in_q(decimated_q),
+    .write_bank(overlap_bank),
     .clk_h(clk_h),
     .rst_h_n(rst_h_sync_n),
     .q_phase(q_phase),
@@ -279,6 +281,7 @@ module beacon_cru (
     .bin_q_old(bin_q_old),
     .bin_i_new(bin_i_new),
     .bin_q_new(bin_q_new),
+    .overlap_bank(overlap_bank),
     .table_write_valid(table_write_valid),
     .table_write_address(table_write_address),
     .table_write_data(table_write_data),

@@ -6,6 +6,7 @@ module overlap_buffer (
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
+  output logic        write_bank,  // macro of the hop being written, the hop's parity
 
   // Read side
   input  logic        clk_h,
@@ -41,7 +42,6 @@ module overlap_buffer (
   logic writing;
   logic write_enable;
   logic [6:0] write_position;
-  logic write_bank;
   logic hop_valid;
   logic previous_hop_ok;
   logic window_toggle;

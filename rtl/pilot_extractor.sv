@@ -11,6 +11,7 @@ module pilot_extractor (
   input  logic [23:0] bin_q_old,
   input  logic [23:0] bin_i_new,
   input  logic [23:0] bin_q_new,
+  input  logic        overlap_bank,
 
   // Table port and swaps from the configuration link
   input  logic        table_write_valid,
@@ -137,37 +138,21 @@ module pilot_extractor (
   end
 
   // WINDOW STATUS
-  // Window parity counts hops of 128 cycles from the first window after reset,
-  // so a lost window still advances it.
+  // The window parity is taken from the overlap buffer's write bank at pair 0.
+  // The write side is then 13 cycles into the hop two after the window's older
+  // hop, so the parity counts from hop 0 of the write side and never from a
+  // window left in the FFT by a clk_q reset.
   logic       window_good;
   logic       window_bank;
   logic       window_table_ok;
   logic       window_parity;
-  logic       hop_started;
-  logic [7:0] hop_timer;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hop_started <= 1'b0;
-    end else if (capture_window && capture_start) begin
-      hop_started <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hop_started) begin
-      hop_timer <= 8'd1;
-    end else begin
-      hop_timer <= hop_timer + 8'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (capture_window && capture_start) begin
       window_good <= capture_valid;
       window_bank <= active_bank;
       window_table_ok <= table_ready;
-      window_parity <= hop_started && hop_timer[7];
+      window_parity <= overlap_bank;
     end else if (capture_window) begin
       window_good <= window_good && capture_valid;
     end

@@ -9,7 +9,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 import extractor  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-FIRST_WINDOW = 20  # cycle of the first bin pair
+LEFTOVER_WINDOW = 20  # cycle of the first bin pair, a window left in the FFT by the reset
+FIRST_WINDOW = 212  # cycle of pair 0 of slot 0
+BANK_LEAD = 12  # the write side starts a hop this long before pair 0 of the window two hops older
 SLOTS = 16
 GAP_SLOTS = (6, 12)  # hops that carry no window
 INVALID_SLOT = 3
@@ -43,6 +45,25 @@ def random_bins(rng, extreme):
 
 def slot_cycle(slot, offset=0):
     return FIRST_WINDOW + HOP * slot + offset
+
+
+def pair_word(pairs_i, pairs_q, pair, valid_new=1):
+    word = (1 << 99) | (valid_new << 98) | ((pair == 0) << 97)
+    word |= (pairs_i[pair][0] & 0xFFFFFF) << 72
+    word |= (pairs_q[pair][0] & 0xFFFFFF) << 48
+    word |= (pairs_i[pair][1] & 0xFFFFFF) << 24
+    word |= pairs_q[pair][1] & 0xFFFFFF
+    return word
+
+
+def expected_lines(results, first_edge, ok):
+    lines = []
+    for index, (phase, magnitude, weight, position) in enumerate(results):
+        line = (first_edge if index == 0 else 0) << 64
+        line |= (index == 0) << 63 | (index == extractor.PILOTS - 1) << 62 | ok << 61 | ok << 60
+        line |= (weight & 0xFFFFF) << 40 | position << 32 | magnitude << 16 | (phase & 0xFFFF)
+        lines.append(line)
+    return lines
 
 
 def main():
@@ -83,6 +104,17 @@ def main():
     total = slot_cycle(SLOTS) + 60
     stream = [0] * total
     expected = []
+
+    # The leftover window starts 192 cycles before slot 0, so a parity counted
+    # from it would put the half turn on even slots.
+    bins_i, bins_q = random_bins(rng, False)
+    pairs_i = extractor.capture_order(bins_i)
+    pairs_q = extractor.capture_order(bins_q)
+    for pair in range(extractor.FFT_LENGTH // 2):
+        stream[LEFTOVER_WINDOW + pair] = pair_word(pairs_i, pairs_q, pair)
+    results = extractor.extract_window(bins_i, bins_q, [0] * extractor.PILOTS, 0)
+    expected += expected_lines(results, LEFTOVER_WINDOW + 127 + extractor.LATENCY, False)
+
     for slot in range(SLOTS):
         if slot in GAP_SLOTS:
             continue
@@ -91,21 +123,15 @@ def main():
         pairs_q = extractor.capture_order(bins_q)
         for pair in range(extractor.FFT_LENGTH // 2):
             valid_new = 0 if (slot == INVALID_SLOT and pair == 77) else 1
-            word = (1 << 99) | (valid_new << 98) | ((pair == 0) << 97)
-            word |= (pairs_i[pair][0] & 0xFFFFFF) << 72
-            word |= (pairs_q[pair][0] & 0xFFFFFF) << 48
-            word |= (pairs_i[pair][1] & 0xFFFFFF) << 24
-            word |= pairs_q[pair][1] & 0xFFFFFF
-            stream[slot_cycle(slot, pair)] = word
+            stream[slot_cycle(slot, pair)] = pair_word(pairs_i, pairs_q, pair, valid_new)
         bank = bank_of(slot)
         ok = bank is not None and slot != INVALID_SLOT
         results = extractor.extract_window(bins_i, bins_q, bank or [0] * extractor.PILOTS, slot)
-        first_edge = slot_cycle(slot, 127) + extractor.LATENCY
-        for index, (phase, magnitude, weight, position) in enumerate(results):
-            line = (first_edge if index == 0 else 0) << 64
-            line |= (index == 0) << 63 | (index == extractor.PILOTS - 1) << 62 | ok << 61 | ok << 60
-            line |= (weight & 0xFFFFF) << 40 | position << 32 | magnitude << 16 | (phase & 0xFFFF)
-            expected.append(line)
+        expected += expected_lines(results, slot_cycle(slot, 127) + extractor.LATENCY, ok)
+
+    # Overlap write bank in bit 96, the parity of slot s from BANK_LEAD cycles before its pair 0
+    for cycle in range(total):
+        stream[cycle] |= (((cycle - FIRST_WINDOW + BANK_LEAD) // HOP) & 1) << 96
 
     header = "// written by tests/cases/extractor/generate.py\n"
     (HERE / "stream.hex").write_text(header + "".join(f"{word:025x}\n" for word in stream))

@@ -16,6 +16,7 @@ module extractor_tb;
   logic [23:0] bin_q_old = '0;
   logic [23:0] bin_i_new = '0;
   logic [23:0] bin_q_new = '0;
+  logic        overlap_bank = 1'b0;
   logic        table_write_valid = 1'b0;
   logic [5:0]  table_write_address = '0;
   logic [27:0] table_write_data = '0;
@@ -85,6 +86,7 @@ module extractor_tb;
       cycle = step;
       rst_n = (cycle >= int'(counts[3]));
       {bin_valid_old, bin_valid_new, bin_first_old} = stream[cycle][99:97];
+      overlap_bank = stream[cycle][96];
       {bin_i_old, bin_q_old, bin_i_new, bin_q_new} = stream[cycle][95:0];
 
       if (swap_done && table_write_ready) begin
@@ -170,6 +172,7 @@ module extractor_tb;
       end
       if (step < 128) begin
         {bin_valid_old, bin_valid_new, bin_first_old} = stream[start + step][99:97];
+        overlap_bank = stream[start + step][96];
         {bin_i_old, bin_q_old, bin_i_new, bin_q_new} = stream[start + step][95:0];
       end else begin
         {bin_valid_old, bin_valid_new, bin_first_old} = 3'b000;

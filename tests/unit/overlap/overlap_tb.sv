@@ -52,6 +52,7 @@ module overlap_tb;
   logic out_first;
   logic [15:0] out_i;
   logic [15:0] out_q;
+  logic write_bank;
 
   overlap_buffer dut (
     .clk_q(clk_q),
@@ -59,6 +60,7 @@ module overlap_tb;
     .in_valid(in_valid),
     .in_i(in_i),
     .in_q(in_q),
+    .write_bank(write_bank),
     .clk_h(clk_h),
     .rst_h_n(rst_h_n),
     .q_phase(q_phase ^ wrong_phase),
@@ -73,6 +75,8 @@ module overlap_tb;
   logic [15:0] starts [64];
   longint write_time [LENGTH];
   longint read_time [LENGTH];
+  int hop_origin [LENGTH];  // sample that started hop 0 of the count holding each sample
+  int origin;
   string test_name;
   int errors = 0;
   int next_start = 0;
@@ -103,6 +107,7 @@ module overlap_tb;
     #1;
     rst_q_n = 1'b1;
     rst_h_n = 1'b1;
+    origin = -1;
     for (int index = 0; index < LENGTH; index++) begin
       rst_q_n = ~stream[index][34];
       rst_h_n = ~stream[index][33];
@@ -110,6 +115,12 @@ module overlap_tb;
       in_i = stream[index][31:16];
       in_q = stream[index][15:0];
       write_time[index] = $time - 1 + 2 * PERIOD_Q;
+      if (!rst_q_n) begin
+        origin = -1;
+      end else if (origin < 0 && in_valid) begin
+        origin = index;
+      end
+      hop_origin[index] = origin;
       @(posedge clk_q);
       #1;
     end
@@ -144,6 +155,17 @@ module overlap_tb;
     end
     $finish;
   end
+
+  // WRITE BANK
+  // At sample 0 of a window the write side fills the window's newer hop, so the
+  // bank is the parity of that hop, counted from hop 0 of the write side.
+  task automatic check_bank(input int start);
+    int hop;
+    hop = (start - hop_origin[start]) / 128 + 1;
+    if (hop_origin[start] < 0 || write_bank !== 1'(hop % 2)) begin
+      fail($sformatf("write_bank %0b at the window from sample %0d, hop %0d of the count", write_bank, start, hop));
+    end
+  endtask
 
   // CHECKER
   // Every sample that leaves is compared with the stream, and the times of its
@@ -180,6 +202,7 @@ module overlap_tb;
           window_start = int'(starts[next_start]);
           next_start++;
           position = 0;
+          check_bank(window_start);
         end
       end
       if (window_start >= 0) begin
