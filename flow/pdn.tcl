@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 follow the rows, M5 and M6 carry the rails up, M7 to M9 form the
 # mesh that integration feeds from M9. Signals use M7 beside its straps.
 # M8 and M9 carry no signals and are as wide as the deck allows (2 um, with
-# 1 um between long edges): with 20 feed points a rail, run r7 lost 78% of
+# 1.2 um between long edges): with 20 feed points a rail, run r7 lost 78% of
 # its cell drop in the M9 straps. Each M9 pair sits 10.8 um from the next,
 # so that every feed point lands on the middle of a strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

@@ -117,8 +117,9 @@ def synthesize(cycles, bins, segments, seed, amplitude=PILOT_AMPLITUDE, noise=NO
                extra_tones=()):
     """Return the ADC stream as two int arrays (adc_sample0, adc_sample1), one entry per clk_s cycle.
 
-    Pilot k at IF frequency f_k arrives as cos(2 pi f_k (t - tau(t)) + phases[k]), where tau is the
-    timing error of the central unit's reference against the sample clock. extra_tones holds
+    Pilot k at IF frequency f_k is sampled as cos(2 pi f_k (t + tau(t)) + phases[k]), where tau is the
+    timing error, the delay of our samples against the central unit's reference, which grows while
+    the sample clock is slow (positive offset_ppm). extra_tones holds
     (bin, phase offset in turns) for tones that no pilot of the comb owns.
     """
     rng = np.random.default_rng(seed)
@@ -145,7 +146,7 @@ def synthesize(cycles, bins, segments, seed, amplitude=PILOT_AMPLITUDE, noise=NO
     tones = [(b, p) for b, p in zip(bins, phases)] + [(b, p) for b, p in extra_tones]
     for b, turns in tones:
         frequency = CENTRE_HZ + b * BIN_HZ
-        signal += amplitude * np.cos(2 * np.pi * frequency * (time - timing) + 2 * np.pi * turns)
+        signal += amplitude * np.cos(2 * np.pi * frequency * (time + timing) + 2 * np.pi * turns)
     signal *= present
     signal += rng.normal(0.0, noise, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
@@ -170,7 +171,7 @@ def synthesize_periodic(bins, timing_ns, seed, amplitude=PILOT_AMPLITUDE, phases
         # Whole cycles per period keep the loop seamless
         cycles_per_period = round((CENTRE_HZ + b * BIN_HZ) * samples / ADC_RATE_HZ)
         phase = 2 * np.pi * cycles_per_period * (np.arange(samples) / samples)
-        phase -= 2 * np.pi * (CENTRE_HZ + b * BIN_HZ) * timing_ns * 1e-9
+        phase += 2 * np.pi * (CENTRE_HZ + b * BIN_HZ) * timing_ns * 1e-9
         phase += 2 * np.pi * turns
         signal += amplitude * np.cos(phase)
     signal += periodic_noise(seed)
@@ -194,7 +195,7 @@ def synthesize_drifting(bins, timing_ns, seed, turns_per_loop=4, amplitude=PILOT
         cycles = (512 + b) * DRIFT_LOOPS
         frequency = cycles * ADC_RATE_HZ / samples
         phase = 2 * np.pi * ((cycles * index) % samples) / samples
-        phase -= 2 * np.pi * frequency * timing_ns * 1e-9
+        phase += 2 * np.pi * frequency * timing_ns * 1e-9
         signal += amplitude * np.cos(phase)
     signal += rng.normal(0.0, NOISE_RMS, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
@@ -358,7 +359,7 @@ def effective_timing_ns(sample0, sample1, bins):
     samples_i, samples_q = decimated(sample0, sample1, 4 * 400)
     spectrum = np.array(natural_bins(samples_i[:FFT_LENGTH], samples_q[:FFT_LENGTH]), dtype=float)
     positions = [b % FFT_LENGTH for b in bins]
-    phases = [np.arctan2(spectrum[1][p], spectrum[0][p]) / (2 * np.pi) for p in positions]
+    phases = [-np.arctan2(spectrum[1][p], spectrum[0][p]) / (2 * np.pi) for p in positions]
     periods = tracker.reference_acquisition(positions, phases)
     return periods * tracker.SAMPLE_PERIOD_NS
 

@@ -90,6 +90,11 @@ def register_fields(registers):
 
 
 # COMB FIT
+def fit_phase(phase):
+    """The fit takes the CORDIC angle negated, since a late sample advances it."""
+    return -phase & 0xFFFF
+
+
 def fit_tracking(pilots, prediction):
     """Weighted sum of the residuals against the predicted timing phase."""
     predicted = (prediction >> 16) & ((1 << 26) - 1)
@@ -97,7 +102,7 @@ def fit_tracking(pilots, prediction):
     for phase, _, weight, position in pilots:
         pilot_number = 512 + wrap(position, 8)
         predicted_phase = ((pilot_number * predicted + 512) >> 10) & 0xFFFF
-        residual = wrap(phase + predicted_phase, 16)
+        residual = wrap(fit_phase(phase) + predicted_phase, 16)
         accumulator = wrap(accumulator + wrap(weight, 20) * residual, FIT_BITS)
     return accumulator
 
@@ -110,7 +115,8 @@ def fit_acquisition(pilots):
     negative_started = False
     positive_weight = 0
     positive_first = None
-    for index, (phase, _, weight, position) in enumerate(pilots):
+    for index, (angle, _, weight, position) in enumerate(pilots):
+        phase = fit_phase(angle)
         negative = position >> 7
         if index == 0 or (negative and not negative_started):
             unwrapped = wrap(phase, 16)
@@ -338,10 +344,10 @@ def fit_weights(bins):
 
 
 def window_phases(bins, timing, noise, generator):
-    """Pilot phases in 2^-16 turn for a timing error given in sample periods."""
+    """CORDIC angles of the pilots in 2^-16 turn for a sample delay given in sample periods."""
     phases = []
     for position in bins:
-        turns = -(512 + wrap(position, 8)) / 1024.0 * timing
+        turns = (512 + wrap(position, 8)) / 1024.0 * timing
         if noise > 0:
             turns += generator.normal(0.0, noise)
         phases.append(int(round(turns * 65536.0)) & 0xFFFF)

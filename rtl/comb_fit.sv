@@ -66,7 +66,9 @@ module comb_fit (
   always_ff @(posedge gated_clk) begin
     if (ph_valid) begin
       in_ok <= ph_window_ok;
-      in_phase <= ph_phase;
+      // A late sample advances every pilot's CORDIC angle, so the fit takes the
+      // angle negated to make the timing error grow while our clock is slow
+      in_phase <= 16'd0 - ph_phase;
       in_mag <= ph_mag;
       in_weight <= ph_weight;
       in_bin <= ph_bin;

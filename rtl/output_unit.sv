@@ -52,13 +52,19 @@ module output_unit (
   end
 
   // CORRECTION CAPTURE
+  // The four scales are taken in one cycle, although the multiplier uses them
+  // on four, so a write reaches all LO words of an update or none
   logic signed [31:0] held_correction;
   logic [1:0]         held_status;
+  logic signed [15:0] held_scale [1:3];
 
   always_ff @(posedge clk) begin
     if (correction_valid) begin
       held_correction <= correction;
       held_status <= status;
+      for (int index = 1; index < 4; index++) begin
+        held_scale[index] <= lo_scale[index];
+      end
     end
   end
 
@@ -71,7 +77,17 @@ module output_unit (
   logic [31:0]        lo_word [3];
 
   assign operand_correction = correction_valid ? correction : held_correction;
-  assign operand_scale = lo_scale[correction_valid ? 2'd0 : step[1:0]];
+
+  always_comb begin
+    case (step[1:0])
+      2'd1: operand_scale = held_scale[1];
+      2'd2: operand_scale = held_scale[2];
+      default: operand_scale = held_scale[3];
+    endcase
+    if (correction_valid) begin
+      operand_scale = lo_scale[0];
+    end
+  end
 
   multiplier #(.A_WIDTH(32), .B_WIDTH(16)) u_multiplier (
     .clk(clk),

@@ -197,6 +197,23 @@ module tracker (
     end
   end
 
+  // CORRECTION SETTINGS
+  // DCO_GAIN and the two shifts are taken whole at the window event, so a write
+  // during an update reaches all of its terms or none of them
+  logic signed [15:0] frequency_gain;
+  logic signed [15:0] phase_gain;
+  logic [4:0]         frequency_shift;
+  logic [4:0]         phase_shift;
+
+  always_ff @(posedge clk) begin
+    if (window_event) begin
+      frequency_gain <= registers[271:256];
+      phase_gain <= registers[287:272];
+      frequency_shift <= registers[20:16];
+      phase_shift <= registers[25:21];
+    end
+  end
+
   // KALMAN FILTER
   logic       kalman_start;
   logic       kalman_estimate;
@@ -221,10 +238,10 @@ module tracker (
     .process_noise_frequency(registers[158:128]),
     .process_noise_drift(registers[190:160]),
     .initial_covariance(registers[222:192]),
-    .frequency_gain(registers[271:256]),
-    .phase_gain(registers[287:272]),
-    .frequency_shift(registers[20:16]),
-    .phase_shift(registers[25:21]),
+    .frequency_gain(frequency_gain),
+    .phase_gain(phase_gain),
+    .frequency_shift(frequency_shift),
+    .phase_shift(phase_shift),
     .busy(kalman_busy),
     .prediction_ready(prediction_ready),
     .estimate_valid(kalman_estimate),

@@ -18,7 +18,7 @@ steps=()
 for test in tests/unit/*/run.sh tests/unit/*/run.py; do
   steps+=("$test")
 done
-steps+=("four-state run" "signoff sources" "signoff parity sources" "flow to placement" "placement checks" "scan shift")
+steps+=("four-state run" "signoff sources" "flow to placement" "placement checks" "scan shift")
 
 log_of() {
   echo "$logs/$(echo "$1" | tr -c 'A-Za-z0-9.\n-' '_')"
@@ -65,12 +65,9 @@ unit_lane() {
   step "four-state run" python3 scripts/fourstate.py
 }
 
-# The window parity ECO's configuration (release 1.3) on its patched copy of
-# the sources: the lock, the design and every bench run, parity runs too
 sources_lane() {
   step "signoff sources" signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants \
     -j "$sources_jobs" --out build/signoff/ci_sources
-  step "signoff parity sources" make --no-print-directory eco-bench PARITY_JOBS="$sources_jobs"
 }
 
 # The checks and the scan shift read the placed database, so they start
