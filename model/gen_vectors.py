@@ -87,13 +87,17 @@ STAGGER_UPDATES = 6
 # hold cases place window 0 of the new count 384, 451, 511 and 640 cycles after the window left in the FFT.
 # In odd_first rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
 # hop 0, so window 1 is the first whole window of the count.
-PARITY_CASES = (
-    ("hold_384", 6292, 6296, 6356, 6660),
-    ("hold_451", 6292, 6296, 6356, 6928),
-    ("hold_511", 6292, 6296, 6356, 7168),
-    ("hold_640", 6292, 6296, 6356, 7684),
-    ("odd_first", 6292, 7092, 7200, 7202),
+# Window parity placements, run after the staggered one in the same stream, each STAGGER_SPACING lines after
+# the one before it: rst_h_n released 384, 451, 511 and 640 clk_q cycles after rst_q_n, and a long rst_q_n
+# that ends with the first window in the FFT of odd parity. Lines are given for the first slot.
+PARITY_PLACEMENTS = (
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6660),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6928),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7168),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7684),
+    (6292, 7092, 7200, 7202),
 )
+STAGGER_SPACING = 8 * PERIOD_CLK_S
 
 
 # STIMULUS
@@ -638,37 +642,30 @@ def staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise):
 
 
 def staggered(offset_ns):
-    """Periodic comb with rst_q_n and then rst_h_n at fixed lines, and the first updates after them.
+    """Periodic comb with rst_q_n and then rst_h_n at known lines, and the first updates after each pair.
 
-    The window that was in the FFT at the rst_q_n pulse is captured without a live bank and gives no update.
+    The staggered placement comes first, then the window parity placements, each STAGGER_SPACING lines
+    (a whole number of comb periods) after the one before. resets.hex gives the bench four lines per
+    placement, in the order fall and rise of rst_q_n, then of rst_h_n. The window that was in the FFT at
+    the rst_q_n pulse is captured without a live bank and gives no update.
     """
     table = table_of(COMB_BINS)
     sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
+    placements = [(STAGGER_Q_LINE, STAGGER_Q_LINE + STAGGER_Q_LENGTH, STAGGER_H_FALL, STAGGER_H_RISE)]
+    placements += list(PARITY_PLACEMENTS)
+    lines = []
+    updates = []
+    for index, placement in enumerate(placements):
+        q_fall, q_rise, h_fall, h_rise = (line + index * STAGGER_SPACING for line in placement)
+        lines += [q_fall, q_rise, h_fall, h_rise]
+        updates += staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise)
     note = "32 pilots, 0.25 ns timing error, played in a loop"
     emit("staggered", sample0, sample1, configuration(table), note, [("table_a", table)])
-    start = STAGGER_Q_LINE + STAGGER_Q_LENGTH
-    updates = staggered_updates(sample0, sample1, table, start, STAGGER_H_FALL, STAGGER_H_RISE)
+    write_words(os.path.join(OUTPUT, "staggered"), "resets.hex", lines,
+                "stream lines per placement: rst_q_n falls, rises, rst_h_n falls, rises")
     write_expect(os.path.join(OUTPUT, "staggered"), updates,
-                 f"{note}, rst_q_n low from line {STAGGER_Q_LINE} to {start}, rst_h_n low from line "
-                 f"{STAGGER_H_FALL} to {STAGGER_H_RISE}; windows count from the rst_q_n release")
-
-
-def parity(offset_ns):
-    """The staggered stimulus with the reset placements of PARITY_CASES, one folder each under parity/.
-
-    resets.hex gives the bench the four lines, in the order fall and rise of rst_q_n, then of rst_h_n.
-    """
-    table = table_of(COMB_BINS)
-    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
-    for name, q_fall, q_rise, h_fall, h_rise in PARITY_CASES:
-        folder = os.path.join("parity", name)
-        note = (f"32 pilots, 0.25 ns timing error, played in a loop, rst_q_n low from line {q_fall} to {q_rise}, "
-                f"rst_h_n low from line {h_fall} to {h_rise}")
-        emit(folder, sample0, sample1, configuration(table), note, [("table_a", table)])
-        write_words(os.path.join(OUTPUT, folder), "resets.hex", [q_fall, q_rise, h_fall, h_rise],
-                    "stream lines: rst_q_n falls, rises, rst_h_n falls, rises")
-        updates = staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise)
-        write_expect(os.path.join(OUTPUT, folder), updates, f"{note}; windows count from the rst_q_n release")
+                 f"{note}, {STAGGER_UPDATES} updates after each of {len(placements)} placements of "
+                 f"rst_q_n and rst_h_n; windows count from each rst_q_n release")
 
 
 def main():
@@ -681,7 +678,6 @@ def main():
     config(offset_ns)
     restart(offset_ns)
     staggered(offset_ns)
-    parity(offset_ns)
 
 
 if __name__ == "__main__":

@@ -41,21 +41,6 @@ model = ["sim/fakeram7_64x28.sv", "sim/ram_model.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv", "sim/ram_model.sv"]
 
-# WINDOW PARITY RUNS
-# The bench holds twelve runs at most, so the five reset placements of the
-# window parity fix run as a second bench of the same top
-[[extra_bench]]
-top = "beacon_cru_tb"
-files = ["tb/beacon_cru_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=staggered +vectors=parity/hold_384 +seed=21",
-  "+test=staggered +vectors=parity/hold_451 +seed=22",
-  "+test=staggered +vectors=parity/hold_511 +seed=23",
-  "+test=staggered +vectors=parity/hold_640 +seed=24",
-  "+test=staggered +vectors=parity/odd_first +seed=25",
-]
-
 # TIMING BEYOND THE LOCKED LIMITS
 # clk_s still runs the divider in shift, at its functional period
 [[timing.clock]]

@@ -207,6 +207,7 @@ module beacon_cru_tb;
   longint state_seen [4] = '{0, 0, 0, 0};
 
   // STAGGERED PLACEMENT
+  longint placement_lines [$];      // four lines per placement from resets.hex
   longint stagger_q_fall = STAGGER_Q_LINE;
   longint stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
   longint stagger_h_fall = STAGGER_H_FALL;
@@ -350,12 +351,12 @@ module beacon_cru_tb;
     if (expect_file != 0) begin
       $fclose(expect_file);
       load_words("resets.hex", words, 4);
-      stagger_q_fall = longint'(words[0]);
-      stagger_q_rise = longint'(words[1]);
-      stagger_h_fall = longint'(words[2]);
-      stagger_h_rise = longint'(words[3]);
-      if (stagger_q_rise - stagger_q_fall < RESET_MIN_Q || stagger_h_rise - stagger_h_fall < RESET_MIN_H)
-        fail("resets.hex holds a pulse below its minimum");
+      for (int i = 0; i + 3 < 32 && words[i] !== 32'hFFFF_FFFF; i += 4) begin
+        for (int j = 0; j < 4; j++)
+          placement_lines.push_back(longint'(words[i + j]));
+        if (words[i + 1] - words[i] < RESET_MIN_Q || words[i + 3] - words[i + 2] < RESET_MIN_H)
+          fail("resets.hex holds a pulse below its minimum");
+      end
     end
     if (adc_lines == 0)
       fail({"no ADC vectors in ", vector_path});
@@ -1228,20 +1229,39 @@ module beacon_cru_tb;
   // on odd bins must still take their half turn on odd windows of the new count, which the model's words show.
   task automatic run_staggered();
     longint limit_q;
+    longint wanted;
+    int     placements;
     configure_and_track("first configuration");
-    if (stream_index - 1 >= stagger_q_fall || stream_index - 1 >= stagger_h_fall)
-      fail("tracking came after the line of a staggered reset");
-    stagger_planned = 1'b1;
-    while (stagger_planned && !finished)
-      @(cycle_done);
-    $display("STAGGER rst_q_n low before lines %0d to %0d, rst_h_n low before lines %0d to %0d", stagger_q_fall,
-             stagger_q_rise - 1, stagger_h_fall, stagger_h_rise - 1);
-    limit_q = q_edges + (expect_lines + 6) * HOP;
-    while (expect_index < expect_lines && q_edges < limit_q)
-      @(cycle_done);
-    expect_active = 1'b0;
-    if (expect_lines == 0 || expect_index < expect_lines)
-      fail($sformatf("%0d of %0d updates after the staggered resets compared", expect_index, expect_lines));
+    if (placement_lines.size() == 0)
+      placement_lines = '{stagger_q_fall, stagger_q_rise, stagger_h_fall, stagger_h_rise};
+    placements = placement_lines.size() / 4;
+    if (expect_lines % placements != 0)
+      fail($sformatf("%0d expected updates do not split over %0d placements", expect_lines, placements));
+
+    // PLACEMENTS IN TURN
+    for (int index = 0; index < placements && !finished; index++) begin
+      stagger_q_fall = placement_lines[4 * index];
+      stagger_q_rise = placement_lines[4 * index + 1];
+      stagger_h_fall = placement_lines[4 * index + 2];
+      stagger_h_rise = placement_lines[4 * index + 3];
+      if (stream_index - 1 >= stagger_q_fall || stream_index - 1 >= stagger_h_fall)
+        fail($sformatf("placement %0d: tracking came after the line of a staggered reset", index));
+      if (state_now != STATE_TRACKING)
+        fail($sformatf("placement %0d: no tracking before the staggered resets", index));
+      stagger_planned = 1'b1;
+      while (stagger_planned && !finished)
+        @(cycle_done);
+      $display("STAGGER rst_q_n low before lines %0d to %0d, rst_h_n low before lines %0d to %0d", stagger_q_fall,
+               stagger_q_rise - 1, stagger_h_fall, stagger_h_rise - 1);
+      wanted = expect_lines / placements * (index + 1);
+      limit_q = q_edges + (expect_lines / placements + 6) * HOP;
+      while (expect_index < wanted && q_edges < limit_q)
+        @(cycle_done);
+      expect_active = 1'b0;
+      if (expect_lines == 0 || expect_index < wanted)
+        fail($sformatf("placement %0d: %0d of %0d updates after the staggered resets compared", index, expect_index,
+                       wanted));
+    end
     if (state_now != STATE_TRACKING)
       fail("no tracking after the staggered resets");
   endtask
