@@ -189,8 +189,8 @@ Registers
 =========
 
 Registers 0 to 14 are read continuously by the tracker and the output unit. A write
-takes effect from the next window event, and gains and bases from the next update.
-Register 15 is STATUS_CLEAR.
+takes effect from the next window event, and gains, shifts, scales and bases from the
+next update, at the edges given below. Register 15 is STATUS_CLEAR.
 
 .. include:: units/tracker.rst
    :start-after: Register 15 is the link's ``STATUS_CLEAR``.

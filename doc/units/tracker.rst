@@ -20,11 +20,15 @@ The register banks of all three sit behind ``clock_gate`` cells.
 Signal model
 ------------
 
-A timing error ``d`` of the local sample clock turns the phase of pilot k by
-``-F_k d`` turns, where ``F_k`` is the pilot's IF frequency. With the signed
-bin ``s_k`` (``ph_bin`` read as an 8-bit two's complement number) the IF
-frequency is 614.4 MHz + 1.2 MHz ``s_k``. We measure ``d`` in sample periods
-``T`` of the 1228.8 MHz sample clock (813.8 ps), so that
+The timing error ``d`` is the delay of our samples against the central
+unit's reference, so it grows while our clock is slow. A sample taken ``d``
+late sees every pilot advanced by ``F_k d`` turns, where ``F_k`` is the
+pilot's IF frequency, and the mixer (``exp(-j pi n / 2)``), the forward FFT and
+the CORDIC keep that sign in ``ph_phase``. The fit therefore takes the
+negated angle as the pilot's phase, ``phi_k = -ph_phase``. With the signed bin
+``s_k`` (``ph_bin`` read as an 8-bit two's complement number) the IF frequency
+is 614.4 MHz + 1.2 MHz ``s_k``. We measure ``d`` in sample periods ``T`` of
+the 1228.8 MHz sample clock (813.8 ps), so that
 
 .. math::
 
@@ -228,14 +232,16 @@ Output unit
 -----------
 
 The correction is formed in the filter's free multiplier slots (steps 4 and 5)
-from the posterior state, with ``p = y0[41:10]`` (2^-22 T, signed) and
+from the posterior state and the values of ``DCO_GAIN`` and the two shifts
+taken at the window event that started the operation, with ``p = y0[41:10]`` (2^-22 T, signed) and
 ``f = y1[39:8]`` (2^-32 T per window)::
 
    c = sat32( ((f * DCO_GAIN[15:0]) >>> FREQUENCY_SHIFT)
             + ((p * DCO_GAIN[31:16]) >>> PHASE_SHIFT) )
 
 The output unit then forms, with one 32 x 16 multiplier used on four
-consecutive cycles::
+consecutive cycles and the four LO scales taken together in the cycle of the
+correction::
 
    out_dco = DCO_BASE + c                          (mod 2^32)
    out_loN = LO_BASE_N + sat32((c * LO_SCALE_N) >>> 12)   (mod 2^32)
@@ -244,9 +250,11 @@ All five words, ``out_status`` and ``out_valid`` are registered and change
 together. ``out_valid`` is high for one cycle per update. With the reset
 values one DCO LSB is 2^-32 of the sample frequency (0.23 ppb), the frequency
 term equals the estimated frequency offset and the phase term removes a
-timing error with a time constant of 1024 windows (427 us). The signs assume
-that a larger DCO word raises the sample clock and that ``d`` grows while our
-clock is slow. The LO scales are signed with 2^-12 per unit, so 0x1000
+timing error with a time constant of 1024 windows (427 us). With positive
+gains a slow sample clock makes ``d`` and ``f`` grow, so ``c`` is positive and
+the DCO word rises, which speeds the clock up for a DCO whose larger word
+raises the sample clock. The LO words move the same way with positive scales,
+and a fast clock lowers all five words. The LO scales are signed with 2^-12 per unit, so 0x1000
 applies the DCO correction unchanged.
 
 Fixed-point formats and budget
@@ -469,8 +477,9 @@ Registers
 ---------
 
 Registers 0 to 14 belong to the tracker and the output unit and are read
-continuously. A write takes effect from the next window event (gains and bases
-from the next update). Register 15 is the link's ``STATUS_CLEAR``.
+continuously. A write takes effect from the next window event (gains, shifts,
+scales and bases from the next update).
+Register 15 is the link's ``STATUS_CLEAR``.
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +551,38 @@ from the next update). Register 15 is the link's ``STATUS_CLEAR``.
      - [15:0] LO 2, [31:16] LO 3
      - 0x1000_1000
      - signed scales, 2^-12 per unit
+
+Every update reads each register it uses in one cycle, so it takes all of a
+register's old value or all of its new one. A write reaches an update when
+``registers`` changes (the edge after the data word's transfer when nothing
+waits in the word register) at least this many ``clk_q`` edges before the edge
+at which that update's ``out_valid`` rises, with windows every 128 cycles. A
+later write reaches the next update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read
+     - Edges before ``out_valid``
+   * - ``DCO_GAIN``, ``CONTROL``
+     - at the window event
+     - 18
+   * - ``LO_SCALE_01``, ``LO_SCALE_23``
+     - with the correction
+     - 7
+   * - ``LO_BASE_0``
+     - output step 3
+     - 4
+   * - ``LO_BASE_1``
+     - output step 4
+     - 3
+   * - ``LO_BASE_2``
+     - output step 5
+     - 2
+   * - ``LO_BASE_3``, ``DCO_BASE``
+     - output step 6
+     - 1
 
 For the top, with register 15 at zero::
 
