@@ -112,9 +112,10 @@ where ``clk_h`` rises, so the two always rise on the same ``clk_s`` edge, from a
 state. When ``rst_s_n`` asserts while ``clk_s`` runs, three ``clk_s`` flip-flops detect
 the falling edge and a one-cycle pulse loads the divider to ``clk_h`` and ``clk_q`` low
 on the fourth ``clk_s`` edge. The divider then runs on through the reset. The re-phase
-leaves no pulse shorter than one ``clk_s`` period. A block reset that asserts before
-``clk_s`` starts gives no re-phase, and the divider then starts in any of its four
-states, which are all legal.
+leaves no pulse shorter than one ``clk_s`` period. The divider and its edge-detect
+flip-flops power up in any state, so a block reset that asserts before ``clk_s`` starts
+can still force ``00`` on any of the first four edges. This is harmless, because every
+domain is then in reset.
 
 The phase of ``clk_q`` against ``clk_s`` is therefore not fixed. It is arbitrary after
 power-up and can change at every ``rst_s_n``. ``rst_h_n`` and ``rst_q_n`` do not touch

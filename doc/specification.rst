@@ -184,9 +184,10 @@ release and after it until ``rst_s_n`` falls again. A fall inside the flip-flop'
 window is taken by that edge or the next, so the count is exact in edges from the first
 one that samples the low level, not in time from the fall. The divider keeps running
 through the reset, so every domain's synchronous reset sees edges. The re-phase leaves no
-pulse shorter than one ``clk_s`` period. A block reset that asserts before the clock
-starts gives no re-phase, and the divider then starts in any of its four states, which
-are all legal.
+pulse shorter than one ``clk_s`` period. The divider and its edge-detect flip-flops
+power up in any state, so a block reset that asserts before the clock starts can still
+force ``00`` on any of the first four edges. This is harmless, because every domain is
+then in reset.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
