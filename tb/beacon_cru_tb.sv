@@ -5,7 +5,7 @@ module beacon_cru_tb;
   // SPECIFICATION FIGURES
   localparam int RESET_MIN_S = 8;           // clk_s cycles of rst_s_n
   localparam int RESET_MIN_H = 2;           // clk_s cycles of rst_h_n
-  localparam int RESET_MIN_Q = 4;           // clk_s cycles of rst_q_n
+  localparam int RESET_MIN_Q = 8;           // clk_s cycles of rst_q_n
   localparam int HOP = 128;                 // clk_q cycles per window and per update
   localparam int UPDATE_LIMIT = 128;
   localparam int LATENCY_LIMIT = 400;
