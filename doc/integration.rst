@@ -159,8 +159,10 @@ each reset one domain alone.
      - the synchronizer asserts at once and holds its domain for three more edges
    * - ``rst_q_n``
      - the ``clk_q`` domain
-     - 1 ``clk_q`` cycle (3.26 ns)
-     - as for ``rst_h_n``
+     - 2 ``clk_q`` cycles (6.51 ns)
+     - the registers behind ``cfg_ready`` and ``out_valid`` must take the reset on a
+       ``clk_q`` edge while the pin still gates both ports, after the assertion's own
+       delay through the synchronizer and the reset tree
 
 At power-up we expect all three resets low, ``clk_s`` started, and ``rst_s_n`` held for
 at least 8 ``clk_s`` cycles after the clock runs. The three can then be released

@@ -201,12 +201,16 @@ then in reset.
        of 5 cycles holds an edge of every clock, and 8 leaves three to spare
    * - ``rst_h_n``
      - 1 ``clk_h`` cycle (1.63 ns)
-     - the pulse must hold one edge of the domain's clock, so that the port registers
-       take their reset while the pin still holds ``cfg_ready`` and ``out_valid`` low,
-       and one cycle is the shortest pulse that does so from every start
+     - the ``clk_h`` domain gates no port, so the pulse need only clear the synchronizer,
+       which then holds the domain in reset for three ``clk_h`` edges after the release
    * - ``rst_q_n``
-     - 1 ``clk_q`` cycle (3.26 ns)
-     - as for ``rst_h_n``, with no edge to spare
+     - 2 ``clk_q`` cycles (6.51 ns)
+     - the pin gates ``cfg_ready`` and ``out_valid``, but ``link_ready`` and the output
+       unit's valid flag behind the gate clear only on a ``clk_q`` edge that sees the
+       synchronized reset. The assertion reaches them through the synchronizer's clear,
+       the test-mode mux and the reset tree (up to the 800 ps that the SDC allows),
+       while their clock arrives with the tree's insertion delay, so a pulse of one cycle
+       can end before that edge. Two cycles hold such an edge at every port register
 
 Every unit needs one edge of its synchronized reset, and each synchronizer gives at
 least three after the release.

@@ -408,9 +408,9 @@ Reset pulses below the minimum
 ------------------------------
 
 The specification gives the minimum reset lengths (8 ``clk_s`` cycles for
-``rst_s_n``, one ``clk_h`` cycle for ``rst_h_n`` and one ``clk_q`` cycle for
+``rst_s_n``, one ``clk_h`` cycle for ``rst_h_n`` and two ``clk_q`` cycles for
 ``rst_q_n``), and the bench's ``RESET_MIN_S``, ``RESET_MIN_H`` and
-``RESET_MIN_Q`` (8, 2 and 4 ``clk_s`` cycles) follow them. In a copy of the
+``RESET_MIN_Q`` (8, 2 and 8 ``clk_s`` cycles) follow them. In a copy of the
 bench with ``RESET_MIN_S`` and ``RESET_MIN_Q`` set to 3, a ``rst_s_n`` or
 ``rst_q_n`` pulse that starts right after a ``clk_q`` edge gave "tracking
 without acquisition" in both reset runs, while pulses that start in the
@@ -461,11 +461,12 @@ in the same way. The waveforms of that copy in the first reset run
      - first ``clk_q`` edge: ``cfg_ready`` was sampled 1 before it, the bench
        counts a word, ``rst_q_sync_n`` is 0 and the link drops it
 
-At the minimum the edge lies inside the pulse. In the same run of the bench as
-it stands, ``rst_q_n`` is low from 20978.228 to 20981.443 ns and the ``clk_q``
-edge at 20981.036 ns clears ``out_status`` and ``link_ready`` while the pin
-still gates ``cfg_ready``. The block reset of 8 cycles from 2941.616 ns has
-its ``clk_q`` edge on edge 5 at 2945.238 ns.
+At the minimum the pulse holds two ``clk_q`` edges. In the same run of the
+bench as it stands, read in a copy that printed the pins and the ``clk_q``
+edges, ``rst_q_n`` is low from 20981.484 to 20987.955 ns, and the first edge
+inside it, at 20984.292 ns, clears ``out_status`` and ``link_ready`` while the
+pin still gates ``cfg_ready``. The block reset of 8 cycles from 2944.872 ns
+has its ``clk_q`` edge on edge 5 at 2948.494 ns.
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +484,15 @@ its ``clk_q`` edge on edge 5 at 2945.238 ns.
      - passes
      - passes
 
-The RTL needs no change and the minimum lengths stand. A ``rst_q_n`` pulse of
+The RTL needs no change. In this zero-delay simulation a ``rst_q_n`` pulse of
 one ``clk_q`` cycle is the shortest that holds a ``clk_q`` edge from every
-start, and a ``rst_s_n`` pulse needs 5 cycles against its specified 8. The
-bench now checks at every release of ``rst_s_n`` or ``rst_q_n`` that the pulse
-held a ``clk_q`` edge, so a shortened pulse fails with that reason and not
-through the tracker state. With the minimums set to 3 this check fails at
+start, and a ``rst_s_n`` pulse needs 5 cycles against its specified 8. In the
+layout the assertion reaches the port registers through the synchronizer and
+the reset tree and can come after their clock edge, which is why the
+specification asks two ``clk_q`` cycles of ``rst_q_n``. The bench now checks
+at every release of ``rst_s_n`` or ``rst_q_n`` that the pulse held a ``clk_q``
+edge, so a shortened pulse fails with that reason and not through the tracker
+state. With the minimums set to 3 this check fails at
 every pulse placed right after a ``clk_q`` edge. The alignment run could
 give a pulse one ``clk_s`` edge short of its minimum, when it drew no extra
 cycle and the pin fell after a rising edge but rose before one. It now keeps
@@ -673,10 +677,6 @@ checkout, ``make eco-src`` and the four-state run on ``build/eco/src`` gave
 Open points
 -----------
 
-* The specification gives the synchronizer's three edges after the release
-  as the reason for the ``rst_h_n`` and ``rst_q_n`` minimums. What sets them
-  is that the pulse must hold an edge of the domain's clock, as found above,
-  and the reason column does not say so yet.
 * The reset synchronizer depth (three edges of each domain's clock) is taken
   from the architecture. The model comparisons confirm it for ``clk_s``.
 * For ``rst_h_n`` alone the generator takes the windows lost from the
