@@ -360,19 +360,19 @@ port, in ``clk_q`` cycles, as built:
      - cycles
      - running
    * - overlap read of the last sample and FFT flush to the capture of the last bin
-     - 140.5
-     - 140.5
+     - 140
+     - 140
    * - extractor: accumulate, holding copy and CORDIC to the first phase
      - 12
-     - 152.5
+     - 152
    * - 32 phases through the CORDIC, fit streaming
      - 31
-     - 183.5
+     - 183
    * - fit close, Kalman step and output unit to ``out_valid``
      - 26
-     - 209.5
+     - 209
    * - margin against 400
-     - 190.5
+     - 191
      - 400
 
 The tracker cannot add stages to make timing: a longer delay narrows the PLL loop and

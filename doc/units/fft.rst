@@ -109,9 +109,9 @@ cycle of a ``clk_q`` cycle leaves with bin 0 in the same phase, and the capture
 pairs never straddle two windows.
 
 From the write of the last sample of a window into the overlap buffer, the last
-bin is captured on ``clk_q`` 281 ``clk_h`` cycles (140.5 ``clk_q`` cycles)
-later: 4 cycles to its read, 1 to the overlap output register, 255 + 19 + 1 in
-the FFT and its pair, and 1 to the capture edge.
+bin is captured on ``clk_q`` 280 ``clk_h`` cycles (140 ``clk_q`` cycles) later:
+4 cycles to its read, 1 to the overlap output register, 255 + 19 in the FFT up
+to ``bin_*_new``, and 1 to the capture edge.
 
 Word widths
 -----------

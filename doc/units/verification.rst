@@ -106,7 +106,7 @@ with sample ``128 (w + 1) - 1``. The model gives the window of every update.
      - 400
      - 209
 
-The latency of 209 cycles agrees with the unit notes: 140.5 cycles from the
+The latency of 209 cycles agrees with the unit notes: 140 cycles from the
 last write to the capture of the last bin, 43 to the last phase and 26 to
 ``out_valid``.
 
