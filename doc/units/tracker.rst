@@ -12,8 +12,9 @@ blocks:
 * ``kalman_filter`` keeps timing phase, frequency and drift, updates them once
   per window and predicts the next window. Two multipliers (``multiplier``)
   and one restoring divider (``divider``) are shared by a step sequencer.
-* ``holdover`` writes one history entry per update into two 256 x 64 macros
-  (``sram_1rw``, fakeram_256x64) and reads them back when the pilots are lost.
+* ``holdover`` writes one history entry per acquisition or Kalman update
+  into two 256 x 64 macros (``sram_1rw``, fakeram_256x64) and reads them back
+  when the pilots are lost. A prediction-only event writes none.
 
 The register banks of all three sit behind ``clock_gate`` cells.
 
@@ -218,9 +219,8 @@ newer half separately (``S_old``, ``S_new``) and forms:
   mean plus ``(S_new - S_old) >>> (m - 1)``, and the drift
   ``((S_new - S_old) << 8) >>> (2m - 2)``.
 
-The filter takes these values at the third holdover event after entry (the
-first one after the readback has ended, which is the third when windows come
-every 128 cycles). Until then it coasts on its own last estimate. The DCO
+The filter takes these values at the third holdover event after entry, for
+every history length. Until then it coasts on its own last estimate. The DCO
 word keeps updating once per window throughout. Without ``HOLD_DRIFT`` the
 drift is set to zero.
 
