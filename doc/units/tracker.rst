@@ -111,7 +111,10 @@ event 128 cycles after the last one. A window is good when all of these hold:
 
 Acquisition sets the timing phase to the fit, the drift to zero and the
 covariance to ``INITIAL_COVARIANCE`` on its diagonal. It keeps the frequency,
-which is zero after a reset and the history's extrapolation after holdover.
+which is zero after a reset. After holdover it is the history's extrapolation
+when the tracker returns after the third holdover event, and the filter's own
+estimate when it returns on that event or earlier, in which case the history
+values are dropped.
 Every state except idle gives exactly one update per event, so ``out_valid``
 comes every 128 cycles in steady state, in holdover too.
 
