@@ -57,7 +57,8 @@ The fit runs in one of two modes, chosen with the window's first phase.
 * Tracking. Each pilot's residual against the predicted timing phase is
   wrapped alone to half a turn: ``r_k = wrap(phi_k + n_k d_pred / 1024)``.
   The product ``n_k d_pred`` uses the prediction's bits 41 to 16, and only
-  its low 26 bits are kept because the phase wraps every 1024 T. The fit
+  its low 26 bits are kept because the phase wraps every 1024 T.
+  ``n_k d_pred / 1024`` is rounded half up to 2^-16 turn. The fit
   ``e = sum w_k r_k`` is the innovation, the measured timing error less the
   prediction.
 * Acquisition. The phases are unwrapped in frequency order and fitted whole.
@@ -67,7 +68,8 @@ The fit runs in one of two modes, chosen with the window's first phase.
   its own first phase. When the last negative phase is known, the positive
   run is moved by the whole turns ``L`` that join its first phase to the last
   negative phase, and the fit adds ``L`` times the sum of the positive weights
-  in one more multiply. The fit is the timing error itself.
+  in one more multiply. With no negative bins ``L`` is 0. The fit is the
+  timing error itself.
 
 Per-pilot wrapping is right only while the prediction error stays below half a
 period of the highest pilot, 0.80 T (0.65 ns) at 766.8 MHz. Acquisition is
@@ -189,7 +191,9 @@ Products appear three steps after their operands.
    * - 8, 9
      -
      -
-     - covariance prediction in two halves; correction to the output unit
+     - covariance prediction in two halves, ``F P`` in step 8 and then
+       ``(F P) F' + Q`` in step 9, with every shifted term truncated; correction
+       to the output unit
    * - 10 to 33
      -
      -
