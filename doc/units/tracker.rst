@@ -229,7 +229,8 @@ newer half separately (``S_old``, ``S_new``) and forms:
 The filter takes these values at the third holdover event after entry, for
 every history length. Until then it coasts on its own last estimate. The DCO
 word keeps updating once per window throughout. Without ``HOLD_DRIFT`` the
-drift is set to zero.
+drift is set to zero. ``HOLD_DRIFT`` is read when the readback ends, not at the
+next window event.
 
 Output unit
 -----------
@@ -477,7 +478,8 @@ Registers
 
 Registers 0 to 14 belong to the tracker and the output unit and are read
 continuously. A write takes effect from the next window event (gains and bases
-from the next update). Register 15 is the link's ``STATUS_CLEAR``.
+from the next update, ``HOLD_DRIFT`` when a holdover readback ends).
+Register 15 is the link's ``STATUS_CLEAR``.
 
 .. list-table::
    :header-rows: 1
