@@ -213,7 +213,8 @@ position counters and the grid state, and the output stays invalid until the
 first window after release has passed through the pipeline. A window may start
 in the first cycle after release. A ``clk_h`` reset loses the window entering
 the FFT and the window leaving it, which is cut where it stands. The extractor
-drops a window that does not deliver 128 valid pairs after its first. A
+still counts a cut window to 128 captures, drains it for 32 cycles and sends
+its phases with ``ph_window_ok`` low. A
 ``clk_q`` reset alone does not touch the FFT, but the new grid of the overlap
 buffer moves the FFT's grid, and the 272-cycle hold can cut the last window
 from before the reset if the new window follows within one window time.
