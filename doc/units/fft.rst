@@ -142,8 +142,10 @@ output, saturated            24
 
 All words are integers in units of the input LSB, so the output is the
 unscaled DFT sum. Twiddles are 18-bit two's complement with 1.0 = 2^16, so that
-1 and -1 are exact. Each value is rounded to nearest and then moved toward zero
-until its magnitude is at most 1.0. Each twiddle product is rounded half up:
+1 and -1 are exact. Each value is rounded to nearest. A twiddle whose rounded
+magnitude exceeds 1.0 then loses one LSB at a time from its larger component
+(the real one on a tie), toward zero, until its magnitude is at most 1.0. Each
+twiddle product is rounded half up:
 ``(x * w + 2^15) >> 16``. The W256 and W64 constants are in
 ``rtl/twiddle_rom.sv``, which ``python3 model/fft.py`` writes from the model's
 own table.
