@@ -224,8 +224,9 @@ Table
 -----
 
 Bank b, entry e is at address 32 b + e. An entry holds the bin position in
-bits 7 to 0 and the signed fit weight in bits 27 to 8. The link sorts a bank by
-position, and the extractor does not check it. ``ph_bin`` and ``ph_weight``
+bits 7 to 0 and the signed fit weight in bits 27 to 8. The source must send each
+bank sorted by position, as acquisition needs, and neither the link nor the
+extractor checks it. ``ph_bin`` and ``ph_weight``
 are read from the bank that captured the window, while it drains, so each
 window leaves with its own bank's weights and the tracker's fit never reads
 the table.
