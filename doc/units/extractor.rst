@@ -262,7 +262,9 @@ from a bank the link wrote. The table contents survive a reset.
    are loaded and the capture register holds no pair of a window other than
    pair 127. The shadow positions replace the active ones on that single edge,
    the banks change roles, ``swap_pending`` falls, ``table_ready`` rises, and
-   ``swap_done`` is high in the cycle before.
+   ``swap_done`` is high in the cycle before. A window whose pair 0 is captured
+   on the swap edge is the first window of the new bank and counts as captured
+   with ``table_ready`` high.
 
 In steady traffic the swap edge is E1 of a window, so the next window is the
 first that uses the new positions. A request sampled on the edge that
