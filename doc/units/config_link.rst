@@ -157,9 +157,9 @@ the next cycle:
 A table data word waits in the word register while ``table_write_ready`` is
 low, and a SWAP header waits while ``swap_pending`` is high. During a wait the
 next word is taken into the spare register and ``cfg_ready`` falls on the
-following edge, so at most one word is taken after a wait starts. When the
-waiting word is done, the spare word moves up and ``cfg_ready`` rises on the
-next edge. Without waits the link takes a word on every edge.
+following edge, so at most one word is taken after a wait starts. On the
+edge at which the waiting word is carried out, the spare word moves up and
+``cfg_ready`` rises. Without waits the link takes a word on every edge.
 
 ``status_swap_pending`` is high from the edge after a well-formed SWAP header
 reaches the word register until the edge at which that swap takes effect,
