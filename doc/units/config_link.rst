@@ -171,7 +171,11 @@ Errors
 The link checks every word as it is carried out. A malformed packet sets
 ``status_error``, and its remaining words are discarded up to the next word
 with ``cfg_first``. Words of a packet that were already carried out stay
-carried out. A word that is found wrong is not carried out.
+carried out. A word that is found wrong is not carried out. A malformed table
+data word is found wrong on the edge after it reaches the word register,
+without waiting for ``table_write_ready``. A SWAP header that waits behind a
+pending swap and ends an open packet sets that packet's error when it is
+carried out after its wait.
 
 .. list-table::
    :header-rows: 1
