@@ -78,7 +78,8 @@ Ports
      - out
      - 1
      - ``clk_q``
-     - the word on ``cfg_data`` is taken when ``cfg_valid`` and ``cfg_ready`` are high at a ``clk_q`` edge
+     - only the word on ``cfg_data`` at a ``clk_q`` edge with ``cfg_valid`` and ``cfg_ready`` high is
+       taken. The source may withdraw an offered word before it is taken
    * - west
      - ``phase_west``
      - out
