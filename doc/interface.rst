@@ -124,7 +124,8 @@ steps through ``11``, ``10``, ``01``, ``00`` and back to ``11``, so ``clk_h`` an
 ``clk_q`` both rise on the edge after which the ports show ``11``. A port on ``clk_q``
 is therefore sampled and launched on the ``clk_s`` edges after which ``phase_*`` is
 ``11``. From any state the divider reaches this sequence within one ``clk_s`` cycle,
-and ``clk_q`` never rises without ``clk_h``.
+and ``clk_q`` never rises without ``clk_h``. In ``test_mode`` the phase ports are not
+specified.
 
 
 ADC samples and windows
