@@ -105,7 +105,8 @@ full-scale real tone gives a complex amplitude of 16376 (-6 dB of the word).
 
 - Products are sums of shifted pre-added samples. Every term that falls below a sixteenth of the
   output LSB is truncated (arithmetic shift, rounding towards minus infinity), so each sum carries
-  4 guard bits and is 20 bits wide.
+  4 guard bits and is 20 bits wide. The term of a negative digit is the truncated shifted operand,
+  subtracted.
 - The output is ``(sum + R) >>> 4``. R is half an output LSB (8) less the mean truncation error of
   the terms, rounded to a guard LSB: 7 in stage 1, 7 in stage 2 and 8 in stage 3.
 - There is no saturation. For any 12-bit input sequence the L1 norm of the filters bounds the
