@@ -352,16 +352,16 @@ Power
 =====
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps, 1.6 um wide, running the core height (y = 1.071 to 92.619 um), 30 per rail.
-The straps come in ``VSS``, ``VDD`` pairs 3.2 um apart, every 21.6 um from x = 6.08 um
-(``VSS``) and 9.28 um (``VDD``). Over the east half a second set of pairs lies midway
-between the first, so from x = 200.48 um eastwards the pairs are 10.8 um apart.
+straps, 2.0 um wide, running the core height (y = 1.071 to 92.619 um), 39 per rail.
+The straps come in ``VSS``, ``VDD`` pairs 3.2 um apart, every 10.8 um across the core
+from x = 6.08 um (``VSS``) and 9.28 um (``VDD``) to x = 416.48 and 419.68 um. These
+figures are from the floorplan database of run r17.
 
 Feed points and IR budget
 -------------------------
 
 The chip grid must feed both rails from above M9 at least at the points that
-sign-off is given, every second M9 strap of each rail in two rows, 20 points a rail:
+sign-off is given, every fourth M9 strap of each rail in two rows, 20 points a rail:
 
 - ``VDD`` at x = 9.28 + 43.2 k um and ``VSS`` at x = 27.68 + 43.2 k um, for k = 0 to 9,
 - each of them at y = 24.16 um and y = 72.48 um, a quarter and three quarters of the

@@ -329,16 +329,17 @@ integration gives it. Integration feeds VDD and VSS from the chip grid above M9 
 points on the M9 straps, and sign-off is given those points, not every strap:
 
 - VDD at x = 9.28 + 43.2 k um and VSS at x = 27.68 + 43.2 k um (k = 0 to 9), every
-  second M9 strap of each rail;
+  fourth M9 strap of each rail;
 - each of them at y = 24.16 um and y = 72.48 um, a quarter and three quarters of the
   height, so 20 points a rail.
 
-The grid has M1 and M2 rails on the rows, M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8
-(horizontal) at 12 um and M9 (vertical) pairs at 21.6 um. The five ``clk_h`` macros
-(15 mW by the plan's figure of 3 mW each) and the 1228.8 MHz decimator make the east half
-the hot spot, so a second set of M9 pairs lies midway between the first over the east
-half (``flow/pdn.tcl``), 10.8 um apart there. The drop is measured by sign-off's ``ir``
-check on the routed design with the workload's activity.
+The grid has M1 and M2 rails on the rows, M5 and M6 straps at 5.4 um and M7 at 10.8 um.
+M8 (horizontal) and M9 (vertical) carry 2.0 um straps in ``VSS``, ``VDD`` pairs 3.2 um
+apart, at a pitch of 6.4 um on M8 and 10.8 um on M9 across the whole core
+(``flow/pdn.tcl``, read from the floorplan database of run r17). The east half, where
+the five ``clk_h`` macros (15 mW by the plan's figure of 3 mW each) and the 1228.8 MHz
+decimator make the hot spot, has the same grid as the rest. The drop is measured by
+sign-off's ``ir`` check on the routed design with the workload's activity.
 
 Hierarchy
 ---------
