@@ -112,9 +112,10 @@ where ``clk_h`` rises, so the two always rise on the same ``clk_s`` edge, from a
 state. When ``rst_s_n`` asserts while ``clk_s`` runs, three ``clk_s`` flip-flops detect
 the falling edge and a one-cycle pulse loads the divider to ``clk_h`` and ``clk_q`` low
 on the fourth ``clk_s`` edge. The divider then runs on through the reset. The re-phase
-leaves no pulse shorter than one ``clk_s`` period. A block reset that asserts before
-``clk_s`` starts gives no re-phase, and the divider then starts in any of its four
-states, which are all legal.
+leaves no pulse shorter than one ``clk_s`` period. The divider and its edge-detect
+flip-flops power up in any state, so a block reset that asserts before ``clk_s`` starts
+can still force ``00`` on any of the first four edges. This is harmless, because every
+domain is then in reset.
 
 The phase of ``clk_q`` against ``clk_s`` is therefore not fixed. It is arbitrary after
 power-up and can change at every ``rst_s_n``. ``rst_h_n`` and ``rst_q_n`` do not touch
@@ -158,8 +159,10 @@ each reset one domain alone.
      - the synchronizer asserts at once and holds its domain for three more edges
    * - ``rst_q_n``
      - the ``clk_q`` domain
-     - 1 ``clk_q`` cycle (3.26 ns)
-     - as for ``rst_h_n``
+     - 2 ``clk_q`` cycles (6.51 ns)
+     - the registers behind ``cfg_ready`` and ``out_valid`` must take the reset on a
+       ``clk_q`` edge while the pin still gates both ports, after the assertion's own
+       delay through the synchronizer and the reset tree
 
 At power-up we expect all three resets low, ``clk_s`` started, and ``rst_s_n`` held for
 at least 8 ``clk_s`` cycles after the clock runs. The three can then be released
@@ -349,16 +352,16 @@ Power
 =====
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps, 1.6 um wide, running the core height (y = 1.071 to 92.619 um), 30 per rail.
-The straps come in ``VSS``, ``VDD`` pairs 3.2 um apart, every 21.6 um from x = 6.08 um
-(``VSS``) and 9.28 um (``VDD``). Over the east half a second set of pairs lies midway
-between the first, so from x = 200.48 um eastwards the pairs are 10.8 um apart.
+straps, 2.0 um wide, running the core height (y = 1.071 to 92.619 um), 39 per rail.
+The straps come in ``VSS``, ``VDD`` pairs 3.2 um apart, every 10.8 um across the core
+from x = 6.08 um (``VSS``) and 9.28 um (``VDD``) to x = 416.48 and 419.68 um. These
+figures are from the floorplan database of run r17.
 
 Feed points and IR budget
 -------------------------
 
 The chip grid must feed both rails from above M9 at least at the points that
-sign-off is given, every second M9 strap of each rail in two rows, 20 points a rail:
+sign-off is given, every fourth M9 strap of each rail in two rows, 20 points a rail:
 
 - ``VDD`` at x = 9.28 + 43.2 k um and ``VSS`` at x = 27.68 + 43.2 k um, for k = 0 to 9,
 - each of them at y = 24.16 um and y = 72.48 um, a quarter and three quarters of the

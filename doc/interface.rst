@@ -78,7 +78,8 @@ Ports
      - out
      - 1
      - ``clk_q``
-     - the word on ``cfg_data`` is taken when ``cfg_valid`` and ``cfg_ready`` are high at a ``clk_q`` edge
+     - only the word on ``cfg_data`` at a ``clk_q`` edge with ``cfg_valid`` and ``cfg_ready`` high is
+       taken. The source may withdraw an offered word before it is taken
    * - west
      - ``phase_west``
      - out
@@ -123,7 +124,8 @@ steps through ``11``, ``10``, ``01``, ``00`` and back to ``11``, so ``clk_h`` an
 ``clk_q`` both rise on the edge after which the ports show ``11``. A port on ``clk_q``
 is therefore sampled and launched on the ``clk_s`` edges after which ``phase_*`` is
 ``11``. From any state the divider reaches this sequence within one ``clk_s`` cycle,
-and ``clk_q`` never rises without ``clk_h``.
+and ``clk_q`` never rises without ``clk_h``. In ``test_mode`` the phase ports are not
+specified.
 
 
 ADC samples and windows
@@ -189,8 +191,9 @@ Registers
 =========
 
 Registers 0 to 14 are read continuously by the tracker and the output unit. A write
-takes effect from the next window event, and gains, shifts, scales and bases from the
-next update, at the edges given below. Register 15 is STATUS_CLEAR.
+takes effect from the next window event, gains, shifts, scales and bases from the next
+update, at the edges given below, and ``HOLD_DRIFT`` when a holdover readback ends.
+Register 15 is STATUS_CLEAR.
 
 .. include:: units/tracker.rst
    :start-after: Register 15 is the link's ``STATUS_CLEAR``.

@@ -184,9 +184,10 @@ release and after it until ``rst_s_n`` falls again. A fall inside the flip-flop'
 window is taken by that edge or the next, so the count is exact in edges from the first
 one that samples the low level, not in time from the fall. The divider keeps running
 through the reset, so every domain's synchronous reset sees edges. The re-phase leaves no
-pulse shorter than one ``clk_s`` period. A block reset that asserts before the clock
-starts gives no re-phase, and the divider then starts in any of its four states, which
-are all legal.
+pulse shorter than one ``clk_s`` period. The divider and its edge-detect flip-flops
+power up in any state, so a block reset that asserts before the clock starts can still
+force ``00`` on any of the first four edges. This is harmless, because every domain is
+then in reset.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -200,12 +201,16 @@ are all legal.
        of 5 cycles holds an edge of every clock, and 8 leaves three to spare
    * - ``rst_h_n``
      - 1 ``clk_h`` cycle (1.63 ns)
-     - the pulse must hold one edge of the domain's clock, so that the port registers
-       take their reset while the pin still holds ``cfg_ready`` and ``out_valid`` low,
-       and one cycle is the shortest pulse that does so from every start
+     - the ``clk_h`` domain gates no port, so the pulse need only clear the synchronizer,
+       which then holds the domain in reset for three ``clk_h`` edges after the release
    * - ``rst_q_n``
-     - 1 ``clk_q`` cycle (3.26 ns)
-     - as for ``rst_h_n``, with no edge to spare
+     - 2 ``clk_q`` cycles (6.51 ns)
+     - the pin gates ``cfg_ready`` and ``out_valid``, but ``link_ready`` and the output
+       unit's valid flag behind the gate clear only on a ``clk_q`` edge that sees the
+       synchronized reset. The assertion reaches them through the synchronizer's clear,
+       the test-mode mux and the reset tree (up to the 800 ps that the SDC allows),
+       while their clock arrives with the tree's insertion delay, so a pulse of one cycle
+       can end before that edge. Two cycles hold such an edge at every port register
 
 Every unit needs one edge of its synchronized reset, and each synchronizer gives at
 least three after the release.
@@ -324,16 +329,17 @@ integration gives it. Integration feeds VDD and VSS from the chip grid above M9 
 points on the M9 straps, and sign-off is given those points, not every strap:
 
 - VDD at x = 9.28 + 43.2 k um and VSS at x = 27.68 + 43.2 k um (k = 0 to 9), every
-  second M9 strap of each rail;
+  fourth M9 strap of each rail;
 - each of them at y = 24.16 um and y = 72.48 um, a quarter and three quarters of the
   height, so 20 points a rail.
 
-The grid has M1 and M2 rails on the rows, M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8
-(horizontal) at 12 um and M9 (vertical) pairs at 21.6 um. The five ``clk_h`` macros
-(15 mW by the plan's figure of 3 mW each) and the 1228.8 MHz decimator make the east half
-the hot spot, so a second set of M9 pairs lies midway between the first over the east
-half (``flow/pdn.tcl``), 10.8 um apart there. The drop is measured by sign-off's ``ir``
-check on the routed design with the workload's activity.
+The grid has M1 and M2 rails on the rows, M5 and M6 straps at 5.4 um and M7 at 10.8 um.
+M8 (horizontal) and M9 (vertical) carry 2.0 um straps in ``VSS``, ``VDD`` pairs 3.2 um
+apart, at a pitch of 6.4 um on M8 and 10.8 um on M9 across the whole core
+(``flow/pdn.tcl``, read from the floorplan database of run r17). The east half, where
+the five ``clk_h`` macros (15 mW by the plan's figure of 3 mW each) and the 1228.8 MHz
+decimator make the hot spot, has the same grid as the rest. The drop is measured by
+sign-off's ``ir`` check on the routed design with the workload's activity.
 
 Hierarchy
 ---------
@@ -355,19 +361,19 @@ port, in ``clk_q`` cycles, as built:
      - cycles
      - running
    * - overlap read of the last sample and FFT flush to the capture of the last bin
-     - 140.5
-     - 140.5
+     - 140
+     - 140
    * - extractor: accumulate, holding copy and CORDIC to the first phase
      - 12
-     - 152.5
+     - 152
    * - 32 phases through the CORDIC, fit streaming
      - 31
-     - 183.5
+     - 183
    * - fit close, Kalman step and output unit to ``out_valid``
      - 26
-     - 209.5
+     - 209
    * - margin against 400
-     - 190.5
+     - 191
      - 400
 
 The tracker cannot add stages to make timing: a longer delay narrows the PLL loop and

@@ -72,11 +72,11 @@ H_RESET_MIN = 2                     # clk_s cycles of each rst_h_n pulse
 # last pair, so window 15 is whole and window 16 never reaches the extractor.
 H_RESET_LINES = (5308, 8889)
 
-# Staggered resets: rst_q_n falls before STAGGER_Q_LINE for four lines, just after window 11 has been read, so
+# Staggered resets: rst_q_n falls before STAGGER_Q_LINE for eight lines, just after window 11 has been read, so
 # that window is still in the FFT when the extractor leaves reset. rst_h_n is low from STAGGER_H_FALL to
 # STAGGER_H_RISE, which holds back hop 0 of the new count. Lines count from the power-up release.
 STAGGER_Q_LINE = 6292
-STAGGER_Q_LENGTH = 4
+STAGGER_Q_LENGTH = 8
 STAGGER_H_FALL = 6356
 STAGGER_H_RISE = 6524
 STAGGER_UPDATES = 6

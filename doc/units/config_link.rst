@@ -157,9 +157,9 @@ the next cycle:
 A table data word waits in the word register while ``table_write_ready`` is
 low, and a SWAP header waits while ``swap_pending`` is high. During a wait the
 next word is taken into the spare register and ``cfg_ready`` falls on the
-following edge, so at most one word is taken after a wait starts. When the
-waiting word is done, the spare word moves up and ``cfg_ready`` rises on the
-next edge. Without waits the link takes a word on every edge.
+following edge, so at most one word is taken after a wait starts. On the
+edge at which the waiting word is carried out, the spare word moves up and
+``cfg_ready`` rises. Without waits the link takes a word on every edge.
 
 ``status_swap_pending`` is high from the edge after a well-formed SWAP header
 reaches the word register until the edge at which that swap takes effect,
@@ -171,7 +171,11 @@ Errors
 The link checks every word as it is carried out. A malformed packet sets
 ``status_error``, and its remaining words are discarded up to the next word
 with ``cfg_first``. Words of a packet that were already carried out stay
-carried out. A word that is found wrong is not carried out.
+carried out. A word that is found wrong is not carried out. A malformed table
+data word is found wrong on the edge after it reaches the word register,
+without waiting for ``table_write_ready``. A SWAP header that waits behind a
+pending swap and ends an open packet sets that packet's error when it is
+carried out after its wait.
 
 .. list-table::
    :header-rows: 1

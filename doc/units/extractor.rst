@@ -224,8 +224,9 @@ Table
 -----
 
 Bank b, entry e is at address 32 b + e. An entry holds the bin position in
-bits 7 to 0 and the signed fit weight in bits 27 to 8. The link sorts a bank by
-position, and the extractor does not check it. ``ph_bin`` and ``ph_weight``
+bits 7 to 0 and the signed fit weight in bits 27 to 8. The source must send each
+bank sorted by position, as acquisition needs, and neither the link nor the
+extractor checks it. ``ph_bin`` and ``ph_weight``
 are read from the bank that captured the window, while it drains, so each
 window leaves with its own bank's weights and the tracker's fit never reads
 the table.
@@ -261,7 +262,9 @@ from a bank the link wrote. The table contents survive a reset.
    are loaded and the capture register holds no pair of a window other than
    pair 127. The shadow positions replace the active ones on that single edge,
    the banks change roles, ``swap_pending`` falls, ``table_ready`` rises, and
-   ``swap_done`` is high in the cycle before.
+   ``swap_done`` is high in the cycle before. A window whose pair 0 is captured
+   on the swap edge is the first window of the new bank and counts as captured
+   with ``table_ready`` high.
 
 In steady traffic the swap edge is E1 of a window, so the next window is the
 first that uses the new positions. A request sampled on the edge that

@@ -109,9 +109,9 @@ cycle of a ``clk_q`` cycle leaves with bin 0 in the same phase, and the capture
 pairs never straddle two windows.
 
 From the write of the last sample of a window into the overlap buffer, the last
-bin is captured on ``clk_q`` 281 ``clk_h`` cycles (140.5 ``clk_q`` cycles)
-later: 4 cycles to its read, 1 to the overlap output register, 255 + 19 + 1 in
-the FFT and its pair, and 1 to the capture edge.
+bin is captured on ``clk_q`` 280 ``clk_h`` cycles (140 ``clk_q`` cycles) later:
+4 cycles to its read, 1 to the overlap output register, 255 + 19 in the FFT up
+to ``bin_*_new``, and 1 to the capture edge.
 
 Word widths
 -----------
@@ -142,8 +142,10 @@ output, saturated            24
 
 All words are integers in units of the input LSB, so the output is the
 unscaled DFT sum. Twiddles are 18-bit two's complement with 1.0 = 2^16, so that
-1 and -1 are exact. Each value is rounded to nearest and then moved toward zero
-until its magnitude is at most 1.0. Each twiddle product is rounded half up:
+1 and -1 are exact. Each value is rounded to nearest. A twiddle whose rounded
+magnitude exceeds 1.0 then loses one LSB at a time from its larger component
+(the real one on a tie), toward zero, until its magnitude is at most 1.0. Each
+twiddle product is rounded half up:
 ``(x * w + 2^15) >> 16``. The W256 and W64 constants are in
 ``rtl/twiddle_rom.sv``, which ``python3 model/fft.py`` writes from the model's
 own table.
@@ -213,7 +215,8 @@ position counters and the grid state, and the output stays invalid until the
 first window after release has passed through the pipeline. A window may start
 in the first cycle after release. A ``clk_h`` reset loses the window entering
 the FFT and the window leaving it, which is cut where it stands. The extractor
-drops a window that does not deliver 128 valid pairs after its first. A
+still counts a cut window to 128 captures, drains it for 32 cycles and sends
+its phases with ``ph_window_ok`` low. A
 ``clk_q`` reset alone does not touch the FFT, but the new grid of the overlap
 buffer moves the FFT's grid, and the 272-cycle hold can cut the last window
 from before the reset if the new window follows within one window time.

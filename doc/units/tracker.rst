@@ -12,8 +12,9 @@ blocks:
 * ``kalman_filter`` keeps timing phase, frequency and drift, updates them once
   per window and predicts the next window. Two multipliers (``multiplier``)
   and one restoring divider (``divider``) are shared by a step sequencer.
-* ``holdover`` writes one history entry per update into two 256 x 64 macros
-  (``sram_1rw``, fakeram_256x64) and reads them back when the pilots are lost.
+* ``holdover`` writes one history entry per acquisition or Kalman update
+  into two 256 x 64 macros (``sram_1rw``, fakeram_256x64) and reads them back
+  when the pilots are lost. A prediction-only event writes none.
 
 The register banks of all three sit behind ``clock_gate`` cells.
 
@@ -60,7 +61,8 @@ The fit runs in one of two modes, chosen with the window's first phase.
 * Tracking. Each pilot's residual against the predicted timing phase is
   wrapped alone to half a turn: ``r_k = wrap(phi_k + n_k d_pred / 1024)``.
   The product ``n_k d_pred`` uses the prediction's bits 41 to 16, and only
-  its low 26 bits are kept because the phase wraps every 1024 T. The fit
+  its low 26 bits are kept because the phase wraps every 1024 T.
+  ``n_k d_pred / 1024`` is rounded half up to 2^-16 turn. The fit
   ``e = sum w_k r_k`` is the innovation, the measured timing error less the
   prediction.
 * Acquisition. The phases are unwrapped in frequency order and fitted whole.
@@ -70,7 +72,8 @@ The fit runs in one of two modes, chosen with the window's first phase.
   its own first phase. When the last negative phase is known, the positive
   run is moved by the whole turns ``L`` that join its first phase to the last
   negative phase, and the fit adds ``L`` times the sum of the positive weights
-  in one more multiply. The fit is the timing error itself.
+  in one more multiply. With no negative bins ``L`` is 0. The fit is the
+  timing error itself.
 
 Per-pilot wrapping is right only while the prediction error stays below half a
 period of the highest pilot, 0.80 T (0.65 ns) at 766.8 MHz. Acquisition is
@@ -114,7 +117,10 @@ event 128 cycles after the last one. A window is good when all of these hold:
 
 Acquisition sets the timing phase to the fit, the drift to zero and the
 covariance to ``INITIAL_COVARIANCE`` on its diagonal. It keeps the frequency,
-which is zero after a reset and the history's extrapolation after holdover.
+which is zero after a reset. After holdover it is the history's extrapolation
+when the tracker returns after the third holdover event, and the filter's own
+estimate when it returns on that event or earlier, in which case the history
+values are dropped.
 Every state except idle gives exactly one update per event, so ``out_valid``
 comes every 128 cycles in steady state, in holdover too.
 
@@ -189,7 +195,9 @@ Products appear three steps after their operands.
    * - 8, 9
      -
      -
-     - covariance prediction in two halves; correction to the output unit
+     - covariance prediction in two halves, ``F P`` in step 8 and then
+       ``(F P) F' + Q`` in step 9, with every shifted term truncated; correction
+       to the output unit
    * - 10 to 33
      -
      -
@@ -222,11 +230,11 @@ newer half separately (``S_old``, ``S_new``) and forms:
   mean plus ``(S_new - S_old) >>> (m - 1)``, and the drift
   ``((S_new - S_old) << 8) >>> (2m - 2)``.
 
-The filter takes these values at the third holdover event after entry (the
-first one after the readback has ended, which is the third when windows come
-every 128 cycles). Until then it coasts on its own last estimate. The DCO
+The filter takes these values at the third holdover event after entry, for
+every history length. Until then it coasts on its own last estimate. The DCO
 word keeps updating once per window throughout. Without ``HOLD_DRIFT`` the
-drift is set to zero.
+drift is set to zero. ``HOLD_DRIFT`` is read when the readback ends, not at the
+next window event.
 
 Output unit
 -----------
@@ -478,7 +486,8 @@ Registers
 
 Registers 0 to 14 belong to the tracker and the output unit and are read
 continuously. A write takes effect from the next window event (gains, shifts,
-scales and bases from the next update).
+scales and bases from the next update, ``HOLD_DRIFT`` when a holdover readback
+ends).
 Register 15 is the link's ``STATUS_CLEAR``.
 
 .. list-table::
