@@ -140,10 +140,7 @@ CI runs `.ci/run`, which runs:
 `scripts/ci.sh` runs three lanes side by side, each step with its own log in
 `build/ci/`. The unit lane runs the unit tests under `tests/unit` one after another
 and then the four-state Icarus run (`scripts/fourstate.py`). The sources lane runs
-`signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants` and
-then `make eco-bench`: the window parity fix's configuration
-(`signoff/beacon_cru_eco.toml`) on its patched copy of the sources, with the lock,
-the design and every bench run, the five parity runs among them. The
+`signoff run signoff/beacon_cru.toml --only lock,design,bench,coverage,mutants`. The
 flow lane runs the flow through placement (`scripts/ci_flow.sh place`) and then, side
 by side on the placed database, the placement checks (`scripts/ci_flow.sh checks`: the
 checks of `scripts/flow_checks.tcl` in both modes, `signoff run --early` and the
@@ -162,7 +159,7 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) |
 | flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) |
 | flow | scan shift | 4 | 7 min (422 s on the final database of run r7) |
-| sources | lock, design, bench, coverage, mutants; then the ECO configuration's lock, design and bench | 3 | 20 min (8.3 on 8 cores), then no figure on record |
+| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) |
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
