@@ -71,9 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=acquire +vectors=acquire_700ps +seed=2",
-      "+test=acquire +vectors=acquire_1000ps +seed=3",
-      "+test=acquire +vectors=acquire_5000ps +seed=4",
+      "+test=acquire +seed=2",
       "+test=holdover +seed=5",
       "+test=config +seed=6",
       "+test=reset +seed=7",
@@ -81,12 +79,7 @@
       "+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=idle +seed=10",
       "+test=restart +seed=11",
-      "+test=staggered +seed=12",
-      "+test=staggered +vectors=parity/hold_384 +seed=21",
-      "+test=staggered +vectors=parity/hold_451 +seed=22",
-      "+test=staggered +vectors=parity/hold_511 +seed=23",
-      "+test=staggered +vectors=parity/hold_640 +seed=24",
-      "+test=staggered +vectors=parity/odd_first +seed=25"
+      "+test=staggered +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,6 +129,7 @@ module beacon_cru_tb;
   int          expect_lines;
   int          restart_lines;
   bit          adc_loop;
+  string       parts [$];          // vector folders, one per part of the run
 
   typedef struct packed {
     longint      earliest;
@@ -259,7 +260,7 @@ module beacon_cru_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("SUMMARY test=%s vectors=%s seed=%0d", test_name, vector_name, seed);
+    $display("SUMMARY test=%s vectors=%s seed=%0d", test_name, part_names(), seed);
     $display("SUMMARY clk_q cycles %0d, resets %0d, link words accepted %0d, swaps %0d", q_edges, reset_count,
              cfg_accepted, swap_effects);
     $display("SUMMARY updates %0d, compared with the model %0d and after releases %0d, output relation checked %0d",
@@ -279,6 +280,14 @@ module beacon_cru_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  function automatic string part_names();
+    string names;
+    names = "";
+    foreach (parts[i])
+      names = i == 0 ? parts[i] : {names, ",", parts[i]};
+    return names;
+  endfunction
 
   // VECTOR LOADING
   task automatic load_words(input string name, output logic [31:0] words [32], input int count);
@@ -346,6 +355,10 @@ module beacon_cru_tb;
              && restart_memory[RESTART_FIELDS * restart_lines] != 32'hFFFF_FFFF)
         restart_lines++;
     end
+    stagger_q_fall = STAGGER_Q_LINE;
+    stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
+    stagger_h_fall = STAGGER_H_FALL;
+    stagger_h_rise = STAGGER_H_RISE;
     expect_file = $fopen({vector_path, "/resets.hex"}, "r");
     if (expect_file != 0) begin
       $fclose(expect_file);
@@ -938,10 +951,20 @@ module beacon_cru_tb;
     release_resets();
   endtask
 
-  // The start state is not judged until the block reset has asserted and released.
-  task automatic power_up();
+  // Every part of a run starts with a reset of all domains, and the first one is the power-up. The start
+  // state is not judged until that reset has asserted. Line 0 of the part's stream meets the first clk_q
+  // edge after the release.
+  task automatic start_part();
+    expect_active = 1'b0;
+    exact_cadence = 1'b0;
     wait_s(8 + $urandom_range(0, 7));
     assert_resets(KIND_ALL);
+    streaming = 1'b0;
+    cfg_queue.delete();
+    load_vectors();
+    reset_shadow();
+    expect_index = 0;
+    $display("PART %s", vector_name);
     wait_s(4);
     judged = 1'b1;
     wait_s(RESET_MIN_S + RESET_MIN_Q + 4);
@@ -1349,31 +1372,38 @@ module beacon_cru_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("vectors=%s", vector_name)) begin
-      vector_name = test_name;
-      if (test_name == "reset" || test_name == "alignment" || test_name == "idle")
-        vector_name = "periodic";
-    end
+    if ($value$plusargs("vectors=%s", vector_name))
+      parts.push_back(vector_name);
+    else
+      case (test_name)
+        "reset", "alignment", "idle": parts = '{"periodic"};
+        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps"};
+        "staggered": parts = '{"staggered", "parity/hold_384", "parity/hold_451", "parity/hold_511", "parity/hold_640",
+                               "parity/odd_first"};
+        default: parts = '{test_name};
+      endcase
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
     trace_words = $test$plusargs("trace");
     adc_loop = test_name != "workload" && test_name != "holdover";
-    load_vectors();
-    power_up();
 
-    case (test_name)
-      "workload": run_workload();
-      "acquire": run_acquire();
-      "holdover": run_holdover();
-      "config": run_config();
-      "reset": run_reset();
-      "alignment": run_alignment();
-      "idle": run_idle();
-      "restart": run_restart();
-      "staggered": run_staggered();
-      default: fail({"unknown test ", test_name});
-    endcase
+    for (int part = 0; part < parts.size() && !finished; part++) begin
+      vector_name = parts[part];
+      start_part();
+      case (test_name)
+        "workload": run_workload();
+        "acquire": run_acquire();
+        "holdover": run_holdover();
+        "config": run_config();
+        "reset": run_reset();
+        "alignment": run_alignment();
+        "idle": run_idle();
+        "restart": run_restart();
+        "staggered": run_staggered();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 
