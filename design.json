@@ -79,7 +79,8 @@
       "+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=idle +seed=10",
       "+test=restart +seed=11",
-      "+test=staggered +seed=12"
+      "+test=staggered +seed=12",
+      "+test=sign +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stimulus and expected updates of the top-level testbench, written into tests/cases/bench/."""
 
+import math
 import os
 import sys
 
@@ -94,6 +95,16 @@ PARITY_CASES = (
     ("hold_640", 6292, 6296, 6356, 7684),
     ("odd_first", 6292, 7092, 7200, 7202),
 )
+
+
+# Comb of the sign run: 32 in-phase pilots eight bins apart, sampled by a clock that is
+# off by a whole number of ppb. The bench makes the same stream from the table's bins and comb.hex, so the
+# two must agree bit for bit.
+SPREAD_BINS = [-124 + 8 * index for index in range(32)]
+SPREAD_AMPLITUDE = 48
+COSINE_POINTS = 1 << 16             # one turn
+COSINE_FRACTION_BITS = 4            # table entries carry the ADC LSB times 16
+SIGN_OFFSET_PPB = 1000
 
 
 # STIMULUS
@@ -198,6 +209,43 @@ def synthesize_drifting(bins, timing_ns, seed, turns_per_loop=4, amplitude=PILOT
         signal += amplitude * np.cos(phase)
     signal += rng.normal(0.0, NOISE_RMS, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+    return quantized[0::2], quantized[1::2]
+
+
+def cosine_table(amplitude):
+    """One turn of a cosine of the given amplitude, 2^COSINE_FRACTION_BITS per ADC LSB, rounded half away
+    from zero as the bench rounds it."""
+    scale = amplitude * (1 << COSINE_FRACTION_BITS)
+    table = np.zeros(COSINE_POINTS, dtype=np.int64)
+    for index in range(COSINE_POINTS):
+        value = scale * math.cos(2.0 * math.pi * index / COSINE_POINTS)
+        # A value this far from a tie rounds the same way with the bench's cosine
+        assert abs(abs(value) % 1.0 - 0.5) > 1e-9
+        table[index] = math.copysign(math.floor(abs(value) + 0.5), value)
+    return table
+
+
+def synthesize_offset(lines, bins, clock_ppb, amplitude=SPREAD_AMPLITUDE):
+    """Equal tones at the bins, in phase at ADC sample 0, sampled by a clock clock_ppb off (negative: slow).
+
+    ADC sample m is taken after m (1 - clock_ppb 1e-9) nominal ADC periods, so pilot k, at n_k / 2048 of
+    the ADC rate, stands at n_k m / 2048 - n_k m clock_ppb 1e-9 / 2048 turns. Both parts are counted in
+    2^-16 turn, the second rounded half away from zero, and each pilot is looked up in the cosine table.
+    The sum is rounded to the ADC LSB.
+    """
+    table = cosine_table(amplitude)
+    samples = np.arange(2 * lines, dtype=np.int64)
+    steps = COSINE_POINTS // 2048
+    total = np.zeros(2 * lines, dtype=np.int64)
+    for b in bins:
+        number = 512 + b
+        nominal = (number * samples % 2048) * steps
+        offset = (number * samples * abs(clock_ppb) * steps + 500_000_000) // 1_000_000_000
+        if clock_ppb > 0:
+            offset = -offset
+        total += table[(nominal + offset) % COSINE_POINTS]
+    quantized = (total + (1 << (COSINE_FRACTION_BITS - 1))) >> COSINE_FRACTION_BITS
+    assert quantized.max() <= ADC_MAX and quantized.min() >= ADC_MIN
     return quantized[0::2], quantized[1::2]
 
 
@@ -670,6 +718,40 @@ def parity(offset_ns):
         write_expect(os.path.join(OUTPUT, folder), updates, f"{note}; windows count from the rst_q_n release")
 
 
+def emit_offset(name, words, note, table, clock_ppb, values=None):
+    """A folder for a run whose ADC stream the bench synthesizes: comb.hex in place of adc.hex.
+
+    comb.hex holds the amplitude of each pilot and the clock offset in ppb. The pilots stand at the bins
+    of table_a.hex.
+    """
+    directory = os.path.join(OUTPUT, name)
+    for stale in ("adc.hex", "expect.hex"):
+        if os.path.exists(os.path.join(directory, stale)):
+            os.remove(os.path.join(directory, stale))
+    write_cfg(directory, words, note)
+    write_words(directory, "registers.hex", values or tracker.REGISTER_RESET, "registers 0 to 14")
+    write_words(directory, "reset_registers.hex", tracker.REGISTER_RESET, "reset values of registers 0 to 14")
+    write_words(directory, "table_a.hex", [table_entry(p, w) for p, w in table],
+                "table_a: 32 entries, position and weight")
+    write_words(directory, "comb.hex", [SPREAD_AMPLITUDE, clock_ppb],
+                f"{note}: pilot amplitude in ADC LSB, clock offset in ppb")
+
+
+def sign():
+    """A slow and a fast sample clock, with the frequency term alone at its reset gain.
+
+    No words are expected from the model: the bench checks the sign of the DCO correction against the
+    clock offset.
+    """
+    table = table_of(SPREAD_BINS)
+    values = list(tracker.REGISTER_RESET)
+    values[tracker.DCO_GAIN] = 0x0000_4000
+    words = register_write(tracker.DCO_GAIN, [values[tracker.DCO_GAIN]]) + table_write(0, table) + swap()
+    for name, clock_ppb in (("sign_slow", -SIGN_OFFSET_PPB), ("sign_fast", SIGN_OFFSET_PPB)):
+        note = f"32 pilots at bins -124 to +124, in phase, clock {clock_ppb:+d} ppb"
+        emit_offset(name, words, note, table, clock_ppb, values)
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -681,6 +763,7 @@ def main():
     restart(offset_ns)
     staggered(offset_ns)
     parity(offset_ns)
+    sign()
 
 
 if __name__ == "__main__":

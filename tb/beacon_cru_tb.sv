@@ -25,8 +25,10 @@ module beacon_cru_tb;
   localparam int OP_SWAP = 3;
   localparam int STATUS_CLEAR = 15;
   localparam int DCO_BASE = 7;
+  localparam int DCO_GAIN = 8;
   localparam int LO_BASE = 9;
   localparam int LO_SCALE = 13;
+  localparam int WINDOW_PERIODS = 512;      // sample periods T per window
 
   // BENCH SIZES
   localparam int ADC_DEPTH = 65536;
@@ -46,6 +48,17 @@ module beacon_cru_tb;
   localparam int KIND_H = 2;
   localparam int KIND_Q = 4;
   localparam int KIND_ALL = 7;
+
+  // SYNTHESIZED COMB
+  localparam int COSINE_POINTS = 65536;     // one turn
+  localparam int COSINE_FRACTION_BITS = 4;  // table entries carry the ADC LSB times 16
+  localparam real PI = 3.141592653589793;
+
+  // SIGN RUN
+  localparam int SIGN_FREQUENCY_UPDATE = 48;          // update, counted from the acquisition, that is judged
+  localparam int SIGN_PHASE_UPDATES = 24;             // updates over which the phase term is followed
+  localparam logic [31:0] PHASE_ONLY_GAIN = 32'h4000_0000;
+  localparam real PHASE_LSB_PER_T = 8192.0;           // phase term per sample period, reset phase gain and shift
 
   // PORTS
   logic        clk_s = 1'b0;
@@ -224,6 +237,18 @@ module beacon_cru_tb;
   int     restart_left = 0;
   longint restart_compared = 0;
 
+  // SYNTHESIZED COMB
+  bit     synthesized = 1'b0;        // the stream comes from comb.hex and the table, not from adc.hex
+  int     comb_amplitude;
+  longint clock_ppb;                 // sample clock offset, negative for a slow clock
+  longint pilot_numbers [32];        // 512 + signed bin
+  int     cosine [COSINE_POINTS];
+  int     cosine_amplitude = 0;
+
+  // LAST UPDATE
+  logic [31:0] update_dco;
+  logic [31:0] update_lo [4];
+
   // RESETS
   bit     in_reset_q;
   int     reset_count = 0;
@@ -312,7 +337,17 @@ module beacon_cru_tb;
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expect_memory[i] = 32'hFFFF_FFFF;
     vector_path = {"tests/cases/bench/", vector_name};
-    $readmemh({vector_path, "/adc.hex"}, adc_memory);
+    synthesized = 1'b0;
+    table_file = $fopen({vector_path, "/comb.hex"}, "r");
+    if (table_file != 0) begin
+      $fclose(table_file);
+      load_words("comb.hex", words, 2);
+      synthesized = 1'b1;
+      comb_amplitude = int'(words[0]);
+      clock_ppb = longint'(signed'(words[1]));
+    end else begin
+      $readmemh({vector_path, "/adc.hex"}, adc_memory);
+    end
     $readmemh({vector_path, "/cfg.hex"}, cfg_memory);
     adc_lines = 0;
     while (adc_lines < ADC_DEPTH && adc_memory[adc_lines] != 32'hFFFF_FFFF)
@@ -328,6 +363,11 @@ module beacon_cru_tb;
     for (int i = 0; i < 15; i++)
       register_resets[i] = words[i];
     load_words("table_a.hex", table_a, 32);
+    if (synthesized) begin
+      for (int i = 0; i < 32; i++)
+        pilot_numbers[i] = 512 + longint'(signed'(table_a[i][7:0]));
+      build_cosine(comb_amplitude);
+    end
     table_file = $fopen({vector_path, "/table_b.hex"}, "r");
     if (table_file != 0) begin
       $fclose(table_file);
@@ -370,10 +410,29 @@ module beacon_cru_tb;
       if (stagger_q_rise - stagger_q_fall < RESET_MIN_Q || stagger_h_rise - stagger_h_fall < RESET_MIN_H)
         fail("resets.hex holds a pulse below its minimum");
     end
-    if (adc_lines == 0)
+    if (synthesized)
+      $display("VECTORS %s: comb of %0d LSB per pilot, clock %0d ppb, %0d link words", vector_path,
+               comb_amplitude, clock_ppb, cfg_lines);
+    else if (adc_lines == 0)
       fail({"no ADC vectors in ", vector_path});
-    $display("VECTORS %s: %0d ADC lines, %0d link words, %0d expected updates", vector_path, adc_lines, cfg_lines,
-             expect_lines);
+    else
+      $display("VECTORS %s: %0d ADC lines, %0d link words, %0d expected updates", vector_path, adc_lines,
+               cfg_lines, expect_lines);
+  endtask
+
+  // The table rounds half away from zero, as model/gen_vectors.py does.
+  task automatic build_cosine(input int amplitude);
+    real value;
+    if (amplitude == cosine_amplitude)
+      return;
+    cosine_amplitude = amplitude;
+    for (int i = 0; i < COSINE_POINTS; i++) begin
+      value = real'(amplitude * (1 << COSINE_FRACTION_BITS)) * $cos(2.0 * PI * i / COSINE_POINTS);
+      if (value >= 0.0)
+        cosine[i] = int'($floor(value + 0.5));
+      else
+        cosine[i] = -int'($floor(0.5 - value));
+    end
   endtask
 
   // PACKETS
@@ -484,10 +543,38 @@ module beacon_cru_tb;
   endtask
 
   // ADC DRIVE
+  // Pilot k stands at (512 + bin) / 2048 of the ADC rate, and ADC sample m is taken after m (1 - clock_ppb 1e-9)
+  // nominal periods. Phases count in 2^-16 turn, with the offset part rounded half away from zero, so that
+  // model/gen_vectors.py makes the same stream.
+  function automatic logic [11:0] comb_sample(input longint sample);
+    longint steps;
+    longint nominal;
+    longint offset;
+    longint total;
+    steps = COSINE_POINTS / 2048;
+    total = 0;
+    for (int k = 0; k < 32; k++) begin
+      nominal = (pilot_numbers[k] * sample % 2048) * steps;
+      offset = (pilot_numbers[k] * sample * (clock_ppb < 0 ? -clock_ppb : clock_ppb) * steps + 500_000_000)
+               / 1_000_000_000;
+      if (clock_ppb > 0)
+        offset = -offset;
+      total += longint'(cosine[int'((nominal + offset) & (COSINE_POINTS - 1))]);
+    end
+    total = (total + (1 << (COSINE_FRACTION_BITS - 1))) >>> COSINE_FRACTION_BITS;
+    return total[11:0];
+  endfunction
+
   task automatic drive_adc();
     logic [31:0] line;
     if (!streaming)
       return;
+    if (synthesized) begin
+      adc_sample0 = comb_sample(2 * stream_index);
+      adc_sample1 = comb_sample(2 * stream_index + 1);
+      stream_index++;
+      return;
+    end
     if (stream_index >= adc_lines && !adc_loop) begin
       fail("ADC vectors ran out");
       finish_run();
@@ -721,6 +808,8 @@ module beacon_cru_tb;
         fail($sformatf("%0d clk_q cycles between updates, a window was not one hop", interval));
     end
     last_update_q = q_edges;
+    update_dco = pre_dco;
+    update_lo = pre_lo;
 
     check_output_relation();
 
@@ -880,6 +969,16 @@ module beacon_cru_tb;
       @(cycle_done);
     if (state_now != wanted)
       fail($sformatf("%s: state %0d after %0d clk_q cycles, expected %0d", what, state_now, limit_q, wanted));
+  endtask
+
+  task automatic wait_updates_since_reset(input longint count, input longint limit_q);
+    longint target;
+    target = q_edges + limit_q;
+    while (updates_since_reset < count && q_edges < target)
+      @(cycle_done);
+    if (updates_since_reset < count)
+      fail($sformatf("%0d updates since the reset after %0d clk_q cycles, expected %0d", updates_since_reset,
+                     limit_q, count));
   endtask
 
   task automatic wait_updates(input longint count, input longint limit_q);
@@ -1269,6 +1368,62 @@ module beacon_cru_tb;
       fail("no tracking after the staggered resets");
   endtask
 
+  // SIGN OF THE CORRECTION
+  // A slow sample clock must raise the DCO word and a fast one lower it. With the frequency term alone at its
+  // reset gain and shift the correction tends to the clock offset in 2^-32 of the sample frequency. The phase
+  // term alone then follows the timing error, which moves by the offset times WINDOW_PERIODS T per update.
+  // Half of each figure is required, with the sign of a slow clock's correction positive.
+  task automatic run_sign();
+    real direction;
+    real expected;
+    real minimum;
+    logic signed [31:0] correction;
+    logic signed [31:0] start_correction;
+    logic signed [31:0] lo_change;
+    logic signed [15:0] scale;
+
+    direction = clock_ppb < 0 ? 1.0 : -1.0;
+    queue_file_words();
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+
+    // frequency term alone
+    wait_updates_since_reset(SIGN_FREQUENCY_UPDATE + 1, (SIGN_FREQUENCY_UPDATE + 2) * HOP);
+    expected = -real'(clock_ppb) * 1.0e-9 * 2.0 ** 32;
+    minimum = 0.5 * direction * expected;
+    correction = update_dco - shadow[DCO_BASE];
+    $display("SIGN clock %0d ppb, frequency term alone: DCO correction %0d LSB at update %0d, %0.0f expected",
+             clock_ppb, correction, SIGN_FREQUENCY_UPDATE, expected);
+    if (direction * real'(correction) < minimum)
+      fail($sformatf("clock %0d ppb: DCO correction %0d LSB at update %0d, expected %s%0.0f or beyond", clock_ppb,
+                     correction, SIGN_FREQUENCY_UPDATE, direction > 0.0 ? "+" : "-", minimum));
+    for (int i = 0; i < 4; i++) begin
+      lo_change = update_lo[i] - shadow[LO_BASE + i];
+      scale = shadow[LO_SCALE + i / 2][16 * (i % 2) +: 16];
+      if (direction * real'(lo_change) < minimum * real'(scale) / 4096.0)
+        fail($sformatf("clock %0d ppb: out_lo%0d moved %0d LSB at update %0d with scale %h, expected %s%0.0f or beyond",
+                       clock_ppb, i, lo_change, SIGN_FREQUENCY_UPDATE, scale, direction > 0.0 ? "+" : "-",
+                       minimum * real'(scale) / 4096.0));
+    end
+
+    // phase term alone, from the update after the write takes effect
+    queue_word(header(OP_REG_WRITE, 1, DCO_GAIN), 1'b1, 1'b0);
+    queue_word(PHASE_ONLY_GAIN, 1'b0, 1'b1);
+    wait_queue_empty(2 * HOP);
+    wait_updates(2, 3 * HOP);
+    start_correction = update_dco - shadow[DCO_BASE];
+    wait_updates(SIGN_PHASE_UPDATES, (SIGN_PHASE_UPDATES + 1) * HOP);
+    correction = update_dco - shadow[DCO_BASE];
+    expected = -real'(clock_ppb) * 1.0e-9 * WINDOW_PERIODS * PHASE_LSB_PER_T * SIGN_PHASE_UPDATES;
+    minimum = 0.5 * direction * expected;
+    $display("SIGN clock %0d ppb, phase term alone: DCO correction moved %0d LSB over %0d updates, %0.0f expected",
+             clock_ppb, correction - start_correction, SIGN_PHASE_UPDATES, expected);
+    if (direction * real'(correction - start_correction) < minimum)
+      fail($sformatf("clock %0d ppb: phase term moved %0d LSB over %0d updates, expected %s%0.0f or beyond", clock_ppb,
+                     correction - start_correction, SIGN_PHASE_UPDATES, direction > 0.0 ? "+" : "-", minimum));
+  endtask
+
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
   // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
   // reset values after each release.
@@ -1380,6 +1535,7 @@ module beacon_cru_tb;
         "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps"};
         "staggered": parts = '{"staggered", "parity/hold_384", "parity/hold_451", "parity/hold_511", "parity/hold_640",
                                "parity/odd_first"};
+        "sign": parts = '{"sign_slow", "sign_fast"};
         default: parts = '{test_name};
       endcase
     if (!$value$plusargs("seed=%d", seed))
@@ -1401,6 +1557,7 @@ module beacon_cru_tb;
         "idle": run_idle();
         "restart": run_restart();
         "staggered": run_staggered();
+        "sign": run_sign();
         default: fail({"unknown test ", test_name});
       endcase
     end
