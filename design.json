@@ -80,7 +80,8 @@
       "+test=idle +seed=10",
       "+test=restart +seed=11",
       "+test=staggered +seed=12",
-      "+test=sign +seed=13"
+      "+test=sign +seed=13",
+      "+test=register_sweep +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

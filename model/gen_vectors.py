@@ -97,7 +97,7 @@ PARITY_CASES = (
 )
 
 
-# Comb of the sign run: 32 in-phase pilots eight bins apart, sampled by a clock that is
+# Comb of the sign and register sweep runs: 32 in-phase pilots eight bins apart, sampled by a clock that is
 # off by a whole number of ppb. The bench makes the same stream from the table's bins and comb.hex, so the
 # two must agree bit for bit.
 SPREAD_BINS = [-124 + 8 * index for index in range(32)]
@@ -105,6 +105,16 @@ SPREAD_AMPLITUDE = 48
 COSINE_POINTS = 1 << 16             # one turn
 COSINE_FRACTION_BITS = 4            # table entries carry the ADC LSB times 16
 SIGN_OFFSET_PPB = 1000
+
+# Register sweep: DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 leave and regain their reset values around
+# every update from SWEEP_FIRST_UPDATE on. The DCO words are needed for every combination of the four field
+# values (reset, new, reset frequency part with new phase part, the reverse) of DCO_GAIN and of CONTROL.
+SWEEP_OFFSET_PPB = -150
+SWEEP_WINDOWS = 216
+SWEEP_FIRST_UPDATE = 8
+SWEEP_UPDATES = 8 * 25 + 4          # two writes of each register at 25 edges, then four updates without
+SWEEP_GAINS = (0x4000_4000, 0x1000_C000, 0x1000_4000, 0x4000_C000)
+SWEEP_SHIFTS = ((23, 23), (20, 17), (23, 17), (20, 23))   # (FREQUENCY_SHIFT, PHASE_SHIFT)
 
 
 # STIMULUS
@@ -452,13 +462,12 @@ def write_expect(directory, updates, note):
     write_lines(os.path.join(directory, "expect.hex"), lines)
 
 
-def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
-    """Updates of the unit models chained as the bench runs them.
+def chained_windows(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
+    """Extractor windows of the unit models chained as the bench runs them, as tracker.run takes them.
 
     The vectors finish both swaps before the FFT delivers its first window, so every window is
     captured with a live bank. schedule, where given, lists (first extractor window, entries) for
-    the banks that swaps bring in. The window field is the overlap buffer's window number (hops w-1
-    and w), counted from the reset.
+    the banks that swaps bring in.
 
     With h_resets, a window is lost when it holds an invalid sample, when the clk_h domain is in
     reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to the
@@ -494,7 +503,15 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
         pilots[number] = (extractor.extract_window(bins_i, bins_q, bank, number), all(window_valid))
     while pilots and pilots[-1] is None:
         pilots.pop()
-    pilots = [window if window is not None else (None, False) for window in pilots]
+    return [window if window is not None else (None, False) for window in pilots]
+
+
+def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
+    """Updates of the unit models chained as the bench runs them, with the registers of the word list.
+
+    The window field is the overlap buffer's window number (hops w-1 and w), counted from the reset.
+    """
+    pilots = chained_windows(sample0, sample1, words, windows, start, kind, schedule, h_resets)
     return [(update[0] + 1,) + tuple(update[1:]) for update in tracker.run(pilots, register_words(words))]
 
 
@@ -752,6 +769,52 @@ def sign():
         emit_offset(name, words, note, table, clock_ppb, values)
 
 
+def sweep_registers(gain, shifts):
+    values = list(tracker.REGISTER_RESET)
+    values[tracker.DCO_GAIN] = gain
+    frequency_shift, phase_shift = shifts
+    values[tracker.CONTROL] &= ~(0x3FF << 16)
+    values[tracker.CONTROL] |= (frequency_shift << 16) | (phase_shift << 21)
+    return values
+
+
+def register_sweep():
+    """Tracking at a constant clock offset, and the DCO word of each update for every DCO_GAIN and CONTROL value.
+
+    The filter state does not depend on these two registers while LOST_WINDOWS and RETURN_WINDOWS stay 4,
+    so one set of windows serves every combination. Each line of dco.hex is the window, the state and
+    the 16 DCO words, DCO_GAIN value (in SWEEP_GAINS order) major. The LO words follow from the DCO word.
+    """
+    table = table_of(SPREAD_BINS)
+    words = table_write(0, table) + swap()
+    lines = HOP_CLK_S * (SWEEP_WINDOWS + 2) + 400
+    sample0, sample1 = synthesize_offset(lines, SPREAD_BINS, SWEEP_OFFSET_PPB)
+    pilots = chained_windows(sample0, sample1, words, SWEEP_WINDOWS)
+    runs = [[tracker.run(pilots, sweep_registers(gain, shifts)) for shifts in SWEEP_SHIFTS] for gain in SWEEP_GAINS]
+
+    updates = runs[0][0]
+    assert len(updates) >= SWEEP_FIRST_UPDATE + SWEEP_UPDATES
+    rows = []
+    for index, update in enumerate(updates):
+        dco = [[runs[g][s][index][1] for s in range(4)] for g in range(4)]
+        assert all(runs[g][s][index][0] == update[0] for g in range(4) for s in range(4))
+        if index >= SWEEP_FIRST_UPDATE:
+            # Every mixed value must show: neither whole value of a register may give its DCO word.
+            # The LO scales show while the correction is not zero.
+            for whole in range(2):
+                assert len({dco[g][whole] for g in range(4)}) == 4
+                assert len({dco[whole][s] for s in range(4)}) == 4
+                for other in range(2):
+                    assert dco[whole][other] != tracker.REGISTER_RESET[tracker.DCO_BASE]
+        rows.append([update[0] + 1, update[6]] + [dco[g][s] for g in range(4) for s in range(4)])
+
+    note = f"32 pilots at bins -124 to +124, in phase, clock {SWEEP_OFFSET_PPB:+d} ppb"
+    emit_offset("register_sweep", words, note, table, SWEEP_OFFSET_PPB)
+    write_lines(os.path.join(OUTPUT, "register_sweep", "dco.hex"),
+                [f"// {note}", "// window status, then out_dco for each DCO_GAIN and CONTROL value"]
+                + [" ".join(f"{value & 0xFFFFFFFF:08x}" for value in row) for row in rows])
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -764,6 +827,7 @@ def main():
     staggered(offset_ns)
     parity(offset_ns)
     sign()
+    register_sweep()
 
 
 if __name__ == "__main__":

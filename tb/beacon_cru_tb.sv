@@ -24,6 +24,7 @@ module beacon_cru_tb;
   localparam int OP_TABLE_WRITE = 2;
   localparam int OP_SWAP = 3;
   localparam int STATUS_CLEAR = 15;
+  localparam int CONTROL = 0;
   localparam int DCO_BASE = 7;
   localparam int DCO_GAIN = 8;
   localparam int LO_BASE = 9;
@@ -59,6 +60,21 @@ module beacon_cru_tb;
   localparam int SIGN_PHASE_UPDATES = 24;             // updates over which the phase term is followed
   localparam logic [31:0] PHASE_ONLY_GAIN = 32'h4000_0000;
   localparam real PHASE_LSB_PER_T = 8192.0;           // phase term per sample period, reset phase gain and shift
+
+  // REGISTER SWEEP
+  localparam int SWEEP_DEPTH = 8192;
+  localparam int SWEEP_FIELDS = 18;         // window, state, out_dco for 4 DCO_GAIN by 4 CONTROL values
+  localparam int SWEEP_FIRST_UPDATE = 8;    // counted from the acquisition, which is update 0
+  localparam int SWEEP_OFFSETS = 25;        // the registers change 0 to 24 clk_q edges before out_valid rises
+  localparam int SWEEP_STEPS = 8 * SWEEP_OFFSETS;
+  localparam int SWEEP_TAIL = 4;
+  localparam int SWEEP_REGISTERS [4] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1};
+  // reset value, new value, reset frequency part with new phase part, and the reverse
+  localparam logic [31:0] SWEEP_GAINS [4] = '{32'h4000_4000, 32'h1000_C000, 32'h1000_4000, 32'h4000_C000};
+  // CONTROL as {HOLD_DRIFT, PHASE_SHIFT, FREQUENCY_SHIFT, RETURN_WINDOWS, LOST_WINDOWS}, in the same order
+  localparam logic [31:0] SWEEP_CONTROLS [4] = '{{6'd0, 5'd23, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd17, 5'd20, 8'd4, 8'd4},
+                                                 {6'd0, 5'd17, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd23, 5'd20, 8'd4, 8'd4}};
+  localparam logic [31:0] SWEEP_SCALE = 32'h3000_2000;
 
   // PORTS
   logic        clk_s = 1'b0;
@@ -142,6 +158,8 @@ module beacon_cru_tb;
   int          expect_lines;
   int          restart_lines;
   bit          adc_loop;
+  logic [31:0] sweep_memory [SWEEP_DEPTH];
+  int          sweep_lines;
   string       parts [$];          // vector folders, one per part of the run
 
   typedef struct packed {
@@ -248,6 +266,17 @@ module beacon_cru_tb;
   // LAST UPDATE
   logic [31:0] update_dco;
   logic [31:0] update_lo [4];
+
+  // REGISTER SWEEP STATE
+  bit          sweep_active = 1'b0;
+  logic [31:0] sweep_values [4];     // values that every update must use while no write is open
+  int          sweep_slot = -1;      // register written before the next update, -1 for none
+  logic [31:0] sweep_written;
+  int          sweep_offset;
+  longint      sweep_accept_q;       // planned clk_q edge of the data word's transfer
+  longint      sweep_checked = 0;
+  longint      sweep_writes = 0;
+  longint      sweep_mixed = 0;
 
   // RESETS
   bit     in_reset_q;
@@ -395,6 +424,16 @@ module beacon_cru_tb;
              && restart_memory[RESTART_FIELDS * restart_lines] != 32'hFFFF_FFFF)
         restart_lines++;
     end
+    sweep_lines = 0;
+    expect_file = $fopen({vector_path, "/dco.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      for (int i = 0; i < SWEEP_DEPTH; i++)
+        sweep_memory[i] = 32'hFFFF_FFFF;
+      $readmemh({vector_path, "/dco.hex"}, sweep_memory);
+      while (SWEEP_FIELDS * sweep_lines < SWEEP_DEPTH && sweep_memory[SWEEP_FIELDS * sweep_lines] != 32'hFFFF_FFFF)
+        sweep_lines++;
+    end
     stagger_q_fall = STAGGER_Q_LINE;
     stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
     stagger_h_fall = STAGGER_H_FALL;
@@ -411,8 +450,8 @@ module beacon_cru_tb;
         fail("resets.hex holds a pulse below its minimum");
     end
     if (synthesized)
-      $display("VECTORS %s: comb of %0d LSB per pilot, clock %0d ppb, %0d link words", vector_path,
-               comb_amplitude, clock_ppb, cfg_lines);
+      $display("VECTORS %s: comb of %0d LSB per pilot, clock %0d ppb, %0d link words, %0d sweep updates",
+               vector_path, comb_amplitude, clock_ppb, cfg_lines, sweep_lines);
     else if (adc_lines == 0)
       fail({"no ADC vectors in ", vector_path});
     else
@@ -812,6 +851,8 @@ module beacon_cru_tb;
     update_lo = pre_lo;
 
     check_output_relation();
+    if (sweep_active)
+      check_sweep_update();
 
     // window of this update, and the overlap write of its last sample
     if (expect_active && expect_index < expect_lines)
@@ -867,29 +908,153 @@ module beacon_cru_tb;
   endfunction
 
   // The output unit adds the correction to DCO_BASE, and to each LO base scaled by its LO_SCALE field.
-  task automatic check_output_relation();
+  function automatic logic [31:0] lo_word(input int index, input logic [31:0] dco, input logic [31:0] scales);
     logic signed [31:0] correction;
     logic signed [15:0] scale;
     logic signed [63:0] product;
     logic signed [63:0] scaled;
+    correction = dco - shadow[DCO_BASE];
+    scale = scales[16 * (index % 2) +: 16];
+    product = 64'(correction) * 64'(scale);
+    scaled = product >>> 12;
+    if (scaled > 64'sh7FFF_FFFF)
+      scaled = 64'sh7FFF_FFFF;
+    if (scaled < -64'sh8000_0000)
+      scaled = -64'sh8000_0000;
+    return shadow[LO_BASE + index] + scaled[31:0];
+  endfunction
+
+  task automatic check_output_relation();
     logic [31:0] expected;
     if (q_edges - register_write_q < 40)
       return;
-    correction = pre_dco - shadow[DCO_BASE];
     for (int i = 0; i < 4; i++) begin
-      scale = shadow[LO_SCALE + i / 2][16 * (i % 2) +: 16];
-      product = 64'(correction) * 64'(scale);
-      scaled = product >>> 12;
-      if (scaled > 64'sh7FFF_FFFF)
-        scaled = 64'sh7FFF_FFFF;
-      if (scaled < -64'sh8000_0000)
-        scaled = -64'sh8000_0000;
-      expected = shadow[LO_BASE + i] + scaled[31:0];
+      expected = lo_word(i, pre_dco, shadow[LO_SCALE + i / 2]);
       if (pre_lo[i] !== expected)
         fail($sformatf("out_lo%0d %h, expected %h from out_dco %h and the registers", i, pre_lo[i], expected,
                        pre_dco));
     end
     relation_checked++;
+  endtask
+
+  // REGISTER SWEEP CHECKS
+  // The DCO word of a row of dco.hex for one DCO_GAIN and one CONTROL value, each one of the four listed.
+  function automatic logic [31:0] sweep_dco(input int row, input logic [31:0] gain, input logic [31:0] control);
+    int gain_code;
+    int control_code;
+    gain_code = 0;
+    control_code = 0;
+    for (int code = 0; code < 4; code++) begin
+      if (SWEEP_GAINS[code] == gain)
+        gain_code = code;
+      if (SWEEP_CONTROLS[code] == control)
+        control_code = code;
+    end
+    return sweep_memory[SWEEP_FIELDS * row + 2 + 4 * gain_code + control_code];
+  endfunction
+
+  function automatic string words_text();
+    return $sformatf("dco %h lo %h %h %h %h", pre_dco, pre_lo[0], pre_lo[1], pre_lo[2], pre_lo[3]);
+  endfunction
+
+  function automatic string sweep_words_text(input int row, input logic [31:0] values [4]);
+    logic [31:0] dco;
+    dco = sweep_dco(row, values[0], values[1]);
+    return $sformatf("dco %h lo %h %h %h %h", dco, lo_word(0, dco, values[2]), lo_word(1, dco, values[2]),
+                     lo_word(2, dco, values[3]), lo_word(3, dco, values[3]));
+  endfunction
+
+  function automatic bit sweep_words_match(input int row, input logic [31:0] values [4]);
+    logic [31:0] dco;
+    dco = sweep_dco(row, values[0], values[1]);
+    if (pre_dco !== dco)
+      return 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (pre_lo[i] !== lo_word(i, dco, values[2 + i / 2]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string side(input bit from_before);
+    return from_before ? "from before the write" : "from after it";
+  endfunction
+
+  // Which parts of the register the words were formed with, where a known mixture explains them.
+  function automatic string sweep_diagnosis(input int row, input logic [31:0] held [4]);
+    logic [31:0] values [4];
+    logic [31:0] mixed;
+    string text;
+    text = "no known mixture";
+    if (sweep_slot < 2) begin
+      for (int code = 2; code < 4; code++) begin
+        values = held;
+        mixed = sweep_slot == 0 ? SWEEP_GAINS[code] : SWEEP_CONTROLS[code];
+        values[sweep_slot] = mixed;
+        if (pre_dco !== sweep_dco(row, values[0], values[1]))
+          continue;
+        if (sweep_slot == 0)
+          text = $sformatf("frequency gain %h %s, phase gain %h %s", mixed[15:0], side(mixed[15:0] == held[0][15:0]),
+                           mixed[31:16], side(mixed[31:16] == held[0][31:16]));
+        else
+          text = $sformatf("frequency shift %0d %s, phase shift %0d %s", mixed[20:16],
+                           side(mixed[20:16] == held[1][20:16]), mixed[25:21], side(mixed[25:21] == held[1][25:21]));
+      end
+    end else begin
+      text = "";
+      for (int i = 2 * (sweep_slot - 2); i < 2 * (sweep_slot - 2) + 2; i++) begin
+        if (pre_lo[i] === lo_word(i, pre_dco, held[sweep_slot]))
+          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b1))};
+        else if (pre_lo[i] === lo_word(i, pre_dco, sweep_written))
+          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b0))};
+        else
+          text = {text, $sformatf("out_lo%0d neither scale", i)};
+        if (i % 2 == 0)
+          text = {text, ", "};
+      end
+    end
+    return text;
+  endfunction
+
+  // Every update must use the whole value of each register from before or from after the write in front of
+  // it, and the value after a write from the next update on.
+  task automatic check_sweep_update();
+    int row;
+    int edges_before;
+    logic [31:0] held [4];
+    logic [31:0] written [4];
+    bit whole;
+    row = int'(updates_since_reset) - 1;
+    if (row >= sweep_lines) begin
+      fail($sformatf("update %0d is past the %0d rows of dco.hex", row, sweep_lines));
+      return;
+    end
+    if (pre_status[1:0] !== sweep_memory[SWEEP_FIELDS * row + 1][1:0])
+      fail($sformatf("update %0d has state %0d, the model %0d", row, pre_status[1:0],
+                     sweep_memory[SWEEP_FIELDS * row + 1][1:0]));
+    held = sweep_values;
+    written = sweep_values;
+    if (sweep_slot >= 0)
+      written[sweep_slot] = sweep_written;
+    whole = sweep_words_match(row, held) || (sweep_slot >= 0 && sweep_words_match(row, written));
+    if (sweep_slot >= 0) begin
+      sweep_writes++;
+      edges_before = int'(q_edges - register_write_q) - 2;
+      if (register_write_q != sweep_accept_q || edges_before != sweep_offset)
+        fail($sformatf("register %0d written on clk_q edge %0d, %0d edges before out_valid, planned for edge %0d, %0d before",
+                       SWEEP_REGISTERS[sweep_slot], register_write_q, edges_before, sweep_accept_q, sweep_offset));
+      if (!whole) begin
+        sweep_mixed++;
+        fail($sformatf("update %0d: register %0d %h -> %h changing %0d clk_q edges before out_valid gives %s; %s before the write, %s after it; %s",
+                       row, SWEEP_REGISTERS[sweep_slot], held[sweep_slot], sweep_written, edges_before, words_text(),
+                       sweep_words_text(row, held), sweep_words_text(row, written), sweep_diagnosis(row, held)));
+      end
+    end else if (!whole) begin
+      fail($sformatf("update %0d with no write open gives %s; %s expected", row, words_text(),
+                     sweep_words_text(row, held)));
+    end
+    sweep_values = written;
+    sweep_slot = -1;
+    sweep_checked++;
   endtask
 
   task automatic compare_update(input longint index);
@@ -1056,6 +1221,7 @@ module beacon_cru_tb;
   task automatic start_part();
     expect_active = 1'b0;
     exact_cadence = 1'b0;
+    sweep_active = 1'b0;
     wait_s(8 + $urandom_range(0, 7));
     assert_resets(KIND_ALL);
     streaming = 1'b0;
@@ -1424,6 +1590,52 @@ module beacon_cru_tb;
                      correction - start_correction, SIGN_PHASE_UPDATES, direction > 0.0 ? "+" : "-", minimum));
   endtask
 
+  // REGISTER WRITES AROUND AN UPDATE
+  // Before each update from SWEEP_FIRST_UPDATE on, one of DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 is
+  // written in turn, so that the register changes 0 to SWEEP_OFFSETS - 1 clk_q edges before out_valid rises.
+  // Each register goes to its new value and back at every one of those edges. The words of every update are
+  // checked against dco.hex and the LO rule.
+  task automatic run_register_sweep();
+    int slot;
+    int write;
+    if (sweep_lines < SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL)
+      fail($sformatf("dco.hex holds %0d updates, too few for the sweep", sweep_lines));
+    for (int i = 0; i < 4; i++)
+      sweep_values[i] = register_resets[SWEEP_REGISTERS[i]];
+    sweep_slot = -1;
+    sweep_active = 1'b1;
+    queue_file_words();
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+
+    // The data word is taken on edge A and the register changes on A + 1, with the link otherwise idle.
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait_updates_since_reset(SWEEP_FIRST_UPDATE + step, (SWEEP_FIRST_UPDATE + 1) * HOP);
+      slot = step % 4;
+      write = step / 4;
+      sweep_offset = write / 2;
+      if (write % 2 == 1)
+        sweep_written = register_resets[SWEEP_REGISTERS[slot]];
+      else if (slot == 0)
+        sweep_written = SWEEP_GAINS[1];
+      else if (slot == 1)
+        sweep_written = SWEEP_CONTROLS[1];
+      else
+        sweep_written = SWEEP_SCALE;
+      sweep_accept_q = q_edges + HOP - 2 - sweep_offset;
+      queue_word(header(OP_REG_WRITE, 1, SWEEP_REGISTERS[slot]), 1'b1, 1'b0, sweep_accept_q - 2);
+      queue_word(sweep_written, 1'b0, 1'b1, sweep_accept_q - 1);
+      sweep_slot = slot;
+    end
+    wait_updates_since_reset(SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL, (SWEEP_TAIL + 2) * HOP);
+    sweep_active = 1'b0;
+    $display("SWEEP %0d updates checked, %0d around a register write, %0d of them with a mixed register",
+             sweep_checked, sweep_writes, sweep_mixed);
+    if (sweep_writes != SWEEP_STEPS)
+      fail($sformatf("%0d of %0d sweep writes checked", sweep_writes, SWEEP_STEPS));
+  endtask
+
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
   // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
   // reset values after each release.
@@ -1558,6 +1770,7 @@ module beacon_cru_tb;
         "restart": run_restart();
         "staggered": run_staggered();
         "sign": run_sign();
+        "register_sweep": run_register_sweep();
         default: fail({"unknown test ", test_name});
       endcase
     end
