@@ -88,13 +88,17 @@ STAGGER_UPDATES = 6
 # hold cases place window 0 of the new count 384, 451, 511 and 640 cycles after the window left in the FFT.
 # In odd_first rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
 # hop 0, so window 1 is the first whole window of the count.
-PARITY_CASES = (
-    ("hold_384", 6292, 6296, 6356, 6660),
-    ("hold_451", 6292, 6296, 6356, 6928),
-    ("hold_511", 6292, 6296, 6356, 7168),
-    ("hold_640", 6292, 6296, 6356, 7684),
-    ("odd_first", 6292, 7092, 7200, 7202),
+# Window parity placements, run after the staggered one in the same stream, each STAGGER_SPACING lines after
+# the one before it: rst_h_n released 384, 451, 511 and 640 clk_q cycles after rst_q_n, and a long rst_q_n
+# that ends with the first window in the FFT of odd parity. Lines are given for the first slot.
+PARITY_PLACEMENTS = (
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6660),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6928),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7168),
+    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7684),
+    (6292, 7092, 7200, 7202),
 )
+STAGGER_SPACING = 8 * PERIOD_CLK_S
 
 
 # Comb of the sign and register sweep runs: 32 in-phase pilots eight bins apart, sampled by a clock that is
@@ -138,8 +142,9 @@ def synthesize(cycles, bins, segments, seed, amplitude=PILOT_AMPLITUDE, noise=NO
                extra_tones=()):
     """Return the ADC stream as two int arrays (adc_sample0, adc_sample1), one entry per clk_s cycle.
 
-    Pilot k at IF frequency f_k arrives as cos(2 pi f_k (t - tau(t)) + phases[k]), where tau is the
-    timing error of the central unit's reference against the sample clock. extra_tones holds
+    Pilot k at IF frequency f_k is sampled as cos(2 pi f_k (t + tau(t)) + phases[k]), where tau is the
+    timing error, the delay of our samples against the central unit's reference, which grows while
+    the sample clock is slow (positive offset_ppm). extra_tones holds
     (bin, phase offset in turns) for tones that no pilot of the comb owns.
     """
     rng = np.random.default_rng(seed)
@@ -166,7 +171,7 @@ def synthesize(cycles, bins, segments, seed, amplitude=PILOT_AMPLITUDE, noise=NO
     tones = [(b, p) for b, p in zip(bins, phases)] + [(b, p) for b, p in extra_tones]
     for b, turns in tones:
         frequency = CENTRE_HZ + b * BIN_HZ
-        signal += amplitude * np.cos(2 * np.pi * frequency * (time - timing) + 2 * np.pi * turns)
+        signal += amplitude * np.cos(2 * np.pi * frequency * (time + timing) + 2 * np.pi * turns)
     signal *= present
     signal += rng.normal(0.0, noise, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
@@ -191,7 +196,7 @@ def synthesize_periodic(bins, timing_ns, seed, amplitude=PILOT_AMPLITUDE, phases
         # Whole cycles per period keep the loop seamless
         cycles_per_period = round((CENTRE_HZ + b * BIN_HZ) * samples / ADC_RATE_HZ)
         phase = 2 * np.pi * cycles_per_period * (np.arange(samples) / samples)
-        phase -= 2 * np.pi * (CENTRE_HZ + b * BIN_HZ) * timing_ns * 1e-9
+        phase += 2 * np.pi * (CENTRE_HZ + b * BIN_HZ) * timing_ns * 1e-9
         phase += 2 * np.pi * turns
         signal += amplitude * np.cos(phase)
     signal += periodic_noise(seed)
@@ -215,7 +220,7 @@ def synthesize_drifting(bins, timing_ns, seed, turns_per_loop=4, amplitude=PILOT
         cycles = (512 + b) * DRIFT_LOOPS
         frequency = cycles * ADC_RATE_HZ / samples
         phase = 2 * np.pi * ((cycles * index) % samples) / samples
-        phase -= 2 * np.pi * frequency * timing_ns * 1e-9
+        phase += 2 * np.pi * frequency * timing_ns * 1e-9
         signal += amplitude * np.cos(phase)
     signal += rng.normal(0.0, NOISE_RMS, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
@@ -416,7 +421,7 @@ def effective_timing_ns(sample0, sample1, bins):
     samples_i, samples_q = decimated(sample0, sample1, 4 * 400)
     spectrum = np.array(natural_bins(samples_i[:FFT_LENGTH], samples_q[:FFT_LENGTH]), dtype=float)
     positions = [b % FFT_LENGTH for b in bins]
-    phases = [np.arctan2(spectrum[1][p], spectrum[0][p]) / (2 * np.pi) for p in positions]
+    phases = [-np.arctan2(spectrum[1][p], spectrum[0][p]) / (2 * np.pi) for p in positions]
     periods = tracker.reference_acquisition(positions, phases)
     return periods * tracker.SAMPLE_PERIOD_NS
 
@@ -702,37 +707,30 @@ def staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise):
 
 
 def staggered(offset_ns):
-    """Periodic comb with rst_q_n and then rst_h_n at fixed lines, and the first updates after them.
+    """Periodic comb with rst_q_n and then rst_h_n at known lines, and the first updates after each pair.
 
-    The window that was in the FFT at the rst_q_n pulse is captured without a live bank and gives no update.
+    The staggered placement comes first, then the window parity placements, each STAGGER_SPACING lines
+    (a whole number of comb periods) after the one before. resets.hex gives the bench four lines per
+    placement, in the order fall and rise of rst_q_n, then of rst_h_n. The window that was in the FFT at
+    the rst_q_n pulse is captured without a live bank and gives no update.
     """
     table = table_of(COMB_BINS)
     sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
+    placements = [(STAGGER_Q_LINE, STAGGER_Q_LINE + STAGGER_Q_LENGTH, STAGGER_H_FALL, STAGGER_H_RISE)]
+    placements += list(PARITY_PLACEMENTS)
+    lines = []
+    updates = []
+    for index, placement in enumerate(placements):
+        q_fall, q_rise, h_fall, h_rise = (line + index * STAGGER_SPACING for line in placement)
+        lines += [q_fall, q_rise, h_fall, h_rise]
+        updates += staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise)
     note = "32 pilots, 0.25 ns timing error, played in a loop"
     emit("staggered", sample0, sample1, configuration(table), note, [("table_a", table)])
-    start = STAGGER_Q_LINE + STAGGER_Q_LENGTH
-    updates = staggered_updates(sample0, sample1, table, start, STAGGER_H_FALL, STAGGER_H_RISE)
+    write_words(os.path.join(OUTPUT, "staggered"), "resets.hex", lines,
+                "stream lines per placement: rst_q_n falls, rises, rst_h_n falls, rises")
     write_expect(os.path.join(OUTPUT, "staggered"), updates,
-                 f"{note}, rst_q_n low from line {STAGGER_Q_LINE} to {start}, rst_h_n low from line "
-                 f"{STAGGER_H_FALL} to {STAGGER_H_RISE}; windows count from the rst_q_n release")
-
-
-def parity(offset_ns):
-    """The staggered stimulus with the reset placements of PARITY_CASES, one folder each under parity/.
-
-    resets.hex gives the bench the four lines, in the order fall and rise of rst_q_n, then of rst_h_n.
-    """
-    table = table_of(COMB_BINS)
-    sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=7)
-    for name, q_fall, q_rise, h_fall, h_rise in PARITY_CASES:
-        folder = os.path.join("parity", name)
-        note = (f"32 pilots, 0.25 ns timing error, played in a loop, rst_q_n low from line {q_fall} to {q_rise}, "
-                f"rst_h_n low from line {h_fall} to {h_rise}")
-        emit(folder, sample0, sample1, configuration(table), note, [("table_a", table)])
-        write_words(os.path.join(OUTPUT, folder), "resets.hex", [q_fall, q_rise, h_fall, h_rise],
-                    "stream lines: rst_q_n falls, rises, rst_h_n falls, rises")
-        updates = staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise)
-        write_expect(os.path.join(OUTPUT, folder), updates, f"{note}; windows count from the rst_q_n release")
+                 f"{note}, {STAGGER_UPDATES} updates after each of {len(placements)} placements of "
+                 f"rst_q_n and rst_h_n; windows count from each rst_q_n release")
 
 
 def emit_offset(name, words, note, table, clock_ppb, values=None):
@@ -825,7 +823,6 @@ def main():
     config(offset_ns)
     restart(offset_ns)
     staggered(offset_ns)
-    parity(offset_ns)
     sign()
     register_sweep()
 

@@ -76,7 +76,7 @@ load_ff = 4
 
 # POWER
 # Integration feeds each rail through points on the M9 straps, 43.2 um apart
-# (every second strap of the rail) in two rows at a quarter and three
+# (every fourth strap of the rail) in two rows at a quarter and three
 # quarters of the height, as the specification's IR drop budget states.
 [power]
 sources.VDD = [
