@@ -71,9 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=acquire +vectors=acquire_700ps +seed=2",
-      "+test=acquire +vectors=acquire_1000ps +seed=3",
-      "+test=acquire +vectors=acquire_5000ps +seed=4",
+      "+test=acquire +seed=2",
       "+test=holdover +seed=5",
       "+test=config +seed=6",
       "+test=reset +seed=7",
@@ -81,7 +79,9 @@
       "+test=alignment +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=idle +seed=10",
       "+test=restart +seed=11",
-      "+test=staggered +seed=12"
+      "+test=staggered +seed=12",
+      "+test=sign +seed=13",
+      "+test=register_sweep +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stimulus and expected updates of the top-level testbench, written into tests/cases/bench/."""
 
+import math
 import os
 import sys
 
@@ -98,6 +99,26 @@ PARITY_PLACEMENTS = (
     (6292, 7092, 7200, 7202),
 )
 STAGGER_SPACING = 8 * PERIOD_CLK_S
+
+
+# Comb of the sign and register sweep runs: 32 in-phase pilots eight bins apart, sampled by a clock that is
+# off by a whole number of ppb. The bench makes the same stream from the table's bins and comb.hex, so the
+# two must agree bit for bit.
+SPREAD_BINS = [-124 + 8 * index for index in range(32)]
+SPREAD_AMPLITUDE = 48
+COSINE_POINTS = 1 << 16             # one turn
+COSINE_FRACTION_BITS = 4            # table entries carry the ADC LSB times 16
+SIGN_OFFSET_PPB = 1000
+
+# Register sweep: DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 leave and regain their reset values around
+# every update from SWEEP_FIRST_UPDATE on. The DCO words are needed for every combination of the four field
+# values (reset, new, reset frequency part with new phase part, the reverse) of DCO_GAIN and of CONTROL.
+SWEEP_OFFSET_PPB = -150
+SWEEP_WINDOWS = 216
+SWEEP_FIRST_UPDATE = 8
+SWEEP_UPDATES = 8 * 25 + 4          # two writes of each register at 25 edges, then four updates without
+SWEEP_GAINS = (0x4000_4000, 0x1000_C000, 0x1000_4000, 0x4000_C000)
+SWEEP_SHIFTS = ((23, 23), (20, 17), (23, 17), (20, 23))   # (FREQUENCY_SHIFT, PHASE_SHIFT)
 
 
 # STIMULUS
@@ -203,6 +224,43 @@ def synthesize_drifting(bins, timing_ns, seed, turns_per_loop=4, amplitude=PILOT
         signal += amplitude * np.cos(phase)
     signal += rng.normal(0.0, NOISE_RMS, samples)
     quantized = np.clip(np.rint(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+    return quantized[0::2], quantized[1::2]
+
+
+def cosine_table(amplitude):
+    """One turn of a cosine of the given amplitude, 2^COSINE_FRACTION_BITS per ADC LSB, rounded half away
+    from zero as the bench rounds it."""
+    scale = amplitude * (1 << COSINE_FRACTION_BITS)
+    table = np.zeros(COSINE_POINTS, dtype=np.int64)
+    for index in range(COSINE_POINTS):
+        value = scale * math.cos(2.0 * math.pi * index / COSINE_POINTS)
+        # A value this far from a tie rounds the same way with the bench's cosine
+        assert abs(abs(value) % 1.0 - 0.5) > 1e-9
+        table[index] = math.copysign(math.floor(abs(value) + 0.5), value)
+    return table
+
+
+def synthesize_offset(lines, bins, clock_ppb, amplitude=SPREAD_AMPLITUDE):
+    """Equal tones at the bins, in phase at ADC sample 0, sampled by a clock clock_ppb off (negative: slow).
+
+    ADC sample m is taken after m (1 - clock_ppb 1e-9) nominal ADC periods, so pilot k, at n_k / 2048 of
+    the ADC rate, stands at n_k m / 2048 - n_k m clock_ppb 1e-9 / 2048 turns. Both parts are counted in
+    2^-16 turn, the second rounded half away from zero, and each pilot is looked up in the cosine table.
+    The sum is rounded to the ADC LSB.
+    """
+    table = cosine_table(amplitude)
+    samples = np.arange(2 * lines, dtype=np.int64)
+    steps = COSINE_POINTS // 2048
+    total = np.zeros(2 * lines, dtype=np.int64)
+    for b in bins:
+        number = 512 + b
+        nominal = (number * samples % 2048) * steps
+        offset = (number * samples * abs(clock_ppb) * steps + 500_000_000) // 1_000_000_000
+        if clock_ppb > 0:
+            offset = -offset
+        total += table[(nominal + offset) % COSINE_POINTS]
+    quantized = (total + (1 << (COSINE_FRACTION_BITS - 1))) >> COSINE_FRACTION_BITS
+    assert quantized.max() <= ADC_MAX and quantized.min() >= ADC_MIN
     return quantized[0::2], quantized[1::2]
 
 
@@ -409,13 +467,12 @@ def write_expect(directory, updates, note):
     write_lines(os.path.join(directory, "expect.hex"), lines)
 
 
-def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
-    """Updates of the unit models chained as the bench runs them.
+def chained_windows(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
+    """Extractor windows of the unit models chained as the bench runs them, as tracker.run takes them.
 
     The vectors finish both swaps before the FFT delivers its first window, so every window is
     captured with a live bank. schedule, where given, lists (first extractor window, entries) for
-    the banks that swaps bring in. The window field is the overlap buffer's window number (hops w-1
-    and w), counted from the reset.
+    the banks that swaps bring in.
 
     With h_resets, a window is lost when it holds an invalid sample, when the clk_h domain is in
     reset while the window is read or in the FFT (from the write of sample 0 of its newer hop to the
@@ -451,7 +508,15 @@ def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, sc
         pilots[number] = (extractor.extract_window(bins_i, bins_q, bank, number), all(window_valid))
     while pilots and pilots[-1] is None:
         pilots.pop()
-    pilots = [window if window is not None else (None, False) for window in pilots]
+    return [window if window is not None else (None, False) for window in pilots]
+
+
+def chained_updates(sample0, sample1, words, windows, start=0, kind=KIND_ALL, schedule=None, h_resets=()):
+    """Updates of the unit models chained as the bench runs them, with the registers of the word list.
+
+    The window field is the overlap buffer's window number (hops w-1 and w), counted from the reset.
+    """
+    pilots = chained_windows(sample0, sample1, words, windows, start, kind, schedule, h_resets)
     return [(update[0] + 1,) + tuple(update[1:]) for update in tracker.run(pilots, register_words(words))]
 
 
@@ -668,6 +733,86 @@ def staggered(offset_ns):
                  f"rst_q_n and rst_h_n; windows count from each rst_q_n release")
 
 
+def emit_offset(name, words, note, table, clock_ppb, values=None):
+    """A folder for a run whose ADC stream the bench synthesizes: comb.hex in place of adc.hex.
+
+    comb.hex holds the amplitude of each pilot and the clock offset in ppb. The pilots stand at the bins
+    of table_a.hex.
+    """
+    directory = os.path.join(OUTPUT, name)
+    for stale in ("adc.hex", "expect.hex"):
+        if os.path.exists(os.path.join(directory, stale)):
+            os.remove(os.path.join(directory, stale))
+    write_cfg(directory, words, note)
+    write_words(directory, "registers.hex", values or tracker.REGISTER_RESET, "registers 0 to 14")
+    write_words(directory, "reset_registers.hex", tracker.REGISTER_RESET, "reset values of registers 0 to 14")
+    write_words(directory, "table_a.hex", [table_entry(p, w) for p, w in table],
+                "table_a: 32 entries, position and weight")
+    write_words(directory, "comb.hex", [SPREAD_AMPLITUDE, clock_ppb],
+                f"{note}: pilot amplitude in ADC LSB, clock offset in ppb")
+
+
+def sign():
+    """A slow and a fast sample clock, with the frequency term alone at its reset gain.
+
+    No words are expected from the model: the bench checks the sign of the DCO correction against the
+    clock offset.
+    """
+    table = table_of(SPREAD_BINS)
+    values = list(tracker.REGISTER_RESET)
+    values[tracker.DCO_GAIN] = 0x0000_4000
+    words = register_write(tracker.DCO_GAIN, [values[tracker.DCO_GAIN]]) + table_write(0, table) + swap()
+    for name, clock_ppb in (("sign_slow", -SIGN_OFFSET_PPB), ("sign_fast", SIGN_OFFSET_PPB)):
+        note = f"32 pilots at bins -124 to +124, in phase, clock {clock_ppb:+d} ppb"
+        emit_offset(name, words, note, table, clock_ppb, values)
+
+
+def sweep_registers(gain, shifts):
+    values = list(tracker.REGISTER_RESET)
+    values[tracker.DCO_GAIN] = gain
+    frequency_shift, phase_shift = shifts
+    values[tracker.CONTROL] &= ~(0x3FF << 16)
+    values[tracker.CONTROL] |= (frequency_shift << 16) | (phase_shift << 21)
+    return values
+
+
+def register_sweep():
+    """Tracking at a constant clock offset, and the DCO word of each update for every DCO_GAIN and CONTROL value.
+
+    The filter state does not depend on these two registers while LOST_WINDOWS and RETURN_WINDOWS stay 4,
+    so one set of windows serves every combination. Each line of dco.hex is the window, the state and
+    the 16 DCO words, DCO_GAIN value (in SWEEP_GAINS order) major. The LO words follow from the DCO word.
+    """
+    table = table_of(SPREAD_BINS)
+    words = table_write(0, table) + swap()
+    lines = HOP_CLK_S * (SWEEP_WINDOWS + 2) + 400
+    sample0, sample1 = synthesize_offset(lines, SPREAD_BINS, SWEEP_OFFSET_PPB)
+    pilots = chained_windows(sample0, sample1, words, SWEEP_WINDOWS)
+    runs = [[tracker.run(pilots, sweep_registers(gain, shifts)) for shifts in SWEEP_SHIFTS] for gain in SWEEP_GAINS]
+
+    updates = runs[0][0]
+    assert len(updates) >= SWEEP_FIRST_UPDATE + SWEEP_UPDATES
+    rows = []
+    for index, update in enumerate(updates):
+        dco = [[runs[g][s][index][1] for s in range(4)] for g in range(4)]
+        assert all(runs[g][s][index][0] == update[0] for g in range(4) for s in range(4))
+        if index >= SWEEP_FIRST_UPDATE:
+            # Every mixed value must show: neither whole value of a register may give its DCO word.
+            # The LO scales show while the correction is not zero.
+            for whole in range(2):
+                assert len({dco[g][whole] for g in range(4)}) == 4
+                assert len({dco[whole][s] for s in range(4)}) == 4
+                for other in range(2):
+                    assert dco[whole][other] != tracker.REGISTER_RESET[tracker.DCO_BASE]
+        rows.append([update[0] + 1, update[6]] + [dco[g][s] for g in range(4) for s in range(4)])
+
+    note = f"32 pilots at bins -124 to +124, in phase, clock {SWEEP_OFFSET_PPB:+d} ppb"
+    emit_offset("register_sweep", words, note, table, SWEEP_OFFSET_PPB)
+    write_lines(os.path.join(OUTPUT, "register_sweep", "dco.hex"),
+                [f"// {note}", "// window status, then out_dco for each DCO_GAIN and CONTROL value"]
+                + [" ".join(f"{value & 0xFFFFFFFF:08x}" for value in row) for row in rows])
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -678,6 +823,8 @@ def main():
     config(offset_ns)
     restart(offset_ns)
     staggered(offset_ns)
+    sign()
+    register_sweep()
 
 
 if __name__ == "__main__":

@@ -24,9 +24,12 @@ module beacon_cru_tb;
   localparam int OP_TABLE_WRITE = 2;
   localparam int OP_SWAP = 3;
   localparam int STATUS_CLEAR = 15;
+  localparam int CONTROL = 0;
   localparam int DCO_BASE = 7;
+  localparam int DCO_GAIN = 8;
   localparam int LO_BASE = 9;
   localparam int LO_SCALE = 13;
+  localparam int WINDOW_PERIODS = 512;      // sample periods T per window
 
   // BENCH SIZES
   localparam int ADC_DEPTH = 65536;
@@ -46,6 +49,32 @@ module beacon_cru_tb;
   localparam int KIND_H = 2;
   localparam int KIND_Q = 4;
   localparam int KIND_ALL = 7;
+
+  // SYNTHESIZED COMB
+  localparam int COSINE_POINTS = 65536;     // one turn
+  localparam int COSINE_FRACTION_BITS = 4;  // table entries carry the ADC LSB times 16
+  localparam real PI = 3.141592653589793;
+
+  // SIGN RUN
+  localparam int SIGN_FREQUENCY_UPDATE = 48;          // update, counted from the acquisition, that is judged
+  localparam int SIGN_PHASE_UPDATES = 24;             // updates over which the phase term is followed
+  localparam logic [31:0] PHASE_ONLY_GAIN = 32'h4000_0000;
+  localparam real PHASE_LSB_PER_T = 8192.0;           // phase term per sample period, reset phase gain and shift
+
+  // REGISTER SWEEP
+  localparam int SWEEP_DEPTH = 8192;
+  localparam int SWEEP_FIELDS = 18;         // window, state, out_dco for 4 DCO_GAIN by 4 CONTROL values
+  localparam int SWEEP_FIRST_UPDATE = 8;    // counted from the acquisition, which is update 0
+  localparam int SWEEP_OFFSETS = 25;        // the registers change 0 to 24 clk_q edges before out_valid rises
+  localparam int SWEEP_STEPS = 8 * SWEEP_OFFSETS;
+  localparam int SWEEP_TAIL = 4;
+  localparam int SWEEP_REGISTERS [4] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1};
+  // reset value, new value, reset frequency part with new phase part, and the reverse
+  localparam logic [31:0] SWEEP_GAINS [4] = '{32'h4000_4000, 32'h1000_C000, 32'h1000_4000, 32'h4000_C000};
+  // CONTROL as {HOLD_DRIFT, PHASE_SHIFT, FREQUENCY_SHIFT, RETURN_WINDOWS, LOST_WINDOWS}, in the same order
+  localparam logic [31:0] SWEEP_CONTROLS [4] = '{{6'd0, 5'd23, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd17, 5'd20, 8'd4, 8'd4},
+                                                 {6'd0, 5'd17, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd23, 5'd20, 8'd4, 8'd4}};
+  localparam logic [31:0] SWEEP_SCALE = 32'h3000_2000;
 
   // PORTS
   logic        clk_s = 1'b0;
@@ -129,6 +158,9 @@ module beacon_cru_tb;
   int          expect_lines;
   int          restart_lines;
   bit          adc_loop;
+  logic [31:0] sweep_memory [SWEEP_DEPTH];
+  int          sweep_lines;
+  string       parts [$];          // vector folders, one per part of the run
 
   typedef struct packed {
     longint      earliest;
@@ -224,6 +256,29 @@ module beacon_cru_tb;
   int     restart_left = 0;
   longint restart_compared = 0;
 
+  // SYNTHESIZED COMB
+  bit     synthesized = 1'b0;        // the stream comes from comb.hex and the table, not from adc.hex
+  int     comb_amplitude;
+  longint clock_ppb;                 // sample clock offset, negative for a slow clock
+  longint pilot_numbers [32];        // 512 + signed bin
+  int     cosine [COSINE_POINTS];
+  int     cosine_amplitude = 0;
+
+  // LAST UPDATE
+  logic [31:0] update_dco;
+  logic [31:0] update_lo [4];
+
+  // REGISTER SWEEP STATE
+  bit          sweep_active = 1'b0;
+  logic [31:0] sweep_values [4];     // values that every update must use while no write is open
+  int          sweep_slot = -1;      // register written before the next update, -1 for none
+  logic [31:0] sweep_written;
+  int          sweep_offset;
+  longint      sweep_accept_q;       // planned clk_q edge of the data word's transfer
+  longint      sweep_checked = 0;
+  longint      sweep_writes = 0;
+  longint      sweep_mixed = 0;
+
   // RESETS
   bit     in_reset_q;
   int     reset_count = 0;
@@ -260,7 +315,7 @@ module beacon_cru_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("SUMMARY test=%s vectors=%s seed=%0d", test_name, vector_name, seed);
+    $display("SUMMARY test=%s vectors=%s seed=%0d", test_name, part_names(), seed);
     $display("SUMMARY clk_q cycles %0d, resets %0d, link words accepted %0d, swaps %0d", q_edges, reset_count,
              cfg_accepted, swap_effects);
     $display("SUMMARY updates %0d, compared with the model %0d and after releases %0d, output relation checked %0d",
@@ -280,6 +335,14 @@ module beacon_cru_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  function automatic string part_names();
+    string names;
+    names = "";
+    foreach (parts[i])
+      names = i == 0 ? parts[i] : {names, ",", parts[i]};
+    return names;
+  endfunction
 
   // VECTOR LOADING
   task automatic load_words(input string name, output logic [31:0] words [32], input int count);
@@ -304,7 +367,17 @@ module beacon_cru_tb;
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expect_memory[i] = 32'hFFFF_FFFF;
     vector_path = {"tests/cases/bench/", vector_name};
-    $readmemh({vector_path, "/adc.hex"}, adc_memory);
+    synthesized = 1'b0;
+    table_file = $fopen({vector_path, "/comb.hex"}, "r");
+    if (table_file != 0) begin
+      $fclose(table_file);
+      load_words("comb.hex", words, 2);
+      synthesized = 1'b1;
+      comb_amplitude = int'(words[0]);
+      clock_ppb = longint'(signed'(words[1]));
+    end else begin
+      $readmemh({vector_path, "/adc.hex"}, adc_memory);
+    end
     $readmemh({vector_path, "/cfg.hex"}, cfg_memory);
     adc_lines = 0;
     while (adc_lines < ADC_DEPTH && adc_memory[adc_lines] != 32'hFFFF_FFFF)
@@ -320,6 +393,11 @@ module beacon_cru_tb;
     for (int i = 0; i < 15; i++)
       register_resets[i] = words[i];
     load_words("table_a.hex", table_a, 32);
+    if (synthesized) begin
+      for (int i = 0; i < 32; i++)
+        pilot_numbers[i] = 512 + longint'(signed'(table_a[i][7:0]));
+      build_cosine(comb_amplitude);
+    end
     table_file = $fopen({vector_path, "/table_b.hex"}, "r");
     if (table_file != 0) begin
       $fclose(table_file);
@@ -347,6 +425,21 @@ module beacon_cru_tb;
              && restart_memory[RESTART_FIELDS * restart_lines] != 32'hFFFF_FFFF)
         restart_lines++;
     end
+    sweep_lines = 0;
+    expect_file = $fopen({vector_path, "/dco.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      for (int i = 0; i < SWEEP_DEPTH; i++)
+        sweep_memory[i] = 32'hFFFF_FFFF;
+      $readmemh({vector_path, "/dco.hex"}, sweep_memory);
+      while (SWEEP_FIELDS * sweep_lines < SWEEP_DEPTH && sweep_memory[SWEEP_FIELDS * sweep_lines] != 32'hFFFF_FFFF)
+        sweep_lines++;
+    end
+    stagger_q_fall = STAGGER_Q_LINE;
+    stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
+    stagger_h_fall = STAGGER_H_FALL;
+    stagger_h_rise = STAGGER_H_RISE;
+    placement_lines.delete();
     expect_file = $fopen({vector_path, "/resets.hex"}, "r");
     if (expect_file != 0) begin
       $fclose(expect_file);
@@ -358,10 +451,29 @@ module beacon_cru_tb;
           fail("resets.hex holds a pulse below its minimum");
       end
     end
-    if (adc_lines == 0)
+    if (synthesized)
+      $display("VECTORS %s: comb of %0d LSB per pilot, clock %0d ppb, %0d link words, %0d sweep updates",
+               vector_path, comb_amplitude, clock_ppb, cfg_lines, sweep_lines);
+    else if (adc_lines == 0)
       fail({"no ADC vectors in ", vector_path});
-    $display("VECTORS %s: %0d ADC lines, %0d link words, %0d expected updates", vector_path, adc_lines, cfg_lines,
-             expect_lines);
+    else
+      $display("VECTORS %s: %0d ADC lines, %0d link words, %0d expected updates", vector_path, adc_lines,
+               cfg_lines, expect_lines);
+  endtask
+
+  // The table rounds half away from zero, as model/gen_vectors.py does.
+  task automatic build_cosine(input int amplitude);
+    real value;
+    if (amplitude == cosine_amplitude)
+      return;
+    cosine_amplitude = amplitude;
+    for (int i = 0; i < COSINE_POINTS; i++) begin
+      value = real'(amplitude * (1 << COSINE_FRACTION_BITS)) * $cos(2.0 * PI * i / COSINE_POINTS);
+      if (value >= 0.0)
+        cosine[i] = int'($floor(value + 0.5));
+      else
+        cosine[i] = -int'($floor(0.5 - value));
+    end
   endtask
 
   // PACKETS
@@ -472,10 +584,38 @@ module beacon_cru_tb;
   endtask
 
   // ADC DRIVE
+  // Pilot k stands at (512 + bin) / 2048 of the ADC rate, and ADC sample m is taken after m (1 - clock_ppb 1e-9)
+  // nominal periods. Phases count in 2^-16 turn, with the offset part rounded half away from zero, so that
+  // model/gen_vectors.py makes the same stream.
+  function automatic logic [11:0] comb_sample(input longint sample);
+    longint steps;
+    longint nominal;
+    longint offset;
+    longint total;
+    steps = COSINE_POINTS / 2048;
+    total = 0;
+    for (int k = 0; k < 32; k++) begin
+      nominal = (pilot_numbers[k] * sample % 2048) * steps;
+      offset = (pilot_numbers[k] * sample * (clock_ppb < 0 ? -clock_ppb : clock_ppb) * steps + 500_000_000)
+               / 1_000_000_000;
+      if (clock_ppb > 0)
+        offset = -offset;
+      total += longint'(cosine[int'((nominal + offset) & (COSINE_POINTS - 1))]);
+    end
+    total = (total + (1 << (COSINE_FRACTION_BITS - 1))) >>> COSINE_FRACTION_BITS;
+    return total[11:0];
+  endfunction
+
   task automatic drive_adc();
     logic [31:0] line;
     if (!streaming)
       return;
+    if (synthesized) begin
+      adc_sample0 = comb_sample(2 * stream_index);
+      adc_sample1 = comb_sample(2 * stream_index + 1);
+      stream_index++;
+      return;
+    end
     if (stream_index >= adc_lines && !adc_loop) begin
       fail("ADC vectors ran out");
       finish_run();
@@ -709,8 +849,12 @@ module beacon_cru_tb;
         fail($sformatf("%0d clk_q cycles between updates, a window was not one hop", interval));
     end
     last_update_q = q_edges;
+    update_dco = pre_dco;
+    update_lo = pre_lo;
 
     check_output_relation();
+    if (sweep_active)
+      check_sweep_update();
 
     // window of this update, and the overlap write of its last sample
     if (expect_active && expect_index < expect_lines)
@@ -766,29 +910,153 @@ module beacon_cru_tb;
   endfunction
 
   // The output unit adds the correction to DCO_BASE, and to each LO base scaled by its LO_SCALE field.
-  task automatic check_output_relation();
+  function automatic logic [31:0] lo_word(input int index, input logic [31:0] dco, input logic [31:0] scales);
     logic signed [31:0] correction;
     logic signed [15:0] scale;
     logic signed [63:0] product;
     logic signed [63:0] scaled;
+    correction = dco - shadow[DCO_BASE];
+    scale = scales[16 * (index % 2) +: 16];
+    product = 64'(correction) * 64'(scale);
+    scaled = product >>> 12;
+    if (scaled > 64'sh7FFF_FFFF)
+      scaled = 64'sh7FFF_FFFF;
+    if (scaled < -64'sh8000_0000)
+      scaled = -64'sh8000_0000;
+    return shadow[LO_BASE + index] + scaled[31:0];
+  endfunction
+
+  task automatic check_output_relation();
     logic [31:0] expected;
     if (q_edges - register_write_q < 40)
       return;
-    correction = pre_dco - shadow[DCO_BASE];
     for (int i = 0; i < 4; i++) begin
-      scale = shadow[LO_SCALE + i / 2][16 * (i % 2) +: 16];
-      product = 64'(correction) * 64'(scale);
-      scaled = product >>> 12;
-      if (scaled > 64'sh7FFF_FFFF)
-        scaled = 64'sh7FFF_FFFF;
-      if (scaled < -64'sh8000_0000)
-        scaled = -64'sh8000_0000;
-      expected = shadow[LO_BASE + i] + scaled[31:0];
+      expected = lo_word(i, pre_dco, shadow[LO_SCALE + i / 2]);
       if (pre_lo[i] !== expected)
         fail($sformatf("out_lo%0d %h, expected %h from out_dco %h and the registers", i, pre_lo[i], expected,
                        pre_dco));
     end
     relation_checked++;
+  endtask
+
+  // REGISTER SWEEP CHECKS
+  // The DCO word of a row of dco.hex for one DCO_GAIN and one CONTROL value, each one of the four listed.
+  function automatic logic [31:0] sweep_dco(input int row, input logic [31:0] gain, input logic [31:0] control);
+    int gain_code;
+    int control_code;
+    gain_code = 0;
+    control_code = 0;
+    for (int code = 0; code < 4; code++) begin
+      if (SWEEP_GAINS[code] == gain)
+        gain_code = code;
+      if (SWEEP_CONTROLS[code] == control)
+        control_code = code;
+    end
+    return sweep_memory[SWEEP_FIELDS * row + 2 + 4 * gain_code + control_code];
+  endfunction
+
+  function automatic string words_text();
+    return $sformatf("dco %h lo %h %h %h %h", pre_dco, pre_lo[0], pre_lo[1], pre_lo[2], pre_lo[3]);
+  endfunction
+
+  function automatic string sweep_words_text(input int row, input logic [31:0] values [4]);
+    logic [31:0] dco;
+    dco = sweep_dco(row, values[0], values[1]);
+    return $sformatf("dco %h lo %h %h %h %h", dco, lo_word(0, dco, values[2]), lo_word(1, dco, values[2]),
+                     lo_word(2, dco, values[3]), lo_word(3, dco, values[3]));
+  endfunction
+
+  function automatic bit sweep_words_match(input int row, input logic [31:0] values [4]);
+    logic [31:0] dco;
+    dco = sweep_dco(row, values[0], values[1]);
+    if (pre_dco !== dco)
+      return 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (pre_lo[i] !== lo_word(i, dco, values[2 + i / 2]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string side(input bit from_before);
+    return from_before ? "from before the write" : "from after it";
+  endfunction
+
+  // Which parts of the register the words were formed with, where a known mixture explains them.
+  function automatic string sweep_diagnosis(input int row, input logic [31:0] held [4]);
+    logic [31:0] values [4];
+    logic [31:0] mixed;
+    string text;
+    text = "no known mixture";
+    if (sweep_slot < 2) begin
+      for (int code = 2; code < 4; code++) begin
+        values = held;
+        mixed = sweep_slot == 0 ? SWEEP_GAINS[code] : SWEEP_CONTROLS[code];
+        values[sweep_slot] = mixed;
+        if (pre_dco !== sweep_dco(row, values[0], values[1]))
+          continue;
+        if (sweep_slot == 0)
+          text = $sformatf("frequency gain %h %s, phase gain %h %s", mixed[15:0], side(mixed[15:0] == held[0][15:0]),
+                           mixed[31:16], side(mixed[31:16] == held[0][31:16]));
+        else
+          text = $sformatf("frequency shift %0d %s, phase shift %0d %s", mixed[20:16],
+                           side(mixed[20:16] == held[1][20:16]), mixed[25:21], side(mixed[25:21] == held[1][25:21]));
+      end
+    end else begin
+      text = "";
+      for (int i = 2 * (sweep_slot - 2); i < 2 * (sweep_slot - 2) + 2; i++) begin
+        if (pre_lo[i] === lo_word(i, pre_dco, held[sweep_slot]))
+          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b1))};
+        else if (pre_lo[i] === lo_word(i, pre_dco, sweep_written))
+          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b0))};
+        else
+          text = {text, $sformatf("out_lo%0d neither scale", i)};
+        if (i % 2 == 0)
+          text = {text, ", "};
+      end
+    end
+    return text;
+  endfunction
+
+  // Every update must use the whole value of each register from before or from after the write in front of
+  // it, and the value after a write from the next update on.
+  task automatic check_sweep_update();
+    int row;
+    int edges_before;
+    logic [31:0] held [4];
+    logic [31:0] written [4];
+    bit whole;
+    row = int'(updates_since_reset) - 1;
+    if (row >= sweep_lines) begin
+      fail($sformatf("update %0d is past the %0d rows of dco.hex", row, sweep_lines));
+      return;
+    end
+    if (pre_status[1:0] !== sweep_memory[SWEEP_FIELDS * row + 1][1:0])
+      fail($sformatf("update %0d has state %0d, the model %0d", row, pre_status[1:0],
+                     sweep_memory[SWEEP_FIELDS * row + 1][1:0]));
+    held = sweep_values;
+    written = sweep_values;
+    if (sweep_slot >= 0)
+      written[sweep_slot] = sweep_written;
+    whole = sweep_words_match(row, held) || (sweep_slot >= 0 && sweep_words_match(row, written));
+    if (sweep_slot >= 0) begin
+      sweep_writes++;
+      edges_before = int'(q_edges - register_write_q) - 2;
+      if (register_write_q != sweep_accept_q || edges_before != sweep_offset)
+        fail($sformatf("register %0d written on clk_q edge %0d, %0d edges before out_valid, planned for edge %0d, %0d before",
+                       SWEEP_REGISTERS[sweep_slot], register_write_q, edges_before, sweep_accept_q, sweep_offset));
+      if (!whole) begin
+        sweep_mixed++;
+        fail($sformatf("update %0d: register %0d %h -> %h changing %0d clk_q edges before out_valid gives %s; %s before the write, %s after it; %s",
+                       row, SWEEP_REGISTERS[sweep_slot], held[sweep_slot], sweep_written, edges_before, words_text(),
+                       sweep_words_text(row, held), sweep_words_text(row, written), sweep_diagnosis(row, held)));
+      end
+    end else if (!whole) begin
+      fail($sformatf("update %0d with no write open gives %s; %s expected", row, words_text(),
+                     sweep_words_text(row, held)));
+    end
+    sweep_values = written;
+    sweep_slot = -1;
+    sweep_checked++;
   endtask
 
   task automatic compare_update(input longint index);
@@ -870,6 +1138,16 @@ module beacon_cru_tb;
       fail($sformatf("%s: state %0d after %0d clk_q cycles, expected %0d", what, state_now, limit_q, wanted));
   endtask
 
+  task automatic wait_updates_since_reset(input longint count, input longint limit_q);
+    longint target;
+    target = q_edges + limit_q;
+    while (updates_since_reset < count && q_edges < target)
+      @(cycle_done);
+    if (updates_since_reset < count)
+      fail($sformatf("%0d updates since the reset after %0d clk_q cycles, expected %0d", updates_since_reset,
+                     limit_q, count));
+  endtask
+
   task automatic wait_updates(input longint count, input longint limit_q);
     longint target;
     longint wanted;
@@ -939,10 +1217,21 @@ module beacon_cru_tb;
     release_resets();
   endtask
 
-  // The start state is not judged until the block reset has asserted and released.
-  task automatic power_up();
+  // Every part of a run starts with a reset of all domains, and the first one is the power-up. The start
+  // state is not judged until that reset has asserted. Line 0 of the part's stream meets the first clk_q
+  // edge after the release.
+  task automatic start_part();
+    expect_active = 1'b0;
+    exact_cadence = 1'b0;
+    sweep_active = 1'b0;
     wait_s(8 + $urandom_range(0, 7));
     assert_resets(KIND_ALL);
+    streaming = 1'b0;
+    cfg_queue.delete();
+    load_vectors();
+    reset_shadow();
+    expect_index = 0;
+    $display("PART %s", vector_name);
     wait_s(4);
     judged = 1'b1;
     wait_s(RESET_MIN_S + RESET_MIN_Q + 4);
@@ -1266,6 +1555,108 @@ module beacon_cru_tb;
       fail("no tracking after the staggered resets");
   endtask
 
+  // SIGN OF THE CORRECTION
+  // A slow sample clock must raise the DCO word and a fast one lower it. With the frequency term alone at its
+  // reset gain and shift the correction tends to the clock offset in 2^-32 of the sample frequency. The phase
+  // term alone then follows the timing error, which moves by the offset times WINDOW_PERIODS T per update.
+  // Half of each figure is required, with the sign of a slow clock's correction positive.
+  task automatic run_sign();
+    real direction;
+    real expected;
+    real minimum;
+    logic signed [31:0] correction;
+    logic signed [31:0] start_correction;
+    logic signed [31:0] lo_change;
+    logic signed [15:0] scale;
+
+    direction = clock_ppb < 0 ? 1.0 : -1.0;
+    queue_file_words();
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+
+    // frequency term alone
+    wait_updates_since_reset(SIGN_FREQUENCY_UPDATE + 1, (SIGN_FREQUENCY_UPDATE + 2) * HOP);
+    expected = -real'(clock_ppb) * 1.0e-9 * 2.0 ** 32;
+    minimum = 0.5 * direction * expected;
+    correction = update_dco - shadow[DCO_BASE];
+    $display("SIGN clock %0d ppb, frequency term alone: DCO correction %0d LSB at update %0d, %0.0f expected",
+             clock_ppb, correction, SIGN_FREQUENCY_UPDATE, expected);
+    if (direction * real'(correction) < minimum)
+      fail($sformatf("clock %0d ppb: DCO correction %0d LSB at update %0d, expected %s%0.0f or beyond", clock_ppb,
+                     correction, SIGN_FREQUENCY_UPDATE, direction > 0.0 ? "+" : "-", minimum));
+    for (int i = 0; i < 4; i++) begin
+      lo_change = update_lo[i] - shadow[LO_BASE + i];
+      scale = shadow[LO_SCALE + i / 2][16 * (i % 2) +: 16];
+      if (direction * real'(lo_change) < minimum * real'(scale) / 4096.0)
+        fail($sformatf("clock %0d ppb: out_lo%0d moved %0d LSB at update %0d with scale %h, expected %s%0.0f or beyond",
+                       clock_ppb, i, lo_change, SIGN_FREQUENCY_UPDATE, scale, direction > 0.0 ? "+" : "-",
+                       minimum * real'(scale) / 4096.0));
+    end
+
+    // phase term alone, from the update after the write takes effect
+    queue_word(header(OP_REG_WRITE, 1, DCO_GAIN), 1'b1, 1'b0);
+    queue_word(PHASE_ONLY_GAIN, 1'b0, 1'b1);
+    wait_queue_empty(2 * HOP);
+    wait_updates(2, 3 * HOP);
+    start_correction = update_dco - shadow[DCO_BASE];
+    wait_updates(SIGN_PHASE_UPDATES, (SIGN_PHASE_UPDATES + 1) * HOP);
+    correction = update_dco - shadow[DCO_BASE];
+    expected = -real'(clock_ppb) * 1.0e-9 * WINDOW_PERIODS * PHASE_LSB_PER_T * SIGN_PHASE_UPDATES;
+    minimum = 0.5 * direction * expected;
+    $display("SIGN clock %0d ppb, phase term alone: DCO correction moved %0d LSB over %0d updates, %0.0f expected",
+             clock_ppb, correction - start_correction, SIGN_PHASE_UPDATES, expected);
+    if (direction * real'(correction - start_correction) < minimum)
+      fail($sformatf("clock %0d ppb: phase term moved %0d LSB over %0d updates, expected %s%0.0f or beyond", clock_ppb,
+                     correction - start_correction, SIGN_PHASE_UPDATES, direction > 0.0 ? "+" : "-", minimum));
+  endtask
+
+  // REGISTER WRITES AROUND AN UPDATE
+  // Before each update from SWEEP_FIRST_UPDATE on, one of DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 is
+  // written in turn, so that the register changes 0 to SWEEP_OFFSETS - 1 clk_q edges before out_valid rises.
+  // Each register goes to its new value and back at every one of those edges. The words of every update are
+  // checked against dco.hex and the LO rule.
+  task automatic run_register_sweep();
+    int slot;
+    int write;
+    if (sweep_lines < SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL)
+      fail($sformatf("dco.hex holds %0d updates, too few for the sweep", sweep_lines));
+    for (int i = 0; i < 4; i++)
+      sweep_values[i] = register_resets[SWEEP_REGISTERS[i]];
+    sweep_slot = -1;
+    sweep_active = 1'b1;
+    queue_file_words();
+    wait_queue_empty(8 * HOP);
+    wait_state(STATE_TRACKING, 16 * HOP, "acquisition");
+    exact_cadence = 1'b1;
+
+    // The data word is taken on edge A and the register changes on A + 1, with the link otherwise idle.
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait_updates_since_reset(SWEEP_FIRST_UPDATE + step, (SWEEP_FIRST_UPDATE + 1) * HOP);
+      slot = step % 4;
+      write = step / 4;
+      sweep_offset = write / 2;
+      if (write % 2 == 1)
+        sweep_written = register_resets[SWEEP_REGISTERS[slot]];
+      else if (slot == 0)
+        sweep_written = SWEEP_GAINS[1];
+      else if (slot == 1)
+        sweep_written = SWEEP_CONTROLS[1];
+      else
+        sweep_written = SWEEP_SCALE;
+      sweep_accept_q = q_edges + HOP - 2 - sweep_offset;
+      queue_word(header(OP_REG_WRITE, 1, SWEEP_REGISTERS[slot]), 1'b1, 1'b0, sweep_accept_q - 2);
+      queue_word(sweep_written, 1'b0, 1'b1, sweep_accept_q - 1);
+      sweep_slot = slot;
+    end
+    wait_updates_since_reset(SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL, (SWEEP_TAIL + 2) * HOP);
+    sweep_active = 1'b0;
+    $display("SWEEP %0d updates checked, %0d around a register write, %0d of them with a mixed register",
+             sweep_checked, sweep_writes, sweep_mixed);
+    if (sweep_writes != SWEEP_STEPS)
+      fail($sformatf("%0d of %0d sweep writes checked", sweep_writes, SWEEP_STEPS));
+  endtask
+
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
   // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
   // reset values after each release.
@@ -1369,31 +1760,39 @@ module beacon_cru_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("vectors=%s", vector_name)) begin
-      vector_name = test_name;
-      if (test_name == "reset" || test_name == "alignment" || test_name == "idle")
-        vector_name = "periodic";
-    end
+    if ($value$plusargs("vectors=%s", vector_name))
+      parts.push_back(vector_name);
+    else
+      case (test_name)
+        "reset", "alignment", "idle": parts = '{"periodic"};
+        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps"};
+        "sign": parts = '{"sign_slow", "sign_fast"};
+        default: parts = '{test_name};
+      endcase
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
     trace_words = $test$plusargs("trace");
     adc_loop = test_name != "workload" && test_name != "holdover";
-    load_vectors();
-    power_up();
 
-    case (test_name)
-      "workload": run_workload();
-      "acquire": run_acquire();
-      "holdover": run_holdover();
-      "config": run_config();
-      "reset": run_reset();
-      "alignment": run_alignment();
-      "idle": run_idle();
-      "restart": run_restart();
-      "staggered": run_staggered();
-      default: fail({"unknown test ", test_name});
-    endcase
+    for (int part = 0; part < parts.size() && !finished; part++) begin
+      vector_name = parts[part];
+      start_part();
+      case (test_name)
+        "workload": run_workload();
+        "acquire": run_acquire();
+        "holdover": run_holdover();
+        "config": run_config();
+        "reset": run_reset();
+        "alignment": run_alignment();
+        "idle": run_idle();
+        "restart": run_restart();
+        "staggered": run_staggered();
+        "sign": run_sign();
+        "register_sweep": run_register_sweep();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 
