@@ -83,14 +83,12 @@ STAGGER_H_RISE = 6524
 STAGGER_UPDATES = 6
 
 # Placements where a count of hops from the first window captured after the rst_q_n release gives another
-# parity than hop 0 of the new count, as (folder, rst_q_n fall, rst_q_n rise, rst_h_n fall, rst_h_n rise) in
-# the staggered run's lines. Each four lines of rst_h_n move the new windows one clk_q cycle later, and the
+# parity than hop 0 of the new count, as (rst_q_n fall, rst_q_n rise, rst_h_n fall, rst_h_n rise) in the
+# staggered run's lines. Each four lines of rst_h_n move the new windows one clk_q cycle later, and the
 # hold cases place window 0 of the new count 384, 451, 511 and 640 cycles after the window left in the FFT.
-# In odd_first rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
-# hop 0, so window 1 is the first whole window of the count.
-# Window parity placements, run after the staggered one in the same stream, each STAGGER_SPACING lines after
-# the one before it: rst_h_n released 384, 451, 511 and 640 clk_q cycles after rst_q_n, and a long rst_q_n
-# that ends with the first window in the FFT of odd parity. Lines are given for the first slot.
+# In the last one rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
+# hop 0, so window 1 is the first whole window of the count. The staggered run takes them after its own
+# placement, each STAGGER_SPACING lines after the one before, and the lines here are those of the first slot.
 PARITY_PLACEMENTS = (
     (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6660),
     (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6928),
