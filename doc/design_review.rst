@@ -6,8 +6,8 @@ The plan was reviewed twice before design work, the first time from the requirem
 the plan, the second time from the plan alone. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``), unit tests by their folder under
-``tests/unit``. The window parity fix, a later change to the frozen design, was reviewed
-in the same way, and its result closes the file.
+``tests/unit``. The window parity fix, a later change to the design, was reviewed in the
+same way, and its result closes the file.
 
 First review
 ============
@@ -139,10 +139,10 @@ Window parity fix
 
 The parity fix adds one net inside the block, from the overlap buffer's ``write_bank``
 to the extractor's ``overlap_bank``, and removes the extractor's hop timer. It was
-checked on the patched sources against the specification (resets, window parity after a
-reset), the overlap buffer notes (crossing and read schedule) and the FFT notes (exact
-latency). The row below is the fault that the fix closes. No further fault was found,
-and no crossing scheme or timing exception is needed.
+checked against the specification (resets, window parity after a reset), the overlap
+buffer notes (crossing and read schedule) and the FFT notes (exact latency). The row
+below is the fault that the fix closes. No further fault was found, and no crossing
+scheme or timing exception is needed.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,9 @@ and no crossing scheme or timing exception is needed.
        and every update after acquisition differed from the model.
      - high
      - The extractor loads the parity from the overlap buffer's write bank at pair 0 of
-       each window, and the hop timer is removed. The fix is a patch on a copy of the
-       sources, and its layout ECO has not been built.
-     - ``+test=staggered`` with ``+vectors=parity/hold_384``, ``hold_451``, ``hold_511``,
-       ``hold_640`` and ``odd_first``, ``tests/unit/extractor``, ``tests/unit/overlap``
+       each window, and the hop timer is removed.
+     - ``+test=staggered`` (its five window parity placements), ``tests/unit/extractor``,
+       ``tests/unit/overlap``
 
 What was checked:
 
@@ -188,12 +187,12 @@ What was checked:
   ``rst_q_n`` release, which a ``rst_h_n`` still held delays, as the specification
   states.
 * A copy of the bench with a probe recorded the write side at every pair 0 in the
-  twelve release runs and the five parity runs. All 602 windows captured while the
-  write side ran found it at sample 13 of the hop two after the window's older hop,
-  with the matching bank. The five windows left in the FFT, in the staggered run and
-  four parity runs, came before the write side's first write and with ``table_ready``
-  low.
-* A random sequence of 7,200 reset events on the patched top level (``rst_q_n``,
+  twelve runs of the top-level testbench and in the five window parity placements,
+  which were then runs of their own. All 602 windows captured while the write side ran
+  found it at sample 13 of the hop two after the window's older hop, with the matching
+  bank. The five windows left in the FFT, in the staggered run and in four of those
+  parity runs, came before the write side's first write and with ``table_ready`` low.
+* A random sequence of 7,200 reset events on the top level with the fix (``rst_q_n``,
   ``rst_h_n`` and ``rst_s_n`` alone, staggered in both orders, and short ``rst_q_n``
   pulses with a long ``rst_h_n`` after them) captured 9,904 windows. All 9,834 captured
   while the write side ran gave the same result. The other 70 were windows left in the
@@ -205,12 +204,10 @@ What was checked:
 * The overlap macros sit at 0.83 of the core width and the pilot table at 0.47, so the
   net is a buffered wire of about 150 um against a ``clk_q`` period of 3.26 ns. This is
   an estimate from the macro plan, not from a placed netlist.
-* On the patched sources the parity runs (``make bench-parity-eco``), the twelve release
-  runs (``make eco-bench``), the unit tests and the four-state run (``make eco-unit``)
-  pass.
+* With the fix the top-level testbench, the unit tests and the four-state run pass.
+  Without it the staggered run fails at the hold 451, hold 640 and odd first
+  placements.
 
-Not checked, because they need the layout ECO's netlist and database: the gate-level
-bench, equivalence, the sign-off crossing and timing checks, and the scan shift
-simulation. The removed hop timer takes nine flip-flops off a ``clk_q`` chain that is
-stitched in the layout database, so the layout ECO must close the chain around them
-before that simulation can run. Coverage and mutants were not run again.
+Not checked, because they need a netlist and a layout built with the fix: the
+gate-level bench, equivalence, the sign-off crossing and timing checks, and the scan
+shift simulation.

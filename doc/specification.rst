@@ -260,9 +260,10 @@ windows in the same way.
   invalid samples in hop 0 costs window 0, and the first window of the count is
   then window 1, which is odd.
 
-The frozen RTL counts the parity from the first window that the extractor captures
-after its reset, and it fails some of these placements. The top-level testbench
-notes (window parity runs) list them together with the fix.
+The extractor takes the parity from the overlap buffer's write bank when it captures
+pair 0 of a window (extractor notes, window parity), so it follows this count. The
+staggered run of the top-level testbench places staggered resets where a count started
+at the first window captured after the release would give the other parity.
 
 Floorplan
 =========

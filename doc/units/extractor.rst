@@ -41,7 +41,7 @@ Ports
      - in
      - 1
      - the overlap buffer's write bank, which is the parity of the hop being
-       written (parity fix only, not in the frozen RTL)
+       written
    * - ``table_write_valid``
      - in
      - 1
@@ -179,12 +179,12 @@ section gives it and the model computes it:
   ``rst_h_n`` held past it moves hop 0 later, and one that spoils hop 0 makes
   window 1 the first that the extractor sees.
 
-The frozen RTL instead counts hops of 128 cycles from the first window captured
-after its reset. This equals the write side's parity only when window 0 of the
-count starts 0 to 127 cycles, modulo 256, after that window. The parity fix
-takes the parity from ``overlap_bank`` when pair 0 of a window is captured. The
-write side is then 13 cycles into the hop two after the window's older hop,
-which has the same parity.
+The extractor keeps no count of its own. It loads the parity from
+``overlap_bank`` when pair 0 of a window is captured. The write side is then
+13 cycles into the hop two after the window's older hop, which has the same
+parity. A window left in the FFT reaches pair 0 before the write side's first
+write after the reset, with ``overlap_bank`` at 0 and ``table_ready`` low, and
+gives no update.
 
 Timing
 ------
@@ -319,9 +319,7 @@ phase bit for bit. The stream covers:
 * swaps requested at pair 94, the last that lands at the end of the same
   window, at pair 95, which lands a window later, and between windows
 * a table packet that runs into a drain
+* a window that stands for one left in the FFT, 192 cycles before slot 0, and
+  the overlap buffer's write bank on ``overlap_bank`` throughout, so that the
+  half turn must follow the write bank and not the first window captured
 * the first-phase latency of every window
-
-With the parity fix the stream starts with a window that stands for one left in
-the FFT, 192 cycles before slot 0, and carries the write bank for
-``overlap_bank``. The frozen extractor fails that stream with the half turn on the
-even slots (ph_phase 18750 for 51518 in the first checked window).

@@ -20,7 +20,7 @@ Port            Dir   Width  Clock      Function
 ``in_valid``    in    1      ``clk_q``  sample valid
 ``in_i``        in    16     ``clk_q``  in-phase sample, two's complement
 ``in_q``        in    16     ``clk_q``  quadrature sample, two's complement
-``write_bank``  out   1      ``clk_q``  macro being written, the parity of the hop (parity fix only)
+``write_bank``  out   1      ``clk_q``  macro being written, the parity of the hop
 ``clk_h``       in    1                 read clock
 ``rst_h_n``     in    1      ``clk_h``  synchronous reset of the read side, active low
 ``q_phase``     in    1      ``clk_h``  high in the ``clk_h`` cycle that begins on a ``clk_q`` edge
@@ -169,7 +169,7 @@ reset_h     ``clk_h`` reset for 12 cycles in hop 8
 phase       ``q_phase`` inverted, no window may be read
 ==========  ==================================================================
 
-With the parity fix the testbench also checks ``write_bank`` at sample 0 of
-every window. It must equal the parity of the window's newer hop, counted from
-the first valid sample after the last ``clk_q`` reset. A copy of the fix with
-``write_bank`` reset to 1 fails every test that reads a window.
+The testbench also checks ``write_bank`` at sample 0 of every window. It must
+equal the parity of the window's newer hop, counted from the first valid sample
+after the last ``clk_q`` reset. A copy of the RTL with ``write_bank`` reset to 1
+fails every test that reads a window.
