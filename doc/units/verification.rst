@@ -204,22 +204,101 @@ Runs
        tracker state or register behind shows here.
      - L3, R2
    * - ``+test=staggered +seed=12``
-     - A periodic comb with pilots on odd and even bins. After tracking,
-       ``rst_q_n`` is low for its minimum length before line 6292, three
-       ``clk_q`` cycles after window 11's last sample has been read. That
-       window is still in the FFT, and the extractor, out of reset by then,
-       captures it without a live bank, so it gives no update. ``rst_h_n`` is
-       then low from line 6356 to line 6523, which holds back hop 0 of the
-       new count by 61 ``clk_q`` cycles. A swap alone brings the table back,
-       and the first six updates of the new count are compared with the
-       model.
-     - R2
+     - A periodic comb with pilots on odd and even bins and six placements of
+       ``rst_q_n`` and ``rst_h_n`` in turn, each 8,192 stream lines (eight
+       comb periods) after the one before. In the first, ``rst_q_n`` is low
+       for its minimum length from line 6292, three ``clk_q`` cycles after
+       window 11's last sample has been read. That window is still in the
+       FFT, and the extractor, out of reset by then, captures it without a
+       live bank, so it gives no update. ``rst_h_n`` is then low from line
+       6356 to line 6523, which holds back hop 0 of the new count by 61
+       ``clk_q`` cycles. The other five are the window parity placements
+       below. After each placement a swap alone brings the table back and
+       the first six updates of the new count are compared with the model,
+       36 in all.
+     - R2, P1
+
+Window parity placements
+------------------------
+
+A pilot on an odd bin takes its half turn on the odd windows of the write
+side's count (specification, window parity after a reset). After its first
+placement the staggered run places the resets five more times, in ways meant
+to expose a parity counted from the first window captured after the
+``rst_q_n`` release.
+
+* The four hold placements repeat the first placement's ``rst_q_n`` pulse and
+  ``rst_h_n`` fall and hold ``rst_h_n`` longer. Each four lines of ``rst_h_n``
+  move the new windows one ``clk_q`` cycle later. A hold placement is named by
+  the cycles from a window left in the FFT at the first placement's position
+  to window 0, which are 350 plus one for every four lines by which its
+  ``rst_h_n`` release follows the first placement's.
+* In the odd first placement ``rst_q_n`` is held until the window in the FFT
+  has passed, and a short ``rst_h_n`` pulse leaves samples of hop 0 invalid,
+  so window 1 is the first window of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - ``rst_q_n`` low, lines
+     - ``rst_h_n`` low, lines
+     - First window captured after the release
+     - RTL without the fix
+   * - staggered
+     - 6292 to 6299
+     - 6356 to 6523
+     - left in the FFT, 350 cycles before window 0
+     - passes
+   * - hold 384
+     - 14484 to 14491
+     - 14548 to 14851
+     - window 0
+     - passes
+   * - hold 451
+     - 22676 to 22683
+     - 22740 to 23311
+     - left in the FFT, 451 cycles before window 0
+     - fails, 6 of 6 updates
+   * - hold 511
+     - 30868 to 30875
+     - 30932 to 31743
+     - window 0
+     - passes
+   * - hold 640
+     - 39060 to 39067
+     - 39124 to 40451
+     - left in the FFT, 641 cycles before window 0
+     - fails, 6 of 6 updates
+   * - odd first
+     - 47252 to 48051
+     - 48160 to 48161
+     - window 1
+     - fails, 6 of 6 updates
+
+The lines are those at which the bench samples the pin low, as the run
+prints them. The captures were read in a copy of the bench that printed the
+extractor's window starts. A parity counted from the first window captured
+agrees with the write side's count when window 0 comes 0 to 127 cycles,
+modulo 256, after that window. In the hold 384 and hold 511 placements no
+window is left in the FFT, so with this stimulus they do not tell the two
+counts apart. The last column is the run on the RTL without the window parity
+fix, whose extractor counted hops from the first window captured after its
+reset. The first mismatch after each placement that fails there:
+
+.. code-block:: text
+
+   hold 451   ERROR q=6338 update 12 (window 1): dco 7ff94239 lo 3ff94239 3ff94239 3ff94239 3ff94239 state 1; model dco 7ffae154 lo 3ffae154 3ffae154 3ffae154 3ffae154 state 1
+   hold 640   ERROR q=10623 update 24 (window 1): dco 800009cd lo 400009cd 400009cd 400009cd 400009cd state 1; model dco 7ffd701c lo 3ffd701c 3ffd701c 3ffd701c 3ffd701c state 1
+   odd first  ERROR q=12647 update 30 (window 2): dco 8005937c lo 4005937c 4005937c 4005937c 4005937c state 1; model dco 80073297 lo 40073297 40073297 40073297 40073297 state 1
 
 Run times
 ---------
 
-Verilator 5.046, one thread, on the RTL as it stands. ``signoff run --only
-bench`` passes all 12 runs, with under 2 s of simulation in all.
+Verilator 5.046, one thread, on the RTL as it stands, from ``signoff run
+signoff/beacon_cru.toml --only design,bench -j 2``. All 12 runs pass, with
+1.43 s of simulation in all. The times are the walltime lines of the run
+logs.
 
 .. list-table::
    :header-rows: 1
@@ -231,49 +310,50 @@ bench`` passes all 12 runs, with under 2 s of simulation in all.
    * - workload
      - 8,074
      - 60
-     - 0.07 s
-   * - acquire (each)
-     - 4,222
-     - 30
-     - 0.04 s
+     - 0.15 s
+   * - acquire (0.70, 1.00 and 5.00 ns)
+     - 4,222, 4,223 and 4,222
+     - 30 each
+     - 0.07, 0.07 and 0.06 s
    * - holdover
      - 7,564
      - 56
-     - 0.08 s
+     - 0.11 s
    * - config
      - 5,822
      - 31
-     - 0.05 s
-   * - reset (each)
-     - 13,400
-     - output rule only
      - 0.10 s
+   * - reset (seeds 7 and 8)
+     - 13,395 and 13,324
+     - output rule only
+     - 0.17 and 0.21 s
    * - alignment
-     - 3,167
+     - 3,205
      - none
      - 0.04 s
    * - idle
      - 3,594
      - output rule only
-     - 0.03 s
+     - 0.05 s
    * - restart
-     - 15,740
+     - 15,741
      - 48
      - 0.21 s
    * - staggered
-     - 2,780
-     - 6
-     - 0.05 s
+     - 13,287
+     - 36
+     - 0.21 s
 
-Coverage from the 12 runs is 99.7% of lines (1,530 of 1,534) and 98.9% of
-branches (756 of 764), as it was from the first 11. The 12 runs catch 29 of
-30 drawn mutants, and 17 of 20 in control logic.
+Coverage from the 12 runs is 99.7% of lines (1,535 of 1,539) and 99.0% of
+branches (758 of 766). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
+in control logic. Both figures are from ``signoff run signoff/beacon_cru.toml
+--only design,coverage,mutants -j 2``.
 
 Surviving mutants
 -----------------
 
 Every mutant that survived a draw was traced to what it changes at the
-ports. Three now fail a run. The other four change nothing at the ports
+ports. Two now fail a run. The other four change nothing at the ports
 under legal stimulus, for the reasons below.
 
 .. list-table::
@@ -283,7 +363,7 @@ under legal stimulus, for the reasons below.
    * - Mutant
      - What it changes
      - Test, or why no port shows it
-   * - ``comb_fit.sv:155``, ``!negative_seen`` stuck at 0
+   * - ``comb_fit.sv:157``, ``!negative_seen`` stuck at 0
      - In acquisition the negative bins no longer start a run of their own
        and are unwrapped on from the last positive phase.
      - Not visible. The negative run moves by a whole number of turns K,
@@ -319,7 +399,7 @@ under legal stimulus, for the reasons below.
        only values that the next readback replaces. The holdover run has
        a short loss (three bad windows, fewer than ``LOST_WINDOWS``) and a
        long one, and both match the model with this mutant.
-   * - ``comb_fit.sv:297``, ``fit_done`` stuck at 1
+   * - ``comb_fit.sv:299``, ``fit_done`` stuck at 1
      - A window event without a window is taken as good when the window
        before it was good, so the filter updates with the old fit instead
        of coasting.
@@ -334,15 +414,6 @@ under legal stimulus, for the reasons below.
        ``clk_q`` reset moves, and that reset also sends the tracker to idle.
        The one window off that grid, left in the FFT by a short ``rst_q_n``,
        reaches an idle tracker before any bank is swapped in.
-   * - ``pilot_extractor.sv:157``, ``hop_timer[6]`` inverted
-     - The window parity changes for windows that start 64 to 127 cycles
-       (modulo 128) after the first window captured since the reset.
-     - ``staggered``: the window left in the FFT by ``rst_q_n`` starts the
-       count, and ``rst_h_n`` holds back the new windows to 350 cycles
-       after it. The half turn then goes to the even windows of the new
-       count, and all six compared updates fail (update 0: DCO
-       ``7ffbeb05``, model ``7ffe84b5``). Without ``rst_h_n`` the new
-       windows come 290 to 300 cycles after it, where the mutant agrees.
 
 Vectors
 -------
@@ -374,17 +445,16 @@ comments.
      - one update per line: window, ``out_dco``, ``out_lo0`` to ``out_lo3``,
        state. The window is the overlap buffer's number (hops w-1 and w). In
        ``restart`` it covers the start of the run with its ``rst_h_n`` pulses,
-       and in ``staggered`` the first six updates after the ``rst_q_n``
-       release, with windows counted from that release.
+       and in ``staggered`` the first six updates after each of the six
+       placements (36 in all), with windows counted from each ``rst_q_n``
+       release.
    * - ``expect_restart.hex``
      - as ``expect.hex``, led by the reset kind (1 block, 4 ``clk_q`` alone)
        and the stream line of the first ``clk_q`` edge after the release, for
        every line that is a multiple of 2,048 plus 0 to 3
    * - ``resets.hex``
-     - the stream lines at which ``rst_q_n`` falls and rises and then
-       ``rst_h_n`` falls and rises, for a staggered run. Only the window
-       parity folders have one, and the ``staggered`` folder uses the bench's
-       own lines.
+     - for the staggered run, four stream lines per placement, at which
+       ``rst_q_n`` falls and rises and then ``rst_h_n`` falls and rises
 
 Stimulus
 --------
@@ -498,182 +568,6 @@ give a pulse one ``clk_s`` edge short of its minimum, when it drew no extra
 cycle and the pin fell after a rising edge but rose before one. It now keeps
 every pulse at or above the minimum.
 
-Window parity runs
-------------------
-
-A pilot on an odd bin takes its half turn on the odd windows of the write
-side's count (specification, window parity after a reset). Five runs of the
-staggered test place the resets so that a count of hops from the first window
-captured after the ``rst_q_n`` release gives the other parity. Their vectors come
-from ``model/gen_vectors.py`` like the others, one folder each under
-``tests/cases/bench/parity/``.
-
-The runs are not in the release's bench list. That list already holds the twelve
-runs that sign-off allows, and the frozen RTL must keep passing its own sign-off.
-The configuration ``signoff/beacon_cru_eco.toml`` runs them instead. Its bench is
-chosen with ``-D bench=``: ``parity_frozen`` runs them on the frozen RTL, and
-``parity`` on the patched sources.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Folder
-     - ``rst_q_n`` low, lines
-     - ``rst_h_n`` low, lines
-     - Window 0 of the count after the window left in the FFT
-     - Frozen RTL
-     - Parity fix
-   * - ``hold_384``
-     - 6292 to 6295
-     - 6356 to 6659
-     - 384 cycles
-     - fails, 6 of 6 updates
-     - passes
-   * - ``hold_451``
-     - 6292 to 6295
-     - 6356 to 6927
-     - 451 cycles
-     - fails, 6 of 6 updates
-     - passes
-   * - ``hold_511``
-     - 6292 to 6295
-     - 6356 to 7167
-     - 511 cycles
-     - fails, 6 of 6 updates
-     - passes
-   * - ``hold_640``
-     - 6292 to 6295
-     - 6356 to 7683
-     - 640 cycles
-     - fails, 6 of 6 updates
-     - passes
-   * - ``odd_first``
-     - 6292 to 7091
-     - 7200 to 7201
-     - no window left, window 1 is the first of the count
-     - fails, 6 of 6 updates
-     - passes
-
-Each four lines of ``rst_h_n`` move the new windows one ``clk_q`` cycle later.
-The cycle counts were read in a copy of the bench that printed the extractor's
-window starts. In that copy the frozen RTL also passed with window 0 of the
-count 383 and 512 cycles after the window left in the FFT, so the failing band
-is 384 to 511 cycles, modulo 256. In ``odd_first`` the window in the FFT passes
-while ``rst_q_n`` is low, and the ``rst_h_n`` pulse leaves samples 2 to 30 of
-hop 0 invalid in the generator's decimator model.
-
-``make bench-parity`` gives ``SIGNOFF FAIL`` with 0 of 5 runs passing and prints
-the mismatches. The first of each run:
-
-.. code-block:: text
-
-   hold_384   ERROR q=2173 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
-   hold_451   ERROR q=2241 update 0 (window 1): dco 8006d14d lo 4006d14d 4006d14d 4006d14d 4006d14d state 1; model dco 80053232 lo 40053232 40053232 40053232 40053232 state 1
-   hold_511   ERROR q=2300 update 0 (window 1): dco 7ffdf00a lo 3ffdf00a 3ffdf00a 3ffdf00a 3ffdf00a state 1; model dco 800089bb lo 400089bb 400089bb 400089bb 400089bb state 1
-   hold_640   ERROR q=2431 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
-   odd_first  ERROR q=2406 update 0 (window 2): dco 7ffa801b lo 3ffa801b 3ffa801b 3ffa801b 3ffa801b state 1; model dco 7ff8e0ff lo 3ff8e0ff 3ff8e0ff 3ff8e0ff 3ff8e0ff state 1
-
-The same five runs at gate level on release 1.2's own netlists (its synthesis
-and run r16's final netlist), ``make gates-parity-frozen``, fail 10 of 10 items:
-every run fails from all four starts on both netlists, with the RTL's words. The
-first mismatch of each run on the final netlist, from the all-ones start:
-
-.. code-block:: text
-
-   hold_384   ERROR q=2173 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
-   hold_451   ERROR q=2240 update 0 (window 1): dco 8006d14d lo 4006d14d 4006d14d 4006d14d 4006d14d state 1; model dco 80053232 lo 40053232 40053232 40053232 40053232 state 1
-   hold_511   ERROR q=2300 update 0 (window 1): dco 7ffdf00a lo 3ffdf00a 3ffdf00a 3ffdf00a 3ffdf00a state 1; model dco 800089bb lo 400089bb 400089bb 400089bb 400089bb state 1
-   hold_640   ERROR q=2431 update 0 (window 1): dco 800009ca lo 400009ca 400009ca 400009ca 400009ca state 1; model dco 7ffd701a lo 3ffd701a 3ffd701a 3ffd701a 3ffd701a state 1
-   odd_first  ERROR q=2406 update 0 (window 2): dco 7ffa801b lo 3ffa801b 3ffa801b 3ffa801b 3ffa801b state 1; model dco 7ff8e0ff lo 3ff8e0ff 3ff8e0ff 3ff8e0ff 3ff8e0ff state 1
-
-The cycle of the first mismatch moves by one between starts in some runs (2240
-and 2241 in ``hold_451``); the words are the same.
-
-The DCO words of ``hold_451``, the placement of the earlier trial build:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Update
-     - RTL
-     - Model
-   * - 0 (acquiring)
-     - ``8006d14d``
-     - ``80053232``
-   * - 1
-     - ``8006dcd3``
-     - ``8005315d``
-   * - 2
-     - ``8006dc61``
-     - ``80053533``
-   * - 3
-     - ``8006e5c5``
-     - ``8005336a``
-   * - 4
-     - ``8006ea12``
-     - ``8005321d``
-   * - 5
-     - ``8006f562``
-     - ``80053106``
-
-``hold_384`` and ``hold_640`` give the same words, since their new windows lie
-two hops apart on a periodic comb.
-
-Parity fix
-----------
-
-The fix is a patch on a copy of the sources, because the RTL is frozen.
-``make eco-src`` copies ``rtl``, ``tb``, ``tests``, ``sim`` and ``model`` to
-``build/eco/src`` and applies ``eco/rtl_parity.patch`` and
-``eco/tests_parity.patch``.
-
-* ``overlap_buffer`` gets the output ``write_bank``, the register that already
-  selects the macro being written, which is the parity of the hop.
-* ``pilot_extractor`` gets the input ``overlap_bank`` and loads the window
-  parity from it when pair 0 of a window is captured. The hop timer and its
-  start flag go. ``beacon_cru`` joins the two ports, and the block's ports
-  are unchanged.
-* The extractor unit test starts its stream with a window left in the FFT and
-  drives ``overlap_bank``. The overlap unit test checks ``write_bank`` at every
-  window.
-
-Results on the patched sources:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Runs
-     - Command
-     - Result
-   * - the twelve release runs, with lock and design
-     - ``make eco-bench``
-     - 12 of 12 pass
-   * - the five parity runs
-     - ``make bench-parity-eco``
-     - 5 of 5 pass
-   * - unit tests and the four-state run
-     - ``make eco-unit``
-     - all pass
-   * - coverage, release and parity runs
-     - ``make eco-mutants``
-     - 99.7% of lines (1,520 of 1,524), 98.9% of branches (751 of 759)
-   * - mutants, release and parity runs
-     - ``make eco-mutants``
-     - 29 of 30 caught, 17 of 20 in control logic
-
-The patched sources have ten lines and five branches fewer than the frozen RTL,
-which are the hop timer's. The survivors are four of those listed above
-(``comb_fit.sv:155``, ``cordic.sv:62``, ``tracker.sv:143`` and
-``kalman_filter.sv:48``), with the same reasons. The parity runs count for
-coverage and mutants as an extra bench, and the release runs alone also catch 29
-of 30 and 17 of 20.
-
-Not run on the patched sources: the gate-level bench, equivalence and every
-layout check, which need the layout ECO. The configuration's fault entry was not
-run by sign-off either. By hand, with the fault's patch in a copy of the
-checkout, ``make eco-src`` and the four-state run on ``build/eco/src`` gave
-``FOURSTATE FAIL``, and the same run passes without it.
-
 Open points
 -----------
 
@@ -694,14 +588,3 @@ Open points
 * The reset run checks its first updates through the output rule and the
   state only. The word-for-word check after resets is in the restart run,
   whose releases are placed on known stream lines.
-* The frozen RTL counts the window parity from the first window captured
-  after a ``clk_q`` reset, which can be a window left in the FFT by a short
-  ``rst_q_n``, while the specification and the model count from hop 0 of the
-  new count. The two agree while window 0 of the count arrives 0 to 127
-  cycles, modulo 256, after the first window captured. It arrives 290 to 300
-  cycles after it when ``rst_q_n`` acts alone, and 350 in the staggered run.
-  The frozen RTL fails the five window parity runs above (``make
-  bench-parity``), and it stays as it is. The fix exists only as the parity
-  fix patch, which passes every run on a copy of the sources. It adds a port
-  to ``overlap_buffer`` and one to ``pilot_extractor``, and the layout ECO that
-  would carry it into the database has not been done.
