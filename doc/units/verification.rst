@@ -461,11 +461,14 @@ Stimulus
 
 The pilots are on-bin tones of 40 LSB at 614.4 MHz + 1.2 MHz ``s_k``, with
 ``s_k`` from -97 to +92 in steps of 4 to 7 bins and one pilot at bin 0, plus
-2 LSB rms of Gaussian noise. A timing error ``d`` delays every tone by ``d``.
-The timing error that the tracker sees also holds the decimator's delay and
-the place of pair 0 in the stream (-48.0 ns in all). The generator measures it
-through the decimator and FFT models and sets the stimulus so that the first
-window sees the stated error. Table weights are the least-squares weights of
+2 LSB rms of Gaussian noise. The timing error ``d`` is the delay of our
+samples, as in the tracker notes, so every tone is sampled ``d`` late and
+advanced by ``F_k d`` turns. The positive offset in ppm of the workload and
+holdover runs makes ``d`` grow, as a slow sample clock does. The timing error
+that the tracker sees also holds the decimator's delay and the place of pair 0
+in the stream (+48.0 ns in all). The generator measures it through the
+decimator and FFT models and sets the stimulus so that the first window sees
+the stated error. Table weights are the least-squares weights of
 the tracker notes, and ``MAGNITUDE_THRESHOLD`` is set to 0x800 against a sum
 of about 5,100 for the comb.
 
