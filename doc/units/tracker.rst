@@ -365,9 +365,9 @@ The phases of a window arrive in cycles 0 to 31.
      - 128
      - 49 cycles spare
 
-The latency from the ``ph_last`` cycle to ``out_valid`` is exactly 26
-cycles: 8 for the fit close, 11 in the filter and 7 in the output unit,
-against 8 + 60 + 10 = 78 in the architecture's latency budget.
+The latency from the ``ph_last`` cycle to ``out_valid`` is 26 cycles: 8 for
+the fit close, 11 in the filter and 7 in the output unit. This is the last
+step of the specification's latency budget.
 
 Clock gating and reset
 ----------------------

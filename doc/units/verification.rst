@@ -575,7 +575,8 @@ Open points
 -----------
 
 * The reset synchronizer depth (three edges of each domain's clock) is taken
-  from the architecture. The model comparisons confirm it for ``clk_s``.
+  from the specification's reset section. The model comparisons confirm it
+  for ``clk_s``.
 * For ``rst_h_n`` alone the generator takes the windows lost from the
   overlap and FFT notes: a window with an invalid sample, a window read or in
   the FFT while the ``clk_h`` domain is in reset, and the first window to
