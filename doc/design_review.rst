@@ -76,8 +76,9 @@ First review
    * - B5
      - Static IR drop in the east half could exceed 3%.
      - medium (estimate)
-     - The limit is the block's own drop from the stated feed points; the grid is denser
-       over the east half.
+     - The limit is the block's own drop from the stated feed points. One uniform grid
+       covers the core, with 2.0 um M9 straps in ``VSS``, ``VDD`` pairs every 10.8 um and
+       2.0 um M8 straps at a 6.4 um pitch, fed on every fourth M9 strap of each rail.
      - sign-off ``ir`` with the feed points of the specification
    * - O1
      - The first window after a swap used old positions (as L5 a).
