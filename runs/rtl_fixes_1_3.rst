@@ -105,9 +105,10 @@ inside the staggered run, after its own placement, each 8192 lines (eight comb
 periods) later, because sign-off allows twelve bench runs. The run's expected
 words for the six placements are the same as the six separate runs had. On the
 RTL without the fix it fails at the 451, 640 and odd_first placements. The 384
-and 511 placements failed as separate runs with the stimulus of release 1.2
-but do not tell the two designs apart with the present stimulus, whose timing
-error has the opposite sign.
+and 511 placements do not tell the two designs apart: a copy of the bench that
+printed the extractor's window starts found no window left in the FFT at those
+two placements. As separate runs with release 1.2's vectors they had failed on
+the RTL without the fix; what changed there was not read.
 
 Bench, coverage and mutants
 ---------------------------
