@@ -82,19 +82,20 @@ STAGGER_H_FALL = 6356
 STAGGER_H_RISE = 6524
 STAGGER_UPDATES = 6
 
-# Placements where a count of hops from the first window captured after the rst_q_n release gives another
-# parity than hop 0 of the new count, as (rst_q_n fall, rst_q_n rise, rst_h_n fall, rst_h_n rise) in the
-# staggered run's lines. Each four lines of rst_h_n move the new windows one clk_q cycle later, and the
-# hold cases place window 0 of the new count 384, 451, 511 and 640 cycles after the window left in the FFT.
-# In the last one rst_q_n is held until that window has passed, and a rst_h_n pulse leaves invalid samples in
-# hop 0, so window 1 is the first whole window of the count. The staggered run takes them after its own
-# placement, each STAGGER_SPACING lines after the one before, and the lines here are those of the first slot.
+# Window parity placements, as (rst_q_n fall, rst_q_n rise, rst_h_n fall, rst_h_n rise) in lines of the first
+# slot, taken after the staggered placement in slots STAGGER_SPACING lines apart. In the hold cases rst_q_n falls
+# 40 lines before a window of the previous count reaches the extractor, as in the staggered placement, so that
+# window is left in the FFT. Each placement moves the window grid, and the rst_q_n fall follows it. Window 0 of
+# the new count comes 292 clk_q cycles after the left window plus one per four lines from the rst_q_n fall to
+# the rst_h_n release: 384, 451, 511 and 640 cycles, where a count from the left window gives the other parity.
+# In the last case rst_q_n is held until the left window has passed, and a rst_h_n pulse spoils hop 0, so
+# window 1 comes first.
 PARITY_PLACEMENTS = (
-    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6660),
-    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 6928),
-    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7168),
-    (6292, 6292 + STAGGER_Q_LENGTH, 6356, 7684),
-    (6292, 7092, 7200, 7202),
+    (6156, 6156 + STAGGER_Q_LENGTH, 6220, 6524),
+    (6156, 6156 + STAGGER_Q_LENGTH, 6220, 6792),
+    (6424, 6424 + STAGGER_Q_LENGTH, 6488, 7300),
+    (6420, 6420 + STAGGER_Q_LENGTH, 6484, 7812),
+    (6420, 7220, 7328, 7330),
 )
 STAGGER_SPACING = 8 * PERIOD_CLK_S
 
@@ -707,8 +708,8 @@ def staggered_updates(sample0, sample1, table, q_rise, h_fall, h_rise):
 def staggered(offset_ns):
     """Periodic comb with rst_q_n and then rst_h_n at known lines, and the first updates after each pair.
 
-    The staggered placement comes first, then the window parity placements, each STAGGER_SPACING lines
-    (a whole number of comb periods) after the one before. resets.hex gives the bench four lines per
+    The staggered placement comes first, then the window parity placements, in slots STAGGER_SPACING lines
+    (a whole number of comb periods) apart. resets.hex gives the bench four lines per
     placement, in the order fall and rise of rst_q_n, then of rst_h_n. The window that was in the FFT at
     the rst_q_n pulse is captured without a live bank and gives no update.
     """
