@@ -205,8 +205,8 @@ Runs
      - L3, R2
    * - ``+test=staggered +seed=12``
      - A periodic comb with pilots on odd and even bins and six placements of
-       ``rst_q_n`` and ``rst_h_n`` in turn, each 8,192 stream lines (eight
-       comb periods) after the one before. In the first, ``rst_q_n`` is low
+       ``rst_q_n`` and ``rst_h_n`` in turn, in slots of 8,192 stream lines
+       (eight comb periods). In the first, ``rst_q_n`` is low
        for its minimum length from line 6292, three ``clk_q`` cycles after
        window 11's last sample has been read. That window is still in the
        FFT, and the extractor, out of reset by then, captures it without a
@@ -223,16 +223,20 @@ Window parity placements
 
 A pilot on an odd bin takes its half turn on the odd windows of the write
 side's count (specification, window parity after a reset). After its first
-placement the staggered run places the resets five more times, in ways meant
-to expose a parity counted from the first window captured after the
-``rst_q_n`` release.
+placement the staggered run places the resets five more times, in ways that
+expose a parity counted from the first window captured after the ``rst_q_n``
+release.
 
 * The four hold placements repeat the first placement's ``rst_q_n`` pulse and
-  ``rst_h_n`` fall and hold ``rst_h_n`` longer. Each four lines of ``rst_h_n``
-  move the new windows one ``clk_q`` cycle later. A hold placement is named by
-  the cycles from a window left in the FFT at the first placement's position
-  to window 0, which are 350 plus one for every four lines by which its
-  ``rst_h_n`` release follows the first placement's.
+  ``rst_h_n`` fall relative to the windows of the count before them.
+  ``rst_q_n`` falls 40 lines (10 ``clk_q`` cycles) before pair 0 of a window
+  reaches the extractor, after that window has been read, so the window is
+  left in the FFT and captured after the release. Each placement moves the
+  window grid, so the ``rst_q_n`` fall is not on the same line of each slot.
+  ``rst_h_n`` is then held longer. Window 0 of the new count follows the left
+  window by 292 ``clk_q`` cycles plus one for every four lines from the
+  ``rst_q_n`` fall to the ``rst_h_n`` release, and a hold placement is named
+  by this distance.
 * In the odd first placement ``rst_q_n`` is held until the window in the FFT
   has passed, and a short ``rst_h_n`` pulse leaves samples of hop 0 invalid,
   so window 1 is the first window of the count.
@@ -251,46 +255,49 @@ to expose a parity counted from the first window captured after the
      - left in the FFT, 350 cycles before window 0
      - passes
    * - hold 384
-     - 14484 to 14491
-     - 14548 to 14851
-     - window 0
-     - passes
+     - 14348 to 14355
+     - 14412 to 14715
+     - left in the FFT, 384 cycles before window 0
+     - fails, 6 of 6 updates
    * - hold 451
-     - 22676 to 22683
-     - 22740 to 23311
+     - 22540 to 22547
+     - 22604 to 23175
      - left in the FFT, 451 cycles before window 0
      - fails, 6 of 6 updates
    * - hold 511
-     - 30868 to 30875
-     - 30932 to 31743
-     - window 0
-     - passes
+     - 31000 to 31007
+     - 31064 to 31875
+     - left in the FFT, 511 cycles before window 0
+     - fails, 6 of 6 updates
    * - hold 640
-     - 39060 to 39067
-     - 39124 to 40451
-     - left in the FFT, 641 cycles before window 0
+     - 39188 to 39195
+     - 39252 to 40579
+     - left in the FFT, 640 cycles before window 0
      - fails, 6 of 6 updates
    * - odd first
-     - 47252 to 48051
-     - 48160 to 48161
-     - window 1
+     - 47380 to 48179
+     - 48288 to 48289
+     - window 1, the window in the FFT having passed in reset
      - fails, 6 of 6 updates
 
 The lines are those at which the bench samples the pin low, as the run
-prints them. The captures were read in a copy of the bench that printed the
-extractor's window starts. A parity counted from the first window captured
-agrees with the write side's count when window 0 comes 0 to 127 cycles,
-modulo 256, after that window. In the hold 384 and hold 511 placements no
-window is left in the FFT, so with this stimulus they do not tell the two
-counts apart. The last column is the run on the RTL without the window parity
-fix, whose extractor counted hops from the first window captured after its
-reset. The first mismatch after each placement that fails there:
+prints them. The captures and distances were read in a copy of the bench
+that printed the extractor's window starts. A parity counted from the first
+window captured agrees with the write side's count when window 0 comes 0 to
+127 cycles, modulo 256, after that window. The hold distances are 128, 195,
+255 and 128 modulo 256, so hold 384 and hold 511 lie at the two ends of the
+range where the two counts differ. The last column is the run on the RTL
+without the window parity fix, whose extractor counted hops from the first
+window captured after its reset, in a copy of the bench that goes on past its
+error limit. The first mismatch after each placement:
 
 .. code-block:: text
 
-   hold 451   ERROR q=6338 update 12 (window 1): dco 7ff94239 lo 3ff94239 3ff94239 3ff94239 3ff94239 state 1; model dco 7ffae154 lo 3ffae154 3ffae154 3ffae154 3ffae154 state 1
-   hold 640   ERROR q=10623 update 24 (window 1): dco 800009cd lo 400009cd 400009cd 400009cd 400009cd state 1; model dco 7ffd701c lo 3ffd701c 3ffd701c 3ffd701c 3ffd701c state 1
-   odd first  ERROR q=12647 update 30 (window 2): dco 8005937c lo 4005937c 4005937c 4005937c 4005937c state 1; model dco 80073297 lo 40073297 40073297 40073297 40073297 state 1
+   hold 384   ERROR q=4189 update 6 (window 1): dco 8004288f lo 4004288f 4004288f 4004288f 4004288f state 1; model dco 80018edf lo 40018edf 40018edf 40018edf 40018edf state 1
+   hold 451   ERROR q=6304 update 12 (window 1): dco 7ffb6b07 lo 3ffb6b07 3ffb6b07 3ffb6b07 3ffb6b07 state 1; model dco 7ffe04b8 lo 3ffe04b8 3ffe04b8 3ffe04b8 3ffe04b8 state 1
+   hold 511   ERROR q=8479 update 18 (window 1): dco 7ffd84b2 lo 3ffd84b2 3ffd84b2 3ffd84b2 3ffd84b2 state 1; model dco 7ffaeb02 lo 3ffaeb02 3ffaeb02 3ffaeb02 3ffaeb02 state 1
+   hold 640   ERROR q=10655 update 24 (window 1): dco 7ffaeb08 lo 3ffaeb08 3ffaeb08 3ffaeb08 3ffaeb08 state 1; model dco 7ffd84b8 lo 3ffd84b8 3ffd84b8 3ffd84b8 3ffd84b8 state 1
+   odd first  ERROR q=12679 update 30 (window 2): dco 8001701c lo 4001701c 4001701c 4001701c 4001701c state 1; model dco 800409cc lo 400409cc 400409cc 400409cc 400409cc state 1
 
 Run times
 ---------
@@ -340,7 +347,7 @@ logs.
      - 48
      - 0.21 s
    * - staggered
-     - 13,287
+     - 13,319
      - 36
      - 0.21 s
 
