@@ -102,13 +102,18 @@ The patch of ``eco/rtl_parity.patch`` is applied to ``rtl/`` as it stood: the
 extractor loads the window parity from the overlap buffer's write bank at pair
 0 of each window, and the hop timer goes. The five parity placements now run
 inside the staggered run, after its own placement, each 8192 lines (eight comb
-periods) later, because sign-off allows twelve bench runs. The run's expected
-words for the six placements are the same as the six separate runs had. On the
-RTL without the fix it fails at the 451, 640 and odd_first placements. The 384
-and 511 placements do not tell the two designs apart: a copy of the bench that
-printed the extractor's window starts found no window left in the FFT at those
-two placements. As separate runs with release 1.2's vectors they had failed on
-the RTL without the fix; what changed there was not read.
+periods) later, because sign-off allows twelve bench runs.
+
+At first the placements kept ``rst_q_n`` on the same line of every slot. Each
+placement restarts the window count, so the later ones met another window
+grid, and a bench copy that printed the extractor's window starts found no
+window left in the FFT at the 384 and 511 placements. On the RTL without the
+fix the run then failed at only three of its five parity placements. Each
+parity placement now lets ``rst_q_n`` fall 40 lines before pair 0 of a window
+of the previous count reaches the extractor, as the staggered placement does,
+so every one leaves a window in the FFT. On the RTL without the fix (the three
+files of commit 5633d6f^) every parity placement then fails, 6 of 6 updates
+each, and the staggered placement passes; the mended RTL passes all 36.
 
 Bench, coverage and mutants
 ---------------------------

@@ -303,9 +303,8 @@ Run times
 ---------
 
 Verilator 5.046, one thread, on the RTL as it stands, from ``signoff run
-signoff/beacon_cru.toml --only design,bench -j 2``. All 12 runs pass, with
-1.43 s of simulation in all. The times are the walltime lines of the run
-logs.
+signoff/beacon_cru.toml --only design,bench -j 3``. All 12 runs pass, with
+2.5 s of simulation in all. The times are the walltime lines of the run logs.
 
 .. list-table::
    :header-rows: 1
@@ -317,39 +316,47 @@ logs.
    * - workload
      - 8,074
      - 60
-     - 0.15 s
-   * - acquire (0.70, 1.00 and 5.00 ns)
-     - 4,222, 4,223 and 4,222
-     - 30 each
-     - 0.07, 0.07 and 0.06 s
+     - 0.09 s
+   * - acquire, three parts (0.70, 1.00 and 5.00 ns)
+     - 12,668
+     - 90
+     - 0.22 s
    * - holdover
      - 7,564
      - 56
-     - 0.11 s
+     - 0.15 s
    * - config
      - 5,822
      - 31
-     - 0.10 s
+     - 0.11 s
    * - reset (seeds 7 and 8)
      - 13,395 and 13,324
      - output rule only
-     - 0.17 and 0.21 s
+     - 0.24 and 0.24 s
    * - alignment
      - 3,205
      - none
-     - 0.04 s
+     - 0.05 s
    * - idle
      - 3,594
      - output rule only
-     - 0.05 s
+     - 0.06 s
    * - restart
      - 15,741
      - 48
-     - 0.21 s
-   * - staggered
+     - 0.19 s
+   * - staggered, six placements
      - 13,319
      - 36
      - 0.21 s
+   * - sign, slow and fast parts
+     - 19,966
+     - sign and size of 150 updates
+     - 0.41 s
+   * - register_sweep
+     - 27,518
+     - 212 updates against whole old or new values
+     - 0.53 s
 
 Coverage from the 12 runs is 99.7% of lines (1,535 of 1,539) and 99.0% of
 branches (758 of 766). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
