@@ -60,45 +60,18 @@ r16's final database. Later commits add records, analysis targets, the window pa
 fix and its layout ECO, which `make signoff` runs after release 1.2's sign-off. None of
 them changes what a stage of release 1.2's flow runs.
 
-## Window parity ECO (release 1.3, in progress)
+## ECO scripts kept from release 1.2
 
-The frozen design fails the five window parity runs of the bench, on the RTL
-(`make bench-parity`) and at gate level on release 1.2's synthesis and final
-netlist (`make gates-parity-frozen`, 10 of 10 items failing; `runs/eco_parity.rst`).
-That fault is fixed only in release 1.3, which is not recorded yet. The fix is a
-patch on a copy of the sources (`eco/`, `make eco-src`) and a functional ECO on
-release 1.2's final database into the flow variant `parity`:
-
-- `make flow-eco-parity ECO_FROM=base` runs the netlist stage (the patched sources'
-  synthesis, the changed cone copied into the database, dead logic swept, new cells
-  placed in free sites, a branch buffer where a new load lies far from its driver),
-  the routing step (`flow/eco_parity_grt.tcl`, then `flow/eco_parity_route.tcl` and
-  `flow/eco_parity_check.tcl` in up to three tries) and
-  the flow's final report and GDS;
-- `make signoff-parity` signs the variant off with `signoff/beacon_cru_eco.toml` and
-  runs the project's checks and the views on its database (`build/views_parity`);
-- `make signoff` runs both after the base sign-off.
-
-On release 1.2's database the netlist stage adds 4 gates, a branch buffer and 54
-fill cells, removes 31 cells and 6 fill cells, leaves 22 nets to route and moves no
-start cell. The detailed router works in a view of the layout built for the route:
-it sees the 22 nets, and the wires of every other net within 10 um of them as fixed
-shapes; every other net's wires are set aside and come back unchanged, which the
-stage checks net by net. After each try the router's own rule check runs over the
-routed nets' area, and a marker on a routed net becomes a keep-out of the next try.
-That is needed because the router does not apply the M2 and M3 corner spacing rule
-against fixed shapes: the first routed database failed sign-off there at five places.
-Each route try took 24 to 34 minutes at an 11.5 GiB peak (24% of the machine), the
-rule check 2.5 minutes at 28.2 GiB (60%).
-
-The third try of the last route left no marker on a routed net, and the flow's final
-report and GDS followed (`runs/eco_parity.rst`, try 12). A partial sign-off run on it
-(`--only routing,drc,frozen,goals`) passed routing, DRC and frozen, and the ECO's four
-goals (5 cells added, 31 removed, none moved, 53 nets rerouted). The ECO's whole
-sign-off on that database, release 1.3 and a `make signoff` from a clean checkout that
-includes the ECO have not run. The database before it (try 10) passed every sign-off
-check but routing and DRC, whose five corner spacing errors led to the rule check and
-keep-outs.
+The window parity fix was first made as a functional ECO on release 1.2's routed
+database. Release 1.3 lays it out from the mended RTL instead, so that ECO is no
+longer part of the build or of CI. Its patches and configurations (`eco/`), its
+netlist, routing and check scripts (`flow/eco_parity.tcl`, `flow/eco_parity_grt.tcl`,
+`flow/eco_parity_route.tcl`, `flow/eco_parity_check.tcl`, `flow/eco_cones.py`,
+`flow/eco_netlists.tcl`, `flow/eco_equiv.tcl`) and its sign-off configuration
+(`signoff/beacon_cru_eco.toml`) stay in the tree. They run at commit 3bf59aa, whose
+`make flow-eco-parity ECO_FROM=base` and `make signoff-parity` drive them; their
+record is `runs/eco_parity.rst`. The hold ECO (`flow/eco_swap.tcl`, `flow/eco.tcl`)
+is still part of `make signoff`.
 
 ## Earlier releases
 
@@ -272,15 +245,4 @@ Open:
 - a detailed route that differed on a rebuild on another machine of the same kind, for
   a reason not found (see Repeatability);
 - the hold ECO's route mode (`flow/eco.tcl`, `ECO_FIX=route`), whose fixes have not
-  been run on a database; the window parity ECO's routing step replaces it for that
-  fix;
-- the window parity fault of the frozen design, fixed only in release 1.3, which is
-  not yet built: the extractor counts the window parity from the first window
-  captured after a `clk_q` reset, which can be a window left in the FFT by a short
-  `rst_q_n`, so with `rst_h_n` held long enough after it the half turn goes to the
-  wrong windows. The frozen RTL and release 1.2's netlists fail the five window
-  parity runs (`make bench-parity`, `make gates-parity-frozen`); the patched sources
-  pass them and every other bench run (`make eco-bench`, `make bench-parity-eco`,
-  `make eco-unit`, `make eco-mutants`; `doc/units/verification.rst`, window parity
-  runs). Its layout ECO has a routed database on release 1.2's, whose whole
-  sign-off has not run (`runs/eco_parity.rst`).
+  been run on a database.
