@@ -311,31 +311,31 @@ edge has no pin.
      - out
      - 2
      - ``clk_s``
-     - 41.772, 41.964
+     - 41.868, 42.156
      - 0.40 ns output delay, 0 for hold
    * - ``rst_s_n``, ``rst_h_n``, ``rst_q_n``
      - in
      - 1 each
      - none
-     - 41.676, 42.156, 21.420
+     - 41.772, 36.780, 26.604
      - 0.80 ns to every register, no hold
    * - ``scan_clk``
      - in
      - 1
      -
-     - 42.060
+     - 41.964
      - 10 ns period in shift
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
      -
-     - 41.868, 41.580
+     - 42.060, 41.676
      - static: 0 in functional mode, 1 in shift
    * - ``scan_in``
      - in
      - 8
      - see Scan
-     - 40.812 to 41.484
+     - 40.908 to 41.580
      - 0.30 ns on ``clk_q`` in functional mode, 3.0 ns on ``scan_clk`` in shift
    * - ``scan_out``
      - out
