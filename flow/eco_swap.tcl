@@ -2,9 +2,8 @@
 # Starts from the final database of BEACON_ECO_FROM with sign-off's own
 # parasitics and constraints at the fast corner alone (one corner in the
 # session, as sign-off times it), and mends hold in that mode by giving buffers on
-# each failing path a slower cell of the same footprint: a slower threshold
-# voltage of the same cell, or the hold buffer HB2xp67, whose outline equals
-# BUFx2's. No cell moves and no wire changes, so the router is not run; a swap
+# each failing path, and then its launching register, the same cell at a
+# slower threshold voltage. No cell moves and no wire changes, so the router is not run; a swap
 # is made only where every via that joins the cell's pins lands on a pin of
 # the new cell and clear of its obstructions. The result is the fill stage's
 # database of this variant, for the stock final report and GDS.
@@ -37,8 +36,9 @@ set setup_floor $::env(BEACON_ECO_SWAP_SETUP)
 report_worst_slack -min
 report_worst_slack -max
 
-# Slower cells of the same footprint, fastest first: the same cell at a
-# higher threshold voltage, then for BUFx2 the hold buffer (same outline).
+# Slower cells of the same layout, fastest first: the same cell at a higher
+# threshold voltage. The hold buffer HB2xp67 (BUFx2's outline) is not used:
+# in run r17's ECO it broke the deck's M1.W.1 width rule at four places.
 proc slower_masters {name} {
   set out {}
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base vt]} {
@@ -47,9 +47,6 @@ proc slower_masters {name} {
   set order {SL L R}
   foreach v [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
     lappend out ${base}_ASAP7_75t_$v
-  }
-  if {$base eq "BUFx2"} {
-    lappend out HB2xp67_ASAP7_75t_R
   }
   return $out
 }
@@ -201,6 +198,12 @@ foreach end $ends {
       continue
     }
     lappend cells $cell
+  }
+  # The launching register comes last: a slower one delays every path it
+  # starts, which the setup floor below guards
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    set cells [linsert $cells 0 [get_cells -of_objects $start]]
   }
   # nearest the endpoint first
   foreach cell [lreverse $cells] {
