@@ -71,11 +71,31 @@ proc box_has {box x y} {
   return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
 }
 
+# Pin and obstruction shapes of a master, by layer
+proc master_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach b [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+  }
+  foreach b [$master getObstructions] {
+    lappend shapes [list OBS [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  return [lsort $shapes]
+}
+
 # Empty when the wires at the cell suit the new master, else the reason
 proc swap_refusal {inst master} {
   set old [$inst getMaster]
   if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
     return "outline [$master getWidth]x[$master getHeight] against [$old getWidth]x[$old getHeight]"
+  }
+  # A threshold-voltage twin has the same shapes, so the wires fit as they are
+  if {[master_shapes $old] eq [master_shapes $master]} {
+    return ""
   }
   set obs {}
   foreach b [$master getObstructions] {
