@@ -71,7 +71,8 @@ proc box_has {box x y} {
   return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
 }
 
-# Pin and obstruction shapes of a master, by layer
+# Pin and obstruction shapes of a master on the metal and cut layers; the
+# threshold-voltage implants differ between twins and meet no wire
 proc master_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -82,7 +83,9 @@ proc master_shapes {master} {
     }
   }
   foreach b [$master getObstructions] {
-    lappend shapes [list OBS [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    if {[[$b getTechLayer] getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
   }
   return [lsort $shapes]
 }
