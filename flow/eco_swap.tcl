@@ -12,6 +12,9 @@
 # endpoint whose path holds a single BUFx2 (RVT) hold buffer; a route of new
 # buffers on this database had cost up to two hours and 44.6 GB in run r12.
 source $::env(SCRIPTS_DIR)/load.tcl
+# With several threads, replace_cell on a register broke the timing graph's
+# levelization (ORD-2018, then signal 11), so this session runs on one
+set_thread_count 1
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty $lib
 }
