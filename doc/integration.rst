@@ -10,10 +10,12 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-Release 1.2 is signed off. It is run r16, one ``make signoff`` from a fresh clone in
-an empty build folder, with no ECO stage (see What was run). Its clock figures and its
-views are given below; each figure names its run, and the views handed off are those
-of release 1.2. Releases 1.1 (run r14 and a hold ECO) and 1.0 (run r13) stay on record.
+Release 1.3 is signed off. It is run r17, a layout of the mended RTL, and a hold ECO
+that swapped one register for its slower threshold-voltage twin (see What was run).
+Its clock figures, pins and views are given below; each figure names its run, and the
+views handed off are those of release 1.3. Figures that name run r16 (release 1.2)
+were not read again for r17. Releases 1.2 (run r16), 1.1 (run r14 and a hold ECO) and
+1.0 (run r13) stay on record.
 What stays open is listed where it applies. Every figure that rests on the SRAM models
 is marked as an estimate.
 
@@ -46,7 +48,7 @@ seen at the ports, and the chip never drives them.
      - 3255.2 ps
      - third halfband, overlap write side, extractor, tracker, output unit, link
    * - ``scan_clk``
-     - port, west edge, M4, y = 42.060 um
+     - port, west edge, M4, y = 41.964 um
      - 10 ns
      - every scanned register when ``test_mode`` is high
 
@@ -58,9 +60,9 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r16. The arrival at the pin itself, which the SDC's driving cell sets (17.3 ps at SS),
-is taken off. The figures are from the clock check of run r16 and the README's table
-of targets.
+r17's hold ECO (release 1.3). The arrival at the pin itself, which the SDC's driving
+cell sets (17.8 ps at SS), is taken off. The figures are from the clock check of that
+database and the README's table of targets.
 
 .. list-table::
    :header-rows: 1
@@ -71,25 +73,25 @@ of targets.
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 279.3, 50.8 ps
-     - 374.3, 73.9 ps
-     - 410.4, 62.9 ps
-     - 46.4, 39.3, 19.0 ps
+     - 306.3, 63.8 ps
+     - 377.9, 73.5 ps
+     - 418.6, 73.0 ps
+     - 47.3, 42.3, 36.5 ps
    * - FF
-     - 190.3, 32.1 ps
-     - 234.3, 45.1 ps
-     - 271.7, 50.4 ps
-     - 16.1, 41.6, 15.2 ps
+     - 213.4, 46.1 ps
+     - 233.7, 42.0 ps
+     - 281.0, 55.3 ps
+     - 17.6, 34.6, 29.1 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
 
-The ``clk_q`` insertion at SS is 9.6 ps inside its limit and the ``clk_h`` skew 6.1 ps,
-short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved
+The ``clk_q`` insertion at SS is 1.4 ps inside its limit, and the ``clk_s``, ``clk_h``
+and ``clk_q`` skews 16.2, 6.5 and 7.0 ps, short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved
 these figures by up to 2.3 ps. A chip that balances to the block must take these
-figures, not the limits. The timing models of r16 carry its insertion, counted there
+figures, not the limits. The timing models of r17 carry its insertion, counted there
 from the ``clk_s`` pin's own arrival (see Views).
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
@@ -101,7 +103,7 @@ the block's insertion delay for the port's clock, which the timing model is to c
 
 A tree buffer (``clkbuf_divider``) sits between the ``clk_s`` pin and the divider, so
 no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on
-every one of the 13,433 register clock pins (50.11 ps against 60 in r16). The SDC
+every one of the 13,514 register clock pins (43.1 ps against 60 in r17). The SDC
 assumes ``BUFx4_ASAP7_75t_R`` as the chip's driver of ``clk_s``.
 
 Clock alignment after reset
@@ -582,6 +584,17 @@ views.
 
 What was run
 ============
+
+Run r17 is the layout of the mended RTL: ``make flow-final`` in an empty build folder of
+a fresh clone of commit 2041cba, then the sign-off of ``make signoff`` on that build.
+It missed hold by 1.0 ps at FF on one scan path, in both modes, so the hold ECO was
+started by hand: ``make flow-eco ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2`` turned
+``u_tracker.u_holdover.newer_sum[26]`` from SDFHx1 LVT into its RVT twin, and ``make
+signoff-eco`` with its record ended ``SIGNOFF PASS`` with 29 checks passed. Setup
+passed with +7.4 ps and hold with +3.1 ps in both modes, and the worst slew is
+318.4 ps at FF against 320. The clock check, the area check, the scan shift and the
+four-state run passed. ``make views`` built the views from the ECO database and passed its checks. The README (Release 1.3) describes the release
+run, and ``runs/signoff_r17.rst`` the run.
 
 Run r16 went from a fresh clone of commit 61bd4cd in an empty build folder to GDS and
 through ``make signoff`` with its record, with no step by hand: ``SIGNOFF PASS`` with

@@ -42,3 +42,4 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 41,r16,sign-off,137914,13433,18051,419.42x91.53,54.3,,,,,11.2,0,0,signoff_r16.rst
 42,parity,ECO netlist stage and route tries on release 1.2 (r16),,,,,,,,,,,,,eco_parity.rst
 43,parity,ECO route in the router's view with rule check and keep-outs (tries 10 to 12 on release 1.2's database),,,,,,,,,,,,,eco_parity.rst
+44,r17,sign-off of the hold ECO variant (release 1.3),142808,13514,18666,419.42x91.53,55.9,,,,,3.1,0,0,signoff_r17.rst
