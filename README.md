@@ -11,54 +11,71 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r16, coloured by unit](runs/layout_r16.png)
+![beacon_cru routed, run r17, coloured by unit](runs/layout_r17.png)
 
-The final routed database of run r16 (release 1.2), drawn by `scripts/layout_picture.py`:
+The final routed database of run r17 (release 1.3), drawn by `scripts/layout_picture.py`:
 data flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two history
 macros at the west end (red). Each macro is drawn in a dark shade of its unit; 0 of
-137,922 cells are left without a unit. Releases 1.0 and 1.1 have the same floorplan and
-placement (`runs/layout_r13.png`, `runs/layout_r14.png`).
+142,816 cells are left without a unit. Releases 1.0 to 1.2 have the same floorplan
+(`runs/layout_r13.png`, `runs/layout_r14.png`, `runs/layout_r16.png`).
 
 ## Status
 
-Release 1.2 is signed off. It is run r16 (`runs/signoff_r16.rst`), one command in an
-empty build folder of a fresh clone:
+Release 1.3 carries three RTL fixes (`runs/rtl_fixes_1_3.rst`): a slow sample clock now
+raises the DCO word (the correction had the wrong sign), every update reads each
+register whole (a write during an update could reach part of it), and the window
+parity is taken from the overlap buffer's write bank. It is run r17
+(`runs/signoff_r17.rst`), a new layout from the mended RTL, and a hold ECO that swapped
+one register for its slower threshold-voltage twin.
 
-    make signoff SIGNOFF_ARGS=--record JOBS=12
-
-This builds the design from RTL to GDS, runs `signoff` on the final layout, then the
-project's clock, area, scan-shift and four-state checks and the views with their
-checks. When sign-off misses only hold, in one mode, with every project check passing,
-the same command runs the hold ECO on the final database and signs the ECO variant off
-(`scripts/eco_needed.py`); run r16 did not need it. Since commit d671646 the same
-command goes on to the window parity ECO and its own sign-off (below); no run of
-that whole command has been made yet.
-
-- Run r16 ended `SIGNOFF PASS beacon_cru: 28 passed; not applicable: lock, frozen,
-  antenna, rebuilt, levels, record`, with no ECO stage, and every project check and view
-  check passed.
-- Setup +22.1 ps and hold +11.2 ps worst over both modes and three corners. The shift
-  hold miss of release 1.1's first run is met at its cause by the hold pass on global
-  routing's parasitics (`flow/grt_shift_hold.tcl`).
-- The project's clock check reads `clk_q` insertion 410.4 ps at SS against 420 (release
-  1.1: 416.8), after a tree rule that drives the nested Kalman gate and the `clk_q`
-  SRAM leaves harder (`runs/clock_tree.rst`).
-- The detailed router peaked at 78.0% of the machine's memory, against the 75% aimed
+- Run r17 is `make flow-final` in an empty build folder of a fresh clone of commit
+  2041cba, the rest of `make signoff` (`scripts/signoff_all.sh --record`) on that build
+  from the clone moved to a later commit with the same flow inputs, and the hold ECO
+  `make flow-eco ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2` with `make signoff-eco
+  SIGNOFF_ARGS=--record JOBS=12` at commit 008ae35. So it is not one `make signoff`
+  command: the base layout missed hold by 1.0 ps at FF on one scan path in both modes,
+  which the command's own ECO decision leaves alone, and the first ECO tries needed
+  fixes of `flow/eco_swap.tcl` (`runs/signoff_r17.rst`).
+- The ECO variant ended `SIGNOFF PASS beacon_cru: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, record`, and the clock, area, scan-shift (8 of 8 chains)
+  and four-state checks passed.
+- Setup +7.4 ps (func, SS) and hold +3.1 ps (FF, both modes) worst. The project's clock
+  check reads `clk_q` insertion 418.6 ps at SS against 420 (release 1.2: 410.4).
+- The detailed router peaked at 79.4% of the machine's memory, against the 75% aimed
   at (open, see below).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 65a7dea (`runs/release_1.2.rst`): commit 61bd4cd, on which run
-r16 ran, plus the run's recorded figures in `runs/signoff.csv`. `signoff run
-signoff/beacon_cru.toml --release` on r16's build, from the checkout at 65a7dea, ended
-`SIGNOFF PASS beacon_cru: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels`, with the project's fault and the record compared. The lock was compared by
-`signoff lock` from the project's own checkout (`LOCK PASS`). Its
-figures are the r16 column of the table below, and its views come from `make views` on
-r16's final database. Later commits add records, analysis targets, the window parity
-fix and its layout ECO, which `make signoff` runs after release 1.2's sign-off. None of
-them changes what a stage of release 1.2's flow runs.
+Release 1.3 is commit 75d5ac3 (`runs/release_1.3.rst`): commit 008ae35, on which run
+r17's hold ECO and its sign-off ran, plus the run's recorded figures in
+`runs/signoff.csv`. `signoff run signoff/beacon_cru.toml --release -D variant=eco` on
+r17's build, from the checkout at 75d5ac3, ended `SIGNOFF PASS beacon_cru: 30 passed;
+not applicable: frozen, antenna, rebuilt, levels`, with the lock, the project's fault
+and the record compared (31 min on 12 cores). Its figures are the r17 ECO column of
+the table below, and its views come from `make views` on the ECO database. The
+commands that made it, each in the same build folder:
+
+    make flow-final
+    JOBS=12 bash scripts/signoff_all.sh --record
+    make flow-eco ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2
+    make signoff-eco SIGNOFF_ARGS=--record JOBS=12
+
+The second command fails on the hold miss that the third mends. Later commits change
+records, the README and the integration notes only.
+
+## Earlier releases
+
+Release 1.2 (commit 65a7dea, `runs/release_1.2.rst`) is run r16, one `make signoff
+SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of 61bd4cd, with
+no ECO. Its RTL has the three faults that release 1.3 fixes.
+
+Release 1.1 (commit 5f73fa1, `runs/release_1.1.rst`) is run r14 and a hold ECO that
+swapped one buffer, in three commands. A rebuild of it from a clean checkout gave the
+same verdicts, with the signed-off figures up to 2.3 ps apart.
+
+Release 1.0 (commit 00e4c90, `runs/release_1.0.rst`) is run r13. It was signed off with
+the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
 
 ## ECO scripts kept from release 1.2
 
@@ -72,15 +89,6 @@ netlist, routing and check scripts (`flow/eco_parity.tcl`, `flow/eco_parity_grt.
 `make flow-eco-parity ECO_FROM=base` and `make signoff-parity` drive them; their
 record is `runs/eco_parity.rst`. The hold ECO (`flow/eco_swap.tcl`, `flow/eco.tcl`)
 is still part of `make signoff`.
-
-## Earlier releases
-
-Release 1.1 (commit 5f73fa1, `runs/release_1.1.rst`) is run r14 and a hold ECO that
-swapped one buffer, in three commands. A rebuild of it from a clean checkout gave the
-same verdicts, with the signed-off figures up to 2.3 ps apart.
-
-Release 1.0 (commit 00e4c90, `runs/release_1.0.rst`) is run r13. It was signed off with
-the project's clock check missing `clk_q` insertion at SS by 3.8 ps.
 
 ## Repeatability
 
@@ -136,7 +144,9 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
-Measured: the CI run of commit f3ead98 passed in 2,384 s (40 min) from a clean
+Measured: the CI run of commit 123d522 passed in 2,178 s (36 min) from a clean
+checkout with an empty HOME, 12 of 12 steps, beside the sign-off of run r17 on the
+same machine; that of commit f3ead98 passed in 2,384 s (40 min) from a clean
 checkout with an empty HOME, 13 of 13 steps (the ECO configuration's step took
 31 s); that of commit caa7ab1 in 2,668 s (44 min), 12 of 12 steps, beside a release
 run of sign-off on the same machine; that of commit 5adaff7 in 2,002 s (33 min, 11 of 11 steps), that of commit 8c34e16 in 1,983 s, that of
@@ -162,8 +172,9 @@ outside the flow's stage logs.
 
 After `make signoff`, `make flow-eco` repairs hold on the final database with
 sign-off's parasitics, into the variant `eco`, and `make signoff-eco` signs that
-variant off the same way. `ECO_FIX=swap` (`flow/eco_swap.tcl`) swaps buffers on the
-failing paths for slower cells of the same outline and changes no wire; `ECO_FIX=route`
+variant off the same way. `ECO_FIX=swap` (`flow/eco_swap.tcl`) gives the buffers on
+each failing path, and then its launching register, their slower threshold-voltage
+twins, which have the same layout, and changes no wire; `ECO_FIX=route`
 (`flow/eco.tcl`, the default) inserts buffers and routes them. `make eco-swap-probe
 ECO_SWAP_PROBE="INSTANCE MASTER ..."` prints what the swap's wiring check says of
 given pairs and changes nothing. `make signoff` runs `make signoff-hold-eco` by itself
@@ -173,38 +184,38 @@ nothing else failed (its cases are in `tests/cases/eco_decision`).
 
 ## Targets and results
 
-Figures of run r16 (release 1.2, commit 61bd4cd, `runs/signoff_r16.rst`), one `make
-signoff SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone, and of
-run r14 ECO (release 1.1, `runs/signoff_r14_eco.rst`): run r14 made the same way, then
-the hold ECO and `make signoff-eco SIGNOFF_ARGS=--record`. RTL frozen at commit 0a96c80.
+Figures of run r17 ECO (release 1.3, `runs/signoff_r17.rst`): run r17's layout from the
+mended RTL and its hold ECO, signed off with `make signoff-eco SIGNOFF_ARGS=--record
+JOBS=12`; and of run r16 (release 1.2, commit 61bd4cd, `runs/signoff_r16.rst`), one
+`make signoff SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone.
 Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction and
 5% derates.
 
-| target | limit | r16, release 1.2 | r14 ECO, release 1.1 |
+| target | limit | r17 ECO, release 1.3 | r16, release 1.2 |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +22.1 ps worst (func, SS) | +23.5 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +11.2 ps worst (FF, func and shift) | +9.2 ps worst (FF); r14 before the ECO -3.0 ps (shift, FF, one endpoint) |
-| clk_s insertion, skew | 350 ps, 80 ps | 279.3, 50.8 ps at SS; 190.3, 32.1 at FF | 278.6, 50.5 ps at SS; 190.2, 32.3 at FF |
-| clk_h insertion, skew | 420 ps, 80 ps | 374.3, 73.9 ps at SS; 234.3, 45.1 at FF | 374.5, 73.3 ps at SS; 234.3, 44.5 at FF |
-| clk_q insertion, skew | 420 ps, 80 ps | 410.4, 62.9 ps at SS; 271.7, 50.4 at FF | 416.8, 67.0 ps at SS; 273.9, 51.8 at FF |
-| crossing pairs | within 80 ps | s to h 46.4, h to q 39.3, q to h 19.0 ps at SS | s to h 47.2, h to q 39.1, q to h 16.9 ps at SS |
-| clock-pin slew at TT | 60 ps | 50.11 ps | 49.78 ps |
-| slew, capacitance | Liberty and SDC limits | slew 304.6 ps at SS against 320; 13.16 fF against 23.04 | slew 296.5 ps at SS (the ECO's cell; r14 273.3); 12.6 fF |
-| static IR drop | 3% per rail | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) | 1.73% VDD, 1.56% VSS (an estimate) |
+| setup, both modes, SS/TT/FF | no negative slack | +7.4 ps worst (func, SS) | +22.1 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +3.1 ps worst (FF, func and shift); r17 before the ECO -1.0 ps (FF, both modes, one endpoint) | +11.2 ps worst (FF, func and shift) |
+| clk_s insertion, skew | 350 ps, 80 ps | 306.3, 63.8 ps at SS; 213.4, 46.1 at FF | 279.3, 50.8 ps at SS; 190.3, 32.1 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 377.9, 73.5 ps at SS; 233.7, 42.0 at FF | 374.3, 73.9 ps at SS; 234.3, 45.1 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 418.6, 73.0 ps at SS; 281.0, 55.3 at FF | 410.4, 62.9 ps at SS; 271.7, 50.4 at FF |
+| crossing pairs | within 80 ps | s to h 47.3, h to q 42.3, q to h 36.5 ps at SS | s to h 46.4, h to q 39.3, q to h 19.0 ps at SS |
+| clock-pin slew at TT | 60 ps | 43.1 ps | 50.11 ps |
+| slew, capacitance | Liberty and SDC limits | slew 318.4 ps at FF, 312.1 at SS, against 320; 13.62 fF against 23.04 | slew 304.6 ps at SS against 320; 13.16 fF against 23.04 |
+| static IR drop | 3% per rail | 1.73% VDD, 1.84% VSS (12.9 mV, an estimate) | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
-| gate-level bench | every run | 24 of 24 | pass |
-| power at TT, workload | | 63.4 mW (an estimate) | 63.4 mW (an estimate) |
+| gate-level bench | every run | 24 of 24 | 24 of 24 |
+| power at TT, workload | | 63.8 mW (an estimate) | 63.4 mW (an estimate) |
 | update interval | at most 128 clk_q cycles | 128 | 128 |
 | loop latency | at most 400 clk_q cycles | 209 | 209 |
 | outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
-| cell area | | 18,051 um2 | 18,025 um2 |
-| utilization | 54% | 54.3% | 54.3% |
-| SLVT share | at most 28% of cells | 9.6% | 9.6% |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 130,971 | 130,971 |
+| cell area | | 18,666 um2 | 18,051 um2 |
+| utilization | 54% | 55.9% | 54.3% |
+| SLVT share | at most 28% of cells | 13.9% | 9.6% |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 136,316 synthesized | 130,971 synthesized |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 75% of the machine | 36.8 GiB, 78.0% (miss) | 36.8 GiB, 77.9% (r14; the ECO routes nothing) |
+| detailed-route memory | aim: 75% of the machine | 37.5 GiB, 79.4% (miss) | 36.8 GiB, 78.0% (miss) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
@@ -229,19 +240,33 @@ hold in shift mode at FF (missed in r14 by 3.0 ps, met at its cause in r16); rel
 passing; the ECO stage's route mode read on r12's database (the 232 violations were
 markers of a stopped first try that a second route in the same session kept, and the
 stage now runs one route a session and stops on a reported violation,
-`runs/eco_route_r12.rst`).
+`runs/eco_route_r12.rst`); the DCO correction's sign, whole register reads during an
+update and the window parity, each with a bench run that fails on the RTL before its
+fix, laid out and signed off in release 1.3.
 
 Open:
 
-- the detailed router's memory: 78.0% of the machine in r16 against the 75% aimed at.
+- one `make signoff` of a clean checkout for release 1.3: run r17 took the flow, the
+  sign-off, a hold ECO started by hand and the ECO's sign-off in separate commands
+  (`runs/signoff_r17.rst`). `scripts/eco_needed.py` runs the ECO only for a miss in one
+  mode, and r17 missed on the same scan path in both;
+- the margins of release 1.3: `clk_q` insertion 1.4 ps inside its 420 ps budget, worst
+  slew 1.6 ps inside 320 ps at FF, setup +7.4 ps and hold +3.1 ps;
+- the hold swap ECO times shift mode with the platform's Liberty, in which a clock
+  gate whose test enable is held passes no edge, so it cannot see shift-mode hold
+  behind a gate; run r17's ECO was run in functional mode for that reason. Release
+  1.1's swap to HB2xp67 passed a sign-off whose DRC sampled 86 of 430 windows; on
+  r17 that cell broke rule M1.W.1, and whether release 1.1's did was not read;
+- the detailed router's memory: 79.4% of the machine in r17 (r16: 78.0%) against the
+  75% aimed at.
   Its peak is the per-worker DRC model and routing grid that it keeps for a quarter of
   the die until that batch of workers ends, and its thread count does not change it
   (8 threads: 76.0%, 1.85 times as long). The router has no setting for the batch; the
   levers left change the design and were not tried (`runs/signoff_r16.rst`, Router
   memory);
-- the 20 ps margin aimed at on the `clk_q` insertion (9.6 ps inside in r16) and on the
-  `clk_h` and `clk_q` skews (6.1 and 17.1 ps inside); the other insertions, the `clk_s`
-  skew and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
+- the 20 ps margin aimed at on the `clk_q` insertion (1.4 ps inside in r17) and on the
+  `clk_s`, `clk_h` and `clk_q` skews (16.2, 6.5 and 7.0 ps inside); the other
+  insertions and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
 - a detailed route that differed on a rebuild on another machine of the same kind, for
   a reason not found (see Repeatability);
 - the hold ECO's route mode (`flow/eco.tcl`, `ECO_FIX=route`), whose fixes have not
