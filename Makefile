@@ -33,16 +33,24 @@ coverage:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the signoff command and the
 # project's own checks. make signoff SIGNOFF_ARGS=--record records the run.
-# A base layout that misses only hold, in one mode, with every project check
-# passing, gets the swap ECO and its variant is signed off in the same run.
+# A base layout that misses only hold, with every project check passing,
+# gets the swap ECO in the mode that scripts/eco_needed.py names, and its
+# variant is signed off in the same run. The base's report is kept as
+# build/signoff/base_report.json.
 signoff: flow-final
 	mkdir -p build/signoff
 	JOBS=$(JOBS) bash scripts/signoff_all.sh $(SIGNOFF_ARGS) || $(MAKE) --no-print-directory signoff-hold-eco
 
+# The swap aims at 2 ps of hold: each swap slows a path that sign-off has
+# passed for setup, so the ECO makes as few as reach a positive slack. In run
+# r17 one swap at this margin took the miss from -1.0 to +7.9 ps, and the
+# variant signed off at +3.1 ps (runs/signoff_r17.rst).
+SIGNOFF_ECO_HOLD_MARGIN ?= 2
 signoff-hold-eco:
 	mode=$$(python3 scripts/eco_needed.py build/signoff/beacon_cru/report.json build/signoff/project) || { echo "$$mode"; exit 1; }; \
 	echo "hold ECO in $$mode mode"; \
-	$(MAKE) --no-print-directory flow-eco ECO_FIX=swap ECO_MODE=$$mode && \
+	cp build/signoff/beacon_cru/report.json build/signoff/base_report.json && \
+	$(MAKE) --no-print-directory flow-eco ECO_FIX=swap ECO_MODE=$$mode ECO_HOLD_MARGIN=$(SIGNOFF_ECO_HOLD_MARGIN) && \
 	$(MAKE) --no-print-directory signoff-eco
 
 # After make flow-eco: the same sign-off of the ECO variant

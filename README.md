@@ -179,8 +179,12 @@ twins, which have the same layout, and changes no wire; `ECO_FIX=route`
 ECO_SWAP_PROBE="INSTANCE MASTER ..."` prints what the swap's wiring check says of
 given pairs and changes nothing. `make signoff` runs `make signoff-hold-eco` by itself
 when sign-off fails, and that target goes on to `make flow-eco ECO_FIX=swap` and
-`make signoff-eco` only when `scripts/eco_needed.py` finds hold missed in one mode and
-nothing else failed (its cases are in `tests/cases/eco_decision`).
+`make signoff-eco` only when `scripts/eco_needed.py` finds that hold alone failed,
+in one mode or in both at the same corner and endpoint, and no project check failed
+(its cases are in `tests/cases/eco_decision`). A miss in both modes gets the ECO in
+functional mode, which times the launch behind a clock gate that shift mode's timer
+in the ECO does not see. That ECO aims at 2 ps of hold (`SIGNOFF_ECO_HOLD_MARGIN`),
+and the base's report is kept as `build/signoff/base_report.json`.
 
 ## Targets and results
 
