@@ -532,6 +532,14 @@ utl::info FLW 825 "Delayed clock gates by $gate_delays buffers, ungated clk_q re
 # the divided clocks about 25 ps further behind clk_s, so the clk_s launch
 # registers now take their BUFx2 in series on their leaf, as the delayed
 # clk_h leaves below do.
+
+# A handle's text is its address, which changes from run to run: sort by
+# pin name, so that the new leaves are numbered the same way in every run.
+proc by_name {iterms} {
+  set named [lmap iterm [lsort -unique $iterms] {list [$iterm getName] $iterm}]
+  return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
+}
+
 proc crossing_pins {launch capture side} {
   set ends {}
   foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
@@ -557,7 +565,7 @@ proc crossing_pins {launch capture side} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 proc own_leaves {iterms master_name prefix {feed parent}} {
@@ -602,11 +610,11 @@ proc own_leaves {iterms master_name prefix {feed parent}} {
 }
 
 set late_pins [crossing_pins clk_s clk_h clk_s]
-set early_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_q] [crossing_pins clk_q clk_h clk_q]]]
+set early_pins [by_name [concat [crossing_pins clk_h clk_q clk_q] [crossing_pins clk_q clk_h clk_q]]]
 # The clk_h registers on either side of a crossing with clk_q still lay
 # 90 to 110 ps ahead of their clk_q partners, with clk_h 90 ps inside its
 # budget: they move to a BUFx4 in series on their leaf.
-set delayed_pins [lsort -unique [concat [crossing_pins clk_h clk_q clk_h] [crossing_pins clk_q clk_h clk_h]]]
+set delayed_pins [by_name [concat [crossing_pins clk_h clk_q clk_h] [crossing_pins clk_q clk_h clk_h]]]
 set late_leaves [own_leaves $late_pins BUFx2_ASAP7_75t_SL late leaf]
 set early_leaves [own_leaves $early_pins BUFx12_ASAP7_75t_SL early]
 set delayed_leaves [own_leaves $delayed_pins BUFx4_ASAP7_75t_SL delayed leaf]
