@@ -103,6 +103,16 @@ other wires, and moved the signed-off figures by up to 2.3 ps. Its databases'
 checksums were not kept, so whether the router's input already differed there is not
 known. The clock margins of release 1.2 are judged with that 2.3 ps spread in mind.
 
+Up to commit 88c2e7e the tree stage numbered the crossing registers' own leaves
+(`clkbuf_late_*`, `clkbuf_early_*`, `clkbuf_delayed_*` in `flow/post_cts.tcl`) in the
+order of their handles' text, which is an address. A first start of run r18 from the
+same flow inputs as r17 wrote r17's placement database byte for byte, and a tree with
+the same figures whose leaves were numbered otherwise. Its global route then differed
+(1,140,904 vias against 1,140,774), so r17 cannot be rebuilt exactly. The leaves are now
+numbered in pin-name order, and the tree stage repeated exactly: a second run of it on
+r18's placement wrote the same `4_1_cts.odb` (MD5 5cb48993). This numbering is a likely
+cause of the release 1.1 rebuild's other wires, but that was not shown.
+
 ## Required tools
 
 - `signoff` (the sign-off command of this machine, version 1.6d): the project's sign-off.
