@@ -10,12 +10,12 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-Release 1.3 is signed off. It is run r17, a layout of the mended RTL, and a hold ECO
-that swapped one register for its slower threshold-voltage twin (see What was run).
-Its clock figures, pins and views are given below; each figure names its run, and the
-views handed off are those of release 1.3. Figures that name run r16 (release 1.2)
-were not read again for r17. Releases 1.2 (run r16), 1.1 (run r14 and a hold ECO) and
-1.0 (run r13) stay on record.
+Release 1.4 is signed off. It is run r18, a layout of the mended RTL from one ``make
+signoff`` of a clean checkout, with no ECO (see What was run). Its clock figures, pins
+and views are given below; each figure names its run, and the views handed off are
+those of release 1.4. Figures that name run r16 (release 1.2) were not read again for
+r17 or r18. Release 1.3 (run r17 and a hold ECO) has the same RTL, and releases 1.2
+(run r16), 1.1 (run r14 and a hold ECO) and 1.0 (run r13) stay on record.
 What stays open is listed where it applies. Every figure that rests on the SRAM models
 is marked as an estimate.
 
@@ -60,7 +60,7 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r17's hold ECO (release 1.3). The arrival at the pin itself, which the SDC's driving
+r18 (release 1.4). The arrival at the pin itself, which the SDC's driving
 cell sets (17.8 ps at SS), is taken off. The figures are from the clock check of that
 database and the README's table of targets.
 
@@ -73,25 +73,25 @@ database and the README's table of targets.
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 306.3, 63.8 ps
-     - 377.9, 73.5 ps
-     - 418.6, 73.0 ps
-     - 47.3, 42.3, 36.5 ps
+     - 305.7, 62.6 ps
+     - 378.6, 73.9 ps
+     - 418.3, 73.0 ps
+     - 46.8, 40.6, 35.5 ps
    * - FF
-     - 213.4, 46.1 ps
-     - 233.7, 42.0 ps
-     - 281.0, 55.3 ps
-     - 17.6, 34.6, 29.1 ps
+     - 213.1, 45.2 ps
+     - 234.4, 42.5 ps
+     - 281.3, 56.3 ps
+     - 17.1, 32.4, 28.2 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
 
-The ``clk_q`` insertion at SS is 1.4 ps inside its limit, and the ``clk_s``, ``clk_h``
-and ``clk_q`` skews 16.2, 6.5 and 7.0 ps, short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved
+The ``clk_q`` insertion at SS is 1.7 ps inside its limit, and the ``clk_s``, ``clk_h``
+and ``clk_q`` skews 17.4, 6.1 and 7.0 ps, short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved
 these figures by up to 2.3 ps. A chip that balances to the block must take these
-figures, not the limits. The timing models of r17 carry its insertion, counted there
+figures, not the limits. The timing models of r18 carry its insertion, counted there
 from the ``clk_s`` pin's own arrival (see Views).
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
@@ -103,7 +103,7 @@ the block's insertion delay for the port's clock, which the timing model is to c
 
 A tree buffer (``clkbuf_divider``) sits between the ``clk_s`` pin and the divider, so
 no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on
-every one of the 13,514 register clock pins (43.1 ps against 60 in r17). The SDC
+every one of the 13,514 register clock pins (40.2 ps against 60 in r18). The SDC
 assumes ``BUFx4_ASAP7_75t_R`` as the chip's driver of ``clk_s``.
 
 Clock alignment after reset
@@ -585,6 +585,14 @@ views.
 What was run
 ============
 
+Run r18 is ``make signoff SIGNOFF_ARGS=--record JOBS=12`` in an empty build folder of a
+fresh clone of commit ba74662, with no step by hand. The base layout passed, so the
+hold ECO did not run: ``SIGNOFF PASS`` with 29 checks passed, setup +7.5 ps and hold
++0.07 ps in both modes, on the scan path that r17 missed. The worst slew is 297.6 ps at
+FF against 320. The clock check, the area check, the scan shift, the four-state run and
+the views passed. The README (Release 1.4) describes the release run, and
+``runs/signoff_r18.rst`` the run.
+
 Run r17 is the layout of the mended RTL: ``make flow-final`` in an empty build folder of
 a fresh clone of commit 2041cba, then the sign-off of ``make signoff`` on that build.
 It missed hold by 1.0 ps at FF on one scan path, in both modes, so the hold ECO was
@@ -674,9 +682,14 @@ r15 byte-equal global-route databases), and the detailed router's first pass rep
 on the same input at 8 and at 12 threads. One rebuild of release 1.1 on another machine
 of the same kind routed other wires in detail and moved the signed-off figures by up to
 2.3 ps (``clk_h`` skew at SS 73.3 against 75.6 ps, ``clk_q`` insertion 416.8 against
-416.3 ps). Why its detailed route differed was not found, since its databases'
-checksums were not kept. A chip that takes these figures should allow for that
-spread.
+416.3 ps). Its databases' checksums were not kept. Up to release 1.3 the tree stage
+numbered some of its own leaves in an order set by addresses, so that a rebuild could
+route differently from the tree on. This is a likely cause, not a shown one. Since
+run r18 they are numbered by pin name, and the tree stage repeated exactly on r18's
+placement. Run r18, from release 1.3's RTL with that change alone, moved r17's
+clock figures by up to 2.2 ps (the h-to-q pair at FF), and hold on r17's worst path
+from -1.0 to +0.07 ps. A chip that takes these
+figures should allow for that spread.
 
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
 grid, and the ECO stage's route to a clean result (on r12 its route reported 232

@@ -11,60 +11,56 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r17, coloured by unit](runs/layout_r17.png)
+![beacon_cru routed, run r18, coloured by unit](runs/layout_r18.png)
 
-The final routed database of run r17 (release 1.3), drawn by `scripts/layout_picture.py`:
+The final routed database of run r18 (release 1.4), drawn by `scripts/layout_picture.py`:
 data flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two history
 macros at the west end (red). Each macro is drawn in a dark shade of its unit; 0 of
-142,816 cells are left without a unit. Releases 1.0 to 1.2 have the same floorplan
-(`runs/layout_r13.png`, `runs/layout_r14.png`, `runs/layout_r16.png`).
+142,813 cells are left without a unit. Releases 1.0 to 1.3 have the same floorplan
+(`runs/layout_r13.png`, `runs/layout_r14.png`, `runs/layout_r16.png`, `runs/layout_r17.png`).
 
 ## Status
 
-Release 1.3 carries three RTL fixes (`runs/rtl_fixes_1_3.rst`): a slow sample clock now
-raises the DCO word (the correction had the wrong sign), every update reads each
-register whole (a write during an update could reach part of it), and the window
-parity is taken from the overlap buffer's write bank. It is run r17
-(`runs/signoff_r17.rst`), a new layout from the mended RTL, and a hold ECO that swapped
-one register for its slower threshold-voltage twin.
+Release 1.4 is signed off from one `make signoff` of a clean checkout. Its RTL is
+release 1.3's, which carries three fixes (`runs/rtl_fixes_1_3.rst`): a slow sample
+clock now raises the DCO word (the correction had the wrong sign), every update reads
+each register whole (a write during an update could reach part of it), and the window
+parity is taken from the overlap buffer's write bank.
 
-- Run r17 is `make flow-final` in an empty build folder of a fresh clone of commit
-  2041cba, the rest of `make signoff` (`scripts/signoff_all.sh --record`) on that build
-  from the clone moved to a later commit with the same flow inputs, and the hold ECO
-  `make flow-eco ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2` with `make signoff-eco
-  SIGNOFF_ARGS=--record JOBS=12` at commit 008ae35. So it is not one `make signoff`
-  command: the base layout missed hold by 1.0 ps at FF on one scan path in both modes,
-  which the command's own ECO decision leaves alone, and the first ECO tries needed
-  fixes of `flow/eco_swap.tcl` (`runs/signoff_r17.rst`).
-- The ECO variant ended `SIGNOFF PASS beacon_cru: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, record`, and the clock, area, scan-shift (8 of 8 chains)
-  and four-state checks passed.
-- Setup +7.4 ps (func, SS) and hold +3.1 ps (FF, both modes) worst. The project's clock
-  check reads `clk_q` insertion 418.6 ps at SS against 420 (release 1.2: 410.4).
-- The detailed router peaked at 79.4% of the machine's memory, against the 75% aimed
+- Run r18 (`runs/signoff_r18.rst`) is `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
+  empty build folder of a fresh clone of commit ba74662. It ended with exit status 0
+  after 2 h 9 min. The base layout passed, so the hold ECO did not run.
+- Sign-off ended `SIGNOFF PASS beacon_cru: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, record`. The clock, area, scan-shift (8 of 8 chains), four-state and
+  views checks passed.
+- Setup +7.5 ps (func, SS) and hold +0.07 ps (FF, both modes) worst. The hold path is
+  the scan path that release 1.3's ECO mended on r17's layout. The project's clock
+  check reads `clk_q` insertion 418.3 ps at SS against 420.
+- The detailed router peaked at 79.5% of the machine's memory, against the 75% aimed
   at (open, see below).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 75d5ac3 (`runs/release_1.3.rst`): commit 008ae35, on which run
-r17's hold ECO and its sign-off ran, plus the run's recorded figures in
-`runs/signoff.csv`. `signoff run signoff/beacon_cru.toml --release -D variant=eco` on
-r17's build, from the checkout at 75d5ac3, ended `SIGNOFF PASS beacon_cru: 30 passed;
-not applicable: frozen, antenna, rebuilt, levels`, with the lock, the project's fault
-and the record compared (31 min on 12 cores). Its figures are the r17 ECO column of
-the table below, and its views come from `make views` on the ECO database. The
-commands that made it, each in the same build folder:
+Release 1.4 is commit b66d0da (`runs/release_1.4.rst`): commit ba74662, from which run
+r18 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
+`signoff run signoff/beacon_cru.toml --release` on r18's build from the checkout at
+b66d0da, RELEASE_RESULT. Its figures are the r18 column of the table below, and its views
+come from the same `make signoff`. The command that made it:
 
-    make flow-final
-    JOBS=12 bash scripts/signoff_all.sh --record
-    make flow-eco ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2
-    make signoff-eco SIGNOFF_ARGS=--record JOBS=12
+    make signoff SIGNOFF_ARGS=--record JOBS=12
 
-The second command fails on the hold miss that the third mends. Later commits change
-records, the README and the integration notes only.
+Later commits change the bench's register sweep, documents and records, and no input
+of the flow.
 
 ## Earlier releases
+
+Release 1.3 (commit 75d5ac3, `runs/release_1.3.rst`) has the same RTL. It is run r17 and
+a hold ECO that swapped one register to its slower threshold-voltage twin, made in
+four commands (`make flow-final`, `scripts/signoff_all.sh --record`, `make flow-eco
+ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2` and `make signoff-eco`), since the ECO
+decision of that time left a miss in both modes alone. Its tree stage numbered some
+leaves by address, so r17 cannot be rebuilt exactly (see Repeatability).
 
 Release 1.2 (commit 65a7dea, `runs/release_1.2.rst`) is run r16, one `make signoff
 SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of 61bd4cd, with
@@ -111,7 +107,9 @@ the same figures whose leaves were numbered otherwise. Its global route then dif
 (1,140,904 vias against 1,140,774), so r17 cannot be rebuilt exactly. The leaves are now
 numbered in pin-name order, and the tree stage repeated exactly: a second run of it on
 r18's placement wrote the same `4_1_cts.odb` (MD5 5cb48993). This numbering is a likely
-cause of the release 1.1 rebuild's other wires, but that was not shown.
+cause of the release 1.1 rebuild's other wires, but that was not shown. Against r17, run
+r18 moved the clock figures by up to 2.2 ps (the h-to-q pair at FF) and hold on r17's
+worst path from -1.0 to +0.07 ps.
 
 ## Required tools
 
@@ -198,38 +196,38 @@ and the base's report is kept as `build/signoff/base_report.json`.
 
 ## Targets and results
 
-Figures of run r17 ECO (release 1.3, `runs/signoff_r17.rst`): run r17's layout from the
-mended RTL and its hold ECO, signed off with `make signoff-eco SIGNOFF_ARGS=--record
-JOBS=12`; and of run r16 (release 1.2, commit 61bd4cd, `runs/signoff_r16.rst`), one
-`make signoff SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone.
+Figures of run r18 (release 1.4, `runs/signoff_r18.rst`), one `make signoff
+SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of ba74662;
+and of run r17 ECO (release 1.3, `runs/signoff_r17.rst`), r17's layout of the same RTL
+with its hold ECO, signed off with `make signoff-eco SIGNOFF_ARGS=--record JOBS=12`.
 Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction and
 5% derates.
 
-| target | limit | r17 ECO, release 1.3 | r16, release 1.2 |
+| target | limit | r18, release 1.4 | r17 ECO, release 1.3 |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +7.4 ps worst (func, SS) | +22.1 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +3.1 ps worst (FF, func and shift); r17 before the ECO -1.0 ps (FF, both modes, one endpoint) | +11.2 ps worst (FF, func and shift) |
-| clk_s insertion, skew | 350 ps, 80 ps | 306.3, 63.8 ps at SS; 213.4, 46.1 at FF | 279.3, 50.8 ps at SS; 190.3, 32.1 at FF |
-| clk_h insertion, skew | 420 ps, 80 ps | 377.9, 73.5 ps at SS; 233.7, 42.0 at FF | 374.3, 73.9 ps at SS; 234.3, 45.1 at FF |
-| clk_q insertion, skew | 420 ps, 80 ps | 418.6, 73.0 ps at SS; 281.0, 55.3 at FF | 410.4, 62.9 ps at SS; 271.7, 50.4 at FF |
-| crossing pairs | within 80 ps | s to h 47.3, h to q 42.3, q to h 36.5 ps at SS | s to h 46.4, h to q 39.3, q to h 19.0 ps at SS |
-| clock-pin slew at TT | 60 ps | 43.1 ps | 50.11 ps |
-| slew, capacitance | Liberty and SDC limits | slew 318.4 ps at FF, 312.1 at SS, against 320; 13.62 fF against 23.04 | slew 304.6 ps at SS against 320; 13.16 fF against 23.04 |
-| static IR drop | 3% per rail | 1.73% VDD, 1.84% VSS (12.9 mV, an estimate) | 1.73% VDD, 1.56% VSS (12.1 mV, an estimate) |
+| setup, both modes, SS/TT/FF | no negative slack | +7.5 ps worst (func, SS) | +7.4 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +0.07 ps worst (FF, func and shift) | +3.1 ps worst (FF, func and shift); r17 before the ECO -1.0 ps (FF, both modes, one endpoint) |
+| clk_s insertion, skew | 350 ps, 80 ps | 305.7, 62.6 ps at SS; 213.1, 45.2 at FF | 306.3, 63.8 ps at SS; 213.4, 46.1 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 378.6, 73.9 ps at SS; 234.4, 42.5 at FF | 377.9, 73.5 ps at SS; 233.7, 42.0 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 418.3, 73.0 ps at SS; 281.3, 56.3 at FF | 418.6, 73.0 ps at SS; 281.0, 55.3 at FF |
+| crossing pairs | within 80 ps | s to h 46.8, h to q 40.6, q to h 35.5 ps at SS | s to h 47.3, h to q 42.3, q to h 36.5 ps at SS |
+| clock-pin slew at TT | 60 ps | 40.2 ps | 43.1 ps |
+| slew, capacitance | Liberty and SDC limits | slew 297.6 ps at FF, 293.7 at SS, against 320; 13.27 fF against 23.04 | slew 318.4 ps at FF, 312.1 at SS, against 320; 13.62 fF against 23.04 |
+| static IR drop | 3% per rail | 1.73% VDD, 1.85% VSS (12.9 mV, an estimate) | 1.73% VDD, 1.84% VSS (12.9 mV, an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
 | gate-level bench | every run | 24 of 24 | 24 of 24 |
-| power at TT, workload | | 63.8 mW (an estimate) | 63.4 mW (an estimate) |
+| power at TT, workload | | 63.8 mW (an estimate) | 63.8 mW (an estimate) |
 | update interval | at most 128 clk_q cycles | 128 | 128 |
 | loop latency | at most 400 clk_q cycles | 209 | 209 |
 | outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
-| cell area | | 18,666 um2 | 18,051 um2 |
-| utilization | 54% | 55.9% | 54.3% |
-| SLVT share | at most 28% of cells | 13.9% | 9.6% |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 136,316 synthesized | 130,971 synthesized |
+| cell area | | 18,666 um2 | 18,666 um2 |
+| utilization | 54% | 55.9% | 55.9% |
+| SLVT share | at most 28% of cells | 13.9% | 13.9% |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 136,316 synthesized | 136,316 synthesized |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 75% of the machine | 37.5 GiB, 79.4% (miss) | 36.8 GiB, 78.0% (miss) |
+| detailed-route memory | aim: 75% of the machine | 37.5 GiB, 79.5% (miss) | 37.5 GiB, 79.4% (miss) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
@@ -256,32 +254,35 @@ markers of a stopped first try that a second route in the same session kept, and
 stage now runs one route a session and stops on a reported violation,
 `runs/eco_route_r12.rst`); the DCO correction's sign, whole register reads during an
 update and the window parity, each with a bench run that fails on the RTL before its
-fix, laid out and signed off in release 1.3.
+fix, laid out and signed off in release 1.3; release 1.4 from one `make signoff` of a
+clean checkout of the mended RTL, with a bench that also checks the register table's
+edges for every gain, shift, scale and base.
 
 Open:
 
-- one `make signoff` of a clean checkout for release 1.3: run r17 took the flow, the
-  sign-off, a hold ECO started by hand and the ECO's sign-off in separate commands
-  (`runs/signoff_r17.rst`). `scripts/eco_needed.py` runs the ECO only for a miss in one
-  mode, and r17 missed on the same scan path in both;
-- the margins of release 1.3: `clk_q` insertion 1.4 ps inside its 420 ps budget, worst
-  slew 1.6 ps inside 320 ps at FF, setup +7.4 ps and hold +3.1 ps;
+- the margins of release 1.4: hold +0.07 ps at FF on one scan path (r17's ECO gave that
+  path +7.9 ps by a swap of its launching register, not applied to r18), `clk_q`
+  insertion 1.7 ps inside its 420 ps budget, and setup +7.5 ps on a 30-cell path in the
+  first halfband;
 - the hold swap ECO times shift mode with the platform's Liberty, in which a clock
   gate whose test enable is held passes no edge, so it cannot see shift-mode hold
-  behind a gate; run r17's ECO was run in functional mode for that reason. Release
+  behind a gate. `make signoff` runs it in functional mode for a miss in both modes
+  for that reason. Its path in `make signoff` has not run on a real failure. Release
   1.1's swap to HB2xp67 passed a sign-off whose DRC sampled 86 of 430 windows; on
   r17 that cell broke rule M1.W.1, and whether release 1.1's did was not read;
-- the detailed router's memory: 79.4% of the machine in r17 (r16: 78.0%) against the
+- `flow-route` runs the global-route hold pass on every call, so a second `make
+  signoff` on a built tree routes again;
+- the detailed router's memory: 79.5% of the machine in r18 (r17: 79.4%) against the
   75% aimed at.
   Its peak is the per-worker DRC model and routing grid that it keeps for a quarter of
   the die until that batch of workers ends, and its thread count does not change it
   (8 threads: 76.0%, 1.85 times as long). The router has no setting for the batch; the
   levers left change the design and were not tried (`runs/signoff_r16.rst`, Router
   memory);
-- the 20 ps margin aimed at on the `clk_q` insertion (1.4 ps inside in r17) and on the
-  `clk_s`, `clk_h` and `clk_q` skews (16.2, 6.5 and 7.0 ps inside); the other
+- the 20 ps margin aimed at on the `clk_q` insertion (1.7 ps inside in r18) and on the
+  `clk_s`, `clk_h` and `clk_q` skews (17.4, 6.1 and 7.0 ps inside); the other
   insertions and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
-- a detailed route that differed on a rebuild on another machine of the same kind, for
-  a reason not found (see Repeatability);
+- a detailed route that differed on a rebuild on another machine of the same kind; the
+  tree's leaf numbering by address is a likely cause, not shown (see Repeatability);
 - the hold ECO's route mode (`flow/eco.tcl`, `ECO_FIX=route`), whose fixes have not
   been run on a database.
