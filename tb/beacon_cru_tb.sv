@@ -68,13 +68,18 @@ module beacon_cru_tb;
   localparam int SWEEP_OFFSETS = 25;        // the registers change 0 to 24 clk_q edges before out_valid rises
   localparam int SWEEP_STEPS = 8 * SWEEP_OFFSETS;
   localparam int SWEEP_TAIL = 4;
-  localparam int SWEEP_REGISTERS [4] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1};
+  localparam int SWEEP_SLOTS = 4;
+  localparam int SWEEP_REGISTERS [SWEEP_SLOTS] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1};
+  // Fewest clk_q edges before out_valid rises at which a change reaches that update, from the register table
+  localparam int READ_EDGES [SWEEP_SLOTS] = '{18, 18, 7, 7};
   // reset value, new value, reset frequency part with new phase part, and the reverse
   localparam logic [31:0] SWEEP_GAINS [4] = '{32'h4000_4000, 32'h1000_C000, 32'h1000_4000, 32'h4000_C000};
   // CONTROL as {HOLD_DRIFT, PHASE_SHIFT, FREQUENCY_SHIFT, RETURN_WINDOWS, LOST_WINDOWS}, in the same order
   localparam logic [31:0] SWEEP_CONTROLS [4] = '{{6'd0, 5'd23, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd17, 5'd20, 8'd4, 8'd4},
                                                  {6'd0, 5'd17, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd23, 5'd20, 8'd4, 8'd4}};
-  localparam logic [31:0] SWEEP_SCALE = 32'h3000_2000;
+  // new values in the order above
+  localparam logic [31:0] SWEEP_NEW_VALUES [SWEEP_SLOTS] = '{SWEEP_GAINS[1], SWEEP_CONTROLS[1], 32'h3000_2000,
+                                                             32'h3000_2000};
 
   // PORTS
   logic        clk_s = 1'b0;
@@ -270,14 +275,17 @@ module beacon_cru_tb;
 
   // REGISTER SWEEP STATE
   bit          sweep_active = 1'b0;
-  logic [31:0] sweep_values [4];     // values that every update must use while no write is open
-  int          sweep_slot = -1;      // register written before the next update, -1 for none
+  logic [31:0] sweep_values [15];    // registers that every update must use while no write is open
+  int          sweep_slot = -1;      // entry of SWEEP_REGISTERS written before the next update, -1 for none
   logic [31:0] sweep_written;
   int          sweep_offset;
   longint      sweep_accept_q;       // planned clk_q edge of the data word's transfer
   longint      sweep_checked = 0;
   longint      sweep_writes = 0;
+  longint      sweep_misplaced = 0;  // whole values on the wrong side of the register table's edge
   longint      sweep_mixed = 0;
+
+  typedef logic [4:0][31:0] words_t; // out_dco in word 0, out_lo0 to out_lo3 in words 1 to 4
 
   // RESETS
   bit     in_reset_q;
@@ -910,20 +918,19 @@ module beacon_cru_tb;
   endfunction
 
   // The output unit adds the correction to DCO_BASE, and to each LO base scaled by its LO_SCALE field.
-  function automatic logic [31:0] lo_word(input int index, input logic [31:0] dco, input logic [31:0] scales);
-    logic signed [31:0] correction;
+  function automatic logic [31:0] lo_word(input int index, input logic [31:0] correction, input logic [31:0] base,
+                                          input logic [31:0] scales);
     logic signed [15:0] scale;
     logic signed [63:0] product;
     logic signed [63:0] scaled;
-    correction = dco - shadow[DCO_BASE];
     scale = scales[16 * (index % 2) +: 16];
-    product = 64'(correction) * 64'(scale);
+    product = 64'(signed'(correction)) * 64'(scale);
     scaled = product >>> 12;
     if (scaled > 64'sh7FFF_FFFF)
       scaled = 64'sh7FFF_FFFF;
     if (scaled < -64'sh8000_0000)
       scaled = -64'sh8000_0000;
-    return shadow[LO_BASE + index] + scaled[31:0];
+    return base + scaled[31:0];
   endfunction
 
   task automatic check_output_relation();
@@ -931,7 +938,7 @@ module beacon_cru_tb;
     if (q_edges - register_write_q < 40)
       return;
     for (int i = 0; i < 4; i++) begin
-      expected = lo_word(i, pre_dco, shadow[LO_SCALE + i / 2]);
+      expected = lo_word(i, pre_dco - shadow[DCO_BASE], shadow[LO_BASE + i], shadow[LO_SCALE + i / 2]);
       if (pre_lo[i] !== expected)
         fail($sformatf("out_lo%0d %h, expected %h from out_dco %h and the registers", i, pre_lo[i], expected,
                        pre_dco));
@@ -941,6 +948,7 @@ module beacon_cru_tb;
 
   // REGISTER SWEEP CHECKS
   // The DCO word of a row of dco.hex for one DCO_GAIN and one CONTROL value, each one of the four listed.
+  // The rows hold the reset DCO_BASE.
   function automatic logic [31:0] sweep_dco(input int row, input logic [31:0] gain, input logic [31:0] control);
     int gain_code;
     int control_code;
@@ -955,76 +963,87 @@ module beacon_cru_tb;
     return sweep_memory[SWEEP_FIELDS * row + 2 + 4 * gain_code + control_code];
   endfunction
 
-  function automatic string words_text();
-    return $sformatf("dco %h lo %h %h %h %h", pre_dco, pre_lo[0], pre_lo[1], pre_lo[2], pre_lo[3]);
-  endfunction
-
-  function automatic string sweep_words_text(input int row, input logic [31:0] values [4]);
-    logic [31:0] dco;
-    dco = sweep_dco(row, values[0], values[1]);
-    return $sformatf("dco %h lo %h %h %h %h", dco, lo_word(0, dco, values[2]), lo_word(1, dco, values[2]),
-                     lo_word(2, dco, values[3]), lo_word(3, dco, values[3]));
-  endfunction
-
-  function automatic bit sweep_words_match(input int row, input logic [31:0] values [4]);
-    logic [31:0] dco;
-    dco = sweep_dco(row, values[0], values[1]);
-    if (pre_dco !== dco)
-      return 1'b0;
+  // All five words of a row with the given registers, by the output unit's rule
+  function automatic words_t sweep_words(input int row, input logic [31:0] values [15]);
+    words_t words;
+    logic [31:0] correction;
+    correction = sweep_dco(row, values[DCO_GAIN], values[CONTROL]) - register_resets[DCO_BASE];
+    words[0] = values[DCO_BASE] + correction;
     for (int i = 0; i < 4; i++)
-      if (pre_lo[i] !== lo_word(i, dco, values[2 + i / 2]))
-        return 1'b0;
-    return 1'b1;
+      words[1 + i] = lo_word(i, correction, values[LO_BASE + i], values[LO_SCALE + i / 2]);
+    return words;
+  endfunction
+
+  function automatic words_t port_words();
+    return {pre_lo[3], pre_lo[2], pre_lo[1], pre_lo[0], pre_dco};
+  endfunction
+
+  function automatic string words_text(input words_t words);
+    return $sformatf("dco %h lo %h %h %h %h", words[0], words[1], words[2], words[3], words[4]);
   endfunction
 
   function automatic string side(input bit from_before);
     return from_before ? "from before the write" : "from after it";
   endfunction
 
+  function automatic string value_side(input bit reaches);
+    return reaches ? "new" : "old";
+  endfunction
+
   // Which parts of the register the words were formed with, where a known mixture explains them.
-  function automatic string sweep_diagnosis(input int row, input logic [31:0] held [4]);
-    logic [31:0] values [4];
+  function automatic string sweep_diagnosis(input int row, input logic [31:0] held [15], input words_t old_words,
+                                            input words_t new_words);
+    logic [31:0] values [15];
     logic [31:0] mixed;
+    words_t port;
     string text;
+    port = port_words();
     text = "no known mixture";
     if (sweep_slot < 2) begin
       for (int code = 2; code < 4; code++) begin
         values = held;
         mixed = sweep_slot == 0 ? SWEEP_GAINS[code] : SWEEP_CONTROLS[code];
-        values[sweep_slot] = mixed;
-        if (pre_dco !== sweep_dco(row, values[0], values[1]))
+        values[SWEEP_REGISTERS[sweep_slot]] = mixed;
+        if (pre_dco !== sweep_dco(row, values[DCO_GAIN], values[CONTROL]) - register_resets[DCO_BASE]
+                        + values[DCO_BASE])
           continue;
         if (sweep_slot == 0)
-          text = $sformatf("frequency gain %h %s, phase gain %h %s", mixed[15:0], side(mixed[15:0] == held[0][15:0]),
-                           mixed[31:16], side(mixed[31:16] == held[0][31:16]));
+          text = $sformatf("frequency gain %h %s, phase gain %h %s", mixed[15:0],
+                           side(mixed[15:0] == held[DCO_GAIN][15:0]), mixed[31:16],
+                           side(mixed[31:16] == held[DCO_GAIN][31:16]));
         else
           text = $sformatf("frequency shift %0d %s, phase shift %0d %s", mixed[20:16],
-                           side(mixed[20:16] == held[1][20:16]), mixed[25:21], side(mixed[25:21] == held[1][25:21]));
+                           side(mixed[20:16] == held[CONTROL][20:16]), mixed[25:21],
+                           side(mixed[25:21] == held[CONTROL][25:21]));
       end
     end else begin
       text = "";
-      for (int i = 2 * (sweep_slot - 2); i < 2 * (sweep_slot - 2) + 2; i++) begin
-        if (pre_lo[i] === lo_word(i, pre_dco, held[sweep_slot]))
-          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b1))};
-        else if (pre_lo[i] === lo_word(i, pre_dco, sweep_written))
-          text = {text, $sformatf("out_lo%0d scale %s", i, side(1'b0))};
-        else
-          text = {text, $sformatf("out_lo%0d neither scale", i)};
-        if (i % 2 == 0)
+      for (int i = 0; i < 5; i++) begin
+        if (old_words[i] === new_words[i])
+          continue;
+        if (text != "")
           text = {text, ", "};
+        text = {text, i == 0 ? "out_dco" : $sformatf("out_lo%0d", i - 1), " ",
+                port[i] === old_words[i] ? side(1'b1) : port[i] === new_words[i] ? side(1'b0) : "from neither"};
       end
     end
     return text;
   endfunction
 
-  // Every update must use the whole value of each register from before or from after the write in front of
-  // it, and the value after a write from the next update on.
+  // A write reaches the update exactly when the register changes at least READ_EDGES clk_q edges before
+  // out_valid rises. The update then uses the whole new value, and otherwise the whole old one, with the new
+  // value from the next update on.
   task automatic check_sweep_update();
     int row;
+    int address;
     int edges_before;
-    logic [31:0] held [4];
-    logic [31:0] written [4];
-    bit whole;
+    logic [31:0] held [15];
+    logic [31:0] written [15];
+    words_t port;
+    words_t old_words;
+    words_t new_words;
+    words_t expected;
+    bit reaches;
     row = int'(updates_since_reset) - 1;
     if (row >= sweep_lines) begin
       fail($sformatf("update %0d is past the %0d rows of dco.hex", row, sweep_lines));
@@ -1035,24 +1054,34 @@ module beacon_cru_tb;
                      sweep_memory[SWEEP_FIELDS * row + 1][1:0]));
     held = sweep_values;
     written = sweep_values;
-    if (sweep_slot >= 0)
-      written[sweep_slot] = sweep_written;
-    whole = sweep_words_match(row, held) || (sweep_slot >= 0 && sweep_words_match(row, written));
-    if (sweep_slot >= 0) begin
+    port = port_words();
+    old_words = sweep_words(row, held);
+    if (sweep_slot < 0) begin
+      if (port !== old_words)
+        fail($sformatf("update %0d with no write open gives %s; %s expected", row, words_text(port),
+                       words_text(old_words)));
+    end else begin
+      address = SWEEP_REGISTERS[sweep_slot];
+      written[address] = sweep_written;
+      new_words = sweep_words(row, written);
       sweep_writes++;
       edges_before = int'(q_edges - register_write_q) - 2;
       if (register_write_q != sweep_accept_q || edges_before != sweep_offset)
         fail($sformatf("register %0d written on clk_q edge %0d, %0d edges before out_valid, planned for edge %0d, %0d before",
-                       SWEEP_REGISTERS[sweep_slot], register_write_q, edges_before, sweep_accept_q, sweep_offset));
-      if (!whole) begin
+                       address, register_write_q, edges_before, sweep_accept_q, sweep_offset));
+      reaches = edges_before >= READ_EDGES[sweep_slot];
+      expected = reaches ? new_words : old_words;
+      if (port === (reaches ? old_words : new_words)) begin
+        sweep_misplaced++;
+        fail($sformatf("update %0d: register %0d %h -> %h changing %0d clk_q edges before out_valid gives the %s value where the register table's edge (%0d) gives the %s one; %s, expected %s",
+                       row, address, held[address], sweep_written, edges_before, value_side(!reaches),
+                       READ_EDGES[sweep_slot], value_side(reaches), words_text(port), words_text(expected)));
+      end else if (port !== expected) begin
         sweep_mixed++;
         fail($sformatf("update %0d: register %0d %h -> %h changing %0d clk_q edges before out_valid gives %s; %s before the write, %s after it; %s",
-                       row, SWEEP_REGISTERS[sweep_slot], held[sweep_slot], sweep_written, edges_before, words_text(),
-                       sweep_words_text(row, held), sweep_words_text(row, written), sweep_diagnosis(row, held)));
+                       row, address, held[address], sweep_written, edges_before, words_text(port),
+                       words_text(old_words), words_text(new_words), sweep_diagnosis(row, held, old_words, new_words)));
       end
-    end else if (!whole) begin
-      fail($sformatf("update %0d with no write open gives %s; %s expected", row, words_text(),
-                     sweep_words_text(row, held)));
     end
     sweep_values = written;
     sweep_slot = -1;
@@ -1615,14 +1644,14 @@ module beacon_cru_tb;
   // Before each update from SWEEP_FIRST_UPDATE on, one of DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 is
   // written in turn, so that the register changes 0 to SWEEP_OFFSETS - 1 clk_q edges before out_valid rises.
   // Each register goes to its new value and back at every one of those edges. The words of every update are
-  // checked against dco.hex and the LO rule.
+  // checked against dco.hex and the output unit's rule.
   task automatic run_register_sweep();
     int slot;
     int write;
     if (sweep_lines < SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL)
       fail($sformatf("dco.hex holds %0d updates, too few for the sweep", sweep_lines));
-    for (int i = 0; i < 4; i++)
-      sweep_values[i] = register_resets[SWEEP_REGISTERS[i]];
+    for (int i = 0; i < 15; i++)
+      sweep_values[i] = register_resets[i];
     sweep_slot = -1;
     sweep_active = 1'b1;
     queue_file_words();
@@ -1638,12 +1667,8 @@ module beacon_cru_tb;
       sweep_offset = write / 2;
       if (write % 2 == 1)
         sweep_written = register_resets[SWEEP_REGISTERS[slot]];
-      else if (slot == 0)
-        sweep_written = SWEEP_GAINS[1];
-      else if (slot == 1)
-        sweep_written = SWEEP_CONTROLS[1];
       else
-        sweep_written = SWEEP_SCALE;
+        sweep_written = SWEEP_NEW_VALUES[slot];
       sweep_accept_q = q_edges + HOP - 2 - sweep_offset;
       queue_word(header(OP_REG_WRITE, 1, SWEEP_REGISTERS[slot]), 1'b1, 1'b0, sweep_accept_q - 2);
       queue_word(sweep_written, 1'b0, 1'b1, sweep_accept_q - 1);
@@ -1651,8 +1676,8 @@ module beacon_cru_tb;
     end
     wait_updates_since_reset(SWEEP_FIRST_UPDATE + SWEEP_STEPS + SWEEP_TAIL, (SWEEP_TAIL + 2) * HOP);
     sweep_active = 1'b0;
-    $display("SWEEP %0d updates checked, %0d around a register write, %0d of them with a mixed register",
-             sweep_checked, sweep_writes, sweep_mixed);
+    $display("SWEEP %0d updates checked, %0d around a register write, %0d of them on the wrong side of the register table's edge, %0d with a mixed register",
+             sweep_checked, sweep_writes, sweep_misplaced, sweep_mixed);
     if (sweep_writes != SWEEP_STEPS)
       fail($sformatf("%0d of %0d sweep writes checked", sweep_writes, SWEEP_STEPS));
   endtask
