@@ -109,13 +109,14 @@ COSINE_POINTS = 1 << 16             # one turn
 COSINE_FRACTION_BITS = 4            # table entries carry the ADC LSB times 16
 SIGN_OFFSET_PPB = 1000
 
-# Register sweep: DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 leave and regain their reset values around
-# every update from SWEEP_FIRST_UPDATE on. The DCO words are needed for every combination of the four field
-# values (reset, new, reset frequency part with new phase part, the reverse) of DCO_GAIN and of CONTROL.
+# Register sweep: DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23, then the four LO bases and DCO_BASE, leave
+# and regain their reset values around every update from SWEEP_FIRST_UPDATE on. The DCO words are needed for
+# every combination of the four field values (reset, new, reset frequency part with new phase part, the
+# reverse) of DCO_GAIN and of CONTROL.
 SWEEP_OFFSET_PPB = -150
-SWEEP_WINDOWS = 216
+SWEEP_WINDOWS = 306
 SWEEP_FIRST_UPDATE = 8
-SWEEP_UPDATES = 8 * 25 + 4          # two writes of each register at 25 edges, then four updates without
+SWEEP_UPDATES = 8 * 25 + 10 * 9 + 4  # two writes of each register at 25 or 9 edges, then four updates without
 SWEEP_GAINS = (0x4000_4000, 0x1000_C000, 0x1000_4000, 0x4000_C000)
 SWEEP_SHIFTS = ((23, 23), (20, 17), (23, 17), (20, 23))   # (FREQUENCY_SHIFT, PHASE_SHIFT)
 
@@ -780,7 +781,8 @@ def register_sweep():
 
     The filter state does not depend on these two registers while LOST_WINDOWS and RETURN_WINDOWS stay 4,
     so one set of windows serves every combination. Each line of dco.hex is the window, the state and
-    the 16 DCO words, DCO_GAIN value (in SWEEP_GAINS order) major. The LO words follow from the DCO word.
+    the 16 DCO words at the reset DCO_BASE, DCO_GAIN value (in SWEEP_GAINS order) major. The bench forms
+    the words for other bases and the LO words from the DCO word by the output unit's rule.
     """
     table = table_of(SPREAD_BINS)
     words = table_write(0, table) + swap()

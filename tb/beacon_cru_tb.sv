@@ -65,21 +65,26 @@ module beacon_cru_tb;
   localparam int SWEEP_DEPTH = 8192;
   localparam int SWEEP_FIELDS = 18;         // window, state, out_dco for 4 DCO_GAIN by 4 CONTROL values
   localparam int SWEEP_FIRST_UPDATE = 8;    // counted from the acquisition, which is update 0
-  localparam int SWEEP_OFFSETS = 25;        // the registers change 0 to 24 clk_q edges before out_valid rises
-  localparam int SWEEP_STEPS = 8 * SWEEP_OFFSETS;
+  localparam int SWEEP_OFFSETS = 25;        // gains and scales change 0 to 24 clk_q edges before out_valid rises
+  localparam int BASE_OFFSETS = 9;          // bases 0 to 8 edges before
+  localparam int SCALE_STEPS = 8 * SWEEP_OFFSETS;
+  localparam int SWEEP_STEPS = SCALE_STEPS + 10 * BASE_OFFSETS;
   localparam int SWEEP_TAIL = 4;
-  localparam int SWEEP_SLOTS = 4;
-  localparam int SWEEP_REGISTERS [SWEEP_SLOTS] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1};
+  localparam int SWEEP_SLOTS = 9;
+  localparam int SWEEP_REGISTERS [SWEEP_SLOTS] = '{DCO_GAIN, CONTROL, LO_SCALE, LO_SCALE + 1, LO_BASE, LO_BASE + 1,
+                                                   LO_BASE + 2, LO_BASE + 3, DCO_BASE};
   // Fewest clk_q edges before out_valid rises at which a change reaches that update, from the register table
-  localparam int READ_EDGES [SWEEP_SLOTS] = '{18, 18, 7, 7};
+  localparam int READ_EDGES [SWEEP_SLOTS] = '{18, 18, 7, 7, 4, 3, 2, 1, 1};
   // reset value, new value, reset frequency part with new phase part, and the reverse
   localparam logic [31:0] SWEEP_GAINS [4] = '{32'h4000_4000, 32'h1000_C000, 32'h1000_4000, 32'h4000_C000};
   // CONTROL as {HOLD_DRIFT, PHASE_SHIFT, FREQUENCY_SHIFT, RETURN_WINDOWS, LOST_WINDOWS}, in the same order
   localparam logic [31:0] SWEEP_CONTROLS [4] = '{{6'd0, 5'd23, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd17, 5'd20, 8'd4, 8'd4},
                                                  {6'd0, 5'd17, 5'd23, 8'd4, 8'd4}, {6'd0, 5'd23, 5'd20, 8'd4, 8'd4}};
-  // new values in the order above
+  // New values in the order above. The bases differ from their reset values in every byte, so that a partial
+  // write shows.
   localparam logic [31:0] SWEEP_NEW_VALUES [SWEEP_SLOTS] = '{SWEEP_GAINS[1], SWEEP_CONTROLS[1], 32'h3000_2000,
-                                                             32'h3000_2000};
+                                                             32'h3000_2000, 32'h3F12_3456, 32'h4123_4567,
+                                                             32'h3E34_5678, 32'h4245_6789, 32'h7F56_789A};
 
   // PORTS
   logic        clk_s = 1'b0;
@@ -1643,8 +1648,9 @@ module beacon_cru_tb;
   // REGISTER WRITES AROUND AN UPDATE
   // Before each update from SWEEP_FIRST_UPDATE on, one of DCO_GAIN, CONTROL, LO_SCALE_01 and LO_SCALE_23 is
   // written in turn, so that the register changes 0 to SWEEP_OFFSETS - 1 clk_q edges before out_valid rises.
-  // Each register goes to its new value and back at every one of those edges. The words of every update are
-  // checked against dco.hex and the output unit's rule.
+  // The four LO bases and DCO_BASE follow in the same way at 0 to BASE_OFFSETS - 1 edges. Each register goes
+  // to its new value and back at every one of those edges. The words of every update are checked against
+  // dco.hex and the output unit's rule.
   task automatic run_register_sweep();
     int slot;
     int write;
@@ -1662,8 +1668,13 @@ module beacon_cru_tb;
     // The data word is taken on edge A and the register changes on A + 1, with the link otherwise idle.
     for (int step = 0; step < SWEEP_STEPS; step++) begin
       wait_updates_since_reset(SWEEP_FIRST_UPDATE + step, (SWEEP_FIRST_UPDATE + 1) * HOP);
-      slot = step % 4;
-      write = step / 4;
+      if (step < SCALE_STEPS) begin
+        slot = step % 4;
+        write = step / 4;
+      end else begin
+        slot = 4 + (step - SCALE_STEPS) % 5;
+        write = (step - SCALE_STEPS) / 5;
+      end
       sweep_offset = write / 2;
       if (write % 2 == 1)
         sweep_written = register_resets[SWEEP_REGISTERS[slot]];
