@@ -217,6 +217,22 @@ Runs
        the first six updates of the new count are compared with the model,
        36 in all.
      - R2, P1
+   * - ``+test=register_sweep +seed=14``
+     - Tracking of 32 in-phase pilots at bins -124 to +124 with the sample
+       clock 150 ppb slow. From update 8 on, a one-word register packet before
+       every update makes ``registers`` change a set number of ``clk_q`` edges
+       before that update's ``out_valid`` rises. ``DCO_GAIN``, ``CONTROL``,
+       ``LO_SCALE_01`` and ``LO_SCALE_23`` take turns at 0 to 24 edges, then
+       ``LO_BASE_0`` to ``LO_BASE_3`` and ``DCO_BASE`` at 0 to 8 edges, fewer
+       to keep the run short. Each goes to a new value and back at every edge,
+       290 writes in all, and the new bases differ from the reset values in
+       every byte. An update must use the whole new value when the change
+       comes at least the edges of the tracker notes' register table before
+       its ``out_valid``, and the whole old value otherwise, the new one then
+       reaching the next update. The expected words are the model's DCO word
+       for the gain and shifts in use, with the bases and scales applied by
+       the output unit's rule.
+     -
 
 Window parity placements
 ------------------------
@@ -302,9 +318,11 @@ error limit. The first mismatch after each placement:
 Run times
 ---------
 
-Verilator 5.046, one thread, on the RTL as it stands, from ``signoff run
-signoff/beacon_cru.toml --only design,bench -j 3``. All 12 runs pass, with
-2.5 s of simulation in all. The times are the walltime lines of the run logs.
+Verilator 5.046, one thread, on the RTL as it stands, built by ``signoff run
+signoff/beacon_cru.toml --only lock,design,bench -j 3``. All 12 runs pass, with
+1.7 s of simulation in all. Each time is the median walltime of five runs of
+the command that sign-off logs for the run, taken one after another on a
+loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -320,48 +338,49 @@ signoff/beacon_cru.toml --only design,bench -j 3``. All 12 runs pass, with
    * - acquire, three parts (0.70, 1.00 and 5.00 ns)
      - 12,668
      - 90
-     - 0.22 s
+     - 0.15 s
    * - holdover
      - 7,564
      - 56
-     - 0.15 s
+     - 0.08 s
    * - config
      - 5,822
      - 31
-     - 0.11 s
+     - 0.07 s
    * - reset (seeds 7 and 8)
      - 13,395 and 13,324
      - output rule only
-     - 0.24 and 0.24 s
+     - 0.12 and 0.20 s
    * - alignment
      - 3,205
      - none
-     - 0.05 s
+     - 0.03 s
    * - idle
      - 3,594
      - output rule only
-     - 0.06 s
+     - 0.03 s
    * - restart
      - 15,741
      - 48
-     - 0.19 s
+     - 0.16 s
    * - staggered, six placements
      - 13,319
      - 36
-     - 0.21 s
+     - 0.13 s
    * - sign, slow and fast parts
      - 19,966
      - sign and size of 150 updates
-     - 0.41 s
+     - 0.22 s
    * - register_sweep
-     - 27,518
-     - 212 updates against whole old or new values
-     - 0.53 s
+     - 39,038
+     - 302 updates, 290 of them against the register table's edges
+     - 0.40 s
 
 Coverage from the 12 runs is 99.7% of lines (1,535 of 1,539) and 99.0% of
 branches (758 of 766). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
 in control logic. Both figures are from ``signoff run signoff/beacon_cru.toml
---only design,coverage,mutants -j 2``.
+--only design,coverage,mutants -j 3`` with the bench as it stands, and the
+same four mutants survive.
 
 Surviving mutants
 -----------------
@@ -606,3 +625,6 @@ Open points
 * The reset run checks its first updates through the output rule and the
   state only. The word-for-word check after resets is in the restart run,
   whose releases are placed on known stream lines.
+* The register sweep writes one register per update, in packets of one
+  word. Packets that write several registers, and bases changing more than 8
+  edges before ``out_valid``, are not swept.
