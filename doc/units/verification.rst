@@ -217,6 +217,18 @@ Runs
        the first six updates of the new count are compared with the model,
        36 in all.
      - R2, P1
+   * - ``+test=sign +seed=13``
+     - Tracking of the comb of the register sweep with the sample clock
+       1 ppm slow, then 1 ppm fast. ``DCO_GAIN`` is first 0x0000_4000, the
+       frequency term alone, and at update 48 the DCO correction must have
+       the sign of the clock's shortfall (positive for a slow clock) and at
+       least half of the offset in 2^-32 of the sample rate, as must every
+       LO word's change with its scale. With the phase term alone
+       (``DCO_GAIN`` 0x4000_0000) the correction must then move the same
+       way over 24 updates, by at least half of the timing drift that they
+       bring (512 sample periods a window times the offset, at 8,192 LSB a
+       sample period).
+     -
    * - ``+test=register_sweep +seed=14``
      - Tracking of 32 in-phase pilots at bins -124 to +124 with the sample
        clock 150 ppb slow. From update 8 on, a one-word register packet before
