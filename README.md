@@ -45,7 +45,9 @@ parity is taken from the overlap buffer's write bank.
 Release 1.4 is commit b66d0da (`runs/release_1.4.rst`): commit ba74662, from which run
 r18 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
 `signoff run signoff/beacon_cru.toml --release` on r18's build from the checkout at
-b66d0da, RELEASE_RESULT. Its figures are the r18 column of the table below, and its views
+b66d0da, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, with the lock, the project's fault and the record compared (19 min
+on 12 cores). Its figures are the r18 column of the table below, and its views
 come from the same `make signoff`. The command that made it:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12
