@@ -154,7 +154,9 @@ Run in series, the steps took about 60 minutes from a clean checkout.
 | unit | six unit tests, four-state run | 4 | no figure on record |
 | all | | 15 | 48 min, set by the flow lane |
 
-Measured: the CI run of commit 123d522 passed in 2,178 s (36 min) from a clean
+Measured: the CI run of commit 5f54ac1 passed in 1,199 s (20 min) from a clean
+checkout with an empty HOME, 12 of 12 steps, with the machine otherwise idle; that of
+commit 123d522 passed in 2,178 s (36 min) from a clean
 checkout with an empty HOME, 12 of 12 steps, beside the sign-off of run r17 on the
 same machine; that of commit f3ead98 passed in 2,384 s (40 min) from a clean
 checkout with an empty HOME, 13 of 13 steps (the ECO configuration's step took
