@@ -120,6 +120,21 @@ SWEEP_UPDATES = 8 * 25 + 10 * 9 + 4  # two writes of each register at 25 or 9 ed
 SWEEP_GAINS = (0x4000_4000, 0x1000_C000, 0x1000_4000, 0x4000_C000)
 SWEEP_SHIFTS = ((23, 23), (20, 17), (23, 17), (20, 23))   # (FREQUENCY_SHIFT, PHASE_SHIFT)
 
+# Held timing phase: equal tones in phase, with registers that put the timing phase y0[41:10] on out_dco.
+# The release_phase run releases every reset repeatedly on a looped comb with uniform noise. The comb_alias run
+# takes the eight-bin comb away for four hops and brings it back with its timing moved by half a comb period.
+HELD_CONTROL = 0x0000_0404
+HELD_DCO_GAIN = 0x0001_0000
+HELD_PEAK = 1900
+RELEASE_BINS = [-64 + 4 * index for index in range(32)]
+RELEASE_NOISE = 30                  # uniform, +-LSB
+RELEASE_LINES = 16 * PERIOD_CLK_S
+ALIAS_CONTROL = 0x0000_0102         # LOST_WINDOWS 2, RETURN_WINDOWS 1
+ALIAS_ON_LINES = 40 * HOP_CLK_S
+ALIAS_OFF_LINES = 4 * HOP_CLK_S
+ALIAS_NOISE = 2                     # uniform, +-LSB
+ALIAS_STEP_PERIODS = 128            # timing move over each outage, in sample periods T
+
 
 # STIMULUS
 
@@ -260,6 +275,26 @@ def synthesize_offset(lines, bins, clock_ppb, amplitude=SPREAD_AMPLITUDE):
             offset = -offset
         total += table[(nominal + offset) % COSINE_POINTS]
     quantized = (total + (1 << (COSINE_FRACTION_BITS - 1))) >> COSINE_FRACTION_BITS
+    assert quantized.max() <= ADC_MAX and quantized.min() >= ADC_MIN
+    return quantized[0::2], quantized[1::2]
+
+
+def in_phase_comb(lines, bins, amplitude, delay_periods=0):
+    """Equal tones at the bins, in phase at ADC sample 0 of a stream whose samples are delay_periods T late.
+
+    Pilot k stands at n_k / 2048 of the ADC rate, and one sample period T is two ADC samples, so a
+    delay of d T advances it by n_k d / 1024 turns. Returns the sum as floats, two per clk_s cycle.
+    """
+    samples = np.arange(2 * lines, dtype=np.int64) + 2 * delay_periods
+    signal = np.zeros(2 * lines)
+    for b in bins:
+        number = 512 + b
+        signal += amplitude * np.cos(2 * np.pi * ((number * samples) % 2048) / 2048)
+    return signal
+
+
+def quantize_pairs(signal):
+    quantized = np.rint(signal).astype(np.int64)
     assert quantized.max() <= ADC_MAX and quantized.min() >= ADC_MIN
     return quantized[0::2], quantized[1::2]
 
@@ -814,6 +849,63 @@ def register_sweep():
                 + [" ".join(f"{value & 0xFFFFFFFF:08x}" for value in row) for row in rows])
 
 
+def held_registers(control):
+    values = list(tracker.REGISTER_RESET)
+    values[tracker.CONTROL] = control
+    values[tracker.DCO_GAIN] = HELD_DCO_GAIN
+    return values
+
+
+def held_words(values, table):
+    """CONTROL, DCO_GAIN, a table and a swap, as the bench sends them after every release."""
+    return (register_write(tracker.CONTROL, [values[tracker.CONTROL]])
+            + register_write(tracker.DCO_GAIN, [values[tracker.DCO_GAIN]]) + table_write(0, table) + swap())
+
+
+def release_phase():
+    """The comb of RELEASE_BINS at a constant timing with uniform noise, played in a loop across every release.
+
+    The bins are multiples of 4, so the comb repeats every 256 lines and the loop is seamless. The noise
+    repeats every RELEASE_LINES lines.
+    """
+    table = table_of(RELEASE_BINS)
+    values = held_registers(HELD_CONTROL)
+    rng = np.random.default_rng(15)
+    signal = in_phase_comb(RELEASE_LINES, RELEASE_BINS, HELD_PEAK / 32)
+    signal += rng.uniform(-RELEASE_NOISE, RELEASE_NOISE, signal.size)
+    sample0, sample1 = quantize_pairs(signal)
+    note = (f"32 pilots at bins -64 to +60, in phase, peak {HELD_PEAK} LSB, uniform noise of +-{RELEASE_NOISE} LSB, "
+            "played in a loop")
+    emit("release_phase", sample0, sample1, held_words(values, table), note, [("table_a", table)], values=values)
+
+
+def comb_alias():
+    """The comb of SPREAD_BINS with little noise, gone for ALIAS_OFF_LINES after every ALIAS_ON_LINES.
+
+    The timing moves by ALIAS_STEP_PERIODS T during each outage. Two steps make a whole comb period of
+    256 T, so two stretches of pilots and two outages make a seamless loop. Every stretch starts and ends
+    on the line of a hop's first pair (S_RELEASE plus a multiple of HOP_CLK_S), so a window that spans an
+    edge holds one hop of pilots at most. Its magnitude then stays below the reset threshold, and every
+    acquisition is made on a whole window.
+    """
+    table = table_of(SPREAD_BINS)
+    values = held_registers(ALIAS_CONTROL)
+    lines = 2 * (ALIAS_ON_LINES + ALIAS_OFF_LINES)
+    place = (np.arange(2 * lines) // 2 - S_RELEASE) % lines
+    signal = np.zeros(2 * lines)
+    for step in range(2):
+        begin = step * (ALIAS_ON_LINES + ALIAS_OFF_LINES)
+        present = (place >= begin) & (place < begin + ALIAS_ON_LINES)
+        comb = in_phase_comb(lines, SPREAD_BINS, HELD_PEAK / 32, step * ALIAS_STEP_PERIODS)
+        signal += np.where(present, comb, 0.0)
+    signal += np.random.default_rng(16).uniform(-ALIAS_NOISE, ALIAS_NOISE, signal.size)
+    sample0, sample1 = quantize_pairs(signal)
+    note = (f"32 pilots at bins -124 to +124, in phase, peak {HELD_PEAK} LSB, uniform noise of +-{ALIAS_NOISE} LSB, "
+            f"gone for {ALIAS_OFF_LINES} lines after every {ALIAS_ON_LINES}, each time back {ALIAS_STEP_PERIODS} "
+            "sample periods later, played in a loop")
+    emit("comb_alias", sample0, sample1, held_words(values, table), note, [("table_a", table)], values=values)
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -826,6 +918,8 @@ def main():
     staggered(offset_ns)
     sign()
     register_sweep()
+    release_phase()
+    comb_alias()
 
 
 if __name__ == "__main__":

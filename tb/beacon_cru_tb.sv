@@ -31,6 +31,18 @@ module beacon_cru_tb;
   localparam int LO_SCALE = 13;
   localparam int WINDOW_PERIODS = 512;      // sample periods T per window
 
+  // HELD TIMING PHASE
+  // A window's fit in the release_phase stimulus scatters by about 0.007 T rms, which the filter averages
+  // further. A half turn common to every pilot, wrapped apart by the tracking fit, moves the timing phase by
+  // up to half a T. The tolerance lies between the two.
+  localparam real HOLD_TOLERANCE_T = 0.05;
+  localparam int HOLD_UPDATES = 30;         // fewest tracking updates judged after each acquisition
+  localparam real TIMING_LSB_PER_T = 4194304.0;  // y0[41:10] counts 2^-22 T
+  localparam int RELEASES = 16;
+  localparam int RELEASE_LENGTH = 16;       // clk_s cycles of the first release, one more for each next
+  localparam int OUTAGES = 4;
+  localparam int ALIAS_HOPS = 44;           // hops from the start of one outage to the next
+
   // BENCH SIZES
   localparam int ADC_DEPTH = 65536;
   localparam int CFG_DEPTH = 8192;
@@ -292,11 +304,25 @@ module beacon_cru_tb;
 
   typedef logic [4:0][31:0] words_t; // out_dco in word 0, out_lo0 to out_lo3 in words 1 to 4
 
+  // HELD PHASE STATE
+  bit     hold_active = 1'b0;       // every acquisition opens a hold check
+  bit     hold_open = 1'b0;
+  real    hold_lsb_per_t;           // DCO LSB per sample period of timing phase
+  longint hold_reference;           // correction of the acquisition, DCO LSB
+  longint hold_worst;               // largest move from it
+  longint hold_updates = 0;         // tracking updates judged since the acquisition
+  longint hold_acquisitions = 0;    // in this part
+  longint hold_judged = 0;
+  longint hold_failures = 0;
+  string  hold_label;               // what led to the next acquisition, set by the run
+  string  hold_name;                // label of the open check
+
   // RESETS
   bit     in_reset_q;
   int     reset_count = 0;
 
   // CLOCK
+  realtime part_start_ns = 0.0;
   event before_edge;
   event cycle_done;                // the bench's own work of a clk_s cycle is done
 
@@ -341,6 +367,8 @@ module beacon_cru_tb;
     $display("SUMMARY block resets released %0d, divider aligned after %0d", s_releases, aligned_releases);
     $display("SUMMARY divider at 00 on clk_s edge %0d after %0d of %0d rst_s_n falls, the step irregular after %0d",
              REPHASE_EDGE, rephase_checks, block_falls, rephases);
+    $display("SUMMARY held timing phase judged after %0d acquisitions, moved beyond %0.2f T after %0d", hold_judged,
+             HOLD_TOLERANCE_T, hold_failures);
     $display("SUMMARY errors %0d", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -868,6 +896,8 @@ module beacon_cru_tb;
     check_output_relation();
     if (sweep_active)
       check_sweep_update();
+    if (hold_active)
+      observe_hold();
 
     // window of this update, and the overlap write of its last sample
     if (expect_active && expect_index < expect_lines)
@@ -1129,6 +1159,73 @@ module beacon_cru_tb;
     restart_compared++;
   endtask
 
+  // HELD TIMING PHASE
+  // With the frequency gain at 0 the correction is the timing phase y0[41:10] times the phase gain, shifted.
+  // Every acquisition sets a reference, and each tracking update after it must stay within HOLD_TOLERANCE_T
+  // of it. The phase wraps every 1024 T, as does the 32-bit correction at a phase gain of 1.
+  task automatic observe_hold();
+    logic [31:0] correction;
+    longint move;
+    correction = pre_dco - shadow[DCO_BASE];
+    if (pre_status[1:0] == STATE_ACQUIRING) begin
+      close_hold();
+      if (shadow[DCO_GAIN][15:0] != 16'h0 || shadow[DCO_GAIN][31:16] == 16'h0)
+        fail($sformatf("DCO_GAIN %h: the held phase needs the phase term alone", shadow[DCO_GAIN]));
+      hold_lsb_per_t = TIMING_LSB_PER_T * real'(signed'(shadow[DCO_GAIN][31:16]))
+                       / real'(longint'(1) << shadow[CONTROL][25:21]);
+      hold_reference = longint'(signed'(correction));
+      hold_worst = 0;
+      hold_updates = 0;
+      hold_acquisitions++;
+      hold_open = 1'b1;
+      hold_name = hold_label;
+      $display("HOLD %s: acquisition %0d at %0.4f T", hold_name, hold_acquisitions,
+               real'(hold_reference) / hold_lsb_per_t);
+    end else if (hold_open && pre_status[1:0] == STATE_TRACKING) begin
+      move = longint'(signed'(correction - hold_reference[31:0]));
+      if ((move < 0 ? -move : move) > (hold_worst < 0 ? -hold_worst : hold_worst))
+        hold_worst = move;
+      hold_updates++;
+    end else begin
+      close_hold();
+    end
+  endtask
+
+  task automatic close_hold();
+    real worst;
+    if (!hold_open)
+      return;
+    hold_open = 1'b0;
+    hold_judged++;
+    worst = real'(hold_worst) / hold_lsb_per_t;
+    $display("HOLD %s: acquisition %0d held over %0d tracking updates, largest move %0.4f T", hold_name,
+             hold_acquisitions, hold_updates, worst);
+    if (worst > HOLD_TOLERANCE_T || worst < -HOLD_TOLERANCE_T) begin
+      hold_failures++;
+      fail($sformatf("%s: timing phase moved %0.4f T from acquisition %0d within %0d tracking updates, limit %0.2f T",
+                     hold_name, worst, hold_acquisitions, hold_updates, HOLD_TOLERANCE_T));
+    end
+    if (hold_updates < HOLD_UPDATES)
+      fail($sformatf("%s: %0d tracking updates after acquisition %0d, expected at least %0d", hold_name,
+                     hold_updates, hold_acquisitions, HOLD_UPDATES));
+  endtask
+
+  task automatic wait_acquisitions(input longint count, input longint limit_q, input string what);
+    longint target;
+    target = q_edges + limit_q;
+    while (hold_acquisitions < count && q_edges < target)
+      @(cycle_done);
+    if (hold_acquisitions < count)
+      fail($sformatf("%s: no acquisition within %0d clk_q cycles", what, limit_q));
+  endtask
+
+  task automatic wait_hold_updates(input longint limit_q);
+    longint target;
+    target = q_edges + limit_q;
+    while (hold_open && hold_updates < HOLD_UPDATES && q_edges < target)
+      @(cycle_done);
+  endtask
+
   // WAITING
   task automatic wait_q(input longint cycles);
     longint target;
@@ -1258,6 +1355,10 @@ module beacon_cru_tb;
     expect_active = 1'b0;
     exact_cadence = 1'b0;
     sweep_active = 1'b0;
+    hold_active = 1'b0;
+    hold_open = 1'b0;
+    hold_acquisitions = 0;
+    part_start_ns = $realtime;
     wait_s(8 + $urandom_range(0, 7));
     assert_resets(KIND_ALL);
     streaming = 1'b0;
@@ -1693,6 +1794,56 @@ module beacon_cru_tb;
       fail($sformatf("%0d of %0d sweep writes checked", sweep_writes, SWEEP_STEPS));
   endtask
 
+  // RELEASES ON EVERY EDGE
+  // All resets are asserted in the same clk_s cycle of a clk_q cycle and held one cycle longer each time, so
+  // that the release, and with it pair 0, meets each clk_s edge of the clk_q cycle in turn. The comb plays on
+  // at a constant timing. Every release must give an acquisition that tracking then holds.
+  task automatic run_release_phase();
+    int length;
+    int edge_of_pair;
+    bit edges_seen [4];
+    hold_active = 1'b1;
+    edges_seen = '{1'b0, 1'b0, 1'b0, 1'b0};
+    for (int index = 0; index < RELEASES && !finished; index++) begin
+      close_hold();
+      length = RELEASE_LENGTH + index % 4;
+      pulse_reset(KIND_ALL, 0, length);
+      edge_of_pair = position;
+      edges_seen[edge_of_pair] = 1'b1;
+      hold_label = $sformatf("release %0d (%0d clk_s cycles, pair 0 on clk_s edge %0d of the clk_q cycle)", index,
+                             length, edge_of_pair);
+      $display("RELEASE %0d after %0d clk_s cycles, pair 0 on clk_s edge %0d of the clk_q cycle", index, length,
+               edge_of_pair);
+      queue_file_words();
+      wait_acquisitions(index + 1, 16 * HOP, hold_label);
+      exact_cadence = 1'b1;
+      wait_hold_updates((HOLD_UPDATES + 2) * HOP);
+    end
+    close_hold();
+    foreach (edges_seen[i])
+      if (!edges_seen[i])
+        fail($sformatf("no release put pair 0 on clk_s edge %0d of the clk_q cycle", i));
+  endtask
+
+  // TIMING MOVED BY HALF A COMB PERIOD
+  // The eight-bin comb is taken away for four hops and comes back with its timing moved by 128 T, which turns
+  // every pilot by half a turn. Each outage must give holdover and then an acquisition that tracking holds
+  // until the next outage.
+  task automatic run_comb_alias();
+    hold_active = 1'b1;
+    hold_label = "first configuration";
+    queue_file_words();
+    wait_acquisitions(1, 16 * HOP, hold_label);
+    exact_cadence = 1'b1;
+    for (int outage = 1; outage <= OUTAGES && !finished; outage++) begin
+      wait_state(STATE_HOLDOVER, (ALIAS_HOPS + 4) * HOP, $sformatf("outage %0d", outage));
+      hold_label = $sformatf("outage %0d", outage);
+      wait_acquisitions(outage + 1, 8 * HOP, hold_label);
+    end
+    wait_hold_updates((HOLD_UPDATES + 2) * HOP);
+    close_hold();
+  endtask
+
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
   // drifts, so the tracker holds a frequency that every reset must clear, and the registers are left at their
   // reset values after each release.
@@ -1801,7 +1952,7 @@ module beacon_cru_tb;
     else
       case (test_name)
         "reset", "alignment", "idle": parts = '{"periodic"};
-        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps"};
+        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps", "release_phase", "comb_alias"};
         "sign": parts = '{"sign_slow", "sign_fast"};
         default: parts = '{test_name};
       endcase
@@ -1816,7 +1967,12 @@ module beacon_cru_tb;
       start_part();
       case (test_name)
         "workload": run_workload();
-        "acquire": run_acquire();
+        "acquire":
+          case (vector_name)
+            "release_phase": run_release_phase();
+            "comb_alias": run_comb_alias();
+            default: run_acquire();
+          endcase
         "holdover": run_holdover();
         "config": run_config();
         "reset": run_reset();
@@ -1833,14 +1989,20 @@ module beacon_cru_tb;
   end
 
   // WATCHDOG
+  // The limit counts from the start of each part.
   initial begin
     longint limit_q;
     if (!$value$plusargs("watchdog_q=%d", limit_q))
-      limit_q = 60000;
+      limit_q = 80000;
     #(1.0);
-    #(4.0 * period_ns * limit_q);
-    fail($sformatf("watchdog after %0d clk_q cycles of time, %0d clk_q edges seen", limit_q, q_edges));
-    finish_run();
+    forever begin
+      #(4.0 * period_ns * HOP);
+      if ($realtime - part_start_ns > 4.0 * period_ns * limit_q) begin
+        fail($sformatf("watchdog after %0d clk_q cycles of time in part %s, %0d clk_q edges seen", limit_q,
+                       vector_name, q_edges));
+        finish_run();
+      end
+    end
   end
 
 endmodule
