@@ -96,13 +96,17 @@ def fit_phase(phase):
 
 
 def fit_tracking(pilots, prediction):
-    """Weighted sum of the residuals against the predicted timing phase."""
+    """Weighted sum of the residuals against the predicted timing phase, each taken against pilot 0's."""
     predicted = (prediction >> 16) & ((1 << 26) - 1)
     accumulator = 0
+    reference = None
     for phase, _, weight, position in pilots:
         pilot_number = 512 + wrap(position, 8)
         predicted_phase = ((pilot_number * predicted + 512) >> 10) & 0xFFFF
-        residual = wrap(fit_phase(phase) + predicted_phase, 16)
+        raw = (fit_phase(phase) + predicted_phase) & 0xFFFF
+        if reference is None:
+            reference = raw
+        residual = wrap(raw - reference, 16)
         accumulator = wrap(accumulator + wrap(weight, 20) * residual, FIT_BITS)
     return accumulator
 
@@ -343,11 +347,11 @@ def fit_weights(bins):
     return [int(value) & 0xF_FFFF for value in quantized]
 
 
-def window_phases(bins, timing, noise, generator):
+def window_phases(bins, timing, noise, generator, common=0.0):
     """CORDIC angles of the pilots in 2^-16 turn for a sample delay given in sample periods."""
     phases = []
     for position in bins:
-        turns = (512 + wrap(position, 8)) / 1024.0 * timing
+        turns = (512 + wrap(position, 8)) / 1024.0 * timing - common
         if noise > 0:
             turns += generator.normal(0.0, noise)
         phases.append(int(round(turns * 65536.0)) & 0xFFFF)
@@ -356,7 +360,7 @@ def window_phases(bins, timing, noise, generator):
 
 def make_windows(count, timing_start, frequency_ppb=0.0, drift_ppb_per_window=0.0,
                  noise=0.0, lost=(), missing=(), not_ok=(), steps=None, seed=1,
-                 magnitude=2000, weak=10):
+                 magnitude=2000, weak=10, common=0.0):
     """Windows for a timing error that moves with a frequency offset and its drift."""
     generator = np.random.default_rng(seed)
     bins = comb_bins()
@@ -368,7 +372,7 @@ def make_windows(count, timing_start, frequency_ppb=0.0, drift_ppb_per_window=0.
         if index in missing:
             windows.append((None, False))
         else:
-            phases = window_phases(bins, timing, noise, generator)
+            phases = window_phases(bins, timing, noise, generator, common)
             level = weak if index in lost else magnitude
             pilots = [(phases[i], level, weights[i], bins[i]) for i in range(32)]
             windows.append((pilots, index not in not_ok))
@@ -381,9 +385,10 @@ def make_windows(count, timing_start, frequency_ppb=0.0, drift_ppb_per_window=0.
 
 # FLOATING-POINT REFERENCE
 def reference_fit(bins, phases, prediction):
-    """Least-squares slope fit of the residuals wrapped alone, in sample periods."""
+    """Least-squares slope fit of the residuals taken against pilot 0's and wrapped alone, in sample periods."""
     numbers = np.array([512 + wrap(position, 8) for position in bins], dtype=float)
     residual = np.array(phases) + numbers / 1024.0 * prediction
+    residual -= residual[0]
     residual -= np.round(residual)
     centred = numbers - numbers.mean()
     return prediction - 1024.0 * np.sum(centred * residual) / np.sum(centred ** 2)
@@ -398,7 +403,7 @@ def reference_acquisition(bins, phases):
     return -1024.0 * np.sum(centred * unwrapped) / np.sum(centred ** 2)
 
 
-def reference_loop(timings, bins, noise, acquire, seed, process_drift=2.0 ** -14):
+def reference_loop(timings, bins, noise, acquire, seed, process_drift=2.0 ** -14, common=0.0):
     """Three-state Kalman loop in floating point over a list of true timing errors.
 
     The covariance is relative to the measurement noise and the state is scaled as in the
@@ -411,7 +416,7 @@ def reference_loop(timings, bins, noise, acquire, seed, process_drift=2.0 ** -14
     covariance = None
     estimates = []
     for timing in timings:
-        phases = [-(512 + wrap(b, 8)) / 1024.0 * timing + generator.normal(0.0, noise) for b in bins]
+        phases = [common - (512 + wrap(b, 8)) / 1024.0 * timing + generator.normal(0.0, noise) for b in bins]
         if state is None:
             first = reference_acquisition(bins, phases) if acquire else 0.0
             state = np.array([first, 0.0, 0.0])
@@ -429,14 +434,25 @@ def reference_loop(timings, bins, noise, acquire, seed, process_drift=2.0 ** -14
 
 
 def reference_report():
-    """Acquisition, convergence, false-lock and holdover-exit checks in floating point."""
+    """Acquisition, convergence, false-lock, common-phase and holdover-exit checks in floating point."""
     bins = comb_bins()
     report = {}
     for nanoseconds in (0.7, 1.0, 3.0, 8.0, 20.0, -5.0):
         timing = nanoseconds / SAMPLE_PERIOD_NS
         phases = [-(512 + wrap(b, 8)) / 1024.0 * timing for b in bins]
         report[f"acquisition {nanoseconds} ns"] = reference_acquisition(bins, phases) * SAMPLE_PERIOD_NS
-        report[f"wrapped fit alone {nanoseconds} ns"] = reference_fit(bins, phases, 0.0) * SAMPLE_PERIOD_NS
+        report[f"tracking fit alone {nanoseconds} ns"] = reference_fit(bins, phases, 0.0) * SAMPLE_PERIOD_NS
+
+    # Offsets over the comb's period, with the pilots in phase and turned by half a turn. Whole
+    # periods are avoided because 64 T puts neighbours exactly half a turn apart, where the
+    # floating-point unwrap splits ties at random.
+    worst = 0.0
+    for offset in np.arange(1024) + 0.25:
+        for common in (0.0, 0.5):
+            phases = [common - (512 + wrap(b, 8)) / 1024.0 * offset for b in bins]
+            acquired = reference_acquisition(bins, phases)
+            worst = max(worst, abs(reference_fit(bins, phases, acquired) - acquired))
+    report["tracking fit after acquisition, 1024 offsets, worst innovation ps"] = worst * SAMPLE_PERIOD_NS * 1000.0
 
     offset = 50.0
     timings = [0.7 / SAMPLE_PERIOD_NS + offset * 1e-9 * WINDOW_PERIODS * n for n in range(3000)]
@@ -445,23 +461,29 @@ def reference_report():
     report["loop error rms ps, windows 1000 to 3000"] = float(np.sqrt(np.mean(error[1000:] ** 2)))
     report["loop error max ps, windows 1000 to 3000"] = float(np.max(np.abs(error[1000:])))
 
-    naive = reference_loop(timings, bins, 0.005, False, 3)
-    naive_error = (naive - np.array(timings)) * SAMPLE_PERIOD_NS
-    report["no acquisition, final error ns"] = float(naive_error[-1])
+    turned = reference_loop(timings, bins, 0.005, True, 3, common=0.5)
+    turned_error = (turned - np.array(timings)) * SAMPLE_PERIOD_NS * 1000.0
+    report["loop with a common half turn, error rms ps, windows 1000 to 3000"] = float(
+        np.sqrt(np.mean(turned_error[1000:] ** 2)))
+
+    far = [8.0 / SAMPLE_PERIOD_NS + offset * 1e-9 * WINDOW_PERIODS * n for n in range(3000)]
+    naive = reference_loop(far, bins, 0.005, False, 3)
+    naive_error = (naive - np.array(far)) * SAMPLE_PERIOD_NS
+    report["no acquisition from 8 ns, final error ns"] = float(naive_error[-1])
 
     drifted = [8.0 / SAMPLE_PERIOD_NS + offset * 1e-9 * WINDOW_PERIODS * n for n in range(400)]
     exit_estimates = reference_loop(drifted, bins, 0.005, True, 4)
     exit_error = (exit_estimates - np.array(drifted)) * SAMPLE_PERIOD_NS * 1000.0
     report["holdover exit at 8 ns, error ps after 200 windows"] = float(np.max(np.abs(exit_error[200:])))
 
-    scan = np.linspace(-0.62, 0.62, 249) / SAMPLE_PERIOD_NS
+    scan = np.linspace(-3.2, 3.2, 1281) / SAMPLE_PERIOD_NS
     false_zero = 0
     for error_value in scan:
-        phases = [-(512 + wrap(b, 8)) / 1024.0 * error_value for b in bins]
+        phases = [0.5 - (512 + wrap(b, 8)) / 1024.0 * error_value for b in bins]
         measured = reference_fit(bins, phases, 0.0)
         if abs(error_value) > 1e-3 and measured * error_value <= 0.0:
             false_zero += 1
-    report["false zeros of the tracking fit within 0.62 ns"] = false_zero
+    report["false zeros of the tracking fit within 3.2 ns"] = false_zero
     return report
 
 
@@ -472,11 +494,15 @@ def reference_failures(report):
             expected = float(name.split()[1])
             if abs(value - expected) > 0.001:
                 failures.append(name)
+    if report["tracking fit after acquisition, 1024 offsets, worst innovation ps"] > 0.1:
+        failures.append("tracking after acquisition")
     if report["loop error rms ps, windows 1000 to 3000"] > 5.0:
         failures.append("loop error")
+    if report["loop with a common half turn, error rms ps, windows 1000 to 3000"] > 5.0:
+        failures.append("common half turn")
     if report["holdover exit at 8 ns, error ps after 200 windows"] > 20.0:
         failures.append("holdover exit")
-    if report["false zeros of the tracking fit within 0.62 ns"] != 0:
+    if report["false zeros of the tracking fit within 3.2 ns"] != 0:
         failures.append("false zero")
     return failures
 

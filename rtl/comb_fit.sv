@@ -178,13 +178,20 @@ module comb_fit (
   logic               negative_any;
   logic [15:0]        positive_first;
   logic [15:0]        last_phase;
+  logic [15:0]        residual;
+  logic [15:0]        reference_residual;  // pilot 0's residual
 
   assign chain_sum = saturate_24(26'(s2_value) + 26'($signed(s1_step)));
   assign positive_weight_sum = 25'(positive_weight) + 25'($signed(s1_weight));
 
+  assign residual = s1_phase + s1_predicted;
+
+  // Every residual is taken against pilot 0's before it is wrapped, so a phase
+  // common to all pilots never reaches the wrap. The weights sum to zero, so the
+  // fit itself is unchanged.
   always_comb begin
     if (window_tracking) begin
-      stage_value = 24'($signed(s1_phase + s1_predicted));
+      stage_value = s1_first ? 24'sd0 : 24'($signed(residual - reference_residual));
     end else if (s1_segment_start) begin
       stage_value = 24'($signed(s1_phase));
     end else begin
@@ -210,6 +217,7 @@ module comb_fit (
       s2_weight <= s1_weight;
       last_phase <= s1_phase;
       if (s1_first) begin
+        reference_residual <= residual;
         positive_weight <= s1_negative ? 24'sd0 : 24'($signed(s1_weight));
         positive_seen <= !s1_negative;
         positive_first <= s1_phase;

@@ -49,6 +49,9 @@ def case_list():
             700, 2.5 * NANOSECOND, frequency_ppb=-40.0, drift_ppb_per_window=0.05,
             noise=0.004, seed=5, lost=set(range(520, 560)) | {300, 301},
             missing=(302,), steps={545: -1.3 * NANOSECOND})),
+        "common_phase": (default, tracker.make_windows(
+            400, 0.7 * NANOSECOND, frequency_ppb=60.0, noise=0.005, seed=7, common=0.5,
+            lost=set(range(200, 204)), steps={201: 128.0}, magnitude=2000)),
         "reset": (default, tracker.make_windows(
             400, 0.9 * NANOSECOND, frequency_ppb=70.0, noise=0.004, seed=6,
             lost=set(range(150, 160)))),
