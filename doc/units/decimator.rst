@@ -297,9 +297,12 @@ figures for a reset of one edge in the middle of traffic:
 
 Note the following:
 
-- After a ``clk_s`` reset the mixer phase restarts, so the baseband signal may change sign
-  (a half turn) across the gap. The overlap buffer discards every window that holds an invalid
-  sample, and so never sees the jump inside a window.
+- The mixer phase restarts at pair 0 after a ``clk_s`` reset, while the decimated samples are
+  taken on the ``clk_q`` grid, so the baseband carries a sign of ``(-1)^e0``. After a release
+  with one parity of ``e0`` every pilot reaches the FFT turned by half a turn. The tracker's fits
+  are blind to a phase common to all pilots (tracker notes, signal model). The overlap buffer
+  discards every window that holds an invalid sample, and so never sees the sign change inside a
+  window.
 - At block level ``rst_s_n`` resets every domain, so ``clk_s`` alone happens only inside this unit
   test. ``rst_h_n`` or ``rst_q_n`` alone behaves as in the table.
 

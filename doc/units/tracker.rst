@@ -33,11 +33,18 @@ the 1228.8 MHz sample clock (813.8 ps), so that
 
 .. math::
 
-   \phi_k = -\frac{n_k}{1024}\, d \ \text{turns}, \qquad n_k = 512 + s_k .
+   \phi_k = c - \frac{n_k}{1024}\, d \ \text{turns}, \qquad n_k = 512 + s_k ,
+
+where ``c`` is a phase common to all pilots. After a reset the decimator's
+mixer sign makes ``c`` zero or half a turn, depending on the edge that
+registers pair 0 (decimator notes, valid flags and resets). Neither fit
+depends on ``c``.
 
 All pilot frequencies are multiples of 1.2 MHz, so the comb repeats every
 1024 T (833 ns). The timing phase is therefore kept modulo 1024 T and wraps
-like a two's complement number.
+like a two's complement number. It includes where the window grid falls
+against the comb, so after a reset or an outage it can take any value in
+that period.
 
 Comb fit
 --------
@@ -52,19 +59,22 @@ ignores a phase common to all pilots, the weights are
 
 rounded, with the rounding residue taken out of one weight so that the
 weights sum to exactly zero. The sum to zero is needed: it makes the fit blind
-to whole turns added to every pilot, which acquisition relies on. For the
+to a phase added to every pilot, which both modes rely on. For the
 comb of 32 pilots eight bins apart (bins -124 to +124) the largest weight is
 0.73 T per turn and the sum of squares is 6.0 (T per turn)^2.
 
 The fit runs in one of two modes, chosen with the window's first phase.
 
-* Tracking. Each pilot's residual against the predicted timing phase is
-  wrapped alone to half a turn: ``r_k = wrap(phi_k + n_k d_pred / 1024)``.
-  The product ``n_k d_pred`` uses the prediction's bits 41 to 16, and only
-  its low 26 bits are kept because the phase wraps every 1024 T.
-  ``n_k d_pred / 1024`` is rounded half up to 2^-16 turn. The fit
-  ``e = sum w_k r_k`` is the innovation, the measured timing error less the
-  prediction.
+* Tracking. Each pilot's residual against the predicted timing phase,
+  ``u_k = phi_k + n_k d_pred / 1024``, is taken against the residual of
+  pilot 0 (the window's first phase) and then wrapped alone to half a turn:
+  ``r_k = wrap(u_k - u_0)``. The product ``n_k d_pred`` uses the
+  prediction's bits 41 to 16, and only its low 26 bits are kept because the
+  phase wraps every 1024 T. ``n_k d_pred / 1024`` is rounded half up to
+  2^-16 turn. The fit ``e = sum w_k r_k`` is the innovation, the measured
+  timing error less the prediction. Because the weights sum to zero,
+  subtracting ``u_0`` leaves the fit unchanged wherever no residual wraps,
+  and a phase common to all pilots never reaches the wrap.
 * Acquisition. The phases are unwrapped in frequency order and fitted whole.
   The CORDIC delivers them in table order, which puts the positive bins
   (ascending) before the negative bins, although the negative bins come first
@@ -75,12 +85,29 @@ The fit runs in one of two modes, chosen with the window's first phase.
   in one more multiply. With no negative bins ``L`` is 0. The fit is the
   timing error itself.
 
-Per-pilot wrapping is right only while the prediction error stays below half a
-period of the highest pilot, 0.80 T (0.65 ns) at 766.8 MHz. Acquisition is
-right while the phase step between two pilots adjacent in frequency stays
-below half a turn, so for ``|d| < 512 / g`` periods, where ``g`` is the
-largest bin gap between frequency neighbours (including the gap across zero).
-For the eight-bin comb that is 64 T (52 ns).
+Tracking is right while every residual against pilot 0 stays below half a
+turn, so for prediction errors below ``512 / m`` periods, where ``m`` is the
+largest ``|s_k - s_0|``, less the margin that the phase noise takes. For the
+eight-bin comb, with pilot 0 at bin 4, that is 4 T (3.3 ns).
+
+Acquisition is blind to ``c`` and sees only the phase steps between pilots
+adjacent in frequency, so it is right while every step stays below half a
+turn, that is for ``|d| < 512 / g`` periods, where ``g`` is the largest bin
+gap between frequency neighbours (including the gap across zero). For the
+eight-bin comb that is 64 T (52 ns). Beyond it the result depends on the
+comb:
+
+* When every gap is ``g``, ``d`` and ``d + 1024 / g`` give the same steps.
+  Acquisition returns the value within ``512 / g`` of zero that differs from
+  ``d`` by whole multiples of ``1024 / g``. That value agrees with every
+  pilot's phase up to a phase common to all pilots (for the eight-bin comb,
+  whose bins are all 4 modulo 8, each 128 T turns every pilot by half a turn),
+  so tracking holds it at every timing phase.
+* When the gaps differ, the steps beyond the range wrap differently and the
+  value agrees with the pilots only near ``d = 0`` modulo the comb's
+  period. Tracking then starts from a false state. Such a comb is acquired
+  right only for timing phases within ``512 / g`` of zero, which a user
+  cannot hold.
 
 Modes
 -----
@@ -613,15 +640,22 @@ reference checks and exits non-zero when one fails:
      - Result
    * - acquisition at 0.7, 1.0, 3, 8, 20 and -5 ns
      - exact to 0.1 ps
-   * - wrapped fit alone at 0.7 and 1.0 ns
-     - -2.28 and -1.14 ns, wrong, which is why acquisition exists
+   * - tracking fit alone at 0.7, 1.0, 3, 8, 20 and -5 ns
+     - right to 3 ns, then -0.15, 0.05 and 0.56 ns, wrong, which is why
+       acquisition exists
+   * - acquisition and then the tracking fit at 1024 offsets over the comb's
+       period, pilots in phase and turned by half a turn
+     - innovation below 0.1 ps at all 2048
    * - loop from 0.7 ns, 50 ppb, 5e-3 turn noise, windows 1000 to 3000
      - 1.25 ps rms, 4.0 ps peak
-   * - the same loop started at zero without acquisition
-     - stays 2.9 ns off (false lock)
+   * - the same loop with every pilot turned by half a turn
+     - 1.25 ps rms
+   * - the loop started at zero without acquisition from 8 ns
+     - stays 8.2 ns off (false lock)
    * - acquisition after holdover drift to 8 ns, after 200 windows
      - 3.8 ps peak
-   * - sign errors of the tracking fit within 0.62 ns
+   * - sign errors of the tracking fit within 3.2 ns, pilots turned by half
+       a turn
      - none, so the tracking loop has no false zero there
 
 The unit test drives ``tracker`` and ``output_unit`` together with the model's
@@ -656,6 +690,11 @@ stays low during a reset. It is run with
      - 700
      - all registers changed, ``HOLD_DRIFT`` set, two short losses, a -1.3 ns
        step in the second
+   * - ``common_phase``
+     - 400
+     - start at 0.7 ns, 60 ppb, every pilot turned by half a turn, 0.005 turn
+       noise, four weak windows with a 128 T step in them, then holdover and
+       acquisition
    * - ``reset``
      - 400
      - ``rst_n`` low for 3 cycles in holdover at phase 12, for 2 cycles ending
