@@ -30,8 +30,8 @@ edge that leaves ``11`` on the port, as the interface notes define.
   cycle before that edge.
 * The bench decodes every word it hands over by the packet rules of the link
   notes, so that it knows which registers the output unit is using.
-* A watchdog ends every run after 60,000 ``clk_q`` periods of simulated
-  time, even if the divider stops.
+* A watchdog ends a run when one of its parts has lasted 80,000 ``clk_q``
+  periods of simulated time, even if the divider stops.
 
 Nothing is judged before the first reset has asserted, so the bench passes
 from any start state of the block. Two runs start from random register
@@ -141,6 +141,35 @@ Runs
      - As above at 5.00 ns, with ``PHASE_SHIFT`` at 9 and LO scales of
        +0x7FFF and -0x7FFF, so that LO 3 and LO 1 saturate on both sides.
      - L4
+   * - ``+test=acquire +vectors=release_phase +seed=2``
+     - 16 releases of all three resets, asserted together in the same
+       ``clk_s`` cycle of a ``clk_q`` cycle and held for 16, 17, 18 and 19
+       cycles in turn, so that pair 0 meets each ``clk_s`` edge of the
+       ``clk_q`` cycle four times. The comb of bins -64 to +60 in steps of 4
+       plays on at a constant timing, in phase, with a peak of 1900 LSB and
+       uniform noise of +-30 LSB. After each release ``CONTROL`` is
+       0x0000_0404 and ``DCO_GAIN`` 0x0001_0000, so that ``out_dco`` less
+       ``DCO_BASE`` is the timing phase ``y0[41:10]``, and the table is
+       written and swapped in. Every release must give an acquisition, and
+       the 30 tracking updates after it must stay within 0.05 T of the
+       acquired timing phase. One window's fit scatters by about 0.007 T rms
+       at this noise and the filter averages it further, while a half turn
+       common to every pilot moves the phase by up to half a T.
+     -
+   * - ``+test=acquire +vectors=comb_alias +seed=2``
+     - The eight-bin comb of the tracker notes (bins -124 to +124) in phase,
+       with a peak of 1900 LSB and uniform noise of +-2 LSB, ``CONTROL``
+       0x0000_0102 (``LOST_WINDOWS`` 2, ``RETURN_WINDOWS`` 1) and
+       ``DCO_GAIN`` 0x0001_0000. After 40 hops the pilots are gone for four
+       hops and come back with their timing moved by 128 T (104 ns), four
+       times. Every outage must give holdover and then an acquisition, and
+       the timing phase must stay within 0.05 T of each acquisition until the
+       next outage, for at least 30 tracking updates. The pilots stop and
+       start on a hop's first pair, so a window across an edge holds one hop
+       of pilots at most (a magnitude sum near 3,700 against the reset
+       threshold of 4,096 and 7,378 for a whole window), and every
+       acquisition is made on a whole window.
+     -
    * - ``+test=holdover +seed=5``
      - Pilots gone in hops 12 and 13 (three bad windows, fewer than
        ``LOST_WINDOWS``), then removed in hops 22 to 39 and back with a 0.9 ns
@@ -331,8 +360,8 @@ Run times
 ---------
 
 Verilator 5.046, one thread, on the RTL as it stands, built by ``signoff run
-signoff/beacon_cru.toml --only lock,design,bench -j 3``. All 12 runs pass, with
-1.7 s of simulation in all. Each time is the median walltime of five runs of
+signoff/beacon_cru.toml --only lock,design,bench -j 4``. All 12 runs pass, with
+2.3 s of simulation in all. Each time is the median walltime of five runs of
 the command that sign-off logs for the run, taken one after another on a
 loaded machine.
 
@@ -346,11 +375,12 @@ loaded machine.
    * - workload
      - 8,074
      - 60
-     - 0.09 s
-   * - acquire, three parts (0.70, 1.00 and 5.00 ns)
-     - 12,668
-     - 90
-     - 0.15 s
+     - 0.08 s
+   * - acquire, five parts (0.70, 1.00 and 5.00 ns, ``release_phase``,
+       ``comb_alias``)
+     - 109,074
+     - 90, and 666 tracking updates against their acquisition
+     - 0.92 s
    * - holdover
      - 7,564
      - 56
@@ -358,40 +388,43 @@ loaded machine.
    * - config
      - 5,822
      - 31
-     - 0.07 s
+     - 0.06 s
    * - reset (seeds 7 and 8)
      - 13,395 and 13,324
      - output rule only
-     - 0.12 and 0.20 s
+     - 0.12 and 0.12 s
    * - alignment
      - 3,205
      - none
-     - 0.03 s
+     - 0.04 s
    * - idle
      - 3,594
      - output rule only
-     - 0.03 s
+     - 0.04 s
    * - restart
      - 15,741
      - 48
-     - 0.16 s
+     - 0.15 s
    * - staggered, six placements
      - 13,319
      - 36
-     - 0.13 s
+     - 0.12 s
    * - sign, slow and fast parts
      - 19,966
      - sign and size of 150 updates
-     - 0.22 s
+     - 0.20 s
    * - register_sweep
      - 39,038
      - 302 updates, 290 of them against the register table's edges
-     - 0.40 s
+     - 0.38 s
 
-Coverage from the 12 runs is 99.7% of lines (1,535 of 1,539) and 99.0% of
-branches (758 of 766). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
+The ``release_phase`` part alone takes 69,526 ``clk_q`` cycles (0.58 s) and
+``comb_alias`` 26,878 (0.23 s).
+
+Coverage from the 12 runs is 99.7% of lines (1,536 of 1,540) and 99.1% of
+branches (761 of 768). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
 in control logic. Both figures are from ``signoff run signoff/beacon_cru.toml
---only design,coverage,mutants -j 3`` with the bench as it stands, and the
+--only design,coverage,mutants -j 4`` with the bench as it stands, and the
 same four mutants survive.
 
 Surviving mutants
@@ -476,7 +509,8 @@ comments.
      - one line per ``clk_s`` cycle, ``adc_sample1`` in bits 23 to 12 and
        ``adc_sample0`` in bits 11 to 0. Line 0 is sampled on the first
        ``clk_q`` edge after the release. Files of 1,024 lines (one comb
-       period) and the drifting ``restart`` file are played in a loop.
+       period), the drifting ``restart`` file and the files of the
+       ``release_phase`` and ``comb_alias`` parts are played in a loop.
    * - ``cfg.hex``
      - one link word per line: earliest ``clk_q`` cycle after line 0, flags
        (bit 0 ``cfg_first``, bit 1 ``cfg_last``), data, and a check (bit 1 set
@@ -516,6 +550,11 @@ decimator and FFT models and sets the stimulus so that the first window sees
 the stated error. Table weights are the least-squares weights of
 the tracker notes, and ``MAGNITUDE_THRESHOLD`` is set to 0x800 against a sum
 of about 5,100 for the comb.
+
+The ``release_phase`` and ``comb_alias`` parts use equal tones at
+``n_k / 2048`` of the ADC rate, in phase at line 0, and move their timing
+by whole sample periods. Both combs repeat every 256 lines, so their files
+loop without a seam.
 
 The block model covers a release of every domain together. For ``rst_q_n``
 or ``rst_h_n`` alone the generator chains the unit models itself, with the
@@ -640,3 +679,8 @@ Open points
 * The register sweep writes one register per update, in packets of one
   word. Packets that write several registers, and bases changing more than 8
   edges before ``out_valid``, are not swept.
+* The ``release_phase`` and ``comb_alias`` parts judge each tracking update
+  against its own acquisition and are not compared with the model word for
+  word, so the acquired value itself is not checked. Their noise is a fixed
+  pattern played in a loop, 16,384 lines long in ``release_phase`` and
+  45,056 lines in ``comb_alias``.
