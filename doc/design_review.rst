@@ -7,7 +7,7 @@ the plan, the second time from the plan alone. Each row gives the failing case, 
 severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``), unit tests by their folder under
 ``tests/unit``. The window parity fix, a later change to the design, was reviewed in the
-same way, and its result closes the file.
+same way. The tracking residual's reference, a second later change, closes the file.
 
 First review
 ============
@@ -212,3 +212,31 @@ What was checked:
 Not checked, because they need a netlist and a layout built with the fix: the
 gate-level bench, equivalence, the sign-off crossing and timing checks, and the scan
 shift simulation.
+
+Tracking residual reference
+===========================
+
+The change adds one 16-bit register and one operand to the second stage of ``comb_fit``,
+inside the ``clk_q`` domain and behind the fit's own clock gate. The row below is the fault
+that it closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A phase common to all pilots, which acquisition ignores, reached the tracking
+       residual's per-pilot wrap. The mixer sign gives every pilot half a turn after a
+       release with one parity of ``e0``, and the eight-bin comb is acquired modulo 128 T,
+       which turns every pilot by half a turn. With every residual near half a turn the
+       wrap split them, and the timing phase moved by up to 0.47 T after the acquisition.
+     - high
+     - In tracking every residual is taken against pilot 0's before the wrap. The weights
+       sum to zero, so the fit is otherwise unchanged.
+     - ``+test=acquire`` (its ``release_phase`` and ``comb_alias`` parts),
+       ``tests/unit/tracker`` (case ``common_phase``), the tracker model's reference checks

@@ -155,7 +155,7 @@ Runs
        acquired timing phase. One window's fit scatters by about 0.007 T rms
        at this noise and the filter averages it further, while a half turn
        common to every pilot moves the phase by up to half a T.
-     -
+     - T1
    * - ``+test=acquire +vectors=comb_alias +seed=2``
      - The eight-bin comb of the tracker notes (bins -124 to +124) in phase,
        with a peak of 1900 LSB and uniform noise of +-2 LSB, ``CONTROL``
@@ -169,7 +169,7 @@ Runs
        of pilots at most (a magnitude sum near 3,700 against the reset
        threshold of 4,096 and 7,378 for a whole window), and every
        acquisition is made on a whole window.
-     -
+     - T1
    * - ``+test=holdover +seed=5``
      - Pilots gone in hops 12 and 13 (three bad windows, fewer than
        ``LOST_WINDOWS``), then removed in hops 22 to 39 and back with a 0.9 ns
