@@ -211,8 +211,11 @@ registers (sign-off's ``at_mean_arrival``). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF. Setup uncertainty is 3% of
 each period (24.5, 48.9 and 97.7 ps), hold uncertainty 8 ps, and all delays carry 5%
 derates early and late, 10% on the SRAMs. Pin positions are the centres of the pins
-in the final database of run r16 (the same as in r7, r9, r12, r13 and r14), along the edge from its west or south end. The east
-edge has no pin.
+in the final database of run r19 (``doc/pin_order.csv``), along the edge from its west or
+south end. The east edge has no pin. The pin placer places the reset and test pins
+anywhere in their region of the west edge, so they can move when the placement changes.
+Against run r18, run r19 moved ``rst_q_n`` by 2.016 um and ``rst_h_n`` by 0.288 um, and no
+other pin.
 
 .. list-table:: North edge, pins on M5
    :header-rows: 1
@@ -319,7 +322,7 @@ edge has no pin.
      - in
      - 1 each
      - none
-     - 41.772, 36.780, 26.604
+     - 41.772, 37.068, 28.620
      - 0.80 ns to every register, no hold
    * - ``scan_clk``
      - in
