@@ -143,31 +143,23 @@ then prints every step's log in order and ends with a line `ci: N passed, N fail
 Thread counts are pinned to keep about 15 busy: 8 for the flow, 3 for the sources and
 4 for the unit lane (Verilator's `-j 4`), and after placement 2 for each mode's flow
 checks, 6 for the early sign-off, 1 for the floorplan check and 4 for the scan shift.
-Run in series, the steps took about 60 minutes from a clean checkout.
 
-| lane | steps | threads | expected |
+The CI run of commit 1084217 passed 12 of 12 steps in 1,163 s (19.4 min) from a clean
+checkout with an empty HOME, beside the synthesis and placement of run r20 on the same
+machine. Its step times:
+
+| lane | steps | threads | measured |
 |---|---|---|---|
-| flow | synthesis, floorplan, placement | 8 | 40 min (14.6, 2.0 and 23.2 in run r7) |
-| flow | placement checks, beside the scan shift | 11 | 8 min (10.3 for the early sign-off on 2 cores, 4.3 for one mode's flow checks on 2 threads) |
-| flow | scan shift | 4 | 7 min (422 s on the final database of run r7) |
-| sources | lock, design, bench, coverage, mutants | 3 | 20 min (8.3 on 8 cores) |
-| unit | six unit tests, four-state run | 4 | no figure on record |
-| all | | 15 | 48 min, set by the flow lane |
+| flow | synthesis, floorplan, placement | 8 | 1,052 s |
+| flow | placement checks, beside the scan shift | 11 | 100 s |
+| flow | scan shift | 4 | 111 s |
+| sources | lock, design, bench, coverage, mutants | 3 | 404 s |
+| unit | seven unit tests, four-state run | 4 | 28 s |
+| all | | 15 | 1,163 s, set by the flow lane |
 
-Measured: the CI run of commit 5f54ac1 passed in 1,199 s (20 min) from a clean
-checkout with an empty HOME, 12 of 12 steps, with the machine otherwise idle; that of
-commit 123d522 passed in 2,178 s (36 min) from a clean
-checkout with an empty HOME, 12 of 12 steps, beside the sign-off of run r17 on the
-same machine; that of commit f3ead98 passed in 2,384 s (40 min) from a clean
-checkout with an empty HOME, 13 of 13 steps (the ECO configuration's step took
-31 s); that of commit caa7ab1 in 2,668 s (44 min), 12 of 12 steps, beside a release
-run of sign-off on the same machine; that of commit 5adaff7 in 2,002 s (33 min, 11 of 11 steps), that of commit 8c34e16 in 1,983 s, that of
-commit 7ff6047 in 2,328 s (39 min), that of commit ba57698 in 2,794 s (47 min), that of commit 9514dd1 in 2,802 s, and that of commit 8de7588 in 3,116 s (52 min), against 3,726 s (62 min)
-for the last CI run with the steps in series. The time of each lane was not kept, since a passing CI run keeps no log.
-
-The flow lane alone is over the 20 minutes aimed at: synthesis and placement of
-131,000 cells take about 30 minutes on 8 threads (run r9: 14.2 min of synthesis,
-14.1 of global placement).
+The flow lane sets the length of the run, and it is within the 20 minutes aimed at by
+less than a minute. The CI run of commit 5f54ac1, with the machine otherwise idle,
+took 1,199 s.
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
