@@ -44,3 +44,5 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 43,parity,ECO route in the router's view with rule check and keep-outs (tries 10 to 12 on release 1.2's database),,,,,,,,,,,,,eco_parity.rst
 44,r17,sign-off of the hold ECO variant (release 1.3),142808,13514,18666,419.42x91.53,55.9,,,,,3.1,0,0,signoff_r17.rst
 45,r18,sign-off of one make signoff of a clean checkout (release 1.4),142805,13514,18666,419.42x91.53,55.9,,,,,0.07,0,0,signoff_r18.rst
+46,r19,sign-off of one make signoff of a clean checkout (views check failed on r18's pin table),140491,13530,18387,419.42x91.53,55.2,,,,,10.6,0,0,signoff_r20.rst
+47,r20,sign-off of one make signoff of a clean checkout (release 1.5),140491,13530,18387,419.42x91.53,55.2,,,,,10.6,0,0,signoff_r20.rst

@@ -11,53 +11,58 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r18, coloured by unit](runs/layout_r18.png)
+![beacon_cru routed, run r20, coloured by unit](runs/layout_r20.png)
 
-The final routed database of run r18 (release 1.4), drawn by `scripts/layout_picture.py`:
+The final routed database of run r20 (release 1.5), drawn by `scripts/layout_picture.py`:
 data flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two history
-macros at the west end (red). Each macro is drawn in a dark shade of its unit; 0 of
-142,813 cells are left without a unit. Releases 1.0 to 1.3 have the same floorplan
-(`runs/layout_r13.png`, `runs/layout_r14.png`, `runs/layout_r16.png`, `runs/layout_r17.png`).
+macros at the west end (red). Each macro is drawn in a dark shade of its unit. Releases
+1.0 to 1.4 have the same floorplan (`runs/layout_r13.png`, `runs/layout_r14.png`,
+`runs/layout_r16.png`, `runs/layout_r17.png`, `runs/layout_r18.png`).
 
 ## Status
 
-Release 1.4 is signed off from one `make signoff` of a clean checkout. Its RTL is
-release 1.3's, which carries three fixes (`runs/rtl_fixes_1_3.rst`): a slow sample
-clock now raises the DCO word (the correction had the wrong sign), every update reads
-each register whole (a write during an update could reach part of it), and the window
-parity is taken from the overlap buffer's write bank.
+Release 1.5 is signed off from one `make signoff` of a clean checkout. Its RTL takes
+every tracking residual against pilot 0's before the wrap (`runs/rtl_fixes_1_5.rst`),
+so that a phase common to all pilots no longer upsets tracking. Such a phase came from
+the mixer sign after about half of all releases of the resets, and from the eight-bin
+comb's 128 T alias after half of all acquisitions. The RTL otherwise is release 1.4's.
 
-- Run r18 (`runs/signoff_r18.rst`) is `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
-  empty build folder of a fresh clone of commit ba74662. It ended with exit status 0
-  after 2 h 9 min. The base layout passed, so the hold ECO did not run.
+- Run r20 (`runs/signoff_r20.rst`) is `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
+  empty build folder of a fresh clone of commit 1084217. It ended with exit status 0
+  after 1 h 50 min. The base layout passed, so the hold ECO did not run.
 - Sign-off ended `SIGNOFF PASS beacon_cru: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, record`. The clock, area, scan-shift (8 of 8 chains), four-state and
   views checks passed.
-- Setup +7.5 ps (func, SS) and hold +0.07 ps (FF, both modes) worst. The hold path is
-  the scan path that release 1.3's ECO mended on r17's layout. The project's clock
-  check reads `clk_q` insertion 418.3 ps at SS against 420.
-- The detailed router peaked at 79.5% of the machine's memory, against the 75% aimed
+- Setup +32.0 ps (func, SS) and hold +10.6 ps (FF, both modes) worst. The project's
+  clock check reads `clk_q` insertion 416.7 ps at SS against 420, and the `clk_s` to
+  `clk_h` pair 75.5 ps against 80.
+- Run r19, the same command on commit 63e565d, passed every check but the views, whose
+  pin table was still r18's. The table was written again from r19's database, and r20
+  then repeated r19's final database byte for byte.
+- The detailed router peaked at 78.7% of the machine's memory, against the 75% aimed
   at (open, see below).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit b66d0da (`runs/release_1.4.rst`): commit ba74662, from which run
-r18 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
-`signoff run signoff/beacon_cru.toml --release` on r18's build from the checkout at
-b66d0da, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`, with the lock, the project's fault and the record compared (19 min
-on 12 cores). Its figures are the r18 column of the table below, and its views
-come from the same `make signoff`. The command that made it:
+Release 1.5 is commit e5903af (`runs/release_1.5.rst`): commit 1084217, from which run
+r20 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
+`signoff run signoff/beacon_cru.toml --release` on r20's build from the checkout at
+e5903af, ended RELEASE_RESULT. Its figures are the r20 column of the table below, and
+its views come from the same `make signoff`. The command that made it:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12
 
-Later commits change the bench's register sweep, documents and records, and no input
-of the flow.
+Later commits change the README, documents and records, and no input of the flow.
 
 ## Earlier releases
 
-Release 1.3 (commit 75d5ac3, `runs/release_1.3.rst`) has the same RTL. It is run r17 and
+Release 1.4 (commit b66d0da, `runs/release_1.4.rst`) is run r18, one `make signoff
+SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of ba74662, with
+no ECO. Its tracker loses the acquired timing phase after about half of all releases of
+the resets and acquisitions, which release 1.5 fixes.
+
+Release 1.3 (commit 75d5ac3, `runs/release_1.3.rst`) has release 1.4's RTL. It is run r17 and
 a hold ECO that swapped one register to its slower threshold-voltage twin, made in
 four commands (`make flow-final`, `scripts/signoff_all.sh --record`, `make flow-eco
 ECO_FIX=swap ECO_MODE=func ECO_HOLD_MARGIN=2` and `make signoff-eco`), since the ECO
@@ -66,7 +71,8 @@ leaves by address, so r17 cannot be rebuilt exactly (see Repeatability).
 
 Release 1.2 (commit 65a7dea, `runs/release_1.2.rst`) is run r16, one `make signoff
 SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of 61bd4cd, with
-no ECO. Its RTL has the three faults that release 1.3 fixes.
+no ECO. Its RTL has the three faults that release 1.3 fixes. Releases 1.0 to 1.4 have
+the tracker fault that release 1.5 fixes.
 
 Release 1.1 (commit 5f73fa1, `runs/release_1.1.rst`) is run r14 and a hold ECO that
 swapped one buffer, in three commands. A rebuild of it from a clean checkout gave the
@@ -112,6 +118,14 @@ r18's placement wrote the same `4_1_cts.odb` (MD5 5cb48993). This numbering is a
 cause of the release 1.1 rebuild's other wires, but that was not shown. Against r17, run
 r18 moved the clock figures by up to 2.2 ps (the h-to-q pair at FF) and hold on r17's
 worst path from -1.0 to +0.07 ps.
+
+Runs r19 and r20 built the same flow inputs from two clean checkouts (r20 with CI
+running beside its synthesis and placement). Every stage database had the same SHA-1 in
+both, except the two global-route databases, whose logs agree line for line but whose
+files differ (r20's `5_1_grt.odb` is 12 bytes shorter). The detailed router then wrote
+the same `5_2_route.odb` (SHA-1 a25516ee351be8a0d4b2), and every sign-off and project
+figure that does not come from the bench was the same. Where the global-route databases
+differ was not read.
 
 ## Required tools
 
@@ -192,38 +206,36 @@ and the base's report is kept as `build/signoff/base_report.json`.
 
 ## Targets and results
 
-Figures of run r18 (release 1.4, `runs/signoff_r18.rst`), one `make signoff
-SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of ba74662;
-and of run r17 ECO (release 1.3, `runs/signoff_r17.rst`), r17's layout of the same RTL
-with its hold ECO, signed off with `make signoff-eco SIGNOFF_ARGS=--record JOBS=12`.
-Sign-off times the layout at SS (0.63 V, 100 C), TT and FF with its own extraction and
-5% derates.
+Figures of run r20 (release 1.5, `runs/signoff_r20.rst`) and of run r18 (release 1.4,
+`runs/signoff_r18.rst`), each one `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
+empty build folder of a fresh clone (of 1084217 and of ba74662). Sign-off times the
+layout at SS (0.63 V, 100 C), TT and FF with its own extraction and 5% derates.
 
-| target | limit | r18, release 1.4 | r17 ECO, release 1.3 |
+| target | limit | r20, release 1.5 | r18, release 1.4 |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +7.5 ps worst (func, SS) | +7.4 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +0.07 ps worst (FF, func and shift) | +3.1 ps worst (FF, func and shift); r17 before the ECO -1.0 ps (FF, both modes, one endpoint) |
-| clk_s insertion, skew | 350 ps, 80 ps | 305.7, 62.6 ps at SS; 213.1, 45.2 at FF | 306.3, 63.8 ps at SS; 213.4, 46.1 at FF |
-| clk_h insertion, skew | 420 ps, 80 ps | 378.6, 73.9 ps at SS; 234.4, 42.5 at FF | 377.9, 73.5 ps at SS; 233.7, 42.0 at FF |
-| clk_q insertion, skew | 420 ps, 80 ps | 418.3, 73.0 ps at SS; 281.3, 56.3 at FF | 418.6, 73.0 ps at SS; 281.0, 55.3 at FF |
-| crossing pairs | within 80 ps | s to h 46.8, h to q 40.6, q to h 35.5 ps at SS | s to h 47.3, h to q 42.3, q to h 36.5 ps at SS |
-| clock-pin slew at TT | 60 ps | 40.2 ps | 43.1 ps |
-| slew, capacitance | Liberty and SDC limits | slew 297.6 ps at FF, 293.7 at SS, against 320; 13.27 fF against 23.04 | slew 318.4 ps at FF, 312.1 at SS, against 320; 13.62 fF against 23.04 |
-| static IR drop | 3% per rail | 1.73% VDD, 1.85% VSS (12.9 mV, an estimate) | 1.73% VDD, 1.84% VSS (12.9 mV, an estimate) |
+| setup, both modes, SS/TT/FF | no negative slack | +32.0 ps worst (func, SS) | +7.5 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +10.6 ps worst (FF, func and shift) | +0.07 ps worst (FF, func and shift) |
+| clk_s insertion, skew | 350 ps, 80 ps | 278.6, 54.3 ps at SS; 186.3, 31.4 at FF | 305.7, 62.6 ps at SS; 213.1, 45.2 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 369.7, 62.1 ps at SS; 232.5, 40.7 at FF | 378.6, 73.9 ps at SS; 234.4, 42.5 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 416.7, 69.0 ps at SS; 279.3, 58.2 at FF | 418.3, 73.0 ps at SS; 281.3, 56.3 at FF |
+| crossing pairs | within 80 ps | s to h 75.5, h to q 22.2, q to h 7.3 ps at SS | s to h 46.8, h to q 40.6, q to h 35.5 ps at SS |
+| clock-pin slew at TT | 60 ps | 51.4 ps | 40.2 ps |
+| slew, capacitance | Liberty and SDC limits | slew 280.6 ps at SS, 279.6 at FF, against 320; 15.98 fF against 23.04 | slew 297.6 ps at FF, 293.7 at SS, against 320; 13.27 fF against 23.04 |
+| static IR drop | 3% per rail | 1.74% VDD, 1.57% VSS (12.2 mV, an estimate) | 1.73% VDD, 1.85% VSS (12.9 mV, an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
 | gate-level bench | every run | 24 of 24 | 24 of 24 |
-| power at TT, workload | | 63.8 mW (an estimate) | 63.8 mW (an estimate) |
+| power at TT, workload | | 63.5 mW (an estimate) | 63.8 mW (an estimate) |
 | update interval | at most 128 clk_q cycles | 128 | 128 |
 | loop latency | at most 400 clk_q cycles | 209 | 209 |
 | outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
-| cell area | | 18,666 um2 | 18,666 um2 |
-| utilization | 54% | 55.9% | 55.9% |
-| SLVT share | at most 28% of cells | 13.9% | 13.9% |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 136,316 synthesized | 136,316 synthesized |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
+| cell area | | 18,387 um2 | 18,666 um2 |
+| utilization | 54% | 55.2% | 55.9% |
+| SLVT share | at most 28% of cells | 11.0% | 13.9% |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 133,864 synthesized | 136,316 synthesized |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.1%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 75% of the machine | 37.5 GiB, 79.5% (miss) | 37.5 GiB, 79.4% (miss) |
+| detailed-route memory | aim: 75% of the machine | 37.1 GB, 78.7% (miss) | 37.5 GB, 79.5% (miss) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
@@ -252,14 +264,23 @@ stage now runs one route a session and stops on a reported violation,
 update and the window parity, each with a bench run that fails on the RTL before its
 fix, laid out and signed off in release 1.3; release 1.4 from one `make signoff` of a
 clean checkout of the mended RTL, with a bench that also checks the register table's
-edges for every gain, shift, scale and base.
+edges for every gain, shift, scale and base; the tracker's loss of the acquired timing
+phase to a half turn common to all pilots, after releases of the resets and after
+acquisitions of the eight-bin comb, with two bench parts that fail on the RTL before
+its fix, laid out and signed off in release 1.5 from one `make signoff` of a clean
+checkout.
 
 Open:
 
-- the margins of release 1.4: hold +0.07 ps at FF on one scan path (r17's ECO gave that
-  path +7.9 ps by a swap of its launching register, not applied to r18), `clk_q`
-  insertion 1.7 ps inside its 420 ps budget, and setup +7.5 ps on a 30-cell path in the
-  first halfband;
+- the clock margins of release 1.5: the `clk_s` to `clk_h` pair 4.5 ps inside its
+  80 ps limit at SS (46.8 ps in r18) and `clk_q` insertion 3.3 ps inside its 420 ps
+  budget;
+- a comb whose bins are not evenly spaced is acquired right only for timing phases
+  within 512/g periods of zero, g being its largest gap, and a reset or an outage can
+  leave the timing phase anywhere in the comb's period of 1024 T (tracker notes). The
+  staggered run's comb is such a comb. An evenly spaced comb is acquired, up to a phase
+  common to all pilots, at every timing phase, as the model's reference check shows for
+  the tracker notes' comb at 1024 offsets;
 - the hold swap ECO times shift mode with the platform's Liberty, in which a clock
   gate whose test enable is held passes no edge, so it cannot see shift-mode hold
   behind a gate. `make signoff` runs it in functional mode for a miss in both modes
@@ -268,16 +289,17 @@ Open:
   r17 that cell broke rule M1.W.1, and whether release 1.1's did was not read;
 - `flow-route` runs the global-route hold pass on every call, so a second `make
   signoff` on a built tree routes again;
-- the detailed router's memory: 79.5% of the machine in r18 (r17: 79.4%) against the
+- the detailed router's memory: 78.7% of the machine in r20 (r18: 79.5%) against the
   75% aimed at.
   Its peak is the per-worker DRC model and routing grid that it keeps for a quarter of
   the die until that batch of workers ends, and its thread count does not change it
   (8 threads: 76.0%, 1.85 times as long). The router has no setting for the batch; the
   levers left change the design and were not tried (`runs/signoff_r16.rst`, Router
   memory);
-- the 20 ps margin aimed at on the `clk_q` insertion (1.7 ps inside in r18) and on the
-  `clk_s`, `clk_h` and `clk_q` skews (17.4, 6.1 and 7.0 ps inside); the other
-  insertions and the crossing pairs have it. A rebuild moved these figures by up to 2.3 ps;
+- the 20 ps margin aimed at on the `clk_q` insertion (3.3 ps inside in r20), on the
+  `clk_h` and `clk_q` skews (17.9 and 11.0 ps inside) and on the `clk_s` to `clk_h` pair
+  (4.5 ps inside); the other insertions, the `clk_s` skew and the other pairs have it. A
+  rebuild moved these figures by up to 2.3 ps;
 - a detailed route that differed on a rebuild on another machine of the same kind; the
   tree's leaf numbering by address is a likely cause, not shown (see Repeatability);
 - the hold ECO's route mode (`flow/eco.tcl`, `ECO_FIX=route`), whose fixes have not
