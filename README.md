@@ -48,7 +48,9 @@ comb's 128 T alias after half of all acquisitions. The RTL otherwise is release 
 Release 1.5 is commit e5903af (`runs/release_1.5.rst`): commit 1084217, from which run
 r20 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
 `signoff run signoff/beacon_cru.toml --release` on r20's build from the checkout at
-e5903af, ended RELEASE_RESULT. Its figures are the r20 column of the table below, and
+e5903af, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, with the lock, the project's fault and the record compared (22 min
+on 12 cores). Its figures are the r20 column of the table below, and
 its views come from the same `make signoff`. The command that made it:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12
