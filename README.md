@@ -174,8 +174,9 @@ machine. Its step times:
 | all | | 15 | 1,163 s, set by the flow lane |
 
 The flow lane sets the length of the run, and it is within the 20 minutes aimed at by
-less than a minute. The CI run of commit 5f54ac1, with the machine otherwise idle,
-took 1,199 s.
+less than a minute. The CI run of commit 23fa9b3, with the machine otherwise idle,
+passed 12 of 12 steps in 1,197 s from a clean checkout with an empty HOME (flow to
+placement 1,071 s, placement checks 104 s, scan shift 126 s, sources 410 s).
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
