@@ -111,21 +111,32 @@ def fit_tracking(pilots, prediction):
     return accumulator
 
 
+def chain_step(step, reference):
+    """A phase step wrapped against the window's first step, as a 17-bit signed value."""
+    if reference is None:
+        reference = step
+    return wrap(reference, 16) + wrap(step - reference, 16)
+
+
 def fit_acquisition(pilots):
-    """Weighted sum of the phases unwrapped in frequency order."""
+    """Weighted sum of the phases unwrapped in frequency order, each step wrapped against the first."""
     accumulator = 0
     unwrapped = 0
     previous = 0
     negative_started = False
     positive_weight = 0
     positive_first = None
+    reference_step = None
     for index, (angle, _, weight, position) in enumerate(pilots):
         phase = fit_phase(angle)
         negative = position >> 7
         if index == 0 or (negative and not negative_started):
             unwrapped = wrap(phase, 16)
         else:
-            unwrapped = saturate(unwrapped + wrap(phase - previous, 16), UNWRAP_BITS)
+            step = (phase - previous) & 0xFFFF
+            unwrapped = saturate(unwrapped + chain_step(step, reference_step), UNWRAP_BITS)
+            if reference_step is None:
+                reference_step = step
         if negative:
             negative_started = True
         else:
@@ -137,7 +148,8 @@ def fit_acquisition(pilots):
 
     link = 0
     if negative_started and positive_first is not None:
-        link = unwrapped + wrap(positive_first - previous, 16) - wrap(positive_first, 16)
+        link_step = (positive_first - previous) & 0xFFFF
+        link = unwrapped + chain_step(link_step, reference_step) - wrap(positive_first, 16)
         link = saturate(link, UNWRAP_BITS)
     return wrap(accumulator + positive_weight * link, FIT_BITS)
 
@@ -395,10 +407,14 @@ def reference_fit(bins, phases, prediction):
 
 
 def reference_acquisition(bins, phases):
-    """Slope fit of the phases unwrapped in frequency order."""
+    """Slope fit of the phases unwrapped in frequency order, each step wrapped against the first."""
     order = sorted(range(len(bins)), key=lambda i: wrap(bins[i], 8))
     numbers = np.array([512 + wrap(bins[i], 8) for i in order], dtype=float)
-    unwrapped = np.unwrap(2.0 * math.pi * np.array([phases[i] for i in order])) / (2.0 * math.pi)
+    ordered = np.array([phases[i] for i in order])
+    steps = np.diff(ordered)
+    steps -= np.round(steps)
+    steps = steps[0] + (steps - steps[0] - np.round(steps - steps[0]))
+    unwrapped = np.concatenate(([ordered[0]], ordered[0] + np.cumsum(steps)))
     centred = numbers - numbers.mean()
     return -1024.0 * np.sum(centred * unwrapped) / np.sum(centred ** 2)
 
@@ -454,6 +470,34 @@ def reference_report():
             worst = max(worst, abs(reference_fit(bins, phases, acquired) - acquired))
     report["tracking fit after acquisition, 1024 offsets, worst innovation ps"] = worst * SAMPLE_PERIOD_NS * 1000.0
 
+    # Fixed-point acquisition of noisy windows at random timing phases over the comb's period and
+    # at the edge of the old range (+-512 / g and within half a period of it), for the eight-bin
+    # comb and a four-bin comb, at the budget's pilot phase noise and below it. An acquisition is
+    # false when it lies more than half a period T from every alias d + m 1024 / g.
+    generator = np.random.default_rng(11)
+    for spacing, offset_bin in ((8, 4), (4, 0)):
+        comb = comb_bins(spacing=spacing, offset=offset_bin)
+        weights = fit_weights(comb)
+        alias = 1024.0 / spacing
+        edge = 512.0 / spacing
+        offsets = list(generator.uniform(-512.0, 512.0, 1000))
+        offsets += [sign * edge + delta for sign in (1.0, -1.0) for delta in np.linspace(-0.5, 0.5, 21)]
+        for noise in (1.5e-3, 5e-3):
+            false_count = 0
+            worst = 0.0
+            for offset in offsets:
+                angles = window_phases(comb, offset, noise, generator)
+                pilots = [(angles[i], 2000, weights[i], comb[i]) for i in range(32)]
+                acquired = fit_acquisition(pilots) / 2.0 ** 32
+                error = (acquired - offset) / alias
+                error = abs(error - round(error)) * alias
+                worst = max(worst, error)
+                if error > 0.5:
+                    false_count += 1
+            report[f"noisy acquisition, {spacing}-bin comb, noise {noise} turn, "
+                   f"{len(offsets)} phases, false"] = false_count
+            report[f"noisy acquisition, {spacing}-bin comb, noise {noise} turn, worst error T"] = worst
+
     offset = 50.0
     timings = [0.7 / SAMPLE_PERIOD_NS + offset * 1e-9 * WINDOW_PERIODS * n for n in range(3000)]
     estimates = reference_loop(timings, bins, 0.005, True, 3)
@@ -504,6 +548,12 @@ def reference_failures(report):
         failures.append("holdover exit")
     if report["false zeros of the tracking fit within 3.2 ns"] != 0:
         failures.append("false zero")
+    noisy = [name for name in report if name.startswith("noisy acquisition")]
+    if len(noisy) != 8:
+        failures.append("noisy acquisition checks missing")
+    for name in noisy:
+        if name.endswith("false") and report[name] != 0:
+            failures.append(name)
     return failures
 
 

@@ -180,8 +180,19 @@ module comb_fit (
   logic [15:0]        last_phase;
   logic [15:0]        residual;
   logic [15:0]        reference_residual;  // pilot 0's residual
+  logic [15:0]        reference_step;      // the window's first phase step
+  logic               reference_step_seen;
+  logic [15:0]        step_reference;
+  logic [15:0]        step_offset;
+  logic signed [16:0] chain_step;
 
-  assign chain_sum = saturate_24(26'(s2_value) + 26'($signed(s1_step)));
+  // Every phase step is wrapped against the window's first step, not alone. The
+  // gaps between frequency neighbours are equal, so all steps agree up to noise
+  // and a step near half a turn cannot bend the chain.
+  assign step_reference = reference_step_seen ? reference_step : s1_step;
+  assign step_offset = s1_step - step_reference;
+  assign chain_step = 17'($signed(step_reference)) + 17'($signed(step_offset));
+  assign chain_sum = saturate_24(26'(s2_value) + 26'(chain_step));
   assign positive_weight_sum = 25'(positive_weight) + 25'($signed(s1_weight));
 
   assign residual = s1_phase + s1_predicted;
@@ -216,6 +227,9 @@ module comb_fit (
       s2_value <= stage_value;
       s2_weight <= s1_weight;
       last_phase <= s1_phase;
+      if (!s1_segment_start & !reference_step_seen) begin
+        reference_step <= s1_step;
+      end
       if (s1_first) begin
         reference_residual <= residual;
         positive_weight <= s1_negative ? 24'sd0 : 24'($signed(s1_weight));
@@ -235,14 +249,29 @@ module comb_fit (
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      reference_step_seen <= 1'b0;
+    end else if (s1_valid) begin
+      reference_step_seen <= !s1_first & (reference_step_seen | !s1_segment_start);
+    end
+  end
+
   // LINK OF THE TWO FREQUENCY SEGMENTS
   // The positive bins arrive first but follow the negative ones in frequency, so
   // their chain is moved by whole turns once the last negative phase is known.
   logic               link_issue;
   logic signed [23:0] link_value;
   logic signed [25:0] link_sum;
+  logic [15:0]        link_step;
+  logic [15:0]        link_reference;
+  logic [15:0]        link_offset;
 
-  assign link_sum = 26'(s2_value) + 26'($signed(positive_first - last_phase)) - 26'($signed(positive_first));
+  // The step across zero is wrapped against the window's first step too
+  assign link_step = positive_first - last_phase;
+  assign link_reference = reference_step_seen ? reference_step : link_step;
+  assign link_offset = link_step - link_reference;
+  assign link_sum = 26'(s2_value) + 26'($signed(link_reference)) + 26'($signed(link_offset)) - 26'($signed(positive_first));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -17,6 +17,23 @@ def registers_with(changes):
     return registers
 
 
+# Acquisitions of the eight-bin comb at its old range's edge, +-64 T and within half a period of it,
+# with noise: the first after the reset, the others after outages of four windows that move the
+# timing phase to the next target.
+EDGE_TARGETS = (64.0, 63.5, -63.7, -64.0, 63.9, -63.9, 64.4, -64.5)
+
+
+def edge_windows():
+    steps = {}
+    for index, target in enumerate(EDGE_TARGETS[1:]):
+        steps[index * 60 + 61] = target - EDGE_TARGETS[index]
+    lost = set()
+    for index in range(1, len(EDGE_TARGETS)):
+        lost |= set(range(index * 60, index * 60 + 4))
+    return tracker.make_windows(60 * len(EDGE_TARGETS), EDGE_TARGETS[0], noise=0.005, seed=8,
+                                lost=lost, steps=steps)
+
+
 def case_list():
     default = tracker.REGISTER_RESET
     changed = registers_with({
@@ -52,6 +69,7 @@ def case_list():
         "common_phase": (default, tracker.make_windows(
             400, 0.7 * NANOSECOND, frequency_ppb=60.0, noise=0.005, seed=7, common=0.5,
             lost=set(range(200, 204)), steps={201: 128.0}, magnitude=2000)),
+        "acquisition_edge": (default, edge_windows()),
         "reset": (default, tracker.make_windows(
             400, 0.9 * NANOSECOND, frequency_ppb=70.0, noise=0.004, seed=6,
             lost=set(range(150, 160)))),

@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   tests/unit/tracker/tracker_tb.sv > "$build/verilator.log"
 
 status=0
-for name in clean noisy large_error loss_return drift_registers common_phase reset; do
+for name in clean noisy large_error loss_return drift_registers common_phase acquisition_edge reset; do
   "$build/obj/tracker_tb" +case=$name > "$build/$name.log" 2>&1 || true
   grep -h "^case\|^BENCH\|%Error" "$build/$name.log"
   if grep -q "BENCH FAIL\|%Error" "$build/$name.log" || ! grep -q "^BENCH PASS" "$build/$name.log"; then
