@@ -240,3 +240,34 @@ that it closes.
        sum to zero, so the fit is otherwise unchanged.
      - ``+test=acquire`` (its ``release_phase`` and ``comb_alias`` parts),
        ``tests/unit/tracker`` (case ``common_phase``), the tracker model's reference checks
+
+Acquisition step reference
+==========================
+
+The change adds one 16-bit register, one flag and four adders to the second stage of
+``comb_fit`` and its link, inside the ``clk_q`` domain and behind the fit's own clock
+gate. The pipeline, the update every 128 cycles and the loop latency of 209 cycles
+are unchanged. The row below is the fault that it closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T2
+     - Acquisition wrapped every phase step between frequency neighbours alone, and the
+       step across zero too, and then summed them. Near ``d = +-512 / g`` every step is
+       near half a turn, and noise put some at +1/2 and the rest at -1/2 turn, so the
+       chain bent and the fit agreed with no alias (the eight-bin comb at 64.0 T was
+       acquired as -5.27 T). With unequal gaps the steps wrap differently beyond
+       ``512 / g``, so such a comb was acquired falsely at most timing phases.
+     - high
+     - Every step, and the step across zero, is wrapped against the window's first step.
+       The pilot table requires evenly spaced pilots, so a comb with unequal gaps is
+       forbidden input.
+     - ``+test=acquire`` (its ``comb_edge`` part), ``tests/unit/tracker`` (case
+       ``acquisition_edge``), the tracker model's reference checks

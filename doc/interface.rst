@@ -180,11 +180,19 @@ Pilot table
 ===========
 
 The table holds two banks of 32 entries. Packets write the idle bank, and a SWAP makes
-it active at a window boundary. Entries are sorted by bin position within a bank, and
-the fit weights of a bank must sum to exactly zero. Bins are FFT bins of 1.2 MHz
-(0 to 127 above the 614.4 MHz band centre, 128 to 255 below it). The decimator's flat
-band is bins -102 to +102; pilots further out are passed but take aliases from outside
-the band. Swap timing and the table port are in the extractor section of the
+it active at a window boundary. Bins are FFT bins of 1.2 MHz (0 to 127 above the
+614.4 MHz band centre, 128 to 255 below it, read as signed numbers). A bank must meet
+three rules:
+
+* its entries are sorted by bin position,
+* its fit weights sum to exactly zero,
+* its pilots are evenly spaced in frequency, so every gap between frequency neighbours,
+  including the gap across zero, is the same number of bins.
+
+Acquisition relies on the last rule (tracker notes, comb fit). A bank that breaks it
+is not detected, and the tracker then acquires a false timing phase at most phases.
+The decimator's flat band is bins -102 to +102; pilots further out are passed but take
+aliases from outside the band. Swap timing and the table port are in the extractor section of the
 specification.
 
 Registers

@@ -79,35 +79,33 @@ The fit runs in one of two modes, chosen with the window's first phase.
   The CORDIC delivers them in table order, which puts the positive bins
   (ascending) before the negative bins, although the negative bins come first
   in frequency. Each of the two runs is unwrapped as it arrives, starting from
-  its own first phase. When the last negative phase is known, the positive
-  run is moved by the whole turns ``L`` that join its first phase to the last
-  negative phase, and the fit adds ``L`` times the sum of the positive weights
-  in one more multiply. With no negative bins ``L`` is 0. The fit is the
-  timing error itself.
+  its own first phase. Every step between frequency neighbours is wrapped
+  against the window's first step ``t_1``, not alone:
+  ``t_k = t_1 + wrap(step_k - t_1)``. When the last negative phase is known,
+  the positive run is moved by the whole turns ``L`` that join its first
+  phase to the last negative phase, with the step across zero wrapped against
+  ``t_1`` in the same way, and the fit adds ``L`` times the sum of the
+  positive weights in one more multiply. With no negative bins ``L`` is 0.
+  The fit is the timing error itself.
 
 Tracking is right while every residual against pilot 0 stays below half a
 turn, so for prediction errors below ``512 / m`` periods, where ``m`` is the
 largest ``|s_k - s_0|``, less the margin that the phase noise takes. For the
 eight-bin comb, with pilot 0 at bin 4, that is 4 T (3.3 ns).
 
-Acquisition is blind to ``c`` and sees only the phase steps between pilots
-adjacent in frequency, so it is right while every step stays below half a
-turn, that is for ``|d| < 512 / g`` periods, where ``g`` is the largest bin
-gap between frequency neighbours (including the gap across zero). For the
-eight-bin comb that is 64 T (52 ns). Beyond it the result depends on the
-comb:
-
-* When every gap is ``g``, ``d`` and ``d + 1024 / g`` give the same steps.
-  Acquisition returns the value within ``512 / g`` of zero that differs from
-  ``d`` by whole multiples of ``1024 / g``. That value agrees with every
-  pilot's phase up to a phase common to all pilots (for the eight-bin comb,
-  whose bins are all 4 modulo 8, each 128 T turns every pilot by half a turn),
-  so tracking holds it at every timing phase.
-* When the gaps differ, the steps beyond the range wrap differently and the
-  value agrees with the pilots only near ``d = 0`` modulo the comb's
-  period. Tracking then starts from a false state. Such a comb is acquired
-  right only for timing phases within ``512 / g`` of zero, which a user
-  cannot hold.
+The pilot table requires every gap ``g`` between frequency neighbours,
+including the gap across zero, to be the same (interface, pilot table). Every
+step then is ``-g d / 1024`` turns plus noise, up to whole turns, so the steps differ from
+``t_1`` by noise alone and never wrap against it, at any timing phase. Only
+``t_1`` itself is wrapped, which picks one of the aliases ``d + 1024 j / g``.
+Acquisition therefore returns the value within ``512 / g`` of zero that
+differs from ``d`` by whole multiples of ``1024 / g``, and a step at exactly
+half a turn returns either of the two nearest. Because every ``n_k`` is the
+same modulo ``g``, each such alias turns every pilot by the same phase
+(half a turn per 128 T for the eight-bin comb, whose bins are all 4 modulo
+8), so tracking holds it at every timing phase. Acquisition fails only when
+the noise on two steps differs by half a turn, far beyond the budget's
+5e-3 turn.
 
 Modes
 -----
@@ -646,6 +644,12 @@ reference checks and exits non-zero when one fails:
    * - acquisition and then the tracking fit at 1024 offsets over the comb's
        period, pilots in phase and turned by half a turn
      - innovation below 0.1 ps at all 2048
+   * - fixed-point acquisition of noisy windows at 1000 random timing phases
+       over 1024 T and 42 within half a period of ``+-512 / g``, for the
+       eight-bin comb and a four-bin comb (bins -64 to +60), at 1.5e-3 and
+       5e-3 turn of noise
+     - none more than 0.5 T from an alias ``d + 1024 j / g``, worst 0.041 T
+       (eight-bin) and 0.084 T (four-bin) at 5e-3 turn
    * - loop from 0.7 ns, 50 ppb, 5e-3 turn noise, windows 1000 to 3000
      - 1.25 ps rms, 4.0 ps peak
    * - the same loop with every pilot turned by half a turn
@@ -695,6 +699,11 @@ stays low during a reset. It is run with
      - start at 0.7 ns, 60 ppb, every pilot turned by half a turn, 0.005 turn
        noise, four weak windows with a 128 T step in them, then holdover and
        acquisition
+   * - ``acquisition_edge``
+     - 480
+     - the eight-bin comb with 0.005 turn noise acquired after the reset at
+       64.0 T and after seven outages of four windows at 63.5, -63.7, -64.0,
+       63.9, -63.9, 64.4 and -64.5 T
    * - ``reset``
      - 400
      - ``rst_n`` low for 3 cycles in holdover at phase 12, for 2 cycles ending
