@@ -629,7 +629,8 @@ Verification
 ``model/tracker.py`` holds the bit-exact model (``run`` takes a list of
 windows and returns one tuple of window index, five words and status per
 update) and a floating-point reference. Running the file prints the
-reference checks and exits non-zero when one fails:
+reference checks and exits non-zero when one fails. The unit test runs it
+first:
 
 .. list-table::
    :header-rows: 1
