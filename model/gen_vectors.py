@@ -135,6 +135,15 @@ ALIAS_OFF_LINES = 4 * HOP_CLK_S
 ALIAS_NOISE = 2                     # uniform, +-LSB
 ALIAS_STEP_PERIODS = 128            # timing move over each outage, in sample periods T
 
+# Acquisitions of the eight-bin comb at the edge of its range, where every phase step is near half a turn. Each
+# stretch of pilots holds its own timing phase, and the first follows the reset.
+EDGE_CONTROL = 0x0000_0302          # LOST_WINDOWS 2, RETURN_WINDOWS 3
+EDGE_TARGETS = (64.0, 63.9, 63.5, -63.7, -63.9, -64.0, 64.4, -64.5)   # timing phase of each stretch, T
+EDGE_ON_LINES = 36 * HOP_CLK_S
+EDGE_OFF_LINES = 4 * HOP_CLK_S
+EDGE_NOISE = 30                     # uniform, +-LSB
+TIMING_LSB_PER_PERIOD = 1 << 22     # y0[41:10] counts 2^-22 T
+
 
 # STIMULUS
 
@@ -284,12 +293,16 @@ def in_phase_comb(lines, bins, amplitude, delay_periods=0):
 
     Pilot k stands at n_k / 2048 of the ADC rate, and one sample period T is two ADC samples, so a
     delay of d T advances it by n_k d / 1024 turns. Returns the sum as floats, two per clk_s cycle.
+    The whole periods of the delay are counted exactly and any fraction is added to the angle.
     """
-    samples = np.arange(2 * lines, dtype=np.int64) + 2 * delay_periods
+    whole = math.floor(delay_periods)
+    fraction = delay_periods - whole
+    samples = np.arange(2 * lines, dtype=np.int64) + 2 * whole
     signal = np.zeros(2 * lines)
     for b in bins:
         number = 512 + b
-        signal += amplitude * np.cos(2 * np.pi * ((number * samples) % 2048) / 2048)
+        angle = 2 * np.pi * ((number * samples) % 2048) / 2048 + 2 * np.pi * number * fraction / 1024
+        signal += amplitude * np.cos(angle)
     return signal
 
 
@@ -906,6 +919,58 @@ def comb_alias():
     emit("comb_alias", sample0, sample1, held_words(values, table), note, [("table_a", table)], values=values)
 
 
+def held_offset_periods(bins):
+    """Timing phase that the tracker sees, less the delay of an in-phase comb, in sample periods.
+
+    It holds the decimator's delay and the place of pair 0 in the stream. It is measured on a comb
+    without noise through the decimator and FFT models, once at a delay of zero and once more at the
+    delay that brings the timing phase near zero, far from the edge of the acquisition range.
+    """
+    measured = 0.0
+    delay = 0
+    for _ in range(2):
+        sample0, sample1 = quantize_pairs(in_phase_comb(4 * PERIOD_CLK_S, bins, HELD_PEAK / 32, delay))
+        measured = effective_timing_ns(sample0, sample1, bins) / tracker.SAMPLE_PERIOD_NS - delay
+        delay = -round(measured)
+    return measured
+
+
+def comb_edge():
+    """The comb of SPREAD_BINS with uniform noise in stretches of EDGE_ON_LINES, EDGE_OFF_LINES apart.
+
+    Stretch k holds the timing phase EDGE_TARGETS[k], at or within half a period of +-64 T, where every
+    phase step between frequency neighbours is near half a turn. Stretches start and end on the line
+    of a hop's first pair, as in comb_alias. timing.hex gives the bench the comb's alias of 1024 / 8 T,
+    the first line of each stretch and its timing phase, which the acquisition after it and every
+    tracking update must hold modulo the alias.
+    """
+    table = table_of(SPREAD_BINS)
+    values = held_registers(EDGE_CONTROL)
+    offset = held_offset_periods(SPREAD_BINS)
+    spacing = EDGE_ON_LINES + EDGE_OFF_LINES
+    lines = len(EDGE_TARGETS) * spacing
+    place = np.arange(2 * lines) // 2 - S_RELEASE
+    signal = np.zeros(2 * lines)
+    alias = TIMING_LSB_PER_PERIOD * 1024 // (SPREAD_BINS[1] - SPREAD_BINS[0])
+    words = [alias]
+    for index, target in enumerate(EDGE_TARGETS):
+        begin = index * spacing
+        present = (place >= begin) & (place < begin + EDGE_ON_LINES)
+        comb = in_phase_comb(lines, SPREAD_BINS, HELD_PEAK / 32, target - offset)
+        signal += np.where(present, comb, 0.0)
+        words += [begin + S_RELEASE, round(target * TIMING_LSB_PER_PERIOD)]
+    signal += np.random.default_rng(17).uniform(-EDGE_NOISE, EDGE_NOISE, signal.size)
+    sample0, sample1 = quantize_pairs(signal)
+    targets = ", ".join(f"{target:+.1f}" for target in EDGE_TARGETS)
+    note = (f"32 pilots at bins -124 to +124, in phase, peak {HELD_PEAK} LSB, uniform noise of +-{EDGE_NOISE} LSB, "
+            f"{len(EDGE_TARGETS)} stretches of {EDGE_ON_LINES} lines, {EDGE_OFF_LINES} lines apart, "
+            f"at timing phases {targets} T")
+    emit("comb_edge", sample0, sample1, held_words(values, table), note, [("table_a", table)], values=values)
+    write_words(os.path.join(OUTPUT, "comb_edge"), "timing.hex", words,
+                "alias of the comb, then per stretch the first line of its pilots and its timing phase, in 2^-22 T")
+    return sample0, sample1, values, table
+
+
 def main():
     offset_ns = timing_offset_ns(COMB_BINS)
     workload(offset_ns)
@@ -920,6 +985,7 @@ def main():
     register_sweep()
     release_phase()
     comb_alias()
+    comb_edge()
 
 
 if __name__ == "__main__":

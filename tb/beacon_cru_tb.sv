@@ -41,10 +41,10 @@ module beacon_cru_tb;
   localparam int RELEASES = 16;
   localparam int RELEASE_LENGTH = 16;       // clk_s cycles of the first release, one more for each next
   localparam int OUTAGES = 4;
-  localparam int ALIAS_HOPS = 44;           // hops from the start of one outage to the next
+  localparam int ALIAS_HOPS = 44;           // hops from one outage to the next, at most
 
   // BENCH SIZES
-  localparam int ADC_DEPTH = 65536;
+  localparam int ADC_DEPTH = 262144;
   localparam int CFG_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 8192;
   localparam int EXPECT_FIELDS = 7;
@@ -317,6 +317,18 @@ module beacon_cru_tb;
   string  hold_label;               // what led to the next acquisition, set by the run
   string  hold_name;                // label of the open check
 
+  // TRUE TIMING PHASE
+  // timing.hex gives the alias of the comb and, for each stretch of pilots, its first stream line and the
+  // timing phase that the signal holds there, both in 2^-22 T. Acquisition k belongs to stretch k.
+  longint true_alias = 0;
+  longint true_lines [$];
+  longint true_phases [$];
+  longint true_phase;               // of the open check
+  bit     true_known = 1'b0;
+  real    true_worst;               // largest distance from it, modulo the alias, T
+  longint true_judged = 0;
+  longint true_failures = 0;
+
   // RESETS
   bit     in_reset_q;
   int     reset_count = 0;
@@ -369,6 +381,8 @@ module beacon_cru_tb;
              REPHASE_EDGE, rephase_checks, block_falls, rephases);
     $display("SUMMARY held timing phase judged after %0d acquisitions, moved beyond %0.2f T after %0d", hold_judged,
              HOLD_TOLERANCE_T, hold_failures);
+    $display("SUMMARY held timing phase judged against the signal's after %0d acquisitions, beyond %0.2f T after %0d",
+             true_judged, HOLD_TOLERANCE_T, true_failures);
     $display("SUMMARY errors %0d", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -475,6 +489,21 @@ module beacon_cru_tb;
       $readmemh({vector_path, "/dco.hex"}, sweep_memory);
       while (SWEEP_FIELDS * sweep_lines < SWEEP_DEPTH && sweep_memory[SWEEP_FIELDS * sweep_lines] != 32'hFFFF_FFFF)
         sweep_lines++;
+    end
+    true_alias = 0;
+    true_lines.delete();
+    true_phases.delete();
+    expect_file = $fopen({vector_path, "/timing.hex"}, "r");
+    if (expect_file != 0) begin
+      $fclose(expect_file);
+      load_words("timing.hex", words, 3);
+      true_alias = longint'(words[0]);
+      for (int i = 1; i + 1 < 32 && words[i] !== 32'hFFFF_FFFF; i += 2) begin
+        true_lines.push_back(longint'(words[i]));
+        true_phases.push_back(longint'(signed'(words[i + 1])));
+      end
+      if (true_alias <= 0)
+        fail("timing.hex gives no alias");
     end
     stagger_q_fall = STAGGER_Q_LINE;
     stagger_q_rise = STAGGER_Q_LINE + RESET_MIN_Q;
@@ -1162,7 +1191,52 @@ module beacon_cru_tb;
   // HELD TIMING PHASE
   // With the frequency gain at 0 the correction is the timing phase y0[41:10] times the phase gain, shifted.
   // Every acquisition sets a reference, and each tracking update after it must stay within HOLD_TOLERANCE_T
-  // of it. The phase wraps every 1024 T, as does the 32-bit correction at a phase gain of 1.
+  // of it. The phase wraps every 1024 T, as does the 32-bit correction at a phase gain of 1. Where the
+  // vectors give the signal's own timing phase, the acquisition and every tracking update must also lie
+  // within HOLD_TOLERANCE_T of it, modulo the comb's alias.
+  function automatic real true_distance(input logic [31:0] correction);
+    real alias_t;
+    real distance;
+    alias_t = real'(true_alias) / TIMING_LSB_PER_T;
+    distance = real'(longint'(signed'(correction))) / hold_lsb_per_t - real'(true_phase) / TIMING_LSB_PER_T;
+    return distance - alias_t * $floor(distance / alias_t + 0.5);
+  endfunction
+
+  task automatic judge_true(input logic [31:0] correction);
+    real distance;
+    if (!true_known)
+      return;
+    distance = true_distance(correction);
+    if ((distance < 0.0 ? -distance : distance) > (true_worst < 0.0 ? -true_worst : true_worst))
+      true_worst = distance;
+  endtask
+
+  // Acquisition k belongs to stretch k, and its update must come while that stretch plays.
+  task automatic open_true_check(input logic [31:0] correction);
+    int     index;
+    longint line;
+    true_known = 1'b0;
+    if (true_phases.size() == 0)
+      return;
+    index = int'(hold_acquisitions) - 1;
+    line = (stream_index - 1) % adc_lines;
+    if (index >= true_phases.size()) begin
+      fail($sformatf("%s: acquisition %0d, but timing.hex gives %0d stretches", hold_name, hold_acquisitions,
+                     true_phases.size()));
+      return;
+    end
+    if (line < true_lines[index] || (index + 1 < true_phases.size() && line >= true_lines[index + 1]))
+      fail($sformatf("%s: acquisition %0d on stream line %0d, outside stretch %0d from line %0d", hold_name,
+                     hold_acquisitions, line, index, true_lines[index]));
+    true_phase = true_phases[index];
+    true_known = 1'b1;
+    true_worst = 0.0;
+    judge_true(correction);
+    $display("HOLD %s: acquisition %0d against the signal's %0.4f T, %0.4f T from it modulo %0.0f T", hold_name,
+             hold_acquisitions, real'(true_phase) / TIMING_LSB_PER_T, true_worst,
+             real'(true_alias) / TIMING_LSB_PER_T);
+  endtask
+
   task automatic observe_hold();
     logic [31:0] correction;
     longint move;
@@ -1181,10 +1255,12 @@ module beacon_cru_tb;
       hold_name = hold_label;
       $display("HOLD %s: acquisition %0d at %0.4f T", hold_name, hold_acquisitions,
                real'(hold_reference) / hold_lsb_per_t);
+      open_true_check(correction);
     end else if (hold_open && pre_status[1:0] == STATE_TRACKING) begin
       move = longint'(signed'(correction - hold_reference[31:0]));
       if ((move < 0 ? -move : move) > (hold_worst < 0 ? -hold_worst : hold_worst))
         hold_worst = move;
+      judge_true(correction);
       hold_updates++;
     end else begin
       close_hold();
@@ -1208,6 +1284,18 @@ module beacon_cru_tb;
     if (hold_updates < HOLD_UPDATES)
       fail($sformatf("%s: %0d tracking updates after acquisition %0d, expected at least %0d", hold_name,
                      hold_updates, hold_acquisitions, HOLD_UPDATES));
+    if (!true_known)
+      return;
+    true_known = 1'b0;
+    true_judged++;
+    $display("HOLD %s: acquisition %0d and its tracking updates lie up to %0.4f T from the signal's %0.4f T", hold_name,
+             hold_acquisitions, true_worst, real'(true_phase) / TIMING_LSB_PER_T);
+    if (true_worst > HOLD_TOLERANCE_T || true_worst < -HOLD_TOLERANCE_T) begin
+      true_failures++;
+      fail($sformatf("%s: timing phase %0.4f T from the signal's %0.4f T modulo %0.0f T after acquisition %0d, limit %0.2f T",
+                     hold_name, true_worst, real'(true_phase) / TIMING_LSB_PER_T, real'(true_alias) / TIMING_LSB_PER_T,
+                     hold_acquisitions, HOLD_TOLERANCE_T));
+    end
   endtask
 
   task automatic wait_acquisitions(input longint count, input longint limit_q, input string what);
@@ -1825,23 +1913,35 @@ module beacon_cru_tb;
         fail($sformatf("no release put pair 0 on clk_s edge %0d of the clk_q cycle", i));
   endtask
 
-  // TIMING MOVED BY HALF A COMB PERIOD
-  // The eight-bin comb is taken away for four hops and comes back with its timing moved by 128 T, which turns
-  // every pilot by half a turn. Each outage must give holdover and then an acquisition that tracking holds
-  // until the next outage.
-  task automatic run_comb_alias();
+  // TIMING MOVED OVER AN OUTAGE
+  // In comb_alias the eight-bin comb is taken away for four hops and comes back with its timing moved by
+  // 128 T, which turns every pilot by half a turn. In comb_edge it comes back at each timing phase of
+  // timing.hex in turn, all at the edge of the acquisition range. Each outage must give holdover and then an
+  // acquisition that tracking holds until the next outage.
+  task automatic run_outages(input int outages);
     hold_active = 1'b1;
     hold_label = "first configuration";
     queue_file_words();
     wait_acquisitions(1, 16 * HOP, hold_label);
     exact_cadence = 1'b1;
-    for (int outage = 1; outage <= OUTAGES && !finished; outage++) begin
+    for (int outage = 1; outage <= outages && !finished; outage++) begin
       wait_state(STATE_HOLDOVER, (ALIAS_HOPS + 4) * HOP, $sformatf("outage %0d", outage));
       hold_label = $sformatf("outage %0d", outage);
       wait_acquisitions(outage + 1, 8 * HOP, hold_label);
     end
     wait_hold_updates((HOLD_UPDATES + 2) * HOP);
     close_hold();
+  endtask
+
+  task automatic run_comb_edge();
+    longint judged_before;
+    judged_before = true_judged;
+    if (true_phases.size() < 2)
+      fail($sformatf("timing.hex gives %0d stretches, too few for outages", true_phases.size()));
+    run_outages(true_phases.size() - 1);
+    if (true_judged - judged_before != true_phases.size())
+      fail($sformatf("%0d of %0d stretches judged against the signal's timing phase", true_judged - judged_before,
+                     true_phases.size()));
   endtask
 
   // Releases on known stream lines, so that the first updates after each are compared word for word. The comb
@@ -1952,7 +2052,8 @@ module beacon_cru_tb;
     else
       case (test_name)
         "reset", "alignment", "idle": parts = '{"periodic"};
-        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps", "release_phase", "comb_alias"};
+        "acquire": parts = '{"acquire_700ps", "acquire_1000ps", "acquire_5000ps", "release_phase", "comb_alias",
+                              "comb_edge"};
         "sign": parts = '{"sign_slow", "sign_fast"};
         default: parts = '{test_name};
       endcase
@@ -1970,7 +2071,8 @@ module beacon_cru_tb;
         "acquire":
           case (vector_name)
             "release_phase": run_release_phase();
-            "comb_alias": run_comb_alias();
+            "comb_alias": run_outages(OUTAGES);
+            "comb_edge": run_comb_edge();
             default: run_acquire();
           endcase
         "holdover": run_holdover();
