@@ -36,14 +36,14 @@ OP_TABLE_WRITE = 2
 OP_SWAP = 3
 TABLE_ENTRIES = 32
 
-# Baseband bins of the workload comb, signed, one of them at bin 0
-COMB_BINS = [-97, -91, -85, -79, -72, -66, -60, -54, -47, -41, -35, -29, -22, -16, -10, -4,
-             0, 5, 11, 17, 24, 30, 36, 42, 49, 55, 61, 67, 74, 80, 86, 92]
+# Baseband bins of the workload comb, signed and evenly spaced, as a bank must be. The odd gap puts pilots on
+# odd and even bins, so that a wrong window parity shows, and one pilot sits at bin 0.
+COMB_BINS = [-80 + 5 * index for index in range(32)]
 PILOT_AMPLITUDE = 40.0
 NOISE_RMS = 2.0
 MAGNITUDE_THRESHOLD = 0x800
-MOVED_FROM = 30
-MOVED_TO = 33
+MOVED_FROM = -80                    # the config run's bank B moves this end of the comb to the other
+MOVED_TO = 80
 
 # First clk_s edge, counted from ADC line 0, at which each domain's synchronized reset is high.
 # Line 0 meets a clk_q edge and every synchronizer has three stages.
@@ -367,10 +367,17 @@ def fit_weights(positions, used=None):
     return [int(value) for value in quantized]
 
 
+def evenly_spaced(positions):
+    """Every gap between frequency neighbours, the one across zero included, is the same."""
+    signed = sorted(tracker.wrap(p, 8) for p in positions)
+    return len({high - low for low, high in zip(signed, signed[1:])}) == 1
+
+
 def table_of(bins, unused=()):
     """Entries sorted by bin position, each (position, weight); pilots in unused get weight 0."""
     positions = sorted(b % FFT_LENGTH for b in bins)
     assert len(positions) == TABLE_ENTRIES and len(set(positions)) == TABLE_ENTRIES
+    assert evenly_spaced(positions), f"bank with unequal gaps: {sorted(tracker.wrap(p, 8) for p in positions)}"
     used = [p not in [u % FFT_LENGTH for u in unused] for p in positions]
     return list(zip(positions, fit_weights(positions, used)))
 
@@ -685,7 +692,8 @@ def config(offset_ns):
 
     Bank A gives the pilot at MOVED_FROM weight 0, and the tone there is a quarter turn off, so a
     window fitted with bank A's positions and bank B's weights, or the reverse, shows in the DCO word.
-    Bank B moves the pilot to MOVED_TO. The poison table puts every pilot two bins off its tone.
+    Bank B moves the pilot from that end of the comb to MOVED_TO at the other, so both banks stay
+    evenly spaced. The poison table puts every pilot two bins off its tone.
 
     Extractor window n captures pair 0 near clk_q cycle 304 + 128 n of the stream and pair 94 near
     398 + 128 n, and a swap requested by then takes effect at the end of window n. A table packet
@@ -697,6 +705,7 @@ def config(offset_ns):
     table_b = table_of(bins_b)
     poison = [((p + 2) % FFT_LENGTH, w) for p, w in table_of(COMB_BINS)]
     poison.sort()
+    assert evenly_spaced([p for p, _ in poison])
     phases = [0.25 if b == MOVED_FROM else 0.0 for b in COMB_BINS]
     sample0, sample1 = synthesize_periodic(COMB_BINS, 0.25 - offset_ns, seed=5, phases=phases, extra_tones=[(MOVED_TO, 0.0)])
     words = configuration(table_a)
