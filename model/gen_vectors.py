@@ -977,7 +977,6 @@ def comb_edge():
     emit("comb_edge", sample0, sample1, held_words(values, table), note, [("table_a", table)], values=values)
     write_words(os.path.join(OUTPUT, "comb_edge"), "timing.hex", words,
                 "alias of the comb, then per stretch the first line of its pilots and its timing phase, in 2^-22 T")
-    return sample0, sample1, values, table
 
 
 def main():

@@ -170,6 +170,21 @@ Runs
        threshold of 4,096 and 7,378 for a whole window), and every
        acquisition is made on a whole window.
      - T1
+   * - ``+test=acquire +vectors=comb_edge +seed=2``
+     - The eight-bin comb in phase with a peak of 1900 LSB and uniform noise
+       of +-30 LSB, about 1.5 x 10^-3 turn per pilot, in eight stretches of
+       36 hops, 4 hops apart. ``CONTROL`` is 0x0000_0302 (``LOST_WINDOWS``
+       2, ``RETURN_WINDOWS`` 3) and ``DCO_GAIN`` 0x0001_0000. Each stretch
+       holds its own timing phase at the edge of the acquisition range, where
+       every phase step is near half a turn: 64.0, 63.9, 63.5, -63.7, -63.9,
+       -64.0, 64.4 and -64.5 T. The first is acquired after the reset, the
+       other seven at holdover exit. The acquisition and every tracking update
+       after it must lie within 0.05 T of the signal's own timing phase,
+       modulo the comb's alias of 128 T, and within 0.05 T of the
+       acquisition, for at least 30 updates. The acquisition update must come
+       while its stretch plays. On the comb fit that wrapped each step alone
+       all eight acquisitions were false (table below).
+     - L4
    * - ``+test=holdover +seed=5``
      - Pilots gone in hops 12 and 13 (three bad windows, fewer than
        ``LOST_WINDOWS``), then removed in hops 22 to 39 and back with a 0.9 ns
@@ -178,8 +193,9 @@ Runs
        compared with the model, updates exactly 128 cycles apart throughout.
      - L4, B2
    * - ``+test=config +seed=6``
-     - A swap to a bank that moves one pilot (bin 30 to 33, with a decoy a
-       quarter turn off at bin 30 and weight 0 in the old bank), a poison
+     - A swap to a bank that moves one pilot from one end of the comb to the
+       other (bin -80 to +80, with a decoy a quarter turn off at bin -80 and
+       weight 0 in the old bank, so that both banks are evenly spaced), a poison
        table sent right after the swap request, a restore and three swaps in a
        row, every update compared with the model. Then every malformed kind
        of the link notes, each with its sticky error and a clear, words before
@@ -356,12 +372,86 @@ error limit. The first mismatch after each placement:
    hold 640   ERROR q=10655 update 24 (window 1): dco 7ffaeb08 lo 3ffaeb08 3ffaeb08 3ffaeb08 3ffaeb08 state 1; model dco 7ffd84b8 lo 3ffd84b8 3ffd84b8 3ffd84b8 3ffd84b8 state 1
    odd first  ERROR q=12679 update 30 (window 2): dco 8001701c lo 4001701c 4001701c 4001701c 4001701c state 1; model dco 800409cc lo 400409cc 400409cc 400409cc 400409cc state 1
 
+Acquisition at the edge of the range
+------------------------------------
+
+The ``comb_edge`` part was run on the RTL as it stands and on a copy whose
+``comb_fit`` wraps each phase step alone, as before the acquisition took
+every step against the window's first. Both runs used the same vectors. The
+table gives each acquisition and the largest distance, modulo 128 T, of the
+acquisition and its tracking updates from the signal's timing phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Timing phase (T)
+     - Acquired, steps alone (T)
+     - Distance, steps alone (T)
+     - Acquired, as it stands (T)
+     - Distance, as it stands (T)
+   * - after the reset
+     - 64.0
+     - -0.1402
+     - 63.8598
+     - 64.0015
+     - 0.0019
+   * - outage 1
+     - 63.9
+     - 16.8581
+     - 47.6360
+     - -64.1050
+     - 0.0050
+   * - outage 2
+     - 63.5
+     - 53.7669
+     - 10.1214
+     - 63.5031
+     - 0.0060
+   * - outage 3
+     - -63.7
+     - -36.2061
+     - 27.5136
+     - -63.7021
+     - 0.0036
+   * - outage 4
+     - -63.9
+     - -14.0502
+     - 49.8706
+     - 64.0975
+     - 0.0042
+   * - outage 5
+     - -64.0
+     - -10.4459
+     - 53.5541
+     - -64.0067
+     - 0.0067
+   * - outage 6
+     - 64.4
+     - -53.6059
+     - 10.0234
+     - -63.6002
+     - 0.0078
+   * - outage 7
+     - -64.5
+     - 61.4570
+     - 2.0430
+     - 63.4981
+     - 0.0020
+
+With steps wrapped alone all eight acquisitions are false and the part fails
+16 times, once against the signal and once against the acquisition for each
+stretch, since tracking then also drifts by 0.08 to 2.6 T from the false
+value. The other parts of the acquire run pass on that copy. As it stands,
+every acquisition returns the signal's timing phase or its alias 128 T away,
+and the worst distance is 0.0078 T against the limit of 0.05 T.
+
 Run times
 ---------
 
 Verilator 5.046, one thread, on the RTL as it stands, built by ``signoff run
 signoff/beacon_cru.toml --only lock,design,bench -j 4``. All 12 runs pass, with
-2.3 s of simulation in all. Each time is the median walltime of five runs of
+2.8 s of simulation in all. Each time is the median walltime of five runs of
 the command that sign-off logs for the run, taken one after another on a
 loaded machine.
 
@@ -375,12 +465,13 @@ loaded machine.
    * - workload
      - 8,074
      - 60
-     - 0.08 s
-   * - acquire, five parts (0.70, 1.00 and 5.00 ns, ``release_phase``,
-       ``comb_alias``)
-     - 109,074
-     - 90, and 666 tracking updates against their acquisition
-     - 0.92 s
+     - 0.11 s
+   * - acquire, six parts (0.70, 1.00 and 5.00 ns, ``release_phase``,
+       ``comb_alias``, ``comb_edge``)
+     - 149,520
+     - 90, 929 tracking updates against their acquisition, and 263 of them
+       with their 8 acquisitions against the signal
+     - 1.36 s
    * - holdover
      - 7,564
      - 56
@@ -392,7 +483,7 @@ loaded machine.
    * - reset (seeds 7 and 8)
      - 13,395 and 13,324
      - output rule only
-     - 0.12 and 0.12 s
+     - 0.13 and 0.13 s
    * - alignment
      - 3,205
      - none
@@ -404,28 +495,29 @@ loaded machine.
    * - restart
      - 15,741
      - 48
-     - 0.15 s
+     - 0.16 s
    * - staggered, six placements
      - 13,319
      - 36
-     - 0.12 s
+     - 0.13 s
    * - sign, slow and fast parts
      - 19,966
      - sign and size of 150 updates
-     - 0.20 s
+     - 0.21 s
    * - register_sweep
      - 39,038
      - 302 updates, 290 of them against the register table's edges
-     - 0.38 s
+     - 0.39 s
 
-The ``release_phase`` part alone takes 69,526 ``clk_q`` cycles (0.58 s) and
-``comb_alias`` 26,878 (0.23 s).
+The ``release_phase`` part alone takes 69,526 ``clk_q`` cycles (0.61 s),
+``comb_alias`` 26,878 (0.25 s) and ``comb_edge`` 40,446 (0.38 s).
 
-Coverage from the 12 runs is 99.7% of lines (1,536 of 1,540) and 99.1% of
-branches (761 of 768). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
-in control logic. Both figures are from ``signoff run signoff/beacon_cru.toml
---only design,coverage,mutants -j 4`` with the bench as it stands, and the
-same four mutants survive.
+Coverage from the 12 runs is 99.7% of lines (1,545 of 1,549) and 99.1% of
+branches (770 of 777). The 12 runs catch 29 of 30 drawn mutants, and 17 of 20
+in control logic. The figures are from ``make coverage`` and ``make
+bench-mutants`` (``signoff run signoff/beacon_cru.toml`` with ``--only
+coverage`` and with ``--only lock,design,bench,mutants``, ``-j 4``) with the
+bench as it stands, and the same four mutants survive.
 
 Surviving mutants
 -----------------
@@ -510,7 +602,8 @@ comments.
        ``adc_sample0`` in bits 11 to 0. Line 0 is sampled on the first
        ``clk_q`` edge after the release. Files of 1,024 lines (one comb
        period), the drifting ``restart`` file and the files of the
-       ``release_phase`` and ``comb_alias`` parts are played in a loop.
+       ``release_phase``, ``comb_alias`` and ``comb_edge`` parts are played
+       in a loop.
    * - ``cfg.hex``
      - one link word per line: earliest ``clk_q`` cycle after line 0, flags
        (bit 0 ``cfg_first``, bit 1 ``cfg_last``), data, and a check (bit 1 set
@@ -534,12 +627,16 @@ comments.
    * - ``resets.hex``
      - for the staggered run, four stream lines per placement, at which
        ``rst_q_n`` falls and rises and then ``rst_h_n`` falls and rises
+   * - ``timing.hex``
+     - for ``comb_edge``, the comb's alias in 2^-22 T, then for each stretch
+       of pilots its first stream line and the timing phase that it holds, in
+       2^-22 T
 
 Stimulus
 --------
 
 The pilots are on-bin tones of 40 LSB at 614.4 MHz + 1.2 MHz ``s_k``, with
-``s_k`` from -97 to +92 in steps of 4 to 7 bins and one pilot at bin 0, plus
+``s_k`` from -80 to +75 in steps of 5 bins and one pilot at bin 0, plus
 2 LSB rms of Gaussian noise. The timing error ``d`` is the delay of our
 samples, as in the tracker notes, so every tone is sampled ``d`` late and
 advanced by ``F_k d`` turns. The positive offset in ppm of the workload and
@@ -551,10 +648,29 @@ the stated error. Table weights are the least-squares weights of
 the tracker notes, and ``MAGNITUDE_THRESHOLD`` is set to 0x800 against a sum
 of about 5,100 for the comb.
 
-The ``release_phase`` and ``comb_alias`` parts use equal tones at
-``n_k / 2048`` of the ADC rate, in phase at line 0, and move their timing
-by whole sample periods. Both combs repeat every 256 lines, so their files
-loop without a seam.
+Every bank that the bench swaps in is evenly spaced, as the interface's pilot
+table requires, and the generator refuses to write a table with unequal gaps.
+The comb's gap of 5 bins is odd, so it has pilots on odd and even bins and a
+wrong window parity shows in the fit. With the window parity of the models
+flipped, all 36 updates of the staggered run change. The comb used before,
+with gaps of 4 to 7 bins, was acquired falsely after five of the six
+placements of the staggered run. Its residuals against the acquired timing
+phase, taken against pilot 0, reached 0.37 to 0.47 turn in the windows that
+the generator builds for the run. With the evenly spaced comb all six
+acquisitions agree with the pilots, with residuals of 0.0012 turn at most.
+
+The ``release_phase``, ``comb_alias`` and ``comb_edge`` parts use equal tones
+at ``n_k / 2048`` of the ADC rate, in phase at line 0. The first two move
+their timing by whole sample periods. The ``comb_edge`` part delays each
+stretch by a fraction of a period as well, added to every tone's angle. Their
+combs repeat every 256 lines, so the files loop without a seam.
+
+The timing phase that the tracker sees is the delay of the comb plus 59.0 T
+from the decimator and the place of pair 0. The generator measures this
+offset on a comb without noise through the decimator and FFT models, at a
+delay that puts the timing phase near zero, far from the edge of the range.
+It then delays each stretch of ``comb_edge`` so that it holds its target
+timing phase, and writes that phase into ``timing.hex`` for the bench.
 
 The block model covers a release of every domain together. For ``rst_q_n``
 or ``rst_h_n`` alone the generator chains the unit models itself, with the
@@ -681,6 +797,8 @@ Open points
   edges before ``out_valid``, are not swept.
 * The ``release_phase`` and ``comb_alias`` parts judge each tracking update
   against its own acquisition and are not compared with the model word for
-  word, so the acquired value itself is not checked. Their noise is a fixed
-  pattern played in a loop, 16,384 lines long in ``release_phase`` and
-  45,056 lines in ``comb_alias``.
+  word, so the acquired value itself is not checked there. The ``comb_edge``
+  part checks it against the signal's timing phase, modulo 128 T, and is not
+  compared with the model either. The noise of the three parts is a fixed
+  pattern, 16,384 lines long in ``release_phase``, 45,056 lines in
+  ``comb_alias`` and 163,840 lines, one pass, in ``comb_edge``.
