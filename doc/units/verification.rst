@@ -184,7 +184,7 @@ Runs
        acquisition, for at least 30 updates. The acquisition update must come
        while its stretch plays. On the comb fit that wrapped each step alone
        all eight acquisitions were false (table below).
-     - L4
+     - T2
    * - ``+test=holdover +seed=5``
      - Pilots gone in hops 12 and 13 (three bad windows, fewer than
        ``LOST_WINDOWS``), then removed in hops 22 to 39 and back with a 0.9 ns
