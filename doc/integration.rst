@@ -213,11 +213,12 @@ registers (sign-off's ``at_mean_arrival``). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF. Setup uncertainty is 3% of
 each period (24.5, 48.9 and 97.7 ps), hold uncertainty 8 ps, and all delays carry 5%
 derates early and late, 10% on the SRAMs. Pin positions are the centres of the pins
-in the final database of run r19 (``doc/pin_order.csv``), along the edge from its west or
-south end. The east edge has no pin. The pin placer places the reset and test pins
+in the final database of run r22 (``doc/pin_order.csv``), along the edge from its west or
+south end. The east edge has no pin. The pin placer places the reset, test and scan pins
 anywhere in their region of the west edge, so they can move when the placement changes.
-Against run r18, run r19 moved ``rst_q_n`` by 2.016 um and ``rst_h_n`` by 0.288 um, and no
-other pin.
+Against run r19, run r22 moved every reset, test and scan pin and both ``phase_west``
+pins within that region, and no other pin. ``scan_out[0]`` and ``scan_out[7]`` now sit
+apart from the other six scan outputs.
 
 .. list-table:: North edge, pins on M5
    :header-rows: 1
@@ -318,42 +319,42 @@ other pin.
      - out
      - 2
      - ``clk_s``
-     - 41.868, 42.156
+     - 41.388, 41.772
      - 0.40 ns output delay, 0 for hold
    * - ``rst_s_n``, ``rst_h_n``, ``rst_q_n``
      - in
      - 1 each
      - none
-     - 41.772, 37.068, 28.620
+     - 41.676, 41.964, 41.868
      - 0.80 ns to every register, no hold
    * - ``scan_clk``
      - in
      - 1
      -
-     - 41.964
+     - 42.060
      - 10 ns period in shift
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
      -
-     - 42.060, 41.676
+     - 41.580, 41.292
      - static: 0 in functional mode, 1 in shift
    * - ``scan_in``
      - in
      - 8
      - see Scan
-     - 40.908 to 41.580
+     - 40.524 to 41.196
      - 0.30 ns on ``clk_q`` in functional mode, 3.0 ns on ``scan_clk`` in shift
    * - ``scan_out``
      - out
      - 8
      - see Scan
-     - 7.500 to 8.172
+     - 7.500 to 7.980 for bits 2 to 6 and 1, 41.484 for bit 7, 42.156 for bit 0
      - 0.30 ns on ``clk_q`` in functional mode, 3.0 ns on ``scan_clk`` in shift
 
 In shift every functional port also gets 3.0 ns on ``scan_clk`` each way. The flow
-places each group of pins within a region of its edge, in bit order, and the pin order
-table (see Views) gives every position.
+places each group of pins within a region of its edge, in bit order except the scan
+outputs, and the pin order table (see Views) gives every position.
 
 Power
 =====
