@@ -160,23 +160,21 @@ Thread counts are pinned to keep about 15 busy: 8 for the flow, 3 for the source
 4 for the unit lane (Verilator's `-j 4`), and after placement 2 for each mode's flow
 checks, 6 for the early sign-off, 1 for the floorplan check and 4 for the scan shift.
 
-The CI run of commit 1084217 passed 12 of 12 steps in 1,163 s (19.4 min) from a clean
-checkout with an empty HOME, beside the synthesis and placement of run r20 on the same
+The CI run of commit d638fd7 passed 12 of 12 steps in 1,175 s (19.6 min) from a clean
+checkout with an empty HOME, beside the synthesis and placement of run r22 on the same
 machine. Its step times:
 
 | lane | steps | threads | measured |
 |---|---|---|---|
-| flow | synthesis, floorplan, placement | 8 | 1,052 s |
-| flow | placement checks, beside the scan shift | 11 | 100 s |
-| flow | scan shift | 4 | 111 s |
-| sources | lock, design, bench, coverage, mutants | 3 | 404 s |
-| unit | seven unit tests, four-state run | 4 | 28 s |
-| all | | 15 | 1,163 s, set by the flow lane |
+| flow | synthesis, floorplan, placement | 8 | 1,070 s |
+| flow | placement checks, beside the scan shift | 11 | 99 s |
+| flow | scan shift | 4 | 105 s |
+| sources | lock, design, bench, coverage, mutants | 3 | 415 s |
+| unit | seven unit tests, four-state run | 4 | 30 s |
+| all | | 15 | 1,175 s, set by the flow lane |
 
 The flow lane sets the length of the run, and it is within the 20 minutes aimed at by
-less than a minute. The CI run of commit 23fa9b3, with the machine otherwise idle,
-passed 12 of 12 steps in 1,197 s from a clean checkout with an empty HOME (flow to
-placement 1,071 s, placement checks 104 s, scan shift 126 s, sources 410 s).
+less than a minute.
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
@@ -271,19 +269,18 @@ edges for every gain, shift, scale and base; the tracker's loss of the acquired 
 phase to a half turn common to all pilots, after releases of the resets and after
 acquisitions of the eight-bin comb, with two bench parts that fail on the RTL before
 its fix, laid out and signed off in release 1.5 from one `make signoff` of a clean
-checkout.
+checkout; acquisition's false lock at the edge of its range, with every phase step
+now wrapped against the window's first and a pilot table that requires evenly spaced
+pilots, with a bench part that fails on the RTL before its fix.
 
 Open:
 
 - the clock margins of release 1.5: the `clk_s` to `clk_h` pair 4.5 ps inside its
   80 ps limit at SS (46.8 ps in r18) and `clk_q` insertion 3.3 ps inside its 420 ps
   budget;
-- a comb whose bins are not evenly spaced is acquired right only for timing phases
-  within 512/g periods of zero, g being its largest gap, and a reset or an outage can
-  leave the timing phase anywhere in the comb's period of 1024 T (tracker notes). The
-  staggered run's comb is such a comb. An evenly spaced comb is acquired, up to a phase
-  common to all pilots, at every timing phase, as the model's reference check shows for
-  the tracker notes' comb at 1024 offsets;
+- a pilot bank whose bins are not evenly spaced breaks the interface's pilot table
+  rule, and the hardware does not detect it; the tracker then acquires a false timing
+  phase at most phases;
 - the hold swap ECO times shift mode with the platform's Liberty, in which a clock
   gate whose test enable is held passes no edge, so it cannot see shift-mode hold
   behind a gate. `make signoff` runs it in functional mode for a miss in both modes
