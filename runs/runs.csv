@@ -46,3 +46,5 @@ run,variant,stage,cells,flops,cell_area_um2,core_um,utilization_pct,wns_clk_s_ps
 45,r18,sign-off of one make signoff of a clean checkout (release 1.4),142805,13514,18666,419.42x91.53,55.9,,,,,0.07,0,0,signoff_r18.rst
 46,r19,sign-off of one make signoff of a clean checkout (views check failed on r18's pin table),140491,13530,18387,419.42x91.53,55.2,,,,,10.6,0,0,signoff_r20.rst
 47,r20,sign-off of one make signoff of a clean checkout (release 1.5),140491,13530,18387,419.42x91.53,55.2,,,,,10.6,0,0,signoff_r20.rst
+48,r21,placement of one make signoff of a clean checkout (stopped during detailed placement; pin table taken from it),,,,419.42x91.53,,,,,,,,,signoff_r22.rst
+49,r22,sign-off of one make signoff of a clean checkout (release 1.6),138099,13547,18129,419.42x91.53,54.5,,,,,9.7,0,0,signoff_r22.rst

@@ -11,53 +11,57 @@ review of the plan are in `doc/`; the run records are in `runs/`.
 
 ## Layout
 
-![beacon_cru routed, run r20, coloured by unit](runs/layout_r20.png)
+![beacon_cru routed, run r22, coloured by unit](runs/layout_r22.png)
 
-The final routed database of run r20 (release 1.5), drawn by `scripts/layout_picture.py`:
+The final routed database of run r22 (release 1.6), drawn by `scripts/layout_picture.py`:
 data flows from the decimator at the east end (orange) through the overlap and FFT
 macros (purple and blue) and the extractor (green) to the tracker and its two history
 macros at the west end (red). Each macro is drawn in a dark shade of its unit. Releases
-1.0 to 1.4 have the same floorplan (`runs/layout_r13.png`, `runs/layout_r14.png`,
-`runs/layout_r16.png`, `runs/layout_r17.png`, `runs/layout_r18.png`).
+1.0 to 1.5 have the same floorplan (`runs/layout_r13.png`, `runs/layout_r14.png`,
+`runs/layout_r16.png`, `runs/layout_r17.png`, `runs/layout_r18.png`,
+`runs/layout_r20.png`).
 
 ## Status
 
-Release 1.5 is signed off from one `make signoff` of a clean checkout. Its RTL takes
-every tracking residual against pilot 0's before the wrap (`runs/rtl_fixes_1_5.rst`),
-so that a phase common to all pilots no longer upsets tracking. Such a phase came from
-the mixer sign after about half of all releases of the resets, and from the eight-bin
-comb's 128 T alias after half of all acquisitions. The RTL otherwise is release 1.4's.
+Release 1.6 is signed off from one `make signoff` of a clean checkout. Its acquisition
+wraps every phase step between frequency neighbours, and the step across zero, against
+the window's first step (`runs/rtl_fixes_1_6.rst`), so that an evenly spaced comb is
+acquired, up to an alias that tracking holds, at every timing phase. Before, a comb
+near the edge of its acquisition range was acquired falsely, and so was a comb with
+unequal gaps at most timing phases. The pilot table now requires evenly spaced pilots
+(interface, pilot table). The RTL otherwise is release 1.5's.
 
-- Run r20 (`runs/signoff_r20.rst`) is `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
-  empty build folder of a fresh clone of commit 1084217. It ended with exit status 0
-  after 1 h 50 min. The base layout passed, so the hold ECO did not run.
+- Run r22 (`runs/signoff_r22.rst`) is `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
+  empty build folder of a fresh clone of commit d638fd7. It ended after 1 h 46 min with
+  `sign-off: every check passed` and no error from `make` (its exit status was not
+  captured). The base layout passed, so the hold ECO did not run.
 - Sign-off ended `SIGNOFF PASS beacon_cru: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, record`. The clock, area, scan-shift (8 of 8 chains), four-state and
   views checks passed.
-- Setup +32.0 ps (func, SS) and hold +10.6 ps (FF, both modes) worst. The project's
-  clock check reads `clk_q` insertion 416.7 ps at SS against 420, and the `clk_s` to
-  `clk_h` pair 75.5 ps against 80.
-- Run r19, the same command on commit 63e565d, passed every check but the views, whose
-  pin table was still r18's. The table was written again from r19's database, and r20
-  then repeated r19's final database byte for byte.
-- The detailed router peaked at 78.7% of the machine's memory, against the 75% aimed
+- Setup +19.4 ps (func, SS) and hold +9.7 ps (FF, both modes) worst. The project's
+  clock check reads `clk_q` insertion 414.8 ps at SS against 420 and `clk_q` skew
+  76.2 ps against 80. The `clk_s` to `clk_h` pair is 43.0 ps against 80.
+- The detailed router peaked at 78.0% of the machine's memory, against the 75% aimed
   at (open, see below).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit e5903af (`runs/release_1.5.rst`): commit 1084217, from which run
-r20 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
-`signoff run signoff/beacon_cru.toml --release` on r20's build from the checkout at
-e5903af, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`, with the lock, the project's fault and the record compared (22 min
-on 12 cores). Its figures are the r20 column of the table below, and
+Release 1.6 is commit 43dcf2d (`runs/release_1.6.rst`): commit d638fd7, from which run
+r22 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
+`signoff run signoff/beacon_cru.toml --release` on r22's build from the checkout at
+43dcf2d, ended RELEASE_VERDICT. Its figures are the r22 column of the table below, and
 its views come from the same `make signoff`. The command that made it:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12
 
-Later commits change the README, documents and records, and no input of the flow.
+Later commits change the README, documents and records, and no input of the flow or
+of sign-off.
 
 ## Earlier releases
+
+Release 1.5 (commit e5903af, `runs/release_1.5.rst`) is run r20, one `make signoff
+SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of 1084217,
+with no ECO. Its acquisition wraps each phase step alone, which release 1.6 fixes.
 
 Release 1.4 (commit b66d0da, `runs/release_1.4.rst`) is run r18, one `make signoff
 SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of ba74662, with
@@ -74,7 +78,8 @@ leaves by address, so r17 cannot be rebuilt exactly (see Repeatability).
 Release 1.2 (commit 65a7dea, `runs/release_1.2.rst`) is run r16, one `make signoff
 SIGNOFF_ARGS=--record JOBS=12` in an empty build folder of a fresh clone of 61bd4cd, with
 no ECO. Its RTL has the three faults that release 1.3 fixes. Releases 1.0 to 1.4 have
-the tracker fault that release 1.5 fixes.
+the tracker fault that release 1.5 fixes, and releases 1.0 to 1.5 the acquisition fault
+that release 1.6 fixes.
 
 Release 1.1 (commit 5f73fa1, `runs/release_1.1.rst`) is run r14 and a hold ECO that
 swapped one buffer, in three commands. A rebuild of it from a clean checkout gave the
@@ -128,6 +133,10 @@ files differ (r20's `5_1_grt.odb` is 12 bytes shorter). The detailed router then
 the same `5_2_route.odb` (SHA-1 a25516ee351be8a0d4b2), and every sign-off and project
 figure that does not come from the bench was the same. Where the global-route databases
 differ was not read.
+
+Runs r21 and r22 started from the same flow inputs in two clean checkouts, and both
+wrote the same placement with its pins (`3_2_place_iop.odb`, SHA-1 28ef0cca). r21 was
+stopped during detailed placement, so r22's later stages were not repeated.
 
 ## Required tools
 
@@ -207,36 +216,36 @@ and the base's report is kept as `build/signoff/base_report.json`.
 
 ## Targets and results
 
-Figures of run r20 (release 1.5, `runs/signoff_r20.rst`) and of run r18 (release 1.4,
-`runs/signoff_r18.rst`), each one `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
-empty build folder of a fresh clone (of 1084217 and of ba74662). Sign-off times the
+Figures of run r22 (release 1.6, `runs/signoff_r22.rst`) and of run r20 (release 1.5,
+`runs/signoff_r20.rst`), each one `make signoff SIGNOFF_ARGS=--record JOBS=12` in an
+empty build folder of a fresh clone (of d638fd7 and of 1084217). Sign-off times the
 layout at SS (0.63 V, 100 C), TT and FF with its own extraction and 5% derates.
 
-| target | limit | r20, release 1.5 | r18, release 1.4 |
+| target | limit | r22, release 1.6 | r20, release 1.5 |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | no negative slack | +32.0 ps worst (func, SS) | +7.5 ps worst (func, SS) |
-| hold, both modes, SS/TT/FF | no negative slack | +10.6 ps worst (FF, func and shift) | +0.07 ps worst (FF, func and shift) |
-| clk_s insertion, skew | 350 ps, 80 ps | 278.6, 54.3 ps at SS; 186.3, 31.4 at FF | 305.7, 62.6 ps at SS; 213.1, 45.2 at FF |
-| clk_h insertion, skew | 420 ps, 80 ps | 369.7, 62.1 ps at SS; 232.5, 40.7 at FF | 378.6, 73.9 ps at SS; 234.4, 42.5 at FF |
-| clk_q insertion, skew | 420 ps, 80 ps | 416.7, 69.0 ps at SS; 279.3, 58.2 at FF | 418.3, 73.0 ps at SS; 281.3, 56.3 at FF |
-| crossing pairs | within 80 ps | s to h 75.5, h to q 22.2, q to h 7.3 ps at SS | s to h 46.8, h to q 40.6, q to h 35.5 ps at SS |
-| clock-pin slew at TT | 60 ps | 51.4 ps | 40.2 ps |
-| slew, capacitance | Liberty and SDC limits | slew 280.6 ps at SS, 279.6 at FF, against 320; 15.98 fF against 23.04 | slew 297.6 ps at FF, 293.7 at SS, against 320; 13.27 fF against 23.04 |
-| static IR drop | 3% per rail | 1.74% VDD, 1.57% VSS (12.2 mV, an estimate) | 1.73% VDD, 1.85% VSS (12.9 mV, an estimate) |
+| setup, both modes, SS/TT/FF | no negative slack | +19.4 ps worst (func, SS) | +32.0 ps worst (func, SS) |
+| hold, both modes, SS/TT/FF | no negative slack | +9.7 ps worst (FF, func and shift) | +10.6 ps worst (FF, func and shift) |
+| clk_s insertion, skew | 350 ps, 80 ps | 288.6, 57.3 ps at SS; 195.8, 35.6 at FF | 278.6, 54.3 ps at SS; 186.3, 31.4 at FF |
+| clk_h insertion, skew | 420 ps, 80 ps | 375.3, 67.2 ps at SS; 235.0, 42.7 at FF | 369.7, 62.1 ps at SS; 232.5, 40.7 at FF |
+| clk_q insertion, skew | 420 ps, 80 ps | 414.8, 76.2 ps at SS; 270.5, 50.3 at FF | 416.7, 69.0 ps at SS; 279.3, 58.2 at FF |
+| crossing pairs | within 80 ps | s to h 43.0, h to q 46.1, q to h 36.7 ps at SS | s to h 75.5, h to q 22.2, q to h 7.3 ps at SS |
+| clock-pin slew at TT | 60 ps | 51.3 ps | 51.4 ps |
+| slew, capacitance | Liberty and SDC limits | slew 277.4 ps at SS, 274.0 at FF, against 320; 13.61 fF against 23.04 | slew 280.6 ps at SS, 279.6 at FF, against 320; 15.98 fF against 23.04 |
+| static IR drop | 3% per rail | 1.74% VDD, 1.56% VSS (12.2 mV, an estimate) | 1.74% VDD, 1.57% VSS (12.2 mV, an estimate) |
 | routing, DRC, LVS | clean | clean | clean |
 | equivalence, RTL match, crossings | proved | pass | pass |
 | gate-level bench | every run | 24 of 24 | 24 of 24 |
-| power at TT, workload | | 63.5 mW (an estimate) | 63.8 mW (an estimate) |
+| power at TT, workload | | 64.0 mW (an estimate, evenly spaced workload comb) | 63.5 mW (an estimate) |
 | update interval | at most 128 clk_q cycles | 128 | 128 |
 | loop latency | at most 400 clk_q cycles | 209 | 209 |
 | outline | 4.5:1, long edges east-west | 421.578 x 93.69 um die (4.500), 39,498 um2 | the same |
-| cell area | | 18,387 um2 | 18,666 um2 |
-| utilization | 54% | 55.2% | 55.9% |
-| SLVT share | at most 28% of cells | 11.0% | 13.9% |
-| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 133,864 synthesized | 136,316 synthesized |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.1%; 29 of 30, 17 of 20 | 99.7%, 99.0%; 29 of 30, 17 of 20 |
+| cell area | | 18,129 um2 | 18,387 um2 |
+| utilization | 54% | 54.5% | 55.2% |
+| SLVT share | at most 28% of cells | 11.2% | 11.0% |
+| cells | plan 52,000 (sign-off bar 156,000 synthesized) | 131,504 synthesized | 133,864 synthesized |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.1%; 29 of 30, 17 of 20 | 99.7%, 99.1%; 29 of 30, 17 of 20 |
 | scan shift, every chain | pass | 8 of 8 | 8 of 8 |
-| detailed-route memory | aim: 75% of the machine | 37.1 GB, 78.7% (miss) | 37.5 GB, 79.5% (miss) |
+| detailed-route memory | aim: 75% of the machine | 36.8 GB, 78.0% (miss) | 37.1 GB, 78.7% (miss) |
 
 Clock figures are from `scripts/clock_check.tcl` on the final database with
 sign-off's own extraction (SS.spef and FF.spef), counted from the `clk_s` pin. The
@@ -271,13 +280,13 @@ acquisitions of the eight-bin comb, with two bench parts that fail on the RTL be
 its fix, laid out and signed off in release 1.5 from one `make signoff` of a clean
 checkout; acquisition's false lock at the edge of its range, with every phase step
 now wrapped against the window's first and a pilot table that requires evenly spaced
-pilots, with a bench part that fails on the RTL before its fix.
+pilots, with a bench part that fails on the RTL before its fix, laid out and signed off
+in release 1.6 from one `make signoff` of a clean checkout.
 
 Open:
 
-- the clock margins of release 1.5: the `clk_s` to `clk_h` pair 4.5 ps inside its
-  80 ps limit at SS (46.8 ps in r18) and `clk_q` insertion 3.3 ps inside its 420 ps
-  budget;
+- the clock margins of release 1.6: the `clk_q` skew 3.8 ps inside its 80 ps limit at
+  SS (69.0 ps in r20) and `clk_q` insertion 5.2 ps inside its 420 ps budget;
 - a pilot bank whose bins are not evenly spaced breaks the interface's pilot table
   rule, and the hardware does not detect it; the tracker then acquires a false timing
   phase at most phases;
@@ -289,16 +298,16 @@ Open:
   r17 that cell broke rule M1.W.1, and whether release 1.1's did was not read;
 - `flow-route` runs the global-route hold pass on every call, so a second `make
   signoff` on a built tree routes again;
-- the detailed router's memory: 78.7% of the machine in r20 (r18: 79.5%) against the
+- the detailed router's memory: 78.0% of the machine in r22 (r20: 78.7%) against the
   75% aimed at.
   Its peak is the per-worker DRC model and routing grid that it keeps for a quarter of
   the die until that batch of workers ends, and its thread count does not change it
   (8 threads: 76.0%, 1.85 times as long). The router has no setting for the batch; the
   levers left change the design and were not tried (`runs/signoff_r16.rst`, Router
   memory);
-- the 20 ps margin aimed at on the `clk_q` insertion (3.3 ps inside in r20), on the
-  `clk_h` and `clk_q` skews (17.9 and 11.0 ps inside) and on the `clk_s` to `clk_h` pair
-  (4.5 ps inside); the other insertions, the `clk_s` skew and the other pairs have it. A
+- the 20 ps margin aimed at on the `clk_q` insertion (5.2 ps inside in r22) and on the
+  `clk_h` and `clk_q` skews (12.8 and 3.8 ps inside); the other insertions, the `clk_s`
+  skew and the pairs have it. A
   rebuild moved these figures by up to 2.3 ps;
 - a detailed route that differed on a rebuild on another machine of the same kind; the
   tree's leaf numbering by address is a likely cause, not shown (see Repeatability);
