@@ -49,7 +49,9 @@ unequal gaps at most timing phases. The pilot table now requires evenly spaced p
 Release 1.6 is commit 43dcf2d (`runs/release_1.6.rst`): commit d638fd7, from which run
 r22 was made, plus the run's recorded figures in `runs/signoff.csv`. The release run,
 `signoff run signoff/beacon_cru.toml --release` on r22's build from the checkout at
-43dcf2d, ended RELEASE_VERDICT. Its figures are the r22 column of the table below, and
+43dcf2d, ended `SIGNOFF PASS beacon_cru: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, with the lock, the project's fault and the record compared (21 min
+on 12 cores). Its figures are the r22 column of the table below, and
 its views come from the same `make signoff`. The command that made it:
 
     make signoff SIGNOFF_ARGS=--record JOBS=12
