@@ -10,13 +10,13 @@ link at the west edge, and the DCO and LO words leave at the north edge of the w
 half. The eight SRAMs inside are the platform's placeholder macros, with abstract
 views and typical-only timing.
 
-Release 1.5 is signed off. It is run r20, a layout of the RTL with the tracking
-residual's reference from one ``make signoff`` of a clean checkout, with no ECO (see
-What was run). Its clock figures, pins and views are given below; each figure names its
-run, and the views handed off are those of release 1.5. Figures that name run r16
-(release 1.2) were not read again for r17 to r20. Releases 1.4 (run r18), 1.3 (run r17
-and a hold ECO), 1.2 (run r16), 1.1 (run r14 and a hold ECO) and 1.0 (run r13) stay on
-record.
+Release 1.6 is signed off. It is run r22, a layout of the RTL whose acquisition takes
+every phase step against the window's first, from one ``make signoff`` of a clean
+checkout, with no ECO (see What was run). Its clock figures, pins and views are given
+below; each figure names its run, and the views handed off are those of release 1.6.
+Figures that name run r16 (release 1.2) were not read again for r17 to r22. Releases
+1.5 (run r20), 1.4 (run r18), 1.3 (run r17 and a hold ECO), 1.2 (run r16), 1.1 (run
+r14 and a hold ECO) and 1.0 (run r13) stay on record.
 What stays open is listed where it applies. Every figure that rests on the SRAM models
 is marked as an estimate.
 
@@ -49,7 +49,7 @@ seen at the ports, and the chip never drives them.
      - 3255.2 ps
      - third halfband, overlap write side, extractor, tracker, output unit, link
    * - ``scan_clk``
-     - port, west edge, M4, y = 41.964 um
+     - port, west edge, M4, y = 42.060 um
      - 10 ns
      - every scanned register when ``test_mode`` is high
 
@@ -61,8 +61,8 @@ Insertion and skew
 
 Insertion is the late rising arrival at register and SRAM clock pins, counted from the
 ``clk_s`` pin, with sign-off's own extraction (SS and FF) of the final database of run
-r20 (release 1.5). The arrival at the pin itself, which the SDC's driving
-cell sets (18.4 ps at SS), is taken off. The figures are from the clock check of that
+r22 (release 1.6). The arrival at the pin itself, which the SDC's driving
+cell sets (17.9 ps at SS), is taken off. The figures are from the clock check of that
 database and the README's table of targets.
 
 .. list-table::
@@ -74,26 +74,25 @@ database and the README's table of targets.
      - ``clk_q`` insertion, skew
      - pairs s to h, h to q, q to h
    * - SS
-     - 278.6, 54.3 ps
-     - 369.7, 62.1 ps
-     - 416.7, 69.0 ps
-     - 75.5, 22.2, 7.3 ps
+     - 288.6, 57.3 ps
+     - 375.3, 67.2 ps
+     - 414.8, 76.2 ps
+     - 43.0, 46.1, 36.7 ps
    * - FF
-     - 186.3, 31.4 ps
-     - 232.5, 40.7 ps
-     - 279.3, 58.2 ps
-     - 33.6, 23.5, 9.9 ps
+     - 195.8, 35.6 ps
+     - 235.0, 42.7 ps
+     - 270.5, 50.3 ps
+     - 13.7, 33.9, 26.5 ps
    * - limit
      - 350, 80 ps
      - 420, 80 ps
      - 420, 80 ps
      - 80 ps each
 
-The ``clk_q`` insertion at SS is 3.3 ps inside its limit, the ``clk_h`` and ``clk_q``
-skews 17.9 and 11.0 ps, and the ``clk_s`` to ``clk_h`` pair 4.5 ps, short of the 20 ps
-margin aimed at. A rebuild of release 1.1 on another machine moved these figures by up
+The ``clk_q`` insertion at SS is 5.2 ps inside its limit and the ``clk_h`` and
+``clk_q`` skews 12.8 and 3.8 ps, short of the 20 ps margin aimed at. A rebuild of release 1.1 on another machine moved these figures by up
 to 2.3 ps. A chip that balances to the block must take these figures, not the limits.
-The timing models of r20 carry its insertion, counted there from the ``clk_s`` pin's
+The timing models of r22 carry its insertion, counted there from the ``clk_s`` pin's
 own arrival (see Views).
 
 The earliest and latest sinks of every domain are registers, so the SRAMs enter these
@@ -105,7 +104,7 @@ the block's insertion delay for the port's clock, which the timing model is to c
 
 A tree buffer (``clkbuf_divider``) sits between the ``clk_s`` pin and the divider, so
 no register hangs on the pin's own net. Sign-off's clock-pin slew at TT is met on
-every one of the 13,530 register clock pins (51.4 ps against 60 in r20). The SDC
+every one of the 13,547 register clock pins (51.3 ps against 60 in r22). The SDC
 assumes ``BUFx4_ASAP7_75t_R`` as the chip's driver of ``clk_s``.
 
 Clock alignment after reset
@@ -591,6 +590,13 @@ views.
 What was run
 ============
 
+Run r22 is ``make signoff SIGNOFF_ARGS=--record JOBS=12`` in an empty build folder of a
+fresh clone of commit d638fd7, with no step by hand. The base layout passed, so the
+hold ECO did not run: ``SIGNOFF PASS`` with 29 checks passed, setup +19.4 ps and hold
++9.7 ps in both modes. The worst slew is 277.4 ps at SS against 320. The clock check,
+the area check, the scan shift, the four-state run and the views passed. The README
+(Release 1.6) describes the release run, and ``runs/signoff_r22.rst`` the run.
+
 Run r20 is ``make signoff SIGNOFF_ARGS=--record JOBS=12`` in an empty build folder of a
 fresh clone of commit 1084217, with no step by hand. The base layout passed, so the
 hold ECO did not run: ``SIGNOFF PASS`` with 29 checks passed, setup +32.0 ps and hold
@@ -705,8 +711,9 @@ placement. Run r18, from release 1.3's RTL with that change alone, moved r17's
 clock figures by up to 2.2 ps (the h-to-q pair at FF), and hold on r17's worst path
 from -1.0 to +0.07 ps. Runs r19 and r20, from the same flow inputs, wrote the same
 databases at every stage but global route, whose two databases differ in length by 12
-bytes with the same logs, and the same routed and final databases. A chip that takes
-these figures should allow for that spread.
+bytes with the same logs, and the same routed and final databases. Runs r21 and r22
+wrote the same placement; r21 went no further. A chip that takes these figures should
+allow for that spread.
 
 Not run by us: clock figures at TT, chip-level timing or IR analysis with the chip
 grid, and the ECO stage's route to a clean result (on r12 its route reported 232
