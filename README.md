@@ -185,7 +185,10 @@ machine. Its step times:
 | all | | 15 | 1,175 s, set by the flow lane |
 
 The flow lane sets the length of the run, and it is within the 20 minutes aimed at by
-less than a minute.
+less than a minute. The CI run of commit 7e61e95, with the machine otherwise idle,
+passed 12 of 12 steps in 1,136 s from a clean checkout with an empty HOME (flow to
+placement 1,023 s, placement checks 102 s, scan shift 113 s, sources 414 s, unit lane
+29 s).
 
 Other targets: `make flow-cts`, `make flow-route`, `make flow-final` (each builds the
 stages before it), `make cts-trial` (a clock tree without repair, with its clock
