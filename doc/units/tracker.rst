@@ -95,8 +95,9 @@ eight-bin comb, with pilot 0 at bin 4, that is 4 T (3.3 ns).
 
 The pilot table requires every gap ``g`` between frequency neighbours,
 including the gap across zero, to be the same (interface, pilot table). Every
-step then is ``-g d / 1024`` turns plus noise, up to whole turns, so the steps differ from
-``t_1`` by noise alone and never wrap against it, at any timing phase. Only
+step then is ``-g d / 1024`` turns plus noise, up to whole turns, so the steps
+differ from ``t_1`` by noise alone and never wrap against it, at any timing
+phase. Only
 ``t_1`` itself is wrapped, which picks one of the aliases ``d + 1024 j / g``.
 Acquisition therefore returns the value within ``512 / g`` of zero that
 differs from ``d`` by whole multiples of ``1024 / g``, and a step at exactly
